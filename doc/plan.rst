@@ -1,0 +1,429 @@
+RAT identification engine
+=========================
+
+The engine names the radio access technology of one candidate carrier for
+each capture taken during power-up search. A capture of 4,096 complex samples
+at 15.36 Msps arrives on the capture port at up to one beat of eight samples
+per ``cap_clk`` cycle. The engine stores it in one of two sets of capture
+banks, replays it on ``core_clk`` through the detectors, folds the prefix
+correlations into timing bins in the bin memories, scores them and sends one
+64-bit record. The ports, record and configuration are in
+:doc:`interface`, and the arithmetic in :doc:`algorithms`.
+
+The sustained rate is one candidate per 2,048 ``core_clk`` cycles, 540,000
+per second. This equals the capture port at full rate, since 512 ``cap_clk``
+cycles are 2,048 ``core_clk`` cycles. With two correlator lanes the replay
+of one capture also takes 2,048 cycles, so in steady state the processing
+path never idles and ``cap_ready`` never falls.
+
+The block is one flat level, ``ratid``. Its sign-off configuration is
+``signoff/ratid.toml`` with the specification's limits in
+``signoff/ratid.limits.toml``. The modes are ``func`` and ``shift``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period
+     - domain
+   * - ``core_clk``
+     - 1,105.92 MHz (72 x 15.36 MHz)
+     - 904.2 ps
+     - replay, detectors, memories, scorer, decision, result port
+   * - ``cap_clk``
+     - 276.48 MHz, 1:4 with ``core_clk``, edges aligned at the pins
+     - 3,616.8 ps
+     - capture port, ingest and the write side of the crossing FIFO
+   * - ``ring_clk``
+     - 50 MHz, asynchronous
+     - 20 ns
+     - configuration ring
+   * - ``scan_clk``
+     - 100 MHz
+     - 10 ns
+     - every register in shift mode
+
+Setup uncertainty is 25 ps on ``core_clk`` and 2.8% of the period on the
+others. Hold uncertainty is 8 ps. Paths between ``core_clk`` and ``cap_clk``
+are timed as single-cycle synchronous paths in both directions, with no
+exception and no synchronizer. Only ``ring_clk`` and the resets cross
+asynchronously.
+
+In shift mode ``scan_mode`` selects ``scan_clk`` at one clock mux for each
+functional clock, and ``scan_en`` makes every clock gate transparent. Clock
+muxes, clock gates (``ICGx1_ASAP7_75t_R``), synchronizers and memories stand
+behind wrapper modules.
+
+Each reset pin is asserted asynchronously and released through a two-stage
+synchronizer in each clock domain that it reaches, followed by one ordinary
+register. All other registers reset synchronously from that register. The
+extra register makes the assertion a timed path too, so that every register
+of a domain sees the reset at the same edge. ASAP7 has no scan flop with an
+asynchronous reset, which is why the synchronous resets are used. The
+synchronizers stay out of the scan chains. A clock gate opens while its
+domain is in reset, so that the registers behind it see the reset.
+
+.. list-table:: Synchronized resets
+   :header-rows: 1
+
+   * - signal
+     - pins
+     - clock
+     - clears
+   * - ``core_rst``
+     - ``core_rst_n``
+     - core
+     - the core domain
+   * - ``cap_rst``
+     - ``cap_rst_n``
+     - cap
+     - ingest beat count, header register, ``cap_ready``
+   * - ``core_rst_cap``
+     - ``core_rst_n``
+     - cap
+     - ``cap_ready``, and starts the discard of the capture in flight
+   * - ``capture_rst_cap``
+     - ``core_rst_n`` and ``cap_rst_n``
+     - cap
+     - write side of the crossing FIFO
+   * - ``capture_rst_core``
+     - ``core_rst_n`` and ``cap_rst_n``
+     - core
+     - read side of the crossing FIFO, write pointer of the capture in flight
+   * - ``ring_rst``
+     - ``ring_rst_n``
+     - ring
+     - ring, update register, toggle
+   * - ``ring_rst_core``
+     - ``ring_rst_n``
+     - core
+     - holds the configuration copy, then copies the defaults once
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - unit
+     - clock
+     - function
+   * - ingest
+     - cap
+     - Accepts beats, counts 512 per capture, takes the header and writes the
+       four-beat crossing FIFO. Holds the last beat until the capture can
+       start within 300 cycles.
+   * - capture buffer
+     - core
+     - Eight ``fakeram_256x64`` in sets A and B of four, one capture each.
+       A word holds four samples. Word w goes to bank (w + w/128) mod 4, row
+       w/4. Three read streams (s0 at sample n, s1 at n+512, s2 at n+1,024)
+       touch banks k, k+1 and k+2 and never collide.
+   * - replay control
+     - core
+     - Starts a candidate (P0) when its capture is complete, the replay
+       ahead has ended, a result slot is reserved and its bin set is free.
+   * - prefix correlators
+     - core
+     - LANES lanes for each numerology. Four-sample sums are formed in
+       registers, then one read-modify-write per bin per numerology every
+       4/LANES cycles. The first fold writes without reading.
+   * - bin memories
+     - core
+     - Ten ``fakeregfile_128x64`` in sets X and Y of five, one set per
+       candidate in turn. 15 kHz bins use three, 30 kHz bins two.
+   * - prefix scorers
+     - core
+     - Slide the prefix window over the folded bins with wrap, compare
+       abs(C)^2 with threshold times E^2 and keep the peak and its bin.
+   * - decimator
+     - core
+     - 32-tap symmetric low-pass filter, decimating s0 by eight to 1.92 Msps.
+   * - narrowband tests
+     - core
+     - In-band energy ratio, constant modulus, FCCH tone and burst edges on
+       the decimated stream.
+   * - line detector
+     - core
+     - Wideband power and the WCDMA chip-rate line on s0.
+   * - decision
+     - core
+     - Weighs the test outcomes and builds the record.
+   * - result queue
+     - core
+     - Two records, with a slot reserved at each P0; sequence count.
+   * - candidate contexts
+     - core
+     - Two contexts, one for each bin set, with the header and a snapshot of
+       ``cfg`` latched at P0.
+   * - configuration ring
+     - ring
+     - 256-bit shift register, update register and toggle.
+   * - configuration copy
+     - core
+     - Toggle synchronizer, edge detector and the copy into ``cfg``.
+   * - clocking and test
+     - all
+     - Clock muxes, clock gates and reset synchronizers.
+
+``LANES`` is 2 or 4. The RTL supports both, because a buffer word and a bin
+both hold four samples.
+
+Bin placement
+~~~~~~~~~~~~~
+
+A 15 kHz bin b lives in register file b mod 3 of its set, at row b/3 (rows
+0 to 91). A 30 kHz bin b lives in register file b mod 2, row b/2 (rows 0 to
+68). Consecutive bins thus fall in different register files, which spreads
+the read-modify-write traffic and the scorer's sequential reads.
+
+Schedule of one candidate
+-------------------------
+
+Processing starts at P0, a few core cycles after the capture's last word is
+written, or when the previous replay ends, whichever is later. At two lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - core cycle
+   * - 15 kHz products end (n = 3,071)
+     - P0 + 1,536
+   * - 30 kHz products end (n = 3,583)
+     - P0 + 1,792
+   * - s0 ends, last decimated output
+     - P0 + 2,048 to P0 + 2,060
+   * - 15 kHz scoring (274 windows, 17 wrap reads)
+     - P0 + 1,540 to P0 + 1,840
+   * - 30 kHz scoring (137 windows, 8 wrap reads)
+     - P0 + 1,796 to P0 + 1,950
+   * - decision and record in the queue
+     - by P0 + 2,090
+
+The result leaves about 2,100 cycles after the last beat, against the limit
+of 2,400. The next capture starts at P0 + 2,048 in the other bin set. Each
+numerology's scoring starts from a flag raised after its last bin write,
+because the last 30 kHz update and the first scoring read can need the same
+read port.
+
+At two lanes a late start is never made up while the source sends at full
+rate. The ingest therefore holds the last beat of a capture until that
+capture can start within 300 cycles. After a long ``res_ready`` stall this
+slows the port, instead of pushing every later result past 2,400 cycles. In
+steady state it costs nothing, because the replay ahead ends a few cycles
+after the last beat. Capture k+2 begins to fill set A while s0 still reads
+the tail of capture k there. A write to a set is allowed only below the
+lowest word that its readers still need, and a read wins a bank over a write
+in the same cycle. The crossing FIFO absorbs the few cycles of overlap.
+
+Unit boundaries
+---------------
+
+The top ``ratid`` joins these units. Signals are on the named clock, active
+high unless their name ends in ``_n``. A ``_done`` strobe is high for one
+cycle, with its data valid in that cycle. The replay stream is continuous:
+``rep_valid`` stays high for 4,096/LANES cycles per candidate, with
+``rep_index`` stepping by LANES from 0.
+
+.. code-block:: verilog
+
+   // Capture path: ingest, crossing FIFO, capture buffer, replay control
+   module ratid_capture #(parameter LANES = 2) (
+     input                  cap_clk,
+     input                  core_clk,
+     input                  scan_en,
+     input                  cap_rst,
+     input                  core_rst_cap,
+     input                  capture_rst_cap,
+     input                  capture_rst_core,
+     input                  core_rst,
+     input  [127:0]         cap_data,
+     input  [31:0]          cap_header,
+     input                  cap_valid,
+     output                 cap_ready,
+     input  [1:0]           slots_free,     // free result slots, 0 to 2
+     input                  cand_done,      // decision of a candidate made
+     input                  cand_done_set,
+     output                 start,          // P0, reserves a result slot
+     output                 start_set,      // bin set and context index
+     output [31:0]          start_header,
+     output                 rep_valid,
+     output [11:0]          rep_index,      // n of lane 0
+     output [16*LANES-1:0]  rep_s0,         // x[n+j] in bits 16j+15:16j
+     output [16*LANES-1:0]  rep_s1,         // x[n+512+j], for n < 3584
+     output [16*LANES-1:0]  rep_s2,         // x[n+1024+j], for n < 3072
+     output                 rep_set
+   );
+
+   // Prefix correlators, bin memories and prefix scorers
+   module ratid_prefix #(parameter LANES = 2) (
+     input                  core_clk,
+     input                  scan_en,
+     input                  core_rst,
+     input                  rep_valid,
+     input  [11:0]          rep_index,
+     input  [16*LANES-1:0]  rep_s0,
+     input  [16*LANES-1:0]  rep_s1,
+     input  [16*LANES-1:0]  rep_s2,
+     input                  rep_set,
+     input  [121:0]         ctx_cfg0,
+     input  [121:0]         ctx_cfg1,
+     output                 p15_done,
+     output                 p15_set,
+     output                 p15_flag,
+     output [8:0]           p15_bin,
+     output                 p30_done,
+     output                 p30_set,
+     output                 p30_flag,
+     output [8:0]           p30_bin
+   );
+
+   // Decimator, narrowband tests and line detector
+   module ratid_narrowband #(parameter LANES = 2) (
+     input                  core_clk,
+     input                  scan_en,
+     input                  core_rst,
+     input                  rep_valid,
+     input  [11:0]          rep_index,
+     input  [16*LANES-1:0]  rep_s0,
+     input                  rep_set,
+     input  [121:0]         ctx_cfg0,
+     input  [121:0]         ctx_cfg1,
+     output                 nb_done,
+     output                 nb_set,
+     output                 nb_fw,
+     output                 nb_fnb,
+     output                 nb_fcm,
+     output                 nb_ffc,
+     output                 nb_fbe
+   );
+
+   // Decision and record
+   module ratid_decision (
+     input          core_clk,
+     input          core_rst,
+     input          p15_done,
+     input          p15_set,
+     input          p15_flag,
+     input  [8:0]   p15_bin,
+     input          p30_done,
+     input          p30_set,
+     input          p30_flag,
+     input  [8:0]   p30_bin,
+     input          nb_done,
+     input          nb_set,
+     input          nb_fw,
+     input          nb_fnb,
+     input          nb_fcm,
+     input          nb_ffc,
+     input          nb_fbe,
+     input  [31:0]  ctx_header0,
+     input  [31:0]  ctx_header1,
+     input  [121:0] ctx_cfg0,
+     input  [121:0] ctx_cfg1,
+     output         rec_push,
+     output [63:0]  rec_data,        // sequence bits are 0 here
+     output         cand_done,
+     output         cand_done_set
+   );
+
+   // Result queue and port registers
+   module ratid_result_queue (
+     input          core_clk,
+     input          core_rst,
+     input          reserve,         // start (P0)
+     input          push,
+     input  [63:0]  push_record,
+     output [1:0]   slots_free,
+     output         res_valid,
+     output [63:0]  res_data,
+     input          res_ready
+   );
+
+   // Candidate contexts
+   module ratid_context (
+     input          core_clk,
+     input          scan_en,
+     input          core_rst,
+     input          start,
+     input          start_set,
+     input  [31:0]  start_header,
+     input  [121:0] cfg,
+     output [31:0]  ctx_header0,
+     output [31:0]  ctx_header1,
+     output [121:0] ctx_cfg0,
+     output [121:0] ctx_cfg1
+   );
+
+   // Configuration ring (ring_clk) and its copy into the core
+   module ratid_ring (
+     input          ring_clk,
+     input          scan_en,
+     input          ring_rst,
+     input          ring_din,
+     input          ring_shift,
+     input          ring_update,
+     output         ring_dout,
+     output [121:0] ring_upd,
+     output         ring_toggle
+   );
+
+   module ratid_config_copy (
+     input          core_clk,
+     input          scan_en,
+     input          core_rst,
+     input          ring_rst_core,
+     input  [121:0] ring_upd,        // asynchronous, stable around a toggle
+     input          ring_toggle,     // asynchronous
+     output [121:0] cfg
+   );
+
+   // Clock muxes and reset synchronizers
+   module ratid_clocking (
+     input  core_clk,
+     input  cap_clk,
+     input  ring_clk,
+     input  scan_clk,
+     input  scan_mode,
+     input  core_rst_n,
+     input  cap_rst_n,
+     input  ring_rst_n,
+     output core_clk_m,
+     output cap_clk_m,
+     output ring_clk_m,
+     output core_rst,
+     output cap_rst,
+     output core_rst_cap,
+     output capture_rst_cap,
+     output capture_rst_core,
+     output ring_rst,
+     output ring_rst_core
+   );
+
+Wrappers: ``ratid_clock_mux`` (scan clock select), ``ratid_clock_gate``
+(``ICGx1_ASAP7_75t_R``, enable ORed with the domain's reset, test enable
+``scan_en``), ``ratid_reset_sync`` (two flops with asynchronous reset, then
+one plain flop, forced inactive while ``scan_mode`` is high),
+``ratid_bit_sync`` (two-flop synchronizer), ``ratid_capture_bank`` (one
+``fakeram_256x64``) and ``ratid_bin_bank`` (one ``fakeregfile_128x64``).
+
+Memories
+--------
+
+Both macros are typical-only views, so sign-off derates their delays by 10%.
+Their setup and hold are 50 ps, the clock-to-output 218 ps, and the pins lie
+on the left edge (M4). The kit's behavioural models are unusable
+(``fakeram_256x64`` ORs each write into the old word), so the project has its
+own models in ``rtl/macros/``. A write replaces the word, and a read in the
+same cycle returns the old word. ``fakeram_256x64`` reads and writes through
+one port (``ce_in``, ``we_in``). ``fakeregfile_128x64`` has a read port
+(``rclk``, ``ren_in``, ``raddr_in``) and a write port (``wclk``,
+``wen_in``, ``waddr_in``, ``wmask_in`` tied high), both on ``core_clk``.
+Read data is registered before use, which leaves about 550 ps of logic after
+a read.

@@ -1,0 +1,76 @@
+# RAT identification engine: the specification's limits for sign-off.
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 2
+
+[routing]
+top_layer = "M7"
+
+[power]
+macro_mw.fakeram_256x64 = 4.0
+macro_mw.fakeregfile_128x64 = 3.0
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.9042
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "cap_clk"
+modes = ["func"]
+period_ns = 3.6168
+uncertainty_ns = [0.008, 0.1013]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.008, 0.56]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.28]
+
+[[timing.port]]
+name = ["cap_data*", "cap_header*", "cap_valid"]
+modes = ["func"]
+input_ns = [0.060, 1.630]
+
+[[timing.port]]
+name = ["cap_ready"]
+modes = ["func"]
+output_ns = [0.0, 1.450]
+
+[[timing.port]]
+name = ["res_data*", "res_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["res_ready"]
+modes = ["func"]
+input_ns = [0.020, 0.400]
+
+[[timing.port]]
+name = ["ring_din", "ring_shift", "ring_update"]
+modes = ["func"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["ring_dout"]
+modes = ["func"]
+output_ns = [0.0, 8.0]
+
+[[goal]]
+figure = "bench_candidates_per_second"
+min = 540000
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 2400
