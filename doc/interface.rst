@@ -326,9 +326,11 @@ minimum length has no defined effect.
 A port never accepts a transfer while the logic behind it is in reset:
 ``cap_ready`` is low while either ``cap_rst_n`` or ``core_rst_n`` is
 asserted, and ``res_valid`` is low while ``core_rst_n`` is asserted.
-``cap_ready`` falls at the first ``cap_clk`` edge at which a reset is seen
-asserted; a beat offered at that edge or later is not taken until
-``cap_ready`` rises again. The first access after a reset is the first edge
+A reset reaches the logic of a domain two to three cycles of its clock
+after the pin. ``cap_ready`` falls at the ``cap_clk`` edge at which the
+synchronized reset becomes active. A beat transferred at that edge or before
+it counts as transferred, and it belongs to the capture in flight, which is
+discarded. The first access after a reset is the first edge
 with ``cap_valid`` and ``cap_ready`` high (or ``res_valid`` and
 ``res_ready``), and it is taken like any other.
 

@@ -1,0 +1,133 @@
+// Decimating filter
+
+module ratid_decimator #(
+  parameter LANES = 2
+) (
+  input                  core_clk,
+  input                  core_rst,
+  input                  in_valid,
+  input  [11:0]          in_position,
+  input  [16*LANES-1:0]  in_samples,
+  output                 out_valid,
+  output reg [8:0]       out_index,
+  output reg [10:0]      out_i,
+  output reg [10:0]      out_q
+);
+
+  localparam [2:0] BLOCK_LAST = (LANES == 4) ? 3'd4 : 3'd6;
+
+  // Shift the samples of each block of eight in
+  reg [127:0] fill;
+
+  always @(posedge core_clk) begin
+    if (in_valid)
+      fill <= {in_samples, fill[127:16*LANES]};
+  end
+
+  wire block_end = in_valid & (in_position[2:0] == BLOCK_LAST);
+  wire block_first = (in_position[11:3] == 9'd0);
+
+  // Output m takes part p of block m-p, with h[8p+7-k] on sample k. Parts 3
+  // and 2 are parts 0 and 1 of the reversed block, so each block runs
+  // through the same two sums twice: straight as it completes, reversed
+  // from the full shift register one cycle later.
+  reg fold;
+  reg fold_first;
+
+  always @(posedge core_clk) begin
+    if (core_rst)
+      fold <= 1'b0;
+    else
+      fold <= block_end;
+  end
+
+  always @(posedge core_clk) begin
+    if (block_end)
+      fold_first <= block_first;
+  end
+
+  wire [127:0] straight = {in_samples, fill[127:16*LANES]};
+  wire [21:0]  scaled;
+
+  genvar component;
+  genvar position;
+
+  generate
+    for (component = 0; component < 2; component = component + 1) begin : part
+      wire signed [19:0] x [0:7];
+
+      for (position = 0; position < 8; position = position + 1) begin : sample
+        wire [7:0] value = fold ? fill[16*(7-position)+8*component +: 8] : straight[16*position+8*component +: 8];
+
+        assign x[position] = {{12{value[7]}}, value};
+      end
+
+      // Weight by h[7-k] and h[15-k]. The sums are formed at full width and
+      // cut to the range that their taps allow.
+      // verilator lint_off UNUSEDSIGNAL
+      wire signed [19:0] near_taps =
+        - (x[0] <<< 2)
+        - (x[1] <<< 3) + x[1]
+        - (x[2] <<< 3)
+        - (x[3] <<< 3) + (x[3] <<< 1)
+        - (x[4] <<< 2)
+        - (x[5] <<< 1)
+        - x[6];
+
+      wire signed [19:0] far_taps =
+        (x[0] <<< 7) - (x[0] <<< 1)
+        + (x[1] <<< 7) - (x[1] <<< 3) - (x[1] <<< 1)
+        + (x[2] <<< 7) - (x[2] <<< 5) + (x[2] <<< 3) - (x[2] <<< 1)
+        + (x[3] <<< 6) + (x[3] <<< 4) + x[3]
+        + (x[4] <<< 6) - (x[4] <<< 3) + (x[4] <<< 1)
+        + (x[5] <<< 5) + (x[5] <<< 2)
+        + (x[6] <<< 4) + (x[6] <<< 1)
+        + (x[7] <<< 2) + x[7];
+      // verilator lint_on UNUSEDSIGNAL
+
+      // Hold the sums of later outputs
+      reg signed [18:0] pending1;
+      reg signed [17:0] pending2;
+      reg signed [13:0] pending3;
+
+      // Add the pending sums, which restart at every capture because samples
+      // before the first one count as zero
+      wire        restart = fold ? fold_first : block_first;
+      wire signed [19:0] near_carry = (fold | restart) ? 20'sd0 : {pending1[18], pending1};
+      wire signed [19:0] far_carry = restart ? 20'sd0
+                                   : fold ? {{6{pending3[13]}}, pending3}
+                                   : {{2{pending2[17]}}, pending2};
+
+      // verilator lint_off UNUSEDSIGNAL
+      wire signed [19:0] near_sum = near_taps + near_carry;
+      wire signed [19:0] far_sum = far_taps + far_carry;
+      // verilator lint_on UNUSEDSIGNAL
+
+      assign scaled[11*component +: 11] = near_sum[18:8];
+
+      always @(posedge core_clk) begin
+        if (block_end)
+          pending1 <= far_sum[18:0];
+      end
+
+      always @(posedge core_clk) begin
+        if (fold) begin
+          pending2 <= far_sum[17:0];
+          pending3 <= near_sum[13:0];
+        end
+      end
+    end
+  endgenerate
+
+  // Scale by 1/256 and emit one output per block
+  assign out_valid = fold;
+
+  always @(posedge core_clk) begin
+    if (block_end) begin
+      out_index <= in_position[11:3];
+      out_i <= scaled[10:0];
+      out_q <= scaled[21:11];
+    end
+  end
+
+endmodule

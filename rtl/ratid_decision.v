@@ -1,0 +1,192 @@
+// Decision and record
+
+module ratid_decision (
+  input          core_clk,
+  input          core_rst,
+  input          p15_done,
+  input          p15_set,
+  input          p15_flag,
+  input  [8:0]   p15_bin,
+  input          p30_done,
+  input          p30_set,
+  input          p30_flag,
+  input  [8:0]   p30_bin,
+  input          nb_done,
+  input          nb_set,
+  input          nb_fw,
+  input          nb_fnb,
+  input          nb_fcm,
+  input          nb_ffc,
+  input          nb_fbe,
+  input  [31:0]  ctx_header0,
+  input  [31:0]  ctx_header1,
+  // The decision reads only the weights and min_score.
+  // verilator lint_off UNUSEDSIGNAL
+  input  [121:0] ctx_cfg0,
+  input  [121:0] ctx_cfg1,
+  // verilator lint_on UNUSEDSIGNAL
+  output         rec_push,
+  output [63:0]  rec_data,
+  output         cand_done,
+  output         cand_done_set
+);
+
+  // Collect the results of each set
+  reg [1:0]  have15;
+  reg [1:0]  have30;
+  reg [1:0]  have_nb;
+  reg [1:0]  flag15;
+  reg [1:0]  flag30;
+  reg [17:0] bin15;
+  reg [17:0] bin30;
+  reg [9:0]  nb_flags;
+  reg        older;
+
+  wire [1:0] arrive15 = {p15_done & p15_set, p15_done & ~p15_set};
+  wire [1:0] arrive30 = {p30_done & p30_set, p30_done & ~p30_set};
+  wire [1:0] arrive_nb = {nb_done & nb_set, nb_done & ~nb_set};
+  wire [1:0] arrive = arrive15 | arrive30 | arrive_nb;
+  wire [1:0] pending = have15 | have30 | have_nb;
+  wire [1:0] complete = have15 & have30 & have_nb;
+  wire       decide = complete[older];
+  wire [1:0] decided = {decide & older, decide & ~older};
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      have15 <= 2'b00;
+      have30 <= 2'b00;
+      have_nb <= 2'b00;
+    end else begin
+      have15 <= (have15 & ~decided) | arrive15;
+      have30 <= (have30 & ~decided) | arrive30;
+      have_nb <= (have_nb & ~decided) | arrive_nb;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (p15_done) begin
+      flag15[p15_set] <= p15_flag;
+      bin15[9*p15_set +: 9] <= p15_bin;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (p30_done) begin
+      flag30[p30_set] <= p30_flag;
+      bin30[9*p30_set +: 9] <= p30_bin;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (nb_done)
+      nb_flags[5*nb_set +: 5] <= {nb_fw, nb_fnb, nb_fcm, nb_ffc, nb_fbe};
+  end
+
+  // Follow the candidate order. Sets take turns, and a set that receives
+  // results while the other one has none pending is the older one.
+  always @(posedge core_clk) begin
+    if (core_rst)
+      older <= 1'b0;
+    else if (decide)
+      older <= ~older;
+    else if (~pending[older] & ~arrive[older] & (pending[~older] | arrive[~older]))
+      older <= ~older;
+  end
+
+  // Select the outcomes and weights of the older set
+  wire [55:0]  weights = older ? ctx_cfg1[111:56] : ctx_cfg0[111:56];
+  wire [7:0]   w15 = weights[7:0];
+  wire [7:0]   w30 = weights[15:8];
+  wire [7:0]   w_wcdma = weights[23:16];
+  wire [7:0]   w_gsm = weights[31:24];
+  wire [7:0]   w_fcch = weights[39:32];
+  wire [7:0]   w_burst = weights[47:40];
+  wire [7:0]   w_nbiot = weights[55:48];
+
+  wire         f15 = flag15[older];
+  wire         f30 = flag30[older];
+  wire [4:0]   outcome = nb_flags[5*older +: 5];
+  wire         fw = outcome[4];
+  wire         fnb = outcome[3];
+  wire         fcm = outcome[2];
+  wire         ffc = outcome[1];
+  wire         fbe = outcome[0];
+
+  // Score GSM and NB-IoT, which exclude each other and the rest
+  wire [9:0]   gsm_score = {2'd0, w_gsm} + (ffc ? {2'd0, w_fcch} : 10'd0) + (fbe ? {2'd0, w_burst} : 10'd0);
+  wire [9:0]   nbiot_score = {2'd0, w_nbiot} + (f15 ? {2'd0, w15} : 10'd0);
+
+  // Rank WCDMA, 15 kHz and 30 kHz, keeping the lower code on a tie
+  wire         take15 = f15 & (~fw | (w15 > w_wcdma));
+  wire [2:0]   wide_code_first = take15 ? 3'd3 : 3'd2;
+  wire [7:0]   wide_score_first = take15 ? w15 : w_wcdma;
+  wire         wide_any_first = fw | f15;
+  wire         take30 = f30 & (~wide_any_first | (w30 > wide_score_first));
+  wire [2:0]   wide_code = take30 ? 3'd4 : wide_code_first;
+  wire [7:0]   wide_score = take30 ? w30 : wide_score_first;
+
+  reg          best_valid;
+  reg          best_any;
+  reg          best_set;
+  reg  [2:0]   best_code;
+  reg  [9:0]   best_score;
+
+  always @(posedge core_clk) begin
+    if (core_rst)
+      best_valid <= 1'b0;
+    else
+      best_valid <= decide;
+  end
+
+  always @(posedge core_clk) begin
+    if (decide) begin
+      best_set <= older;
+      best_any <= fnb | wide_any_first | f30;
+      best_code <= fnb ? (fcm ? 3'd1 : 3'd5) : wide_code;
+      best_score <= fnb ? (fcm ? gsm_score : nbiot_score) : {2'd0, wide_score};
+    end
+  end
+
+  // Apply min_score
+  wire [9:0]   min_score = best_set ? ctx_cfg1[121:112] : ctx_cfg0[121:112];
+  wire         accept = best_any & (best_score >= min_score);
+
+  reg          push;
+  reg          push_set;
+  reg  [2:0]   push_code;
+  reg  [9:0]   push_score;
+
+  always @(posedge core_clk) begin
+    if (core_rst)
+      push <= 1'b0;
+    else
+      push <= best_valid;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst)
+      push_set <= 1'b0;
+    else if (best_valid)
+      push_set <= best_set;
+  end
+
+  always @(posedge core_clk) begin
+    if (best_valid) begin
+      push_code <= accept ? best_code : 3'd0;
+      push_score <= accept ? best_score : 10'd0;
+    end
+  end
+
+  // Build the record from the held results of the pushed set
+  wire [31:0] header = push_set ? ctx_header1 : ctx_header0;
+  wire [4:0]  push_outcome = nb_flags[5*push_set +: 5];
+  wire [8:0]  offset = ((push_code == 3'd3) | (push_code == 3'd5)) ? bin15[9*push_set +: 9]
+                     : (push_code == 3'd4) ? bin30[9*push_set +: 9]
+                     : 9'd0;
+
+  assign rec_data = {header, push_code, offset, push_score, flag15[push_set], flag30[push_set], push_outcome, 3'b000};
+  assign rec_push = push;
+  assign cand_done = push;
+  assign cand_done_set = push_set;
+
+endmodule
