@@ -29,7 +29,7 @@ module ratid_decimator #(
 
   // Output m takes part p of block m-p, with h[8p+7-k] on sample k. Parts 3
   // and 2 are parts 0 and 1 of the reversed block, so each block runs
-  // through the same two sums twice: straight as it completes, reversed
+  // through the same two sums twice, straight as it completes and reversed
   // from the full shift register one cycle later.
   reg fold;
   reg fold_first;

@@ -128,7 +128,7 @@ module ratid_line_detector #(
   reg  [13:0]       real_magnitude;
   reg  [13:0]       imag_magnitude;
 
-  ratid_clock_gate keep_gate (
+  ratid_clock_gate u_keep_gate (
     .clk         (core_clk),
     .enable      (sums_done),
     .test_enable (scan_en),

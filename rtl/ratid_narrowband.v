@@ -7,12 +7,14 @@ module ratid_narrowband #(
   input                  scan_en,
   input                  core_rst,
   input                  rep_valid,
-  // Lanes keep the low bits of rep_index at zero, and only the narrowband
-  // thresholds are read from the contexts.
+  // The low bits of rep_index stay zero with several lanes.
   // verilator lint_off UNUSEDSIGNAL
   input  [11:0]          rep_index,
+  // verilator lint_on UNUSEDSIGNAL
   input  [16*LANES-1:0]  rep_s0,
   input                  rep_set,
+  // Only the narrowband thresholds are read from the contexts.
+  // verilator lint_off UNUSEDSIGNAL
   input  [121:0]         ctx_cfg0,
   input  [121:0]         ctx_cfg1,
   // verilator lint_on UNUSEDSIGNAL

@@ -159,7 +159,7 @@ module ratid_narrowband_tests (
   reg  [25:0]       aq_kept;
   reg  [31:0]       b_kept;
 
-  ratid_clock_gate keep_gate (
+  ratid_clock_gate u_keep_gate (
     .clk         (core_clk),
     .enable      (sums_done),
     .test_enable (scan_en),
