@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed twice before and during design work by working
+concrete cases through it. Each row gives the failing case, its severity, the
+fix in the plan or the reason for none, and the test or run that covers it.
+Runs named ``test=...`` are testbench runs (see :doc:`testbench`).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The kit's ``fakeram_256x64`` model ORs a write into the old word, so
+       the third capture into a set reads back wrong, and bits written 0 read
+       X in four-state simulation.
+     - serious
+     - Own models of both macros in ``rtl/macros/``: a write replaces the
+       word, and a read in a write cycle returns the old word.
+     - ``test=workload`` (more than two captures back to back); gate-level
+       runs of sign-off.
+   * - 2
+     - ``core_rst_n`` alone at beat 200 leaves the crossing FIFO pointers out
+       of step, so stale beats are taken as data and the next capture
+       overruns its set.
+     - serious
+     - The FIFO is reset on both sides by either reset, synchronized into
+       each clock. The capture in flight is discarded, and ``cap_ready`` is
+       low while either reset is asserted.
+     - ``test=core_reset``, ``test=cap_reset``, ``test=phases``
+   * - 3
+     - After a reset of one domain the core copies or ignores the ring
+       depending on how many loads came before, and may copy a ring that is
+       still shifting.
+     - serious
+     - A 122-bit update register that changes only on ``ring_update``. The
+       core's edge detector starts from the synchronized toggle. The core
+       copies once after its own reset and once after a ring reset.
+     - ``test=ring_reset``, ``test=core_reset`` (after one and after two
+       loads, and during a shift)
+   * - 4
+     - A configuration that arrives during candidate k changes its weights
+       after its windows were scored, and the header of k is overwritten by
+       capture k+2 before record k is built.
+     - serious
+     - Two candidate contexts (header and configuration snapshot) latched at
+       P0 and indexed by bin set.
+     - ``test=config``; header check on every record in every run
+   * - 5
+     - A ``res_ready`` stall of over 2,300 cycles delays a start, and at two
+       lanes the lag is never made up, so every later result is late.
+     - serious
+     - The last beat of a capture is accepted only when the capture can
+       start within 300 cycles.
+     - ``test=backpressure``
+   * - 6
+     - Registers behind a closed clock gate miss the synchronous reset, so a
+       held record stays offered through ``core_rst_n``.
+     - moderate
+     - The clock-gate wrapper ORs the domain's reset into its enable.
+     - ``test=core_reset`` (reset during a held handshake); four-state
+       simulation after reset
+   * - 7
+     - The last 30 kHz bin update and the first scoring read can need the
+       same read port near P0 + 1,796.
+     - moderate
+     - Each numerology's scoring starts from a flag raised after its last
+       bin write.
+     - Every record against the model in all runs
+   * - 8
+     - The first floorplan regions could not hold their macros.
+     - serious
+     - Capture banks along the left arm against the notch, bin memories in
+       one row along the bottom, scorer and queue below the notch, channels
+       either 14 um wide with rows or free of cells.
+     - Placement run and the floorplan check in CI
+   * - 9
+     - The macro clock advance of about 40 ps shrinks to about 22 ps at FF
+       while the macros' 50 ps hold does not, and 28 macro clock pins had
+       been counted as 18.
+     - moderate
+     - The advance is sized at FF, and the hold-buffer budget counts one
+       buffer for each macro input, about 4.7% of standard-cell area.
+     - Routed timing at FF and the hold-buffer share
+   * - 10
+     - One stage for the scorer's squares of 24-bit sums and its threshold
+       product cannot close at 904.2 ps at SS.
+     - moderate
+     - Sums are narrowed to 16 bits first, and wide products take two or
+       three stages.
+     - Placed timing at SS
+   * - 11
+     - Clock insertion from the notch corner to the far corner is 315 to
+       360 ps with RVT clock cells and the platform's wire estimate, against
+       the limit of 350 ps.
+     - moderate
+     - LVT clock buffers and M5 resistance for clock wires in the tree
+       script.
+     - Insertion delay and skew on each routed run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 12
+     - After ``core_rst_n`` alone the ingest restarts its beat count while
+       the source, which was not reset and cannot tell a reset from
+       backpressure, continues with beat 300. Every later capture would
+       join the tail of one carrier to the head of the next.
+     - serious
+     - The beat count is reset only by ``cap_rst_n``, which resets the
+       source too. After ``core_rst_n`` alone the rest of the interrupted
+       capture is accepted and dropped, so framing is kept without a new
+       port.
+     - ``test=core_reset`` (source continues with the held beat),
+       ``test=phases``
+   * - 13
+     - ``cap_rst_n`` alone after an odd number of captures returns the write
+       set to A while the replay expects B, so the port hangs or records
+       come out of order.
+     - serious
+     - The write-set selector and the complete-capture flags are reset only
+       by ``core_rst_n``. ``cap_rst_n`` restarts the capture in flight in
+       the same set.
+     - ``test=cap_reset`` (after an odd and an even number of captures)
+   * - 14
+     - The 450 ps result output budget, counted from the clock pin, leaves
+       62 ps after a 350 ps clock tree.
+     - none
+     - No change. Port budgets are counted from the mean clock arrival at
+       the registers, as the specification and the integration notes state,
+       and the parent balances its clock to that arrival. An early branch
+       for the port registers would also break the limit of 30 ps between
+       port registers and the mean arrival.
+     - Output timing in sign-off, per mode and corner
+   * - 15
+     - Reset assertion reaches the synchronous resets untimed, so some bits
+       of a held record clear one cycle before ``res_valid`` falls.
+     - moderate
+     - Each reset synchronizer is followed by one ordinary register that
+       drives the synchronous resets, so the assertion is a timed path. The
+       minimum reset lengths include this cycle.
+     - Timing of the reset nets in sign-off; ``test=core_reset``
+   * - 16
+     - After an odd number of updates a ring reset flips the toggle and the
+       core copies the defaults at once, while after an even number it keeps
+       the loaded values.
+     - moderate
+     - While the ring reset, synchronized into the core, is active, toggle
+       edges are ignored. The toggle synchronizer has three stages, so the
+       reset is seen first. After release the edge detector reloads and the
+       defaults are copied once.
+     - ``test=ring_reset`` (after one and after two loads)
