@@ -12,9 +12,10 @@ correlations into timing bins in the bin memories, scores them and sends one
 
 The sustained rate is one candidate per 2,048 ``core_clk`` cycles, 540,000
 per second. This equals the capture port at full rate, since 512 ``cap_clk``
-cycles are 2,048 ``core_clk`` cycles. With two correlator lanes the replay
-of one capture also takes 2,048 cycles, so in steady state the processing
-path never idles and ``cap_ready`` never falls.
+cycles are 2,048 ``core_clk`` cycles. The engine is built with four
+correlator lanes, so the replay of one capture takes 1,024 cycles. At full
+port rate the detectors work half of the time, ``cap_ready`` never falls,
+and a record leaves about 1,080 cycles after its capture's last beat.
 
 The block is one flat level, ``ratid``. Its sign-off configuration is
 ``signoff/ratid.toml`` with the specification's limits in
@@ -172,7 +173,24 @@ Units
      - Clock muxes, clock gates and reset synchronizers.
 
 ``LANES`` is 2 or 4. The RTL supports both, because a buffer word and a bin
-both hold four samples.
+both hold four samples. It was set from the cell count of the first
+synthesis, to come nearest the planned 50,000 placed cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - cells after synthesis
+     - placed cells, taps included
+   * - 2
+     - 27,750
+     - 34,686 after global placement, before clock tree and repair
+   * - 4
+     - 32,071
+     - see ``runs/``
+
+Both counts come from the same synthesis script and constraints. Four lanes
+are used.
 
 Bin placement
 ~~~~~~~~~~~~~
@@ -186,41 +204,53 @@ Schedule of one candidate
 -------------------------
 
 Processing starts at P0, a few core cycles after the capture's last word is
-written, or when the previous replay ends, whichever is later. At two lanes:
+written, or when the previous replay ends, whichever is later. At four
+lanes:
 
 .. list-table::
    :header-rows: 1
 
    * - event
      - core cycle
+   * - first replay output
+     - P0 + 3
    * - 15 kHz products end (n = 3,071)
-     - P0 + 1,536
+     - P0 + 771
    * - 30 kHz products end (n = 3,583)
-     - P0 + 1,792
+     - P0 + 899
    * - s0 ends, last decimated output
-     - P0 + 2,048 to P0 + 2,060
-   * - 15 kHz scoring (274 windows, 17 wrap reads)
-     - P0 + 1,540 to P0 + 1,840
-   * - 30 kHz scoring (137 windows, 8 wrap reads)
-     - P0 + 1,796 to P0 + 1,950
+     - P0 + 1,027 to P0 + 1,029
+   * - 30 kHz scoring (137 windows, reads of entering and leaving bins)
+     - P0 + 900 to P0 + 1,051
+   * - 15 kHz scoring (274 windows, reads of entering and leaving bins)
+     - P0 + 772 to P0 + 1,068
+   * - narrowband tests done
+     - P0 + 1,050
    * - decision and record in the queue
-     - by P0 + 2,090
+     - P0 + 1,071
 
-The result leaves about 2,100 cycles after the last beat, against the limit
-of 2,400. The next capture starts at P0 + 2,048 in the other bin set. Each
+The result leaves about 1,080 cycles after the last beat, against the limit
+of 2,400. At full port rate the next capture starts at P0 + 2,048 in the
+other bin set. After a stall, candidates can start back to back at
+P0 + 1,024, while the previous candidate is still being scored. Each
 numerology's scoring starts from a flag raised after its last bin write,
 because the last 30 kHz update and the first scoring read can need the same
 read port.
 
-At two lanes a late start is never made up while the source sends at full
-rate. The ingest therefore holds the last beat of a capture until that
-capture can start within 300 cycles. After a long ``res_ready`` stall this
-slows the port, instead of pushing every later result past 2,400 cycles. In
-steady state it costs nothing, because the replay ahead ends a few cycles
-after the last beat. Capture k+2 begins to fill set A while s0 still reads
-the tail of capture k there. A write to a set is allowed only below the
-lowest word that its readers still need, and a read wins a bank over a write
-in the same cycle. The crossing FIFO absorbs the few cycles of overlap.
+The ingest holds the last beat of a capture until that capture can start
+within 300 cycles. At two lanes a late start would never be made up while
+the source sends at full rate, and every result after a long ``res_ready``
+stall would miss the 2,400-cycle limit. The hold slows the port instead. At
+four lanes the replay is twice as fast as the port, so a backlog drains by
+1,024 cycles per candidate, and the hold matters only right after a stall.
+In steady state it costs nothing.
+
+A write to a capture set is allowed only below the lowest word that its
+replay still needs, and a read wins a bank over a write in the same cycle.
+At four lanes the three streams read three of the four banks in every
+cycle, so after a late start a write into the set being replayed can wait
+until the later streams end, and ``cap_ready`` may fall for a while. The
+crossing FIFO absorbs short overlaps.
 
 Unit boundaries
 ---------------

@@ -1,7 +1,7 @@
 // RAT identification engine
 
 module ratid #(
-  parameter LANES = 2
+  parameter LANES = 4
 ) (
   input          core_clk,
   input          cap_clk,
