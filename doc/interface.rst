@@ -324,8 +324,9 @@ minimum length has no defined effect.
        toggle, and copies the defaults once after release.
 
 A port never accepts a transfer while the logic behind it is in reset:
-``cap_ready`` is low while either ``cap_rst_n`` or ``core_rst_n`` is
-asserted, and ``res_valid`` is low while ``core_rst_n`` is asserted.
+``cap_ready`` is low while the synchronized ``cap_rst_n`` or ``core_rst_n``
+is active, and ``res_valid`` is low while the synchronized ``core_rst_n`` is
+active.
 A reset reaches the logic of a domain two to three cycles of its clock
 after the pin. ``cap_ready`` falls at the ``cap_clk`` edge at which the
 synchronized reset becomes active. A beat transferred at that edge or before

@@ -1,0 +1,242 @@
+Testbench
+=========
+
+The testbench ``ratid_tb`` drives the engine only through its ports. It sends
+the reference model's captures on the capture port, loads configurations
+through the ring and compares every record with the model's expected record
+for the configuration that was in force. It is self-checking: each run ends
+with the line ``BENCH PASS``, or prints ``BENCH FAIL`` with the reason at the
+first faults and stops after five.
+
+Organisation
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - content
+   * - ``tb/ratid_tb.sv``
+     - Top: clocks, the engine as ``dut``, resets and the sequence of each run.
+   * - ``tb/ratid_capture_source.sv``
+     - Capture source, with optional random gaps. It holds ``cap_valid`` and
+       the beat until the beat is taken, and drives noise on ``cap_data`` in
+       gaps and on ``cap_header`` after beat 0.
+   * - ``tb/ratid_ring_driver.sv``
+     - Ring driver. It shifts a 256-bit image bit 0 first and then pulses
+       ``ring_update`` once, keeps a model of ``ring_sr`` and compares
+       ``ring_dout`` with it at every ``ring_clk`` edge.
+   * - ``tb/ratid_result_checker.sv``
+     - Result checker. It drives ``res_ready`` (high, in random bursts or held
+       low), checks every record and measures latency.
+   * - ``tb/ratid_bench_pkg.sv``
+     - Case sizes from ``tests/cases/cases.svh``, the queue of expected
+       records, the configuration timeline and the fault count.
+
+The bench reads ``captures.hex``, ``headers.hex``, ``configs.hex`` and
+``expected.hex`` from ``tests/cases/`` relative to the project root, so you
+must start it from there. It uses no DPI, overrides no parameter, writes no
+file and reads only the ports of ``dut``.
+
+Running
+-------
+
+Build once and run each plusarg set from the project root::
+
+   verilator --binary --timing -Wno-fatal -j 3 -Irtl -Itests/cases \
+     --top-module ratid_tb --Mdir build/tb/obj -o ratid_sim \
+     tb/*.sv tb/models/*.v rtl/*.v rtl/macros/*.v
+   build/tb/obj/ratid_sim +test=stalls +seed=2 +period_ns=0.9042
+
+``+test`` names the run and ``+seed`` seeds the bench's own random
+generator, so a run draws the same traffic in every simulator.
+``+period_ns`` sets the ``core_clk`` period (default 0.9042). The bench also
+runs in the four-state simulator with the same files and plusargs.
+
+Clocks and inputs
+-----------------
+
+``core_clk`` and ``cap_clk`` come from one process, so their rising edges
+fall in the same time step and ``cap_clk`` is exactly four core periods.
+``ring_clk`` runs at 20 ns with its first edge at 7.319 ns, which never
+meets a core edge. ``scan_clk`` runs at 10 ns, and ``scan_mode``,
+``scan_en`` and ``scan_in`` are held at 0. Inputs change on the clock edge
+after the engine has sampled them. Reset pins change 0.3 core periods after
+a core edge, in a chosen core cycle of the capture cycle, and never on a
+clock edge.
+
+Every run except ``all_resets`` starts by asserting all three resets for 98
+core cycles (long enough for four ``ring_clk`` cycles). The checks that
+concern outputs during a reset start only after this first reset, because
+the engine's state is unknown before it.
+
+Checks
+------
+
+Each capture whose 512 beats are all taken adds an expected record to a
+queue, with the capture's header and the core cycle at which beat 511 was
+taken. A capture interrupted by ``cap_rst_n`` adds nothing. A capture in
+flight when ``core_rst_n`` is asserted adds nothing either, although the
+source sends its remaining beats. At ``core_rst_n`` the queue is emptied and
+the sequence count restarts.
+
+A beat counts as taken at a ``cap_clk`` edge at which ``cap_valid`` and
+``cap_ready`` are high and neither ``cap_rst_n`` nor ``core_rst_n`` is low.
+This follows the rule that no beat is taken at or after the first edge at
+which a reset is seen.
+
+Every record taken must equal the next expected record in bits 63:3, with
+its header from beat 0 and its sequence bits equal to the count of records
+since ``core_rst_n``, modulo 8. A record with nothing outstanding is an
+error, and so is an expected record still missing 12,000 core cycles after
+the source has finished.
+
+Configuration
+~~~~~~~~~~~~~
+
+The bench keeps a timeline of configuration events: each ``ring_clk`` edge
+that takes ``ring_update``, and each release of ``ring_rst_n`` (which brings
+back configuration 0). A candidate starts (P0) at or after the cycle in which
+its beat 511 was taken, at most 330 core cycles later, and at least 1,024
+cycles before its record. Every configuration in force at some point of that
+window is allowed, where a configuration stays possible for 42 cycles after
+the next event. The record must equal the expected record of one allowed
+configuration. Once a record has matched a later event, no record may match
+an earlier one. Records that start near a load are printed with all the
+configurations they were allowed.
+
+Some captures give the same record under every configuration (in the
+current cases 10, 11 and 12: noise, zeros and full-scale noise). The runs
+that test configurations therefore feed only captures whose records differ
+between configurations.
+
+Port rules
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - rule
+     - check
+   * - Record held
+     - While ``res_ready`` is low, ``res_valid`` stays high and ``res_data``
+       does not change.
+   * - Outputs known
+     - ``cap_ready`` and ``res_valid`` are never X after the first reset, and
+       ``res_data`` never while ``res_valid`` is high.
+   * - ``cap_ready`` in reset
+     - Low after every ``cap_clk`` edge at which either reset pin was low.
+   * - ``cap_ready`` after reset
+     - High again within four ``cap_clk`` cycles of the later release, seen
+       at the fifth edge at the latest.
+   * - ``res_valid`` in reset
+     - Low from the third ``core_clk`` edge of ``core_rst_n``, which allows
+       for the extra register after the synchronizer.
+   * - Outstanding captures
+     - At most four captures taken whole and not yet reported.
+   * - Latency
+     - At most 2,400 core cycles from the edge that took beat 511 to the edge
+       at which ``res_valid`` rose with the record. This is checked for every
+       record during whose whole latency ``res_ready`` stayed high.
+   * - Ring
+     - ``ring_dout`` equals the last bit of the modelled ring at every edge.
+   * - Capture port stuck
+     - A beat not taken for 6,000 ``cap_clk`` cycles is an error.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - plusargs
+     - what happens
+   * - ``+test=workload``
+     - Twelve captures at full rate with ``res_ready`` high. ``cap_ready``
+       must stay high from the first beat. Prints ``FIGURE
+       candidates_per_second`` (records after the first over the core cycles
+       between the first and the last, times 1,105.92e6) and ``FIGURE
+       latency_cycles`` (the largest latency), and fails below 540,000 or
+       above 2,400.
+   * - ``+test=stalls +seed=1``, ``+seed=2``
+     - All captures in random order with random gaps (15% of beats), random
+       ``res_ready`` bursts and random configuration loads.
+   * - ``+test=config``
+     - Six loads of configurations 1 to 3 during traffic, three back to back
+       with each update on the next image's first shift, three after random
+       pauses, so that the updates land at different points of the
+       candidates.
+   * - ``+test=core_reset``
+     - ``core_rst_n`` for 8 ``cap_clk`` cycles at beat 200 after one load, at
+       beat 200 after two more loads, and during a held record (the record is
+       lost and ``res_valid`` must fall). The source keeps its framing, and
+       the records after each reset follow the last load and restart the
+       sequence at 0.
+   * - ``+test=cap_reset``
+     - ``cap_rst_n`` for 8 ``cap_clk`` cycles at beat 200 after one and after
+       two completed captures, and three core cycles after a beat 511, while
+       that capture waits for the replay ahead. The source restarts with a
+       new capture, and every other record must arrive in order.
+   * - ``+test=ring_reset``
+     - ``ring_rst_n`` for 4 ``ring_clk`` cycles after one load, for 5 us after
+       two loads while captures continue, and during a shift at bit 100.
+       Candidates that start during a reset use the configuration loaded
+       before it, and later ones configuration 0.
+   * - ``+test=all_resets +seed=3``
+     - Random inputs on every port from the unknown start for a random time,
+       then all three resets together at their minimum lengths, then four
+       captures with gaps, stalls and one load.
+   * - ``+test=backpressure``
+     - ``res_ready`` low for 6,500 core cycles at full source rate. The engine
+       must offer a record without ``res_ready`` and stop the capture port.
+       After the stall no record is lost and all new ones meet the latency.
+   * - ``+test=phases``
+     - For each of the four core cycles of a capture cycle: ``core_rst_n`` at
+       beat 200 and a whole capture, ``cap_rst_n`` at beat 200 and a whole
+       capture, and ``ring_rst_n``. Each reset is released in another core
+       cycle of the capture cycle than it was asserted in, so every release
+       phase is covered too.
+
+In every reset case the source keeps ``cap_valid`` high and the checker keeps
+``res_ready`` high across the release, so the first access happens in the
+first cycle that the port allows.
+
+Coverage of the design review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - finding
+     - runs
+   * - 1
+     - ``workload`` and every run with more than two captures, which rewrite
+       each capture set.
+   * - 2
+     - ``core_reset``, ``cap_reset`` and ``phases``.
+   * - 3
+     - ``ring_reset`` and ``core_reset`` (after one and after two loads, and
+       during a shift).
+   * - 4
+     - ``config``, ``stalls``, and the header check on every record.
+   * - 5
+     - ``backpressure``.
+   * - 6
+     - ``core_reset`` (reset during a held record) and the four-state runs.
+   * - 7
+     - Every record in every run.
+   * - 12
+     - ``core_reset`` and ``phases``.
+   * - 13
+     - ``cap_reset``.
+   * - 15
+     - ``core_reset`` (``res_valid`` in reset).
+   * - 16
+     - ``ring_reset``.
+
+Findings 8 to 11 and 14 concern the layout and timing and are covered by the
+flow's checks, not by the testbench.
