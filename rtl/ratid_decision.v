@@ -37,9 +37,12 @@ module ratid_decision (
   reg [1:0]  have_nb;
   reg [1:0]  flag15;
   reg [1:0]  flag30;
-  reg [17:0] bin15;
-  reg [17:0] bin30;
-  reg [9:0]  nb_flags;
+  reg [8:0]  bin15_0;
+  reg [8:0]  bin15_1;
+  reg [8:0]  bin30_0;
+  reg [8:0]  bin30_1;
+  reg [4:0]  nb_flags0;
+  reg [4:0]  nb_flags1;
   reg        older;
 
   wire [1:0] arrive15 = {p15_done & p15_set, p15_done & ~p15_set};
@@ -66,20 +69,31 @@ module ratid_decision (
   always @(posedge core_clk) begin
     if (p15_done) begin
       flag15[p15_set] <= p15_flag;
-      bin15[9*p15_set +: 9] <= p15_bin;
+      if (p15_set)
+        bin15_1 <= p15_bin;
+      else
+        bin15_0 <= p15_bin;
     end
   end
 
   always @(posedge core_clk) begin
     if (p30_done) begin
       flag30[p30_set] <= p30_flag;
-      bin30[9*p30_set +: 9] <= p30_bin;
+      if (p30_set)
+        bin30_1 <= p30_bin;
+      else
+        bin30_0 <= p30_bin;
     end
   end
 
   always @(posedge core_clk) begin
-    if (nb_done)
-      nb_flags[5*nb_set +: 5] <= {nb_fw, nb_fnb, nb_fcm, nb_ffc, nb_fbe};
+    if (nb_done & nb_set)
+      nb_flags1 <= {nb_fw, nb_fnb, nb_fcm, nb_ffc, nb_fbe};
+  end
+
+  always @(posedge core_clk) begin
+    if (nb_done & ~nb_set)
+      nb_flags0 <= {nb_fw, nb_fnb, nb_fcm, nb_ffc, nb_fbe};
   end
 
   // Follow the candidate order. Sets take turns, and a set that receives
@@ -105,7 +119,7 @@ module ratid_decision (
 
   wire         f15 = flag15[older];
   wire         f30 = flag30[older];
-  wire [4:0]   outcome = nb_flags[5*older +: 5];
+  wire [4:0]   outcome = older ? nb_flags1 : nb_flags0;
   wire         fw = outcome[4];
   wire         fnb = outcome[3];
   wire         fcm = outcome[2];
@@ -179,9 +193,11 @@ module ratid_decision (
 
   // Build the record from the held results of the pushed set
   wire [31:0] header = push_set ? ctx_header1 : ctx_header0;
-  wire [4:0]  push_outcome = nb_flags[5*push_set +: 5];
-  wire [8:0]  offset = ((push_code == 3'd3) | (push_code == 3'd5)) ? bin15[9*push_set +: 9]
-                     : (push_code == 3'd4) ? bin30[9*push_set +: 9]
+  wire [4:0]  push_outcome = push_set ? nb_flags1 : nb_flags0;
+  wire [8:0]  push_bin15 = push_set ? bin15_1 : bin15_0;
+  wire [8:0]  push_bin30 = push_set ? bin30_1 : bin30_0;
+  wire [8:0]  offset = ((push_code == 3'd3) | (push_code == 3'd5)) ? push_bin15
+                     : (push_code == 3'd4) ? push_bin30
                      : 9'd0;
 
   assign rec_data = {header, push_code, offset, push_score, flag15[push_set], flag30[push_set], push_outcome, 3'b000};
