@@ -1,0 +1,155 @@
+Sign-off checks
+===============
+
+The sign-off run judges timing, power, layout and the testbench. Three short
+checks of the project cover what it does not measure: the layout targets of
+the routed design, a scan shift through every chain of the final netlist,
+and a four-state check of the RTL after reset. Each prints its progress,
+ends with a ``PASS`` or ``FAIL`` line with its figures, and exits non-zero
+on a miss or on anything that it cannot read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - command
+     - checks
+     - reads
+   * - ``make targets``
+     - SLVT share, clock skew and insertion delay, hold-buffer area,
+       utilization over the L
+     - the routed DEF, Liberty of every corner, SPEF if given,
+       ``constraints/ratid_func.sdc``, the synthesized netlist
+   * - ``make scan-sim``
+     - every chain shifts a pseudo-random sequence with its own length and
+       polarity
+     - the final netlist (``6_final.v``)
+   * - ``make scan-sim-placed``
+     - the same on the netlist that placement writes after stitching
+     - ``build/ratid/placed.def``
+   * - ``make xcheck``
+     - no unknown control output after reset, no unknown record while
+       ``res_valid`` is high
+     - the RTL, the macro models and ``tests/cases``
+
+The targets are in ``scripts/checks.mk``, which the Makefile includes. The
+simulator commands that they use are in ``tools/tools.mk``.
+
+Layout targets
+--------------
+
+``scripts/check_targets.tcl`` reads the layout and starts one timing session
+for each corner (SS, TT and FF, each with the LVT, RVT and SLVT libraries
+and the macros' typical view). A session reads the SPEF of its corner when
+``TARGETS_SPEF_DIR`` holds ``SS.spef``, ``TT.spef`` and ``FF.spef``. Without
+it, parasitics are extracted from the routes, or estimated from placement on
+an unrouted DEF. Clocks are propagated and the derates are set to 1, so that
+the skew is that of the tree alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - target
+     - limit
+     - measured as
+   * - SLVT share
+     - 28%
+     - cells whose master ends in ``_SL``, over all standard cells. Tap,
+       fill and decap cells are left out.
+   * - clock skew
+     - 80 ps
+     - spread of the latest arrival over the register clock pins of each of
+       ``core_clk``, ``cap_clk`` and ``ring_clk``, at each corner
+   * - insertion delay
+     - 350 ps
+     - latest arrival at a register clock pin from the clock port, for each
+       domain and corner
+   * - hold buffers
+     - under 10%
+     - area of the cells named ``holdN`` by hold repair, and of any prefix
+       that a script in ``flow/`` gives with ``-buffer_name``, over the
+       standard-cell area
+   * - utilization
+     - reported
+     - standard cells, taps and macros over the L (core area less the
+       notch), and the synthesized cell area over the same L
+
+Macro clock pins are listed apart, with their arrival range and their
+advance on the registers' mean, because the macros are clocked early on
+purpose. The table goes to ``build/ratid/targets/targets.txt``. You can
+point the script at another layout with ``TARGETS_DEF`` and at another
+output folder with ``TARGETS_OUT``.
+
+Scan shift simulation
+---------------------
+
+``tests/scan/trace_chains.py`` follows each chain from ``scan_in[i]``
+through SI and QN pins, lockup latches, buffers and inverters to
+``scan_out[i]``. It fails on a broken chain, on a flop reached twice, and on
+a scan flop that no chain holds. Its description (length, lockup latches,
+inverters and polarity of each chain) is written to ``chains.txt`` beside
+the log.
+
+The testbench ``tests/scan/scan_shift_tb.v`` holds ``scan_mode`` and
+``scan_en`` high and runs every clock, with random functional inputs. It
+shifts twice the longest chain's length into every ``scan_in`` and checks
+each ``scan_out`` against the same bits, delayed by that chain's length and
+inverted where the chain inverts. A lockup latch adds no cycle.
+
+The kit's cell models have no delays, so a flop on a deeper clock branch
+would take its neighbour's new value at the same edge.
+``tests/scan/cell_models.py`` therefore writes a run-time copy of the models
+for all three flavours with 50 ps from clock to output on every flop. The
+memories use the project's models from ``rtl/macros/``.
+
+``make scan-sim`` reads ``6_final.v``. To check a netlist of your own, give
+``SCAN_NETLIST=PATH``.
+
+Four-state reset check
+----------------------
+
+``tests/xcheck/xcheck_tb.sv`` starts the RTL with every register unknown and
+every input unknown, except ``scan_mode`` and ``scan_en``, which stay low.
+It asserts all three resets together for their minimum lengths (8
+``cap_clk`` cycles for ``core_rst_n`` and ``cap_rst_n``, 4 ``ring_clk``
+cycles for ``ring_rst_n``) and then offers capture 0 of ``tests/cases`` at
+full rate, with random ``res_ready`` and random ring traffic.
+
+Each output is checked once a cycle from the second rising edge of its clock
+after the reset pins fall. At the first edge the synchronizer's retiming
+register sets the synchronized reset, and at the second the port registers
+take it, which is the edge at which ``cap_ready`` falls. From then on
+``cap_ready``, ``res_valid``, ``ring_dout`` and ``scan_out`` must never be
+unknown, ``cap_ready`` and ``res_valid`` must stay low while the resets
+are asserted, and ``res_data`` must be known while ``res_valid`` is high.
+The run passes once the record of the capture has been taken.
+
+To run it on another copy of the RTL, give ``XCHECK_RTL`` the list of its
+files, and ``XCHECK_SEED`` for another seed.
+
+Seen to fail
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - check
+     - bad input
+     - result
+   * - targets
+     - the placed DEF with every second RVT cell changed to SLVT
+     - SLVT share 40.9%, FAIL
+   * - chain trace
+     - the placed netlist with the SI pin of chain 5's last flop tied low
+     - chain 5 broken after 327 flops
+   * - scan shift
+     - the placed netlist with the SE pin of chain 5's last flop tied low
+     - 321 of 658 bits wrong on chain 5
+   * - xcheck
+     - a copy of the RTL whose result queue ``head_valid`` has no reset
+     - ``res_valid`` unknown in every checked cycle
+
+Before the clock tree is built, the skew and insertion rows fail by design,
+because the clock nets are still unbuffered.

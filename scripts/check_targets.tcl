@@ -1,0 +1,304 @@
+# Layout targets of ratid
+# Seen to fail on the placed DEF with every second RVT cell made SLVT (SLVT share 40.9% against 28%).
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set results build/ratid/results/asap7/ratid/base
+set def [expr {[info exists ::env(TARGETS_DEF)] ? $::env(TARGETS_DEF) : "$results/6_final.def"}]
+set sdc [expr {[info exists ::env(TARGETS_SDC)] ? $::env(TARGETS_SDC) : "constraints/ratid_func.sdc"}]
+set synth_netlist [expr {[info exists ::env(TARGETS_SYNTH)] ? $::env(TARGETS_SYNTH) : "build/ratid/synth/ratid.v"}]
+set out_dir [expr {[info exists ::env(TARGETS_OUT)] ? $::env(TARGETS_OUT) : "build/ratid/targets"}]
+set spef_dir [expr {[info exists ::env(TARGETS_SPEF_DIR)] ? $::env(TARGETS_SPEF_DIR) : ""}]
+set corner [expr {[info exists ::env(TARGETS_CORNER)] ? $::env(TARGETS_CORNER) : ""}]
+set domains {core_clk cap_clk ring_clk}
+set corners {SS TT FF}
+
+set slvt_limit 28.0
+set skew_limit 80.0
+set insertion_limit 350.0
+set hold_limit 10.0
+
+proc stop {message} {
+  puts "targets: FAIL $message"
+  exit 1
+}
+
+foreach path [list $def $sdc] {
+  if {![file exists $path]} { stop "missing $path" }
+}
+file mkdir $out_dir
+
+# Read the cell views and the layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+
+# Clock tree of one corner
+# Each corner runs in a session of its own, because a session with several corners loaded mixes
+# their latencies on generated and divided clocks.
+if {$corner ne ""} {
+  foreach flavour {LVT RVT SLVT} {
+    foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour $corner]
+    }
+  }
+  read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+  read_def $def
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+
+  # Drop the derates
+  # The late derate would add up to 5% of the insertion delay to the spread, which the tree itself does
+  # not have.
+  foreach early_late {-early -late} {
+    set_timing_derate $early_late 1.0 -cell_delay
+    set_timing_derate $early_late 1.0 -net_delay
+  }
+
+  # Read or estimate parasitics
+  set block [ord::get_db_block]
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
+  }
+  if {$spef_dir ne ""} {
+    set spef $spef_dir/$corner.spef
+    if {![file exists $spef]} { stop "$corner: missing $spef" }
+    read_spef $spef
+    set parasitics "SPEF $spef"
+  } elseif {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set parasitics "extracted from the routes"
+  } else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+  }
+  puts "targets: $corner: parasitics $parasitics"
+
+  # Collect latest clock arrivals at register and macro clock pins
+  set macro_pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {clk rclk wclk} {
+      set found [get_pins -quiet [$inst getName]/$pin]
+      if {[llength $found]} { lappend macro_pins {*}$found }
+    }
+  }
+  set stream [open $out_dir/corner_$corner.txt w]
+  puts $stream "# Clock arrivals at $corner, parasitics $parasitics"
+  foreach clock $domains {
+    set groups [list registers [all_registers -clock $clock -clock_pins -edge_triggered]]
+    if {$clock eq "core_clk"} { lappend groups macros $macro_pins }
+    foreach {group pins} $groups {
+      set arrivals {}
+      set missing 0
+      set latest ""
+      set earliest ""
+      foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} { incr missing; continue }
+        lappend arrivals $arrival
+        if {$latest eq "" || $arrival > [lindex $latest 0]} { set latest [list $arrival [get_full_name $pin]] }
+        if {$earliest eq "" || $arrival < [lindex $earliest 0]} { set earliest [list $arrival [get_full_name $pin]] }
+      }
+      if {![llength $arrivals]} { stop "$corner: no clock arrival at the $group of $clock" }
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      puts $stream [format "%s %s %s %d %d %.1f %.1f %.1f %s %s" $corner $clock $group [llength $pins] $missing \
+        [lindex $earliest 0] [lindex $latest 0] $mean [lindex $earliest 1] [lindex $latest 1]]
+      puts [format "targets: %s: %s %s: %d pins, arrivals %.1f to %.1f ps, %d without arrival" \
+        $corner $clock $group [llength $pins] [lindex $earliest 0] [lindex $latest 0] $missing]
+    }
+  }
+  close $stream
+  exit 0
+}
+
+# Start one session for each corner
+set sessions {}
+foreach name $corners {
+  set ::env(TARGETS_CORNER) $name
+  set channel [open "|[list [info nameofexecutable] -exit -no_init -threads 1 [info script]] >& $out_dir/corner_$name.log" w]
+  lappend sessions $name $channel
+  puts "targets: started the $name session"
+}
+unset ::env(TARGETS_CORNER)
+
+read_def $def
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+puts "targets: $def"
+
+proc master_area {master} {
+  upvar #0 dbu dbu
+  expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}
+}
+
+# Count cells by kind
+# Taps, fill and decap are physical cells with no function, so they count neither in the SLVT share
+# nor in the standard-cell area. Taps do count for utilization.
+set cells 0
+set slvt_cells 0
+set cell_area 0.0
+set slvt_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+set physical 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set area [master_area $master]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match TAPCELL* $name]} {
+    set tap_area [expr {$tap_area + $area}]
+    incr physical
+  } elseif {[regexp {^(FILLER|DECAP)} $name]} {
+    incr physical
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match *_SL $name]} {
+      incr slvt_cells
+      set slvt_area [expr {$slvt_area + $area}]
+    }
+  }
+}
+if {!$cells} { stop "no standard cell in $def" }
+set slvt_share [expr {100.0 * $slvt_cells / $cells}]
+
+# Find the names that hold repair gives
+# The resizer names its hold buffers holdN. Any prefix that the flow's own scripts give with
+# -buffer_name is added, so that a hand ECO counts too.
+set prefixes {hold}
+foreach script [glob -nocomplain flow/*.tcl] {
+  set channel [open $script]
+  set text [read $channel]
+  close $channel
+  foreach {match prefix} [regexp -all -inline {\-buffer_name\s+"?([A-Za-z_]+)} $text] {
+    if {$prefix ni $prefixes} { lappend prefixes $prefix }
+  }
+}
+set hold_pattern "^([join $prefixes |])\[0-9_\]*\$"
+set hold_cells 0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+  if {[regexp $hold_pattern [$inst getName]]} {
+    incr hold_cells
+    set hold_area [expr {$hold_area + [master_area [$inst getMaster]]}]
+  }
+}
+set hold_share [expr {100.0 * $hold_area / $cell_area}]
+
+# Measure the L from the notch's placement blockage
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set notch ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} { set notch $box }
+}
+if {$notch eq ""} { stop "no notch blockage at the upper right corner" }
+set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
+set notch_area [expr {([$core xMax] - [$notch xMin]) * ([$core yMax] - [$notch yMin]) / $dbu / $dbu}]
+set l_area [expr {$core_area - $notch_area}]
+set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $l_area}]
+
+# Sum the synthesized netlist's cells
+if {![file exists $synth_netlist]} { stop "missing $synth_netlist" }
+set channel [open $synth_netlist]
+set synth_area 0.0
+set synth_cells 0
+set unknown {}
+while {[gets $channel line] >= 0} {
+  if {![regexp {^\s*([A-Za-z]\w*_ASAP7_75t_\w+|fakeram_\w+|fakeregfile_\w+)\s} $line -> name]} continue
+  set master [$db findMaster $name]
+  if {$master eq "NULL"} { lappend unknown $name; continue }
+  set synth_area [expr {$synth_area + [master_area $master]}]
+  incr synth_cells
+}
+close $channel
+if {[llength $unknown] || !$synth_cells} { stop "synthesized netlist: $synth_cells cells, unknown masters [lsort -unique $unknown]" }
+set start_utilization [expr {100.0 * $synth_area / $l_area}]
+
+# Gather the corner sessions
+set failed_sessions {}
+foreach {name channel} $sessions {
+  if {[catch {close $channel}]} { lappend failed_sessions $name }
+  set log [open $out_dir/corner_$name.log]
+  foreach line [split [read $log] \n] {
+    if {[string match "targets:*" $line]} { puts $line }
+  }
+  close $log
+}
+if {[llength $failed_sessions]} { stop "corner sessions failed: $failed_sessions" }
+set arrivals {}
+foreach name $corners {
+  set channel [open $out_dir/corner_$name.txt]
+  while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line]} continue
+    lassign $line row_corner clock group count missing earliest latest mean
+    dict set arrivals $row_corner $clock $group [list $count $missing $earliest $latest $mean]
+  }
+  close $channel
+}
+
+# Judge and tabulate
+set failures {}
+set rows {}
+proc row {name value limit verdict} {
+  upvar #0 rows rows failures failures
+  lappend rows [format "%-40s %18s %12s  %s" $name $value $limit $verdict]
+  if {$verdict eq "FAIL"} { lappend failures $name }
+}
+proc judge {ok} { expr {$ok ? "pass" : "FAIL"} }
+
+row "SLVT share of standard cells" [format "%.1f%% (%d)" $slvt_share $slvt_cells] "<= 28%" [judge [expr {$slvt_share <= $slvt_limit}]]
+row "SLVT share of standard-cell area" [format "%.1f%%" [expr {100.0 * $slvt_area / $cell_area}]] "" "reported"
+foreach name $corners {
+  foreach clock $domains {
+    if {![dict exists $arrivals $name $clock registers]} { stop "no arrivals for $clock at $name" }
+    lassign [dict get $arrivals $name $clock registers] count missing earliest latest mean
+    set skew [expr {$latest - $earliest}]
+    row "$clock skew at $name ($count registers)" [format "%.1f ps" $skew] "<= 80 ps" [judge [expr {$skew <= $skew_limit && !$missing}]]
+    row "$clock insertion at $name" [format "%.1f ps" $latest] "<= 350 ps" [judge [expr {$latest <= $insertion_limit && !$missing}]]
+    if {$missing} { row "$clock registers without arrival at $name" $missing "0" "FAIL" }
+    if {[dict exists $arrivals $name $clock macros]} {
+      lassign [dict get $arrivals $name $clock macros] macro_count macro_missing macro_earliest macro_latest macro_mean
+      row "$clock macro pins at $name ($macro_count)" [format "%.1f to %.1f ps" $macro_earliest $macro_latest] "" "reported"
+      row "$clock macro advance at $name" [format "%.1f ps" [expr {$mean - $macro_mean}]] "" "reported"
+    }
+  }
+}
+row "hold buffers ([join $prefixes ,] prefix, $hold_cells cells)" [format "%.2f%%" $hold_share] "< 10%" [judge [expr {$hold_share < $hold_limit}]]
+row "utilization over the L" [format "%.1f%%" $utilization] "" "reported"
+row "utilization at the start (synthesized)" [format "%.1f%%" $start_utilization] "" "reported"
+
+set report [list \
+  "Layout targets of ratid" \
+  "Layout: $def" \
+  "Constraints: $sdc, clocks propagated, derates removed" \
+  "Standard cells: $cells, $physical tap, fill and decap cells left out" \
+  [format "Areas: standard cells %.1f um2, taps %.1f um2, macros %.1f um2, L %.1f um2 (core %.1f less notch %.1f)" \
+    $cell_area $tap_area $macro_area $l_area $core_area $notch_area] \
+  "Hold buffers: instance names matching $hold_pattern" \
+  "" \
+  [format "%-40s %18s %12s  %s" target value limit verdict] \
+  {*}$rows]
+set stream [open $out_dir/targets.txt w]
+puts $stream [join $report \n]
+close $stream
+puts [join $report \n]
+puts "targets: written to $out_dir/targets.txt"
+
+if {[llength $failures]} {
+  puts "targets: FAIL [llength $failures] targets missed: [join $failures {; }]"
+  exit 1
+}
+puts [format "targets: PASS SLVT %.1f%%, hold buffers %.2f%%, every skew and insertion within limits" $slvt_share $hold_share]
+exit 0
