@@ -1,0 +1,34 @@
+# Tool set of ratid
+
+THREADS ?= 6
+
+SYNTHESIS = gatesyn
+ROUTER = /usr/local/bin/laypnr
+SIMULATOR = poppy
+EQUIVALENCE = eqcheck
+
+# Synthesis: netlist and proof hints into $(1), constraints $(2), sources $(3)
+synth_command = SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(2) $(SYNTHESIS) --run-record $(1)/run.json tools/synth.tcl $(1) $(3)
+
+# Layout flow: the flow's make with the router in place of OpenROAD
+layout_command = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(RATID_ROOT)/flow/config.mk \
+  WORK_HOME=$(LAYOUT_HOME) RATID_ROOT=$(RATID_ROOT) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+# Scripts on a saved layout
+router_script = $(ROUTER) -exit -threads $(THREADS) -no_init $(1)
+
+# Equivalence check of the netlist in $(2) against the RTL $(3), working in $(1)
+equiv_command = THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3)
+
+# Simulation: file list $(1), top $(2), seed $(3)
+simulate_command = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
+
+# Sign-off checks (scripts/checks.mk)
+CHECK_THREADS ?= 3
+
+# Four-state RTL simulation: file list $(1), top $(2), seed $(3)
+xcheck_sim_command = $(SIMULATOR) sim --threads $(CHECK_THREADS) -f $(1) --top $(2) --seed $(3)
+
+# Netlist simulation without timing, top $(1), with the file list appended by the caller
+netlist_sim_command = $(SIMULATOR) sim --threads $(CHECK_THREADS) -nospecify --top $(1) -f
