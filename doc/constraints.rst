@@ -1,0 +1,188 @@
+Constraints
+===========
+
+The timing constraints of ``ratid`` are written in picoseconds and
+femtofarads, one file for each mode. ``constraints/ratid_func.sdc`` holds the
+functional mode and ``constraints/ratid_shift.sdc`` the scan shift mode. Both
+source ``constraints/ratid_common.sdc``, which gives the port drivers and
+loads, the on-chip variation and the reset exceptions. Synthesis and the
+layout flow read the functional file. Sign-off reads both.
+
+Port budgets count from the mean clock arrival at the registers, through
+``at_mean_arrival`` of the sign-off helper. Before the clock tree is built
+this is the ideal clock edge. After it, the same file names a reference pin,
+so you must source it again once the tree exists.
+
+Functional mode
+---------------
+
+``scan_mode``, ``scan_en`` and ``scan_clk`` are held low by case analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (ps)
+     - setup uncertainty (ps)
+     - hold uncertainty (ps)
+   * - ``core_clk``
+     - 904.2
+     - 25
+     - 8
+   * - ``cap_clk``
+     - 3,616.8
+     - 101.3
+     - 8
+   * - ``ring_clk``
+     - 20,000
+     - 560
+     - 8
+
+``core_clk`` and ``cap_clk`` come from separate pins with aligned edges, and
+every path between them is timed as a single-cycle path, with no exception.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay max / min (ps)
+     - output delay max / min (ps)
+   * - ``cap_data``, ``cap_header``, ``cap_valid``
+     - ``cap_clk``
+     - 1,630 / 60
+     -
+   * - ``cap_ready``
+     - ``cap_clk``
+     -
+     - 1,450 / 0
+   * - ``res_data``, ``res_valid``
+     - ``core_clk``
+     -
+     - 450 / 0
+   * - ``res_ready``
+     - ``core_clk``
+     - 400 / 20
+     -
+   * - ``ring_din``, ``ring_shift``, ``ring_update``
+     - ``ring_clk``
+     - 8,000 / 0
+     -
+   * - ``ring_dout``
+     - ``ring_clk``
+     -
+     - 8,000 / 0
+   * - ``scan_in``
+     - ``core_clk``
+     - 180 / 0
+     -
+   * - ``scan_out``
+     - ``core_clk``
+     -
+     - 180 / 0
+
+The scan ports have no function in this mode, but their paths exist and
+must be constrained. Every scan chain starts and ends on a ``core_clk``
+register (the stitch script sees to that), so the scan ports get 20% of the
+``core_clk`` period.
+
+Scan shift mode
+---------------
+
+``scan_mode`` and ``scan_en`` are held high, and the functional clock pins
+are held low because the clock muxes deselect them. ``scan_clk`` then clocks
+every register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (ps)
+     - setup uncertainty (ps)
+     - hold uncertainty (ps)
+   * - ``scan_clk``
+     - 10,000
+     - 280
+     - 8
+
+Every data port, ``scan_in`` and ``scan_out`` included, has a budget of
+2,000 ps (20% of the period) for maximum delay and 0 ps for minimum delay,
+against ``scan_clk``. The tester holds the functional inputs steady during
+shift, so the budget is generous on purpose.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - exception
+     - reason
+   * - from ``core_rst_n``, ``cap_rst_n``, ``ring_rst_n``
+     - ``set_max_delay 904.2 -ignore_clock_latency``, false path for hold
+     - The resets are asserted without a clock and released through
+       two-stage synchronizers, so only the wire to the first stages is
+       bounded.
+   * - ``ring_clk`` to ``core_clk``
+     - ``set_max_delay 904.2 -ignore_clock_latency``, false path for hold
+     - The toggle synchronizer and the 122-bit configuration copy that it
+       qualifies are the only functional paths. The copy is taken two
+       synchronizer stages after the toggle.
+   * - ``core_clk`` and ``cap_clk`` to ``ring_clk``
+     - ``set_max_delay 904.2 -ignore_clock_latency``, false path for hold
+     - Only scan chain links cross into the ring domain, through lockup
+       latches. They carry nothing in functional mode.
+
+There are no clock groups and no full false paths. Every exception has its
+reason in a comment above it.
+
+Drivers and loads
+-----------------
+
+Every input has a driving cell and every output a load. A load is taken as
+the wire to the first receiving buffer plus that buffer's input, at about
+0.17 fF/um of wire (the platform's signal wire estimate) and 0.5 fF for a
+BUFx2 or BUFx4 input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - situation
+     - driver
+     - load (fF)
+   * - capture port and its clocks
+     - The digital front end sits in the notch next to the pins, and drives
+       from strong buffers over about 20 um.
+     - ``BUFx8_ASAP7_75t_R``
+     - 4
+   * - ``res_data``, ``res_valid``, ``res_ready``
+     - The search controller is distant. Its first repeater is about 55 um
+       from the pins.
+     - ``BUFx4_ASAP7_75t_R``
+     - 10
+   * - ring, test and reset pins
+     - Ordinary routed signals, about 30 um to the first buffer.
+     - ``BUFx4_ASAP7_75t_R``
+     - 6
+
+``signoff/ratid.toml`` lists the same drivers and loads under its
+``[[timing.port]]`` entries. If you change one here, change it there too.
+
+On-chip variation
+-----------------
+
+Cell and net delays are derated by 5% early and late. The two memories,
+``fakeram_256x64`` and ``fakeregfile_128x64``, have typical views only, so
+their cell delays are derated by 10%.
+
+Checking the constraints
+------------------------
+
+``make early`` runs sign-off's early checks (constraints, exceptions and
+taps, both modes) on the placed layout. ``make floorplan-check`` reads the
+placed layout with each mode's file and fails on a name that matches
+nothing or on an unconstrained endpoint. In shift mode it accepts the
+endpoints behind clock gates, because OpenSTA passes no clock edge through
+an ICG whose test enable is held at 1. Sign-off times those registers.

@@ -1,0 +1,74 @@
+# Macro placement of ratid
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] outline.tcl]
+set outline [read_outline]
+dict with outline {}
+
+# Geometry of the groups
+# A facing pair puts an MY macro and an R0 macro around a pin channel whose rows, once the halos are
+# cut away, are still 14 um wide, so the buffers there get taps. Backs of neighbouring pairs meet
+# across a gap that the halos keep free of rows.
+set halo 1.08
+set channel [expr {14.04 + 2 * $halo}]
+set back_gap [expr {2 * $halo}]
+set x_grid 0.054
+set y_grid 2.16
+
+proc snap_down {value grid} { expr {floor($value / $grid + 1e-6) * $grid} }
+proc snap_up {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
+
+# Find macros by master
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend found [$inst getName] }
+  }
+  lsort -dictionary $found
+}
+proc master_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+set capture_banks [macros_of fakeram_256x64]
+set bin_memories [macros_of fakeregfile_128x64]
+lassign [master_size fakeram_256x64] bank_width bank_height
+lassign [master_size fakeregfile_128x64] bin_width bin_height
+puts "macros: [llength $capture_banks] capture banks, [llength $bin_memories] bin memories"
+
+# Capture banks against the top edge and the notch
+# Two blocks of facing pairs, two macros high, with sets A and B (in name order) one block each.
+set pair_width [expr {2 * $bank_width + $channel}]
+set right_edge [snap_down [expr {$notch_x - $margin - $halo}] $x_grid]
+set top_edge [snap_down [expr {$die_height - $margin - $halo}] $y_grid]
+set bottom_row [snap_down [expr {$top_edge - 2 * $bank_height}] $y_grid]
+set block_left [snap_down [expr {$right_edge - 2 * $pair_width - $back_gap}] $x_grid]
+set index 0
+foreach pair {0 1} {
+  set left_x [expr {$block_left + $pair * ($pair_width + $back_gap)}]
+  set right_x [snap_up [expr {$left_x + $bank_width + $channel}] $x_grid]
+  foreach row {0 1} {
+    set y [expr {$bottom_row + $row * $bank_height}]
+    place_macro -macro_name [lindex $capture_banks $index] -location [list $left_x $y] -orientation MY -exact
+    place_macro -macro_name [lindex $capture_banks [expr {$index + 1}]] -location [list $right_x $y] -orientation R0 -exact
+    incr index 2
+  }
+}
+
+# Bin memories along the bottom edge from the left corner
+set x [snap_up [expr {$margin + $halo}] $x_grid]
+set y [snap_up [expr {$margin + $halo}] $y_grid]
+foreach {left right} $bin_memories {
+  place_macro -macro_name $left -location [list $x $y] -orientation MY -exact
+  set x [snap_up [expr {$x + $bin_width + $channel}] $x_grid]
+  place_macro -macro_name $right -location [list $x $y] -orientation R0 -exact
+  set x [snap_up [expr {$x + $bin_width + $back_gap}] $x_grid]
+}
+
+# Fix macros
+foreach name [concat $capture_banks $bin_memories] {
+  [$block findInst $name] setPlacementStatus FIRM
+}

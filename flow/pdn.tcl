@@ -1,0 +1,40 @@
+# Power grid of ratid
+
+source [file join [file dirname [info script]] outline.tcl]
+set outline [read_outline]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Connect supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M8
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via array between M6 and M7 puts cuts closer than the spacing rule allows.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# Memory grid
+define_pdn_grid -name memories -macro -cells {fakeram_256x64 fakeregfile_128x64} -halo $::env(MACRO_ROWS_HALO_X)
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+# Block M8 over the notch while the grid is built
+# The notch's routing blockages stop at M7 so that the parent can route there. M8 is shut only until
+# the grid is built (pdn_post.tcl), to keep straps and supply pins out of the neighbouring block.
+set notch [list [expr {round([dict get $outline notch_x] * $dbu)}] [expr {round([dict get $outline notch_y] * $dbu)}] \
+  [expr {round([dict get $outline die_width] * $dbu)}] [expr {round([dict get $outline die_height] * $dbu)}]]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M8] {*}$notch

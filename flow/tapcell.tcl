@@ -1,0 +1,8 @@
+# Taps and end caps of ratid
+
+# Cut rows around the macros by their halo and tap every row piece
+tapcell -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)

@@ -1,0 +1,345 @@
+# Floorplan and scan check of ratid
+#
+# Seen to fail: on a copy of the placed DEF with u_capture_bank0 turned to R90 it printed
+# "orientation FAILED: u_capture_bank0 is R90", "macros FAILED: u_capture_bank0 overlaps
+# u_capture_bank1" and "halos FAILED", and exited with 1.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/ratid/placed.def"}]
+set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/ratid_func.sdc"}]
+set failures {}
+
+proc check {name ok detail} {
+  upvar #0 failures failures
+  if {$ok} {
+    puts "floorplan-check: $name ok ($detail)"
+  } else {
+    puts "floorplan-check: $name FAILED: $detail"
+    lappend failures $name
+  }
+}
+
+# Read views, layout and constraints
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+foreach flavour {LVT RVT SLVT} {
+  foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz \
+                 OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_def $def
+puts "floorplan-check: $def with $sdc"
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / $dbu}]
+set die_height [expr {[$die yMax] / $dbu}]
+
+# Constraints: nothing unmatched, nothing unconstrained
+with_output_to_variable sdc_messages [list read_sdc $sdc]
+set unmatched [regexp -all -inline -line {^.*(not found|matches nothing|no match|rror).*$} $sdc_messages]
+check constraints-match [expr {![llength $unmatched] && [llength [all_clocks]]}] \
+  [expr {[llength $unmatched] ? [join $unmatched "; "] : "[llength [all_clocks]] clocks, every name matched"}]
+with_output_to_variable setup_messages {
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+}
+
+# Tell whether a register's clock comes through a clock gate
+proc behind_clock_gate {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} { return 0 }
+  set net [$clock getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return 1 }
+    if {![regexp {^(BUF|INV|HB)} $master]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Drop registers behind clock gates whose test enable is held at 1
+# OpenSTA passes no clock edge through such a gate, so in shift mode their endpoints read as
+# unconstrained although sign-off times them.
+set block [ord::get_db_block]
+set left {}
+set behind_gates 0
+foreach line [split $setup_messages "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    if {[string trim $line] ne "" && ![string match "Warning: There * unconstrained endpoint*" $line]} { lappend left $line }
+    continue
+  }
+  set net "NULL"
+  set registers {}
+  set port [$block findBTerm $name]
+  if {$port ne "NULL"} {
+    set net [$port getNet]
+  } else {
+    set split [string last / $name]
+    set inst_name [string range $name 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\[ \\\[ \] \\\]} $inst_name]] }
+    if {$inst ne "NULL"} {
+      lappend registers $inst
+      set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+    }
+  }
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { lappend registers [$iterm getInst] } }
+  }
+  if {[llength [lmap register $registers { if {[behind_clock_gate $register]} { set register } else continue }]]} {
+    incr behind_gates
+    continue
+  }
+  lappend left $line
+}
+check constrained [expr {![llength $left]}] [expr {[llength $left] ? [join [lrange $left 0 9] "; "] : "check_setup clean but for $behind_gates endpoints behind open clock gates"}]
+
+# Notch from its placement blockage
+set notch ""
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} { set notch $box }
+}
+check notch-blockage [expr {$notch ne ""}] "placement blockage at the upper right corner"
+if {$notch eq ""} { puts "floorplan-check: cannot go on without the notch"; exit 1 }
+set notch_x [expr {[$notch xMin] / $dbu}]
+set notch_y [expr {[$notch yMin] / $dbu}]
+
+# Outline shape
+set aspect [expr {$die_width / $die_height}]
+set notch_width_share [expr {($die_width - $notch_x) / $die_width}]
+set notch_height_share [expr {($die_height - $notch_y) / $die_height}]
+check outline [expr {abs($aspect - 1.5) < 0.01 && abs($notch_width_share - 0.40) < 0.01 && abs($notch_height_share - 0.45) < 0.01}] \
+  [format "die %.3f x %.3f um (%.3f:1), notch %.1f%% x %.1f%%" $die_width $die_height $aspect \
+    [expr {100 * $notch_width_share}] [expr {100 * $notch_height_share}]]
+
+# Notch free of rows, cells, wires and grid, and blocked on M1 to M7
+proc within_keep_out {box keep_out} {
+  lassign $keep_out x1 y1 x2 y2
+  expr {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2}
+}
+proc overlaps {box notch} {
+  expr {[$box xMax] > [$notch xMin] && [$box xMin] < [$notch xMax] && [$box yMax] > [$notch yMin] && [$box yMin] < [$notch yMax]}
+}
+set intruders {}
+foreach row [$block getRows] {
+  if {[overlaps [$row getBBox] $notch]} { lappend intruders "row [$row getName]" }
+}
+foreach inst [$block getInsts] {
+  if {[overlaps [$inst getBBox] $notch]} { lappend intruders "cell [$inst getName]" }
+}
+foreach net [$block getNets] {
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[overlaps $box $notch]} { lappend intruders "[[$box getTechLayer] getName] of [$net getName]" }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set box [$wire getBBox]
+    if {$box ne "NULL" && [overlaps $box $notch]} { lappend intruders "wire of [$net getName]" }
+  }
+}
+check notch-empty [expr {![llength $intruders]}] [expr {[llength $intruders] ? [join [lrange $intruders 0 9] ", "] : "no row, cell, wire or grid"}]
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMin] <= [$notch xMin] && [$box yMin] <= [$notch yMin] && [$box xMax] >= [$notch xMax] && [$box yMax] >= [$notch yMax]} {
+    lappend blocked [[$box getTechLayer] getName]
+  }
+}
+set unblocked {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} { if {$layer ni $blocked} { lappend unblocked $layer } }
+check notch-blockages [expr {![llength $unblocked]}] [expr {[llength $unblocked] ? "no blockage on $unblocked" : "M1 to M7 blocked"}]
+
+# Utilization over the L at the start
+# Scan flops count at their plain twin's area and the flow's taps, port buffers and lockup latches are
+# left out, so this is the netlist that sized the outline.
+set core [$block getCoreArea]
+set margin [expr {([$core xMin] - [$die xMin]) / $dbu}]
+set core_l_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin) - ($die_width - $margin - ($notch_x - $margin)) * ($die_height - $margin - ($notch_y - $margin))}]
+set db [ord::get_db]
+set start_area 0.0
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  set placed_area [expr {$placed_area + $area}]
+  set name [$master getName]
+  if {[string match TAPCELL* $name] || [string match DLL* $name] || [regexp {^(input|output)\d+$} [$inst getName]]} continue
+  if {[regexp {^SDFHx(\d)_ASAP7_75t_(\w+)$} $name -> strength flavour]} {
+    set plain [$db findMaster "DFFHQNx${strength}_ASAP7_75t_$flavour"]
+    if {$plain ne "NULL"} { set area [expr {[$plain getWidth] * [$plain getHeight] / $dbu / $dbu}] }
+  }
+  set start_area [expr {$start_area + $area}]
+}
+set start_utilization [expr {100 * $start_area / $core_l_area}]
+check utilization [expr {$start_utilization > 51.5 && $start_utilization <= 54.5}] \
+  [format "%.1f%% at the start, %.1f%% as placed, over %.0f um2 of L" $start_utilization [expr {100 * $placed_area / $core_l_area}] $core_l_area]
+
+# Macros: orientation, grid, die, overlap and halo
+set halo [expr {round(1.08 * $dbu)}]
+set manufacturing_grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+set problems {}
+set orientation_problems {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend macros $inst
+  set name [$inst getName]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY MX R180}} { lappend orientation_problems "$name is $orient" }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend problems "$name is [$inst getPlacementStatus]" }
+  lassign [$inst getLocation] x y
+  if {$x % $manufacturing_grid || $y % $manufacturing_grid} { lappend problems "$name off the manufacturing grid" }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend problems "$name outside the core"
+  }
+  if {[overlaps $box $notch]} { lappend problems "$name in the notch" }
+}
+check orientation [expr {![llength $orientation_problems]}] [expr {[llength $orientation_problems] ? [join $orientation_problems ", "] : "[llength $macros] macros in R0, MY, MX or R180"}]
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getName] < [$second getName] && [overlaps [$first getBBox] [$second getBBox]]} {
+      lappend problems "[$first getName] overlaps [$second getName]"
+    }
+  }
+}
+check macros [expr {![llength $problems]}] [expr {[llength $problems] ? [join [lrange $problems 0 9] ", "] : "fixed, on grid, inside the core, apart"}]
+
+# Keep-out around each macro: no row within the halo
+# Global placement is not legal yet, so cells that still lie on a macro are only counted. The rows
+# decide where legalization puts them.
+set intruders {}
+set on_macros 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  set keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  foreach row [$block getRows] {
+    if {[within_keep_out [$row getBBox] $keep_out]} { lappend intruders "row [$row getName] at [$macro getName]" }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { incr on_macros }
+  }
+}
+check halos [expr {![llength $intruders]}] [expr {[llength $intruders] ? [join [lrange $intruders 0 9] ", "] : "no row within 1.08 um of a macro, $on_macros unlegalized cells on macros"}]
+
+# Pin sides
+# Capture pins and their clocks lie on the notch's inner edges, result and ring pins on the bottom
+# edge, resets and test pins on the left edge.
+set wrong {}
+set counted 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [$bterm getBBox]
+  set layers {}
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] { lappend layers [[$shape getTechLayer] getName] }
+  }
+  if {[regexp {^(cap_|core_clk$|cap_clk$)} $name] && ![string match *rst* $name]} {
+    set side [expr {([$box xMax] == [$notch xMin] && [$box yMin] >= [$notch yMin]) || ([$box yMax] == [$notch yMin] && [$box xMin] >= [$notch xMin]) ? "ok" : "off the notch edges"}]
+  } elseif {[regexp {^(res_|ring_)} $name] && $name ne "ring_rst_n"} {
+    set side [expr {[$box yMin] == [$die yMin] ? "ok" : "off the bottom edge"}]
+  } else {
+    set side [expr {[$box xMin] == [$die xMin] ? "ok" : "off the left edge"}]
+  }
+  if {$side ne "ok"} { lappend wrong "$name $side" }
+  foreach layer [lsort -unique $layers] {
+    if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > 7} { lappend wrong "$name on $layer" }
+  }
+  incr counted
+}
+check pin-sides [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join [lrange $wrong 0 9] ", "] : "$counted signal pins on their edges, on M7 or below"}]
+
+# Routing layers of the flow
+set config [read [open flow/config.mk]]
+set top_layer ""
+regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $config -> top_layer
+check routing-layers [expr {$top_layer eq "M7"}] "flow routes signals up to $top_layer"
+
+# Supplies: every cell on VDD and VSS, grid present, pins on M8
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set want [expr {[$iterm getSigType] eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $want} { lappend loose "[$inst getName]/[[$iterm getMTerm] getName]" }
+  }
+}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ![llength [$net getSWires]]} { lappend loose "$name has no grid"; continue }
+  set pin_layers {}
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach shape [$pin getBoxes] { lappend pin_layers [[$shape getTechLayer] getName] }
+    }
+  }
+  set pin_layers [lsort -unique $pin_layers]
+  if {$pin_layers ne "M8"} { lappend loose "$name pins on $pin_layers" }
+}
+check supplies [expr {![llength $loose]}] [expr {[llength $loose] ? [join [lrange $loose 0 9] ", "] : "every supply pin connected, pins on M8"}]
+
+# Scan: no plain flop left, 16 chains from scan_in to scan_out through every scan flop
+set plain {}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match SDFH* $name]} { incr scan_flops }
+  if {[regexp {^DFFHQN} $name]} { lappend plain [$inst getName] }
+}
+check scan-flops [expr {$scan_flops > 0 && ![llength $plain]}] "$scan_flops scan flops, [llength $plain] plain flops"
+set visited 0
+set broken {}
+set lengths {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set reached 0
+  while {$net ne "NULL" && $length <= $scan_flops + 16} {
+    if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "scan_out\[$chain\]"] >= 0} { set reached 1; break }
+    set next ""
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set cell [[[$iterm getInst] getMaster] getName]
+      if {($pin eq "SI" && [string match SDFH* $cell]) || ($pin eq "D" && [string match DLL* $cell])} { set next $iterm; break }
+    }
+    if {$next eq ""} break
+    set inst [$next getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr length
+      set net [[$inst findITerm QN] getNet]
+    } else {
+      set net [[$inst findITerm Q] getNet]
+    }
+  }
+  if {!$reached} { lappend broken $chain }
+  lappend lengths $length
+  incr visited $length
+}
+check scan-chains [expr {![llength $broken] && $visited == $scan_flops}] \
+  "chains of [lsort -integer -unique $lengths] flops cover $visited of $scan_flops, broken: [expr {[llength $broken] ? $broken : "none"}]"
+
+# Verdict
+if {[llength $failures]} {
+  puts "floorplan-check: FAILED [llength $failures]: $failures"
+  exit 1
+}
+puts "floorplan-check: all passed"
