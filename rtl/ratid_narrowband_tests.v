@@ -175,28 +175,30 @@ module ratid_narrowband_tests (
 
   // Step through the threshold products
   reg       running;
-  reg [3:0] step;
+  reg [4:0] step;
 
   always @(posedge core_clk) begin
     if (core_rst) begin
       running <= 1'b0;
-      step <= 4'd0;
+      step <= 5'd0;
     end else if (sums_done) begin
       running <= 1'b1;
-      step <= 4'd0;
+      step <= 5'd0;
     end else if (running) begin
-      running <= (step != 4'd14);
-      step <= step + 4'd1;
+      running <= (step != 5'd16);
+      step <= step + 5'd1;
     end
   end
 
-  // Register the controls of each step, so that the products run one cycle
-  // behind the count and no decoding sits in front of their adders
+  // Register the controls of each step. A product digit is formed one cycle
+  // after its control and added one cycle later, so that no adder has three
+  // inputs. Steps 4 and 5 leave a gap for thr_cm * a to settle before it
+  // becomes the operand of the second product.
   wire [1:0]  test = step[3:2];
   wire [7:0]  test_threshold = (test == 2'd0) ? thr_nb : (test == 2'd1) ? thr_fc : thr_be;
   wire [16:0] a = u2_kept[25:9];
   wire [31:0] a_digits = {1'b0, a, 14'd0};
-  wire [3:0]  a_index = step - 4'd5;
+  wire [3:0]  a_index = step[3:0] - 4'd6;
   wire [1:0]  a_digit = a_digits[31 - 2*a_index -: 2];
   wire [1:0]  cm_digit = thr_cm[7 - 2*step[1:0] -: 2];
 
@@ -211,6 +213,7 @@ module ratid_narrowband_tests (
   reg        modulus_restart;
   reg        modulus_first;
   reg [1:0]  modulus_digit;
+  reg        scale_load;
   reg        fcm_compare;
 
   always @(posedge core_clk) begin
@@ -220,14 +223,16 @@ module ratid_narrowband_tests (
       ffc_compare <= 1'b0;
       fbe_compare <= 1'b0;
       modulus_update <= 1'b0;
+      scale_load <= 1'b0;
       fcm_compare <= 1'b0;
     end else begin
-      test_update <= running & (step < 4'd12);
-      fnb_compare <= running & (step == 4'd4);
-      ffc_compare <= running & (step == 4'd8);
-      fbe_compare <= running & (step == 4'd12);
-      modulus_update <= running & (step != 4'd4) & (step < 4'd14);
-      fcm_compare <= running & (step == 4'd14);
+      test_update <= running & (step < 5'd12);
+      fnb_compare <= running & (step == 5'd5);
+      ffc_compare <= running & (step == 5'd9);
+      fbe_compare <= running & (step == 5'd13);
+      modulus_update <= running & ((step < 5'd4) | ((step > 5'd5) & (step < 5'd15)));
+      scale_load <= running & (step == 5'd5);
+      fcm_compare <= running & (step == 5'd16);
     end
   end
 
@@ -236,21 +241,39 @@ module ratid_narrowband_tests (
       test_restart <= (step[1:0] == 2'd0);
       test_select <= test;
       test_digit <= test_threshold[7 - 2*step[1:0] -: 2];
-      modulus_restart <= (step == 4'd0) | (step == 4'd5);
-      modulus_first <= (step < 4'd4);
-      modulus_digit <= (step < 4'd4) ? cm_digit : a_digit;
+      modulus_restart <= (step == 5'd0) | (step == 5'd6);
+      modulus_first <= (step < 5'd4);
+      modulus_digit <= (step < 5'd4) ? cm_digit : a_digit;
+    end
+  end
+
+  // Form each digit's partial product
+  wire [27:0] test_operand = (test_select == 2'd0) ? power : (test_select == 2'd1) ? {2'd0, u2_kept} : {7'd0, w_min};
+  reg  [29:0] test_partial;
+  reg         test_add;
+  reg         test_clear;
+
+  always @(posedge core_clk) begin
+    test_partial <= (test_digit[1] ? {1'b0, test_operand, 1'b0} : 30'd0)
+                  + (test_digit[0] ? {2'd0, test_operand} : 30'd0);
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      test_add <= 1'b0;
+      test_clear <= 1'b0;
+    end else begin
+      test_add <= test_update;
+      test_clear <= test_update & test_restart;
     end
   end
 
   // Multiply thr_nb * Pw, thr_fc * U2 and thr_be * Wmin in turn
-  wire [27:0] test_operand = (test_select == 2'd0) ? power : (test_select == 2'd1) ? {2'd0, u2_kept} : {7'd0, w_min};
   reg  [35:0] test_product;
 
   always @(posedge core_clk) begin
-    if (test_update)
-      test_product <= (test_restart ? 36'd0 : test_product << 2)
-                    + (test_digit[1] ? {7'd0, test_operand, 1'b0} : 36'd0)
-                    + (test_digit[0] ? {8'd0, test_operand} : 36'd0);
+    if (test_add)
+      test_product <= (test_clear ? 36'd0 : test_product << 2) + {6'd0, test_partial};
   end
 
   // Compare each finished product with its left-hand side
@@ -276,18 +299,34 @@ module ratid_narrowband_tests (
   // Form thr_cm * a, then multiply by a again
   reg  [24:0] scaled_a;
   reg  [41:0] modulus_product;
+  reg  [26:0] modulus_partial;
+  reg         modulus_add;
+  reg         modulus_clear;
   wire [24:0] modulus_operand = modulus_first ? {8'd0, a} : scaled_a;
 
   always @(posedge core_clk) begin
-    if (modulus_update)
-      modulus_product <= (modulus_restart ? 42'd0 : modulus_product << 2)
-                       + (modulus_digit[1] ? {16'd0, modulus_operand, 1'b0} : 42'd0)
-                       + (modulus_digit[0] ? {17'd0, modulus_operand} : 42'd0);
+    modulus_partial <= (modulus_digit[1] ? {1'b0, modulus_operand, 1'b0} : 27'd0)
+                     + (modulus_digit[0] ? {2'd0, modulus_operand} : 27'd0);
   end
 
-  // Keep thr_cm * a while fnb is compared
   always @(posedge core_clk) begin
-    if (fnb_compare)
+    if (core_rst) begin
+      modulus_add <= 1'b0;
+      modulus_clear <= 1'b0;
+    end else begin
+      modulus_add <= modulus_update;
+      modulus_clear <= modulus_update & modulus_restart;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (modulus_add)
+      modulus_product <= (modulus_clear ? 42'd0 : modulus_product << 2) + {15'd0, modulus_partial};
+  end
+
+  // Keep thr_cm * a for the second product
+  always @(posedge core_clk) begin
+    if (scale_load)
       scaled_a <= modulus_product[24:0];
   end
 
