@@ -3,16 +3,29 @@
 RATID_ROOT := $(CURDIR)
 include tools/tools.mk
 
-BUILD = $(RATID_ROOT)/build/ratid
+BUILD ?= $(RATID_ROOT)/build/ratid
 LAYOUT_HOME = $(BUILD)
 RESULTS = $(LAYOUT_HOME)/results/asap7/ratid/base
+REPORTS = $(LAYOUT_HOME)/reports/asap7/ratid/base
+LOGS = $(LAYOUT_HOME)/logs/asap7/ratid/base
 RTL_FILES ?= $(filter-out %_model.v,$(wildcard rtl/*.v))
 FUNC_SDC = constraints/ratid_func.sdc
+SHIFT_SDC = constraints/ratid_shift.sdc
+VIEWS = $(BUILD)/views
 
 # Flow cell set: the platform's, less the scan flops (the swap places them), plus flops without a scan twin
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDFL*
 
-.PHONY: synth place floorplan-check equiv early picture cts route gds signoff views clean
+# Hook scripts of each stage
+PLACE_SCRIPTS = $(addprefix flow/,floorplan.tcl macros.tcl outline.tcl pdn.tcl pdn_post.tcl pins.tcl \
+  place_post.tcl scan_stitch.tcl scan_swap.tcl tapcell.tcl write_def.tcl report_placed.tcl)
+CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl
+FINAL_SCRIPTS = flow/final_pre.tcl flow/final_post.tcl
+
+# Keep the synthesized netlist and its SDC from being made again by the flow
+KEEP_SYNTH = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth place floorplan-check equiv early picture cts route final gds eco views signoff clean
 
 # Synthesis
 synth: $(BUILD)/synth/ratid.v
@@ -26,12 +39,12 @@ $(BUILD)/synth/ratid.v: $(RTL_FILES) $(FUNC_SDC) constraints/ratid_common.sdc to
 # Layout through global placement
 place: $(BUILD)/placed.def
 
-$(BUILD)/placed.def: $(BUILD)/synth/ratid.v flow/*.tcl flow/config.mk $(FUNC_SDC)
+$(BUILD)/placed.def: $(BUILD)/synth/ratid.v $(PLACE_SCRIPTS) flow/config.mk $(FUNC_SDC)
 	mkdir -p $(RESULTS)
 	cp $(BUILD)/synth/ratid.v $(RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
-	rm -f $(RESULTS)/1_synth.* $(RESULTS)/[23]_*
-	$(layout_command) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc $(RESULTS)/3_3_place_gp.odb
+	rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_* $(RESULTS)/route.guide
+	$(layout_command) $(KEEP_SYNTH) $(RESULTS)/3_3_place_gp.odb
 	RESULTS_DIR=$(RESULTS) PLACED_DEF=$(BUILD)/placed.def $(call router_script,flow/write_def.tcl) > $(BUILD)/write_def.log 2>&1 || (cat $(BUILD)/write_def.log; exit 1)
 	RESULTS_DIR=$(RESULTS) $(call router_script,flow/report_placed.tcl) > $(BUILD)/placed_timing.rpt 2>&1 || (tail $(BUILD)/placed_timing.rpt; exit 1)
 	grep -E "^(wns|tns|worst slack)" $(BUILD)/placed_timing.rpt
@@ -55,8 +68,35 @@ picture: $(BUILD)/placed.def
 	pngquant --force --quality 40-80 --output $(BUILD)/placed_small.png $(BUILD)/placed.png
 	@echo "picture: $(BUILD)/placed_small.png"
 
-cts route gds signoff views:
-	@echo "$@: not part of the flow yet" >&2; exit 1
+# Detailed placement, clock trees and timing repair
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(BUILD)/placed.def $(CTS_SCRIPTS) $(FUNC_SDC)
+	rm -f $(RESULTS)/[456]_* $(RESULTS)/route.guide
+	$(layout_command) $(KEEP_SYNTH) $(RESULTS)/4_cts.odb
+	grep -E "^cts: .*(hung|mean)|^worst slack|^tns" $(LOGS)/4_1_cts.log
+
+# Global and detailed routing, antenna repair and fill cells
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	rm -f $(RESULTS)/[56]_* $(RESULTS)/route.guide
+	$(layout_command) $(KEEP_SYNTH) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+	grep -E "overflow|Total wire length|violations" $(LOGS)/5_1_grt.log $(LOGS)/5_2_route.log | tail -8
+
+# Metal fill, final report, DEF, netlist and parasitics that sign-off reads
+final: $(RESULTS)/6_final.def
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(FINAL_SCRIPTS)
+	rm -f $(RESULTS)/6_*
+	$(layout_command) $(KEEP_SYNTH) $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc
+	grep -E "^final: corner|^worst slack|^tns" $(LOGS)/6_report.log
+
+# Layout merged with the cells' GDS
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(layout_command) $(KEEP_SYNTH) $(RESULTS)/6_final.gds
 
 clean:
 	rm -rf $(BUILD)

@@ -146,8 +146,8 @@ Second review
      - No change. Port budgets are counted from the mean clock arrival at
        the registers, as the specification and the integration notes state,
        and the parent balances its clock to that arrival. An early branch
-       for the port registers would also break the limit of 30 ps between
-       port registers and the mean arrival.
+       for the port registers would also break sign-off's bound on how far
+       port registers may sit from the mean arrival (5% of the period).
      - Output timing in sign-off, per mode and corner
    * - 15
      - Reset assertion reaches the synchronous resets untimed, so some bits

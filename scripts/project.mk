@@ -1,0 +1,36 @@
+# Model, bench and CI targets of ratid
+
+PYTHON ?= python3
+SIGNOFF_JOBS ?= 4
+CI_COMMANDS = python3 verilator yosys openroad signoff make git
+
+.PHONY: ci-install model-check cases bench mutants
+
+# Check that the installed tools are present
+ci-install:
+	@for command in $(CI_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "ci-install: $$command is missing" >&2; exit 1; }; \
+	  echo "ci-install: $$command at $$(command -v $$command)"; \
+	done
+	$(tools_present)
+	@command -v pngquant > /dev/null || { apt-get update -qq && apt-get install -y -qq pngquant; }
+	@echo "ci-install: pngquant at $$(command -v pngquant)"
+
+# Check the model and that the committed cases are the generator's
+model-check:
+	$(PYTHON) model/check_model.py
+	rm -rf build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases
+	diff -r tests/cases build/cases && echo "model-check: committed cases match the generator"
+
+# Write the cases again
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Lock, design and bench on the RTL, with coverage and mutants
+bench:
+	signoff run signoff/ratid.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+# Mutants alone
+mutants:
+	signoff run signoff/ratid.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
