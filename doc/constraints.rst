@@ -9,7 +9,7 @@ loads, the on-chip variation and the reset exceptions. Synthesis and the
 layout flow read the functional file. Sign-off reads both.
 
 Port budgets count from the mean clock arrival at the registers, through
-``at_mean_arrival`` of the sign-off helper. Before the clock tree is built
+``at_mean_arrival`` of the sign-off command's SDC procedures. Before the clock tree is built
 this is the ideal clock edge. After it, the same file names a reference pin,
 so you must source it again once the tree exists.
 

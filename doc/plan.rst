@@ -457,3 +457,62 @@ one port (``ce_in``, ``we_in``). ``fakeregfile_128x64`` has a read port
 ``wen_in``, ``waddr_in``, ``wmask_in`` tied high), both on ``core_clk``.
 Read data is registered before use, which leaves about 550 ps of logic after
 a read.
+
+Sizes and margins
+-----------------
+
+Bit widths follow from the growth bound of each sum in :doc:`algorithms`. A
+bin receives at most 28 products of two 8-bit samples (30 kHz bins 0 to 73),
+each at most 2 x 128 x 128 = 32,768 in magnitude, so its sums fit 21 bits
+and one memory word holds all three. A window of 18 or 9 bins holds at most
+252 products, so the window sums fit 24 bits and narrow to 16 bits after the
+8-bit shift. The filter's coefficients add up to 1,024 and their magnitudes
+to 1,152, so a filter output fits 19 bits and 11 bits after its shift.
+
+The outline is sized from the synthesized area. At 53% starting utilization
+the L must be (standard-cell area + macro area) / 0.53. Since the L is 82%
+of its bounding rectangle (1 - 0.40 x 0.45) and the rectangle is 1.5 times
+as wide as it is tall, the height is sqrt(L / (0.82 x 1.5)). The macros
+occupy 8 x 702.2 + 10 x 280.9 = 8,427 um2. The floorplan script computes the
+outline from the netlist of each run, and the figures of each run are in
+``runs/``.
+
+.. list-table:: Timing budget of the tightest paths at SS
+   :header-rows: 1
+
+   * - path
+     - budget
+     - content
+   * - bin read to register
+     - 904.2 - 25 - 240 = 639 ps
+     - memory clock-to-output 218 ps with its 10% derate, then wire and
+       the read mux into a register
+   * - bin read-modify-write
+     - 904.2 - 25 - 55 = 824 ps
+     - register, 21-bit add, write mux and wire to the memory's 50 ps
+       setup (derated)
+   * - capture inputs
+     - 3,616.8 - 101 - 1,630 = 1,886 ps
+     - port buffer and wire to the first register
+   * - ``cap_ready``
+     - 3,616.8 - 101 - 1,450 = 2,066 ps
+     - register and output buffer
+   * - result outputs
+     - 904.2 - 25 - 450 = 429 ps
+     - register and output buffer, from the mean clock arrival
+   * - ``res_ready``
+     - 904.2 - 25 - 400 = 479 ps
+     - input buffer and the queue's handshake logic
+   * - ``cap_clk`` to ``core_clk``
+     - 904.2 - 25 ps
+     - one core period between aligned edges
+
+The hold-buffer limit is 10% of the standard-cell area, about 500 um2 for
+this block. The 1,392 clocked memory inputs need one buffer each (about
+0.09 um2), or about 120 um2, because the memories' 50 ps hold does not shrink
+at FF while the clock advance of their pins does. The scan links and the
+crossing between ``cap_clk`` and ``core_clk`` take most of the rest.
+
+The static drop limit is 2% of 0.63 V, 12.6 mV per rail. The memories draw
+8 x 4 + 10 x 3 = 62 mW, about 98 mA, and the logic's share comes from the
+workload run.
