@@ -95,7 +95,9 @@
       "+test=ring_reset",
       "+test=all_resets +seed=3",
       "+test=backpressure",
-      "+test=phases"
+      "+test=phases",
+      "+test=edges",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/interface.rst",

@@ -61,10 +61,16 @@ Clocks and inputs
 fall in the same time step and ``cap_clk`` is exactly four core periods.
 ``ring_clk`` runs at 20 ns with its first edge at 7.319 ns, which never
 meets a core edge. ``scan_clk`` runs at 10 ns, and ``scan_mode``,
-``scan_en`` and ``scan_in`` are held at 0. Inputs change on the clock edge
-after the engine has sampled them. Reset pins change 0.3 core periods after
+``scan_en`` and ``scan_in`` are held at 0, except in the ``scan_clock``
+run. Inputs change on the clock edge after the engine has sampled them. Reset pins change 0.3 core periods after
 a core edge, in a chosen core cycle of the capture cycle, and never on a
 clock edge.
+
+In the ``scan_clock`` run the bench stops ``core_clk``, ``cap_clk`` and
+``ring_clk`` low after the first reset, selects the clock muxes with
+``scan_mode`` high and ``scan_en`` low, and then clocks every domain of the
+engine and of the bench from ``scan_clk`` at 10 ns. The capture port then
+runs 1:1 with the core instead of 1:4.
 
 Every run except ``all_resets`` starts by asserting all three resets for 98
 core cycles (long enough for four ``ring_clk`` cycles). The checks that
@@ -107,9 +113,8 @@ an earlier one. Records that start near a load are printed with all the
 configurations they were allowed.
 
 Some captures give the same record under every configuration (in the
-current cases 10, 11 and 12: noise, zeros and full-scale noise). The runs
-that test configurations therefore feed only captures whose records differ
-between configurations.
+current cases only 11, the zero capture). The runs that test configurations
+therefore feed only captures whose records differ between configurations.
 
 Port rules
 ~~~~~~~~~~
@@ -137,9 +142,13 @@ Port rules
    * - Outstanding captures
      - At most four captures taken whole and not yet reported.
    * - Latency
-     - At most 2,400 core cycles from the edge that took beat 511 to the edge
+     - At most 1,402 core cycles from the edge that took beat 511 to the edge
        at which ``res_valid`` rose with the record. This is checked for every
-       record during whose whole latency ``res_ready`` stayed high.
+       record during whose whole latency ``res_ready`` stayed high. The
+       bound is the 330 cycles allowed for the start plus the 1,072 cycles
+       from the start to the record, so it also shows a beat 511 released
+       too early. It lies well inside the limit of 2,400 and holds at any
+       clock ratio.
    * - Ring
      - ``ring_dout`` equals the last bit of the modelled ring at every edge.
    * - Capture port stuck
@@ -159,8 +168,7 @@ Runs
        must stay high from the first beat. Prints ``FIGURE
        candidates_per_second`` (records after the first over the core cycles
        between the first and the last, times 1,105.92e6) and ``FIGURE
-       latency_cycles`` (the largest latency), and fails below 540,000 or
-       above 2,400.
+       latency_cycles`` (the largest latency), and fails below 540,000.
    * - ``+test=stalls +seed=1``, ``+seed=2``
      - All captures in random order with random gaps (15% of beats), random
        ``res_ready`` bursts and random configuration loads.
@@ -199,6 +207,18 @@ Runs
        capture, and ``ring_rst_n``. Each reset is released in another core
        cycle of the capture cycle than it was asserted in, so every release
        phase is covered too.
+   * - ``+test=edges``
+     - Each of the six edge captures under both of its edge configurations
+       (see :doc:`verification`), one load and one capture at a time. Every
+       flag of these records sits one threshold step from its flip point.
+   * - ``+test=scan_clock``
+     - Scan clocking as described above. Each edge capture is sent three
+       times back to back under its first edge configuration, with 20% gaps
+       and random ``res_ready`` stalls. At 1:1 the replay cannot keep up, so
+       the crossing FIFO fills and holds unread beats while the source
+       changes ``cap_data``. Every rule above is checked. The start bound
+       of the latency rule is met only because the ingest holds beat 511,
+       since the replay falls behind at this rate.
 
 In every reset case the source keeps ``cap_valid`` high and the checker keeps
 ``res_ready`` high across the release, so the first access happens in the
@@ -240,3 +260,89 @@ Coverage of the design review
 
 Findings 8 to 11 and 14 concern the layout and timing and are covered by the
 flow's checks, not by the testbench.
+
+Mutation analysis
+-----------------
+
+Most records carry flags and a peak bin only, after the window sums have
+been narrowed by 8 bits, so a small error in a product or a sum rarely
+changes a record under ordinary thresholds. The edge configurations put
+every threshold one step from the flip point of its own capture, and the
+edge captures are weak (rms 10), so that one step of a narrowed sum is
+large against the threshold step. The first configuration of each pair
+shows the peak bin of the capture's numerology in the offset field, and
+the second shows the 15 kHz peak bin through the NB-IoT decision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - kind of fault
+     - runs
+     - how it shows
+   * - A bit of a correlator product or of a sample at its input
+     - ``edges``, ``scan_clock``, ``stalls``
+     - A flag at its flip point changes, or the peak bin moves.
+   * - Window wrap of a prefix scorer
+     - ``edges``, ``scan_clock``, ``stalls``
+     - Captures ``nr30_wrap`` (peak bin 132) and ``lte10_wrap`` (peak bin
+       265) have their peak in a window that wraps past the last bin.
+   * - Narrowband sums restarted or cut short
+     - ``edges``, ``scan_clock``
+     - ``fnb``, ``fcm`` or ``ffc`` at its flip point changes.
+   * - Crossing FIFO entry written while it holds an unread beat
+     - ``scan_clock``
+     - A beat is replaced by the held beat or by gap noise, which changes
+       a weak capture's record.
+   * - Clock mux input in scan mode
+     - ``scan_clock``
+     - A domain without a clock stops the port or the ring, and records go
+       missing.
+   * - Beat 511 released while the replay ahead has more than 300 cycles
+       left
+     - ``scan_clock``
+     - The capture starts late and its record misses the latency bound.
+
+The faults below cannot be seen at the ports, so they are left as known
+weaknesses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - fault
+     - reason
+   * - Read enable of a bin register file stuck high
+     - The file then reads every cycle, but every user takes the read data
+       only in the cycle after a read that it issued, with the same
+       address. The data that reach the scorer and the correlator are the
+       same.
+   * - Edge detector of the configuration copy inverted (``toggle_seen``)
+     - ``cfg`` is then copied from ``ring_upd`` in nearly every cycle instead
+       of once after each toggle. Since ``ring_upd`` changes only with a
+       toggle, ``cfg`` takes the new value about four core cycles earlier,
+       which lies inside the 40 cycles in which either configuration is
+       allowed. The ring reset and the core reset block or force the copy
+       in the same way as in the design.
+   * - Bin-set term of ``start_soon`` stuck true
+     - The bin set of the next candidate is always free by then. Its last
+       decision comes 1,071 cycles after its start, and the replay-ending
+       term holds beat 511 until at least 1,747 cycles after that start.
+   * - Line detector's ``fw`` register loaded in every cycle but the
+       compare cycle
+     - ``line_power`` and the reference are final from the compare cycle
+       on, so ``fw`` holds the same value one cycle later, well before the
+       narrowband tests end and the decision reads it.
+   * - Reset value of the 15 kHz scorer's ``byte_valid`` inverted
+     - The spurious strobe after a reset only advances ``window_count``,
+       which every start clears, while the gated datapath clock is closed.
+   * - Threshold product updated in steps 4 and 5 as well
+     - ``scaled_a`` takes ``thr_cm * a`` at the edge at which the first
+       extra update acts, so it still gets the finished product, and step 6
+       restarts the product.
+
+The clock gate of a crossing FIFO entry stuck open shows only while the
+FIFO holds unread beats. At 1:4 this does not happen: the ingest holds
+beat 511 until its capture can start within 300 cycles, so a capture
+never begins to write into a set that is still replayed while the
+streams hold three banks. Only the ``scan_clock`` run reaches that case.

@@ -58,7 +58,7 @@ def fft(values, inverse=False):
     return data
 
 
-# Signal helpers
+# Signal generators
 
 def power_of(signal):
     return sum(abs(value) ** 2 for value in signal) / len(signal)
@@ -205,16 +205,25 @@ def ramp_off(signal, end, width):
     return shaped
 
 
-def lte(count, rms, snr_db, start=None):
+def shift_frequency(signal, offset_hz):
+    step = 2.0 * math.pi * offset_hz / SAMPLE_RATE
+    return [value * cmath.exp(1j * step * n) for n, value in enumerate(signal)]
+
+
+def lte(count, rms, snr_db, start=None, offset_hz=0.0):
     def build(rng):
         signal, _ = ofdm(rng, 1024, 72, lte_subcarriers(count), start)
+        if offset_hz:
+            signal = shift_frequency(signal, offset_hz)
         return quantise(with_snr(signal, rng, rms, snr_db))
     return build
 
 
-def nr(count, rms, snr_db, start=None):
+def nr(count, rms, snr_db, start=None, offset_hz=0.0):
     def build(rng):
         signal, _ = ofdm(rng, 512, 36, nr_subcarriers(count), start)
+        if offset_hz:
+            signal = shift_frequency(signal, offset_hz)
         return quantise(with_snr(signal, rng, rms, snr_db))
     return build
 
@@ -239,9 +248,27 @@ def gsm_burst(rng):
     return quantise(add_noise(signal, rng, 3.0))
 
 
+def weak_gsm_fcch(rng):
+    symbols = [1] * 80
+    return quantise(with_snr(gmsk(rng, symbols), rng, 10, 20.0))
+
+
+def weak_gsm_step(rng):
+    signal = scale_to(gmsk(rng), 10)
+    ending = ramp_off(signal, 2900, 112)
+    stepped = [high + 0.35 * (value - high)
+               for value, high in zip(signal, ending)]
+    return quantise(add_noise(stepped, rng, 1.0))
+
+
 def nbiot(rng):
     signal, _ = ofdm(rng, 1024, 72, list(range(-6, 6)))
     return quantise(with_snr(signal, rng, 30, 20.0))
+
+
+def weak_nbiot(rng):
+    signal, _ = ofdm(rng, 1024, 72, list(range(-6, 6)))
+    return quantise(with_snr(signal, rng, 10, 20.0))
 
 
 def noise(rng):
@@ -316,7 +343,23 @@ CASES = [
      wcdma_plus_lte),
     ("wcdma_b", "WCDMA, other chips and timing, 20 dB SNR",
      wcdma_case(25, 20.0)),
+    ("nr30_wrap", "weak NR 30 kHz, 3.75 kHz off, peak window 132 wraps",
+     nr(288, 10, 20.0, start=20, offset_hz=3750.0)),
+    ("lte10_wrap", "weak LTE 10 MHz, 1.875 kHz off, peak window 265 wraps",
+     lte(600, 10, 20.0, start=36, offset_hz=1875.0)),
+    ("wcdma_weak", "weak WCDMA, rms 10, 25 dB SNR", wcdma_case(10, 25.0)),
+    ("gsm_fcch_weak", "weak GSM FCCH burst, rms 10, 20 dB SNR",
+     weak_gsm_fcch),
+    ("gsm_step_weak", "weak GSM, 9 dB lower from sample 2900 on",
+     weak_gsm_step),
+    ("nbiot_weak", "weak NB-IoT, rms 10, 20 dB SNR", weak_nbiot),
 ]
+
+# Captures that get a pair of edge configurations, with the numerology
+# whose peak bin the first of the pair shows
+EDGE_CASES = [("nr30_wrap", 30), ("lte10_wrap", 15), ("wcdma_weak", 30),
+              ("gsm_fcch_weak", 30), ("gsm_step_weak", 30),
+              ("nbiot_weak", 15)]
 
 
 def make_captures(seed_base=1000):
@@ -371,6 +414,171 @@ def make_configs():
     return configs
 
 
+# Edge configurations
+
+# Threshold, flag and whether the flag is set above the flip point
+THRESHOLDS = [("thr15", "f15", False), ("thr30", "f30", False),
+              ("thr_w", "fw", False), ("thr_nb", "fnb", False),
+              ("thr_cm", "fcm", True), ("thr_fc", "ffc", False),
+              ("thr_be", "fbe", False)]
+
+
+def flag_at(result, field, value):
+    config = dict(model.default_config(), **{field: value})
+    if field in ("thr15", "thr30"):
+        prefix = result["p15" if field == "thr15" else "p30"]
+        sums = list(zip(prefix["Cre"], prefix["Cim"], prefix["Cen"]))
+        return model.prefix_score(sums, value)[2]
+    if field == "thr_w":
+        return model.line_flag(result["Pw"], result["Lre"], result["Lim"],
+                               value)
+    flags = model.narrowband_flags(result["U2"], result["U4"], result["AQ"],
+                                   result["W"], result["Pw"], config)
+    return flags[["thr_nb", "thr_cm", "thr_fc", "thr_be"].index(field)]
+
+
+def flip_points(result):
+    """Return {field: (set value, clear value)} for every flag that flips."""
+    points = {}
+    for field, _, rising in THRESHOLDS:
+        previous = flag_at(result, field, 0)
+        for value in range(1, 256):
+            flag = flag_at(result, field, value)
+            if flag != previous:
+                low, high = value - 1, value
+                points[field] = (high, low) if rising else (low, high)
+                break
+            previous = flag
+    return points
+
+
+def edge_configs(case, numerology):
+    """Return two configurations with every threshold at a flip point.
+
+    The first sets the prefix, line and narrowband flags and clears fnb, so
+    that the record shows the peak bin of the given numerology. The second
+    takes the other side of each flip point and shows the 15 kHz peak bin
+    through the NB-IoT decision.
+    """
+    result = model.run_engine(case["I"], case["Q"], 0, model.default_config())
+    points = flip_points(result)
+    first = model.default_config()
+    second = model.default_config()
+    for field, (set_value, clear_value) in points.items():
+        if field == "thr_nb":
+            first[field], second[field] = clear_value, set_value
+        else:
+            first[field], second[field] = set_value, clear_value
+    if numerology == 30:
+        first["w30"] = 130
+    else:
+        first["w15"] = 130
+    name = case["name"]
+    return [(f"set_{name}", f"flags of {name} just set, fnb just clear",
+             first, 0),
+            (f"clear_{name}", f"flags of {name} just clear, fnb just set",
+             second, 0)]
+
+
+# Perturbations for the edge check
+
+def perturbed_bins(in_phase, quadrature, numerology, alter):
+    constants = model.NUMEROLOGY[numerology]
+    lag, bins = constants["lag"], constants["bins"]
+    bin_re, bin_im, bin_en = model.prefix_bins(in_phase, quadrature,
+                                               numerology)
+    for n in range(1, constants["products"], 4):
+        i0, q0 = in_phase[n], quadrature[n]
+        i1, q1 = in_phase[n + lag], quadrature[n + lag]
+        delta_re, delta_im = alter(i0, q0, i1, q1)
+        b = (n >> 2) % bins
+        bin_re[b] += delta_re
+        bin_im[b] += delta_im
+    return bin_re, bin_im, bin_en
+
+
+def clear_product_bit(i0, q0, i1, q1):
+    product = (i0 * i1) & 0xFFFF
+    return (-8 if product & 8 else 0), 0
+
+
+def invert_sample_bit(i0, q0, i1, q1):
+    changed = model.signed8(q1 ^ 4)
+    return 0, -i0 * (changed - q1)
+
+
+def unwrapped_windows(result, numerology):
+    prefix = result[f"p{numerology}"]
+    constants = model.NUMEROLOGY[numerology]
+    bins, length = constants["bins"], constants["window"]
+    sums = []
+    for start in range(bins):
+        members = range(start, min(start + length, bins))
+        sums.append(tuple(sum(prefix[key][b] for b in members)
+                          for key in ("Bre", "Bim", "Ben")))
+    return sums
+
+
+def perturbed_record(case, config, perturbation):
+    """Return the record of a capture with one stage of the engine altered."""
+    result = model.run_engine(case["I"], case["Q"], 0, config)
+    flags = dict(result["flags"])
+    peaks = {15: result["p15"]["peak_bin"], 30: result["p30"]["peak_bin"]}
+    kind, numerology = perturbation
+
+    # Alter the prefix windows
+    sums = None
+    if kind == "product bit":
+        bins = perturbed_bins(case["I"], case["Q"], numerology,
+                              clear_product_bit)
+        sums = model.prefix_windows(*bins, numerology)
+    elif kind == "sample bit":
+        bins = perturbed_bins(case["I"], case["Q"], numerology,
+                              invert_sample_bit)
+        sums = model.prefix_windows(*bins, numerology)
+    elif kind == "no wrap":
+        sums = unwrapped_windows(result, numerology)
+    if sums is not None:
+        threshold = config["thr15" if numerology == 15 else "thr30"]
+        _, peaks[numerology], flag = model.prefix_score(sums, threshold)
+        flags[f"f{numerology}"] = int(flag)
+
+    # Drop the first decimated outputs from the narrowband sums
+    if kind == "late sums":
+        u, dec_i, dec_q = result["u"], result["dI"], result["dQ"]
+        u2 = sum(u[numerology:])
+        u4 = sum(value * value for value in u[numerology:])
+        aq = sum(dec_q[m] * dec_i[m - 1] - dec_i[m] * dec_q[m - 1]
+                 for m in range(numerology + 1, model.DECIMATED_LENGTH))
+        fnb, fcm, ffc, _ = model.narrowband_flags(u2, u4, aq, result["W"],
+                                                  result["Pw"], config)
+        flags.update(fnb=int(fnb), fcm=int(fcm), ffc=int(ffc))
+
+    code, offset, score, _ = model.decide(flags, peaks[15], peaks[30], config)
+    return model.build_record(0, code, offset, score, flags)
+
+
+# Perturbation and the numerology it touches (the output count for late sums)
+PERTURBATIONS = [("product bit", 30), ("product bit", 15),
+                 ("sample bit", 30), ("sample bit", 15),
+                 ("no wrap", 30), ("no wrap", 15), ("late sums", 32)]
+
+
+def check_edges(edges):
+    """Show that each perturbation changes at least one edge record."""
+    for perturbation in PERTURBATIONS:
+        changed = 0
+        for case, config in edges:
+            plain = model.record_of(case["I"], case["Q"], 0, config)
+            if perturbed_record(case, config, perturbation) != plain:
+                changed += 1
+        label = f"{perturbation[0]} at {perturbation[1]}"
+        print(f"edge check: {label} changes {changed} of {len(edges)} "
+              f"edge records")
+        if changed == 0:
+            raise SystemExit(f"edge check: {label} changes no record")
+
+
 # Output files
 
 def write_lines(path, lines):
@@ -396,6 +604,12 @@ def main():
     # Build captures and configurations
     cases = make_captures()
     configs = make_configs()
+    by_name = {case["name"]: case for case in cases}
+    edges = []
+    for name, numerology in EDGE_CASES:
+        for entry in edge_configs(by_name[name], numerology):
+            configs.append(entry)
+            edges.append((by_name[name], entry[2]))
     print(f"built {len(cases)} captures and {len(configs)} configurations "
           f"in {time.time() - began:.1f} s")
 
@@ -417,6 +631,9 @@ def main():
         if records[index] >> 29 & 7 and records[count + index] == records[index]:
             raise SystemExit(f"case {index}: config 1 gives the config 0 record")
 
+    # Check that the edge records react to small changes
+    check_edges(edges)
+
     # Write captures and headers
     beat_lines = []
     for index, case in enumerate(cases):
@@ -433,9 +650,16 @@ def main():
                 [f"{record:016x}" for record in records])
 
     # Write testbench parameters
+    names = [case["name"] for case in cases]
+    edge_captures = ", ".join(str(names.index(name)) for name, _ in EDGE_CASES)
+    edge_config = len(configs) - 2 * len(EDGE_CASES)
     write_lines(os.path.join(arguments.out, "cases.svh"),
                 [f"localparam int NCAP = {len(cases)};",
-                 f"localparam int NCFG = {len(configs)};"])
+                 f"localparam int NCFG = {len(configs)};",
+                 f"localparam int NEDGE = {len(EDGE_CASES)};",
+                 f"localparam int EDGE_CONFIG = {edge_config};",
+                 "localparam int EDGE_CAPTURE [NEDGE] = "
+                 f"'{{{edge_captures}}};"])
 
     # Write the case list
     lines = ["", "Captures (header, name, purpose, decision under config 0)",
@@ -449,7 +673,7 @@ def main():
                      f" flags {flag_text(fields)}")
     lines += ["", "Configurations (index, name, purpose)", ""]
     for index, (name, purpose, config, _) in enumerate(configs):
-        lines.append(f"{index:2d} {name:<14} {purpose}")
+        lines.append(f"{index:2d} {name:<22} {purpose}")
         changed = [f"{key}={value}" for key, value in config.items()
                    if value != model.default_config()[key]]
         lines.append("   " + (" ".join(changed) or "no field changed"))

@@ -18,6 +18,12 @@ package ratid_bench_pkg;
   localparam int START_WINDOW = 330;
   localparam int SHORTEST_REPLAY = 1024;
 
+  // The record reaches the port 1,072 cycles after the start, so a record
+  // taken with res_ready high comes at most START_WINDOW + RECORD_AFTER_START
+  // cycles after beat 511. This is tighter than LATENCY_LIMIT and holds at
+  // any clock ratio.
+  localparam int RECORD_AFTER_START = 1072;
+
   typedef struct packed {
     int          capture;
     logic [31:0] header;

@@ -202,9 +202,9 @@ module ratid_result_checker
               latencies_checked++;
               if (latency > latency_max)
                 latency_max = latency;
-              if (latency > longint'(LATENCY_LIMIT))
-                fail($sformatf("latency %0d cycles for capture %0d with res_ready high",
-                               latency, expected_queue[0].capture));
+              if (latency > longint'(START_WINDOW + RECORD_AFTER_START))
+                fail($sformatf("latency %0d cycles for capture %0d with res_ready high, a start later than %0d cycles after beat 511",
+                               latency, expected_queue[0].capture, START_WINDOW));
             end
           end
         end

@@ -29,6 +29,16 @@ module ratid_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
+  // Clock pins, all taken from the core clock in scan clocking
+  localparam real SCAN_PERIOD = 10.0;
+
+  logic scan_clocking = 1'b0;
+  wire  core_clk_pin = scan_clocking ? 1'b0 : core_clk;
+  wire  cap_clk_pin = scan_clocking ? 1'b0 : cap_clk;
+  wire  ring_clk_pin = scan_clocking ? 1'b0 : ring_clk;
+  wire  scan_clk_pin = scan_clocking ? core_clk : scan_clk;
+  wire  ring_side_clk = scan_clocking ? core_clk : ring_clk;
+
   string       test_name = "workload";
   int          seed = 1;
   real         watchdog_ns = 100000.0;
@@ -36,10 +46,10 @@ module ratid_tb;
   int          ring_min_cycles = 89;
 
   ratid dut (
-    .core_clk    (core_clk),
-    .cap_clk     (cap_clk),
-    .ring_clk    (ring_clk),
-    .scan_clk    (scan_clk),
+    .core_clk    (core_clk_pin),
+    .cap_clk     (cap_clk_pin),
+    .ring_clk    (ring_clk_pin),
+    .scan_clk    (scan_clk_pin),
     .core_rst_n  (core_rst_n),
     .cap_rst_n   (cap_rst_n),
     .ring_rst_n  (ring_rst_n),
@@ -71,7 +81,7 @@ module ratid_tb;
   );
 
   ratid_ring_driver ring (
-    .ring_clk    (ring_clk),
+    .ring_clk    (ring_side_clk),
     .ring_rst_n  (ring_rst_n),
     .ring_dout   (ring_dout),
     .ring_din    (ring_din),
@@ -88,6 +98,8 @@ module ratid_tb;
   );
 
   // Core and capture clocks
+  // In scan clocking the capture clock follows every core edge, so that the
+  // source and the engine share the one scan_clk.
   initial begin
     real period;
     real high;
@@ -98,9 +110,13 @@ module ratid_tb;
     period = core_period;
     high = $rtoi(period * 500.0) / 1000.0;
     forever begin
+      if (scan_clocking) begin
+        period = SCAN_PERIOD;
+        high = SCAN_PERIOD / 2.0;
+      end
       #(period - high);
       core_cycle++;
-      core_phase = int'((core_cycle - 1) % 4);
+      core_phase = scan_clocking ? 0 : int'((core_cycle - 1) % 4);
       core_clk = 1'b1;
       if (core_phase == 0)
         cap_clk = 1'b1;
@@ -108,6 +124,8 @@ module ratid_tb;
         cap_clk = 1'b0;
       #(high);
       core_clk = 1'b0;
+      if (scan_clocking)
+        cap_clk = 1'b0;
     end
   end
 
@@ -496,6 +514,54 @@ module ratid_tb;
     end
   endtask
 
+  task automatic run_edges();
+    watchdog_ns = 150000.0;
+
+    // Each edge capture under both of its configurations
+    for (int i = 0; i < NEDGE; i++) begin
+      for (int side = 0; side < 2; side++) begin
+        int done;
+
+        ring.requests.push_back(EDGE_CONFIG + 2 * i + side);
+        wait_ring_idle();
+        done = source.captures_done;
+        note($sformatf("edge capture %0d under configuration %0d", EDGE_CAPTURE[i], EDGE_CONFIG + 2 * i + side));
+        source.plan.push_back(EDGE_CAPTURE[i]);
+        wait_captures(done + 1);
+      end
+    end
+  endtask
+
+  task automatic run_scan_clock();
+    watchdog_ns = 600000.0;
+
+    // Stop the functional clocks while every clock is low, then select scan_clk
+    wait_core(40);
+    do
+      @(negedge core_clk);
+    while (core_phase != 3);
+    scan_clocking = 1'b1;
+    #(0.1 * core_period);
+    scan_mode = 1'b1;
+    note("scan_mode high, every domain clocked by scan_clk");
+
+    // Send each edge capture three times under its first configuration
+    source.gap_percent = 20;
+    results.stall_percent = 20;
+    results.stall_limit = 100;
+    for (int i = 0; i < NEDGE; i++) begin
+      int done;
+
+      ring.requests.push_back(EDGE_CONFIG + 2 * i);
+      wait_ring_idle();
+      done = results.records;
+      note($sformatf("three copies of edge capture %0d under configuration %0d", EDGE_CAPTURE[i], EDGE_CONFIG + 2 * i));
+      repeat (3)
+        source.plan.push_back(EDGE_CAPTURE[i]);
+      wait_records(done + 3);
+    end
+  endtask
+
   // Test selection
   initial begin
     $timeformat(-9, 1, " ns", 10);
@@ -534,6 +600,8 @@ module ratid_tb;
       "all_resets":   run_all_resets();
       "backpressure": run_backpressure();
       "phases":       run_phases();
+      "edges":        run_edges();
+      "scan_clock":   run_scan_clock();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL unknown test");

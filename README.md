@@ -23,7 +23,7 @@ STATUS_TABLE
 | `doc/` | specification: [plan](doc/plan.rst), [interface](doc/interface.rst), [algorithms](doc/algorithms.rst), [design review](doc/design_review.rst), [constraints](doc/constraints.rst), [integration notes](doc/integration.rst), [verification](doc/verification.rst), [testbench](doc/testbench.rst), [own checks](doc/checks.rst) |
 | `rtl/` | RTL, one module per file; `rtl/macros/` holds the project's models of the two memories |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
-| `tb/` | self-checking testbench (ten runs) and the clock-gate simulation model |
+| `tb/` | self-checking testbench (twelve runs) and the clock-gate simulation model |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | layout configuration and hook scripts (floorplan, pins, macros, grid, scan, clock tree, repair) |
 | `scripts/`, `tests/` | floorplan check, target measurements, scan shift simulation, four-state reset check |
