@@ -107,8 +107,32 @@ module ratid_decision (
       older <= ~older;
   end
 
-  // Select the outcomes and weights of the older set
-  wire [55:0]  weights = older ? ctx_cfg1[111:56] : ctx_cfg0[111:56];
+  // Hold the outcomes and weights of the older set for one cycle, because
+  // the set select fans out to every weight bit
+  reg          held_valid;
+  reg          held_set;
+  reg  [55:0]  weights;
+  reg          f15;
+  reg          f30;
+  reg  [4:0]   outcome;
+
+  always @(posedge core_clk) begin
+    if (core_rst)
+      held_valid <= 1'b0;
+    else
+      held_valid <= decide;
+  end
+
+  always @(posedge core_clk) begin
+    if (decide) begin
+      held_set <= older;
+      weights <= older ? ctx_cfg1[111:56] : ctx_cfg0[111:56];
+      f15 <= flag15[older];
+      f30 <= flag30[older];
+      outcome <= older ? nb_flags1 : nb_flags0;
+    end
+  end
+
   wire [7:0]   w15 = weights[7:0];
   wire [7:0]   w30 = weights[15:8];
   wire [7:0]   w_wcdma = weights[23:16];
@@ -117,9 +141,6 @@ module ratid_decision (
   wire [7:0]   w_burst = weights[47:40];
   wire [7:0]   w_nbiot = weights[55:48];
 
-  wire         f15 = flag15[older];
-  wire         f30 = flag30[older];
-  wire [4:0]   outcome = older ? nb_flags1 : nb_flags0;
   wire         fw = outcome[4];
   wire         fnb = outcome[3];
   wire         fcm = outcome[2];
@@ -149,12 +170,12 @@ module ratid_decision (
     if (core_rst)
       best_valid <= 1'b0;
     else
-      best_valid <= decide;
+      best_valid <= held_valid;
   end
 
   always @(posedge core_clk) begin
-    if (decide) begin
-      best_set <= older;
+    if (held_valid) begin
+      best_set <= held_set;
       best_any <= fnb | wide_any_first | f30;
       best_code <= fnb ? (fcm ? 3'd1 : 3'd5) : wide_code;
       best_score <= fnb ? (fcm ? gsm_score : nbiot_score) : {2'd0, wide_score};

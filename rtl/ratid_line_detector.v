@@ -154,17 +154,19 @@ module ratid_line_detector #(
       running <= 1'b1;
       step <= 4'd0;
     end else if (running) begin
-      running <= (step != 4'd13);
+      running <= (step != 4'd15);
       step <= step + 4'd1;
     end
   end
 
-  // Register the controls of each step, so that the products run one cycle
-  // behind the count and no decoding sits in front of their adders
+  // Register the controls of each step. A digit's partial product is formed
+  // one cycle after its control and added one cycle later, so that no adder
+  // has more than two inputs. Steps 4 and 5 leave a gap for thr_w * es to
+  // settle before it becomes the operand of the second product.
   wire [15:0] es = power[27:12];
   wire [15:0] real_digits = {real_magnitude, 2'b00};
   wire [15:0] imag_digits = {imag_magnitude, 2'b00};
-  wire [2:0]  es_index = step[2:0] - 3'd5;
+  wire [2:0]  es_index = step[2:0] - 3'd6;
   wire [1:0]  thr_digit = thr_w[7 - 2*step[1:0] -: 2];
   wire [1:0]  es_digit = es[15 - 2*es_index -: 2];
 
@@ -187,9 +189,9 @@ module ratid_line_detector #(
       compare <= 1'b0;
     end else begin
       sum_update <= running & (step < 4'd7);
-      reference_update <= running & (step != 4'd4) & (step < 4'd13);
-      reference_copy <= running & (step == 4'd4);
-      compare <= running & (step == 4'd13);
+      reference_update <= running & ((step < 4'd4) | ((step > 4'd5) & (step < 4'd14)));
+      reference_copy <= running & (step == 4'd5);
+      compare <= running & (step == 4'd15);
     end
   end
 
@@ -198,9 +200,31 @@ module ratid_line_detector #(
       sum_restart <= (step == 4'd0);
       real_digit <= real_digits[15 - 2*step[2:0] -: 2];
       imag_digit <= imag_digits[15 - 2*step[2:0] -: 2];
-      reference_restart <= (step == 4'd0) | (step == 4'd5);
+      reference_restart <= (step == 4'd0) | (step == 4'd6);
       reference_first <= (step < 4'd4);
       reference_digit <= (step < 4'd4) ? thr_digit : es_digit;
+    end
+  end
+
+  // Form the partial products of each digit
+  reg [16:0] line_partial;
+  reg        line_add;
+  reg        line_clear;
+
+  always @(posedge core_clk) begin
+    line_partial <= (real_digit[1] ? {2'd0, real_magnitude, 1'b0} : 17'd0)
+                  + (real_digit[0] ? {3'd0, real_magnitude} : 17'd0)
+                  + (imag_digit[1] ? {2'd0, imag_magnitude, 1'b0} : 17'd0)
+                  + (imag_digit[0] ? {3'd0, imag_magnitude} : 17'd0);
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      line_add <= 1'b0;
+      line_clear <= 1'b0;
+    end else begin
+      line_add <= sum_update;
+      line_clear <= sum_update & sum_restart;
     end
   end
 
@@ -208,24 +232,36 @@ module ratid_line_detector #(
   reg [28:0] line_power;
 
   always @(posedge core_clk) begin
-    if (sum_update)
-      line_power <= (sum_restart ? 29'd0 : line_power << 2)
-                  + (real_digit[1] ? {14'd0, real_magnitude, 1'b0} : 29'd0)
-                  + (real_digit[0] ? {15'd0, real_magnitude} : 29'd0)
-                  + (imag_digit[1] ? {14'd0, imag_magnitude, 1'b0} : 29'd0)
-                  + (imag_digit[0] ? {15'd0, imag_magnitude} : 29'd0);
+    if (line_add)
+      line_power <= (line_clear ? 29'd0 : line_power << 2) + {12'd0, line_partial};
   end
 
   // Form thr_w*es, then multiply by es again
   reg  [23:0] scaled_es;
   reg  [39:0] reference;
+  reg  [25:0] reference_partial;
+  reg         reference_add;
+  reg         reference_clear;
   wire [23:0] reference_operand = reference_first ? {8'd0, es} : scaled_es;
 
   always @(posedge core_clk) begin
-    if (reference_update)
-      reference <= (reference_restart ? 40'd0 : reference << 2)
-                 + (reference_digit[1] ? {15'd0, reference_operand, 1'b0} : 40'd0)
-                 + (reference_digit[0] ? {16'd0, reference_operand} : 40'd0);
+    reference_partial <= (reference_digit[1] ? {1'b0, reference_operand, 1'b0} : 26'd0)
+                       + (reference_digit[0] ? {2'd0, reference_operand} : 26'd0);
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      reference_add <= 1'b0;
+      reference_clear <= 1'b0;
+    end else begin
+      reference_add <= reference_update;
+      reference_clear <= reference_update & reference_restart;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (reference_add)
+      reference <= (reference_clear ? 40'd0 : reference << 2) + {14'd0, reference_partial};
   end
 
   always @(posedge core_clk) begin
