@@ -14,12 +14,24 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_
 export GDS_ALLOW_EMPTY = fake.*
 
 # Netlist and constraints
-export SYNTH_NETLIST_FILES = $(RATID_ROOT)/build/ratid/synth/ratid.v
+RATID_BUILD ?= $(RATID_ROOT)/build/ratid
+export SYNTH_NETLIST_FILES = $(RATID_BUILD)/synth/ratid.v
 export SDC_FILE = $(RATID_ROOT)/constraints/ratid_func.sdc
+
+# The flow drops SDC_FILE after the floorplan, so the hooks find the mode files under names of their own.
+export RATID_FUNC_SDC = $(RATID_ROOT)/constraints/ratid_func.sdc
+export RATID_SHIFT_SDC = $(RATID_ROOT)/constraints/ratid_shift.sdc
+
+# Timing corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # The flow needs a starting size; the outline script replaces it with the L from the netlist's area.
 export CORE_UTILIZATION = 53
+# The outline was fixed at RTL freeze from that netlist's area at 53%: die 215.838 x 143.910 um.
+export FROZEN_DIE_HEIGHT = 143.910
 export FOOTPRINT_TCL = $(RATID_ROOT)/flow/floorplan.tcl
 export IO_CONSTRAINTS = $(RATID_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(RATID_ROOT)/flow/scan_swap.tcl
@@ -38,3 +50,25 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(RATID_ROOT)/flow/place_post.tcl
 export OR_SEED = 1
+
+# Clock tree
+export PRE_CTS_TCL = $(RATID_ROOT)/flow/cts_pre.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets -apply_ndr none $(ROUTER_CTS_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RATID_ROOT)/flow/cts_post.tcl
+
+# Timing repair, in ps
+# The slew margin keeps the scan_en tree under the ICG's 320 ps limit once it is routed.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 8
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# Routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(RATID_ROOT)/flow/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(RATID_ROOT)/flow/final_post.tcl

@@ -47,12 +47,16 @@ proc l_outline {height} {
   list $die_width $die_height $notch_x $notch_y $core_l_area
 }
 
-# Grow the outline by one row until utilization is at or below the target
-set height [expr {sqrt($design_area / $target_utilization / (1.5 * (1.0 - $notch_width_share * $notch_height_share))) * 0.97}]
-while 1 {
-  lassign [l_outline $height] die_width die_height notch_x notch_y core_l_area
-  if {$design_area / $core_l_area <= $target_utilization} break
-  set height [expr {$height + $row_height}]
+# Take the outline frozen with the RTL, or grow one by rows until utilization is at the target
+if {[info exists ::env(FROZEN_DIE_HEIGHT)] && $::env(FROZEN_DIE_HEIGHT) ne ""} {
+  lassign [l_outline $::env(FROZEN_DIE_HEIGHT)] die_width die_height notch_x notch_y core_l_area
+} else {
+  set height [expr {sqrt($design_area / $target_utilization / (1.5 * (1.0 - $notch_width_share * $notch_height_share))) * 0.97}]
+  while 1 {
+    lassign [l_outline $height] die_width die_height notch_x notch_y core_l_area
+    if {$design_area / $core_l_area <= $target_utilization} break
+    set height [expr {$height + $row_height}]
+  }
 }
 puts [format "floorplan: die %.3f x %.3f um, notch from (%.3f, %.3f), core L %.1f um2, utilization %.1f%%" \
   $die_width $die_height $notch_x $notch_y $core_l_area [expr {100.0 * $design_area / $core_l_area}]]
@@ -78,9 +82,14 @@ foreach row [$block getRows] {
 }
 
 # Keep the notch free
+# The routing obstructions start 0.1 um inside the notch. Flush with its edge, they broke the
+# end-of-line spacing of every capture pin that ends there.
 set notch_box [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
   [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
 odb::dbBlockage_create $block {*}$notch_box
+set pin_gap [expr {round(0.1 * $dbu)}]
+set obstruction_box [list [expr {[lindex $notch_box 0] + $pin_gap}] [expr {[lindex $notch_box 1] + $pin_gap}] \
+  {*}[lrange $notch_box 2 3]]
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$notch_box
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$obstruction_box
 }
