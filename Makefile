@@ -98,5 +98,34 @@ gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(layout_command) $(KEEP_SYNTH) $(RESULTS)/6_final.gds
 
+# Hold and sizing mends on the routed layout, with incremental routing
+eco: $(RESULTS)/5_route.odb flow/eco.tcl
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb
+	RESULTS_DIR=$(RESULTS) RATID_ROOT=$(RATID_ROOT) $(call layout_script,flow/eco.tcl) > $(LOGS)/5_4_eco.log 2>&1 || (tail -20 $(LOGS)/5_4_eco.log; exit 1)
+	grep -E "^eco:" $(LOGS)/5_4_eco.log
+
+# Hand-off views: GDS, LEF, Liberty for each mode and corner, netlist, SPEF and SDC
+VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
+
+views: $(RESULTS)/6_final.gds flow/views.tcl flow/abstract.tcl
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/ratid.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/ratid.v
+	cp $(FUNC_SDC) $(SHIFT_SDC) constraints/ratid_common.sdc $(VIEWS)/
+	for corner in $(VIEW_CORNERS); do cp $(RESULTS)/6_final.spef $(VIEWS)/ratid_$$corner.spef; done
+	RESULTS_DIR=$(RESULTS) VIEW_LEF=$(VIEWS)/ratid.lef $(call layout_script,flow/abstract.tcl) > $(VIEWS)/lef.log 2>&1 || (tail $(VIEWS)/lef.log; exit 1)
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  RESULTS_DIR=$(RESULTS) RATID_ROOT=$(RATID_ROOT) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIB=$(VIEWS)/ratid_$${mode}_$$corner.lib \
+	    $(call layout_script,flow/views.tcl) > $(VIEWS)/ratid_$${mode}_$$corner.log 2>&1 || (tail $(VIEWS)/ratid_$${mode}_$$corner.log; exit 1); \
+	  grep "^views:" $(VIEWS)/ratid_$${mode}_$$corner.log; done; done
+
+# Whole chain from synthesis to GDS, then sign-off and the own checks
+signoff: $(RESULTS)/6_final.gds
+	signoff run signoff/ratid.toml -j $(LAYOUT_THREADS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -5 $(BUILD)/signoff.log; \
+	$(MAKE) targets scan-sim xcheck || status=1; exit $$status
+
+include scripts/checks.mk
+
 clean:
 	rm -rf $(BUILD)

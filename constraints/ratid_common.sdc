@@ -1,10 +1,14 @@
 # Shared constraints of ratid
 
 # Port drivers
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk cap_clk cap_data[*] cap_header[*] cap_valid}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {res_ready}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {ring_clk ring_din ring_shift ring_update}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {scan_clk scan_mode scan_en scan_in[*] core_rst_n cap_rst_n ring_rst_n}]
+# A timing view leaves them out, because the parent times its own drivers and a view would otherwise
+# count the clock port's driver into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk cap_clk cap_data[*] cap_header[*] cap_valid}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {res_ready}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {ring_clk ring_din ring_shift ring_update}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {scan_clk scan_mode scan_en scan_in[*] core_rst_n cap_rst_n ring_rst_n}]
+}
 
 # Port loads
 set_load 4 [get_ports {cap_ready}]

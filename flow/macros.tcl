@@ -41,17 +41,19 @@ puts "macros: [llength $capture_banks] capture banks, [llength $bin_memories] bi
 
 # Capture banks against the top edge and the notch
 # Two blocks of facing pairs, two macros high, with sets A and B (in name order) one block each.
+# Stacked banks keep two halos apart: abutted, the lower bank's top pins had no room for their wires.
 set pair_width [expr {2 * $bank_width + $channel}]
+set stack_gap [expr {2 * $halo}]
 set right_edge [snap_down [expr {$notch_x - $margin - $halo}] $x_grid]
 set top_edge [snap_down [expr {$die_height - $margin - $halo}] $y_grid]
-set bottom_row [snap_down [expr {$top_edge - 2 * $bank_height}] $y_grid]
+set bottom_row [snap_down [expr {$top_edge - 2 * $bank_height - $stack_gap}] $y_grid]
 set block_left [snap_down [expr {$right_edge - 2 * $pair_width - $back_gap}] $x_grid]
 set index 0
 foreach pair {0 1} {
   set left_x [expr {$block_left + $pair * ($pair_width + $back_gap)}]
   set right_x [snap_up [expr {$left_x + $bank_width + $channel}] $x_grid]
   foreach row {0 1} {
-    set y [expr {$bottom_row + $row * $bank_height}]
+    set y [expr {$bottom_row + $row * ($bank_height + $stack_gap)}]
     place_macro -macro_name [lindex $capture_banks $index] -location [list $left_x $y] -orientation MY -exact
     place_macro -macro_name [lindex $capture_banks [expr {$index + 1}]] -location [list $right_x $y] -orientation R0 -exact
     incr index 2
@@ -59,14 +61,22 @@ foreach pair {0 1} {
 }
 
 # Bin memories along the bottom edge from the left corner
-set x [snap_up [expr {$margin + $halo}] $x_grid]
+# The router reaches the memories' 24 nm pins only from some offsets to the M5 tracks (pitch 0.048 um,
+# offset 0.012 um). Pairs therefore start on a multiple of 0.432 um, the common multiple of that pitch
+# and the site width, and the R0 memory of a pair sits 0.108 um past such a multiple, which puts its
+# pin edge on a track. Memories half a track off left hundreds of spacing faults at their pins.
+set track_grid 0.432
+set track_offset 0.108
+set right_offset [expr {$track_grid * ceil(($bin_width + $channel - $track_offset) / $track_grid - 1e-6) + $track_offset}]
+set bin_step [expr {$track_grid * ceil(($right_offset + $bin_width + $back_gap) / $track_grid - 1e-6)}]
+set pair_x [expr {$track_grid * ceil(($margin + $halo) / $track_grid - 1e-6)}]
 set y [snap_up [expr {$margin + $halo}] $y_grid]
 foreach {left right} $bin_memories {
-  place_macro -macro_name $left -location [list $x $y] -orientation MY -exact
-  set x [snap_up [expr {$x + $bin_width + $channel}] $x_grid]
-  place_macro -macro_name $right -location [list $x $y] -orientation R0 -exact
-  set x [snap_up [expr {$x + $bin_width + $back_gap}] $x_grid]
+  place_macro -macro_name $left -location [list $pair_x $y] -orientation MY -exact
+  place_macro -macro_name $right -location [list [expr {$pair_x + $right_offset}] $y] -orientation R0 -exact
+  set pair_x [expr {$pair_x + $bin_step}]
 }
+puts [format "macros: bin memory pairs every %.3f um with %.3f um pin channels" $bin_step [expr {$right_offset - $bin_width}]]
 
 # Fix macros
 foreach name [concat $capture_banks $bin_memories] {

@@ -1,9 +1,18 @@
 include = "signoff/ratid.limits.toml"
 design = "design.json"
 
+# core_clk and cap_clk come from separate pins with aligned edges, and every path between them is timed
+# in a single cycle.
+related_clocks = [["core_clk", "cap_clk"]]
+
+# Build folder of the layout; a trial build elsewhere is judged with -D build=NAME
+[vars]
+build = "ratid"
+
 [files]
-synth = "build/ratid/synth/ratid.v"
-def = "build/ratid/placed.def"
+synth = "build/$build/synth/ratid.v"
+def = "build/$build/results/asap7/ratid/base/6_final.def"
+gds = "build/$build/results/asap7/ratid/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -68,3 +77,33 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Lockup latches where a scan chain passes from one clock tree to another
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches, inserted by the scan stitch where a chain changes clock tree, hold the bit for half a cycle"
+
+# Crossings (doc/constraints.rst)
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cap_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-stage synchronizer in each domain that the pin reaches"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cap_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode holds every synchronized reset inactive during shift, so the pins reach no register then"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.toggle*"]
+stages = 3
+reason = "the ring update toggle crosses into core_clk through a three-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.update_reg*"]
+reason = "the 122-bit configuration is copied into cfg only through a clock gate opened by an edge of the synchronized toggle, or after a reset, while it stands still"

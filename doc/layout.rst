@@ -1,0 +1,259 @@
+Layout
+======
+
+``ratid`` is laid out flat as an L, with 18 memories placed by script, a
+power grid that ends in M8 supply pins, one clock tree for each functional
+clock and 16 scan chains. The flow is the ORFS make flow with the project's
+hooks in ``flow/``, run by the router that ``tools/`` names. This guide
+gives the main sizes and how they were derived, so that you can judge a
+change before you run it.
+
+Running the flow
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - stages
+     - main output
+   * - ``make place``
+     - synthesis, floorplan, memories, pins, taps, power grid, scan swap,
+       global placement, scan stitch
+     - ``build/ratid/placed.def``
+   * - ``make cts``
+     - detailed placement, clock trees, memory clocks, setup and hold repair
+       at SS and FF, scan hold repair
+     - ``4_cts.odb``
+   * - ``make route``
+     - global routing with repair, detailed routing, antenna check, fill
+       cells
+     - ``5_route.odb``
+   * - ``make eco``
+     - hold and setup mends on the routed layout, with incremental routing
+     - ``5_route.odb``, rewritten
+   * - ``make final``
+     - metal fill, extraction, final timing with the SPEF read per corner
+     - ``6_final.def``, ``6_final.v``, ``6_final.spef``
+   * - ``make gds``
+     - GDS merge with the cells' layouts
+     - ``6_final.gds``
+   * - ``make views``
+     - hand-off views (see below)
+     - ``build/ratid/views/``
+   * - ``make signoff``
+     - the whole chain, then sign-off and the project's own checks
+     - ``build/signoff/ratid/report.json``
+
+Results go to ``build/ratid/results/asap7/ratid/base``, logs and reports
+beside them. Each target restarts from the stage whose scripts changed.
+``BUILD=DIR`` moves the whole build elsewhere, which keeps a trial run apart
+from the one that sign-off reads.
+
+Outline
+-------
+
+The die is a 1.5:1 rectangle with a notch in the upper right corner, 40% of
+its width and 45% of its height, which holds a neighbouring block. The L
+therefore covers 1 - 0.40 x 0.45 = 82% of the rectangle. The outline
+script sums the synthesized cell area and the memory area and grows the die
+one row at a time until that sum fills at most 53% of the core L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - synthesized cells
+     - 4,642 um2
+   * - memories (8 x 16.72 x 42.0 um, 10 x 8.36 x 33.6 um)
+     - 8,427 um2
+   * - core L needed at 53%
+     - 13,069 / 0.53 = 24,658 um2
+   * - die
+     - 215.838 x 143.910 um
+   * - notch
+     - 86.346 x 64.800 um, from (129.492, 79.110)
+   * - core margin
+     - 1.08 um (four rows) from the die and from the notch
+   * - core L as built
+     - 24,694 um2, 52.9% at the start
+
+The first estimate is H = sqrt(13,069 / 0.53 / (1.5 x 0.82)) = 141.6 um,
+which the row snapping and the margins take to 143.9 um. Scan flops, clock
+trees, repair and hold buffers add about 25% to the cell area, which puts
+the standard cells near 44% of the free rows after routing.
+
+The notch has a placement blockage and routing obstructions on M1 to M7.
+The obstructions start 0.1 um inside the notch, so that the capture pins on
+its edges keep their end-of-line spacing. M8 is shut over the notch only
+while the grid is built.
+
+Memories
+--------
+
+The eight capture banks (``fakeram_256x64``) stand in two blocks against the
+top edge and the notch, each block two facing pairs of two banks. Their
+pins are on one edge, so each pair faces its pins into a shared channel.
+The ten bin memories (``fakeregfile_128x64``) stand in five facing pairs
+along the bottom edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gap
+     - width
+     - reason
+   * - halo around each memory
+     - 1.08 um
+     - keeps rows and taps clear of the memory edge
+   * - pin channel of a capture pair
+     - 16.20 um (14.04 um of rows)
+     - rows of 14 um or more get taps, so the buffers at the pins are legal
+   * - pin channel of a bin pair
+     - 16.37 um
+     - the pair step is set by the pin tracks (below)
+   * - between stacked capture banks
+     - 2.16 um
+     - abutted banks left no room for the wires of the lower bank's top pins
+   * - back to back between pairs
+     - 2.16 to 2.33 um
+     - two halos, no rows
+
+The router reaches the bin memories' 24 nm pins only from some offsets to
+the M5 tracks (pitch 0.048 um, offset 0.012 um). Bin pairs therefore start
+on multiples of 0.432 um, the common multiple of the track pitch and the
+site width, and the R0 memory of each pair sits 0.108 um past such a
+multiple, which puts its pin edge on a track. The pair step comes out at
+35.424 um. Memories half a track off left several hundred spacing faults at
+their pins.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - role
+   * - M1, M2
+     - 0.018
+     - 0.27 (rows)
+     - cell rails
+   * - M5
+     - 0.12
+     - 5.4
+     - first straps, also over the memories' M4 supply pins
+   * - M6
+     - 0.288
+     - 5.4
+     -
+   * - M7
+     - 0.544
+     - 10.8
+     -
+   * - M8
+     - 1.6
+     - 21.6
+     - block supply pins, seven for each net
+
+The parent feeds the block from M9 straps that cross the M8 pins. Sign-off
+takes the feed points as a parent with one M9 pair every 21.6 um would make
+them, 58 points for each net, written by ``flow/power_sources.py`` from the
+final DEF. Run it again if the die changes and paste its output under
+``[power]`` in ``signoff/ratid.toml``.
+
+The drop budget is 2% of the typical supply of 0.70 V, 14 mV for each rail.
+The memories draw 8 x 4 mW + 10 x 3 mW = 62 mW, which with the logic gives
+a current of the order of 0.15 A. Spread over 58 feed points and seven
+straps of 1.6 um, the straps take only a small part of the budget, and most
+of it goes to the M5 to M7 mesh and the vias down to the rails.
+
+Clock trees
+-----------
+
+Each functional clock passes a scan mux (a synthesized OA222 gate) and then
+its tree. The trees are built from LVT buffers (``BUFx4`` to ``BUFx16f``,
+``BUFx24`` at the root), with clock wires priced as M5 and a skew bound of
+50 ps that leaves 30 ps of the 80 ps target to routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - mean insertion at SS (ps)
+   * - ``core_clk``
+     - about 4,800 registers, 15 clock gates, 28 memory clock pins
+     - about 300
+   * - ``cap_clk``
+     - about 570 registers
+     - delayed to ``core_clk``
+   * - ``ring_clk``
+     - about 380 registers
+     - about 250
+
+The insertion estimate for ``core_clk`` is about 350 leaf buffers of 12 to
+16 registers, four or five levels above them, the port buffer and the scan
+mux: seven to eight stages of 30 to 45 ps at SS, about 300 ps. That leaves
+50 ps below the 350 ps limit for the spread of the latest register.
+
+Every path between ``core_clk`` and ``cap_clk`` is timed in one cycle, so
+their trees must arrive together. After the trees are built,
+``flow/cts_post.tcl`` puts LVT buffers between the ``cap_clk`` mux and its
+tree, one at a time, until the two mean arrivals at SS are within half a
+buffer (about 12 ps).
+
+The memories are taken off the clock before the trees are built, because
+the tree builder would give them a tree of their own, clocked far ahead of
+the registers. Afterwards each memory gets a ``BUFx8`` beside its clock
+pins, fed from the ``core_clk`` tree net whose FF arrival puts the memory
+about 40 ps ahead of the registers' mean. With a register's clock-to-output
+of about 35 ps at FF, that advance covers most of the memories' 50 ps hold
+without hold buffers, and it stays inside the 80 ps skew target. The log
+``4_1_cts.log`` lists the advance of each memory clock pin.
+
+Timing repair
+-------------
+
+After the trees, the functional SDC is read again, because the port budgets
+count from the registers' mean clock arrival, which exists only then. Setup
+and hold are repaired at SS and FF together (``CORNERS = slow fast``), with
+a hold margin of 8 ps. A second hold pass runs with ``scan_en`` free, which
+times the SI pins on the trees that scan shift uses. Global routing repairs
+once more on routed parasitics.
+
+The hold-buffer budget is 10% of the standard-cell area, about 570 um2 for
+5,700 um2 of cells, or about 6,500 ``BUFx2`` cells. Scan chains stitched by
+location need a few hundred, the memories few because of their advance.
+
+Hand-off views
+--------------
+
+``make views`` writes into ``build/ratid/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``ratid.gds``
+     - the merged layout
+   * - ``ratid.lef``
+     - the abstract, with the notch free of obstructions and pins
+   * - ``ratid_MODE_CORNER.lib``
+     - timing model for ``func`` and ``shift`` at SS, TT and FF
+   * - ``ratid.v``
+     - the final netlist
+   * - ``ratid_CORNER.spef``
+     - parasitics, one copy for each corner, since ASAP7 has one set of
+       extraction rules
+   * - ``ratid_*.sdc``
+     - the constraints of both modes
+
+Each Liberty view is written in a session with one corner loaded, because
+with several corners loaded every view takes the slow corner's
+clock-to-output. The constraints are read with ``timing_view`` set, which
+leaves out the port drivers, since the parent times its own drivers.

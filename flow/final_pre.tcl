@@ -1,0 +1,7 @@
+# Before the final report of ratid
+
+# Give M8 and M9 a resistance
+# The platform leaves both at zero, which stops the supply drop analysis. These are the extraction
+# rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
