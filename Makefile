@@ -2,6 +2,7 @@
 
 RATID_ROOT := $(CURDIR)
 include tools/tools.mk
+include scripts/project.mk
 
 BUILD ?= $(RATID_ROOT)/build/ratid
 LAYOUT_HOME = $(BUILD)
@@ -25,7 +26,7 @@ FINAL_SCRIPTS = flow/final_pre.tcl flow/final_post.tcl
 # Keep the synthesized netlist and its SDC from being made again by the flow
 KEEP_SYNTH = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth place floorplan-check equiv early picture cts route final gds eco views signoff clean
+.PHONY: synth place floorplan-check equiv early picture cts route final gds routed-picture eco views signoff clean
 
 # Synthesis
 synth: $(BUILD)/synth/ratid.v
@@ -97,6 +98,12 @@ gds: $(RESULTS)/6_final.gds
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(layout_command) $(KEEP_SYNTH) $(RESULTS)/6_final.gds
+
+# Picture of the routed layout
+routed-picture: $(RESULTS)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(BUILD)/routed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+	pngquant --force --quality 30-60 --output $(BUILD)/routed_small.png $(BUILD)/routed.png
+	@echo "picture: $(BUILD)/routed_small.png"
 
 # Hold and sizing mends on the routed layout, with incremental routing
 eco: $(RESULTS)/5_route.odb flow/eco.tcl

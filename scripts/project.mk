@@ -1,5 +1,7 @@
 # Model, bench and CI targets of ratid
 
+.DEFAULT_GOAL := signoff
+
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 4
 CI_COMMANDS = python3 verilator yosys openroad signoff make git
