@@ -11,7 +11,9 @@ layout flow read the functional file. Sign-off reads both.
 Port budgets count from the mean clock arrival at the registers, through
 ``at_mean_arrival`` of the sign-off command's SDC procedures. Before the clock tree is built
 this is the ideal clock edge. After it, the same file names a reference pin,
-so you must source it again once the tree exists.
+so you must source it again once the tree exists. The layout flow does so
+after the clock trees, and then repairs timing in both modes at once, with
+the shift file and the functional file each in a mode of their own.
 
 Functional mode
 ---------------
@@ -169,6 +171,11 @@ BUFx2 or BUFx4 input.
 
 ``signoff/ratid.toml`` lists the same drivers and loads under its
 ``[[timing.port]]`` entries. If you change one here, change it there too.
+
+The drivers are set only while the Tcl variable ``timing_view`` is unset or
+0. The layout's timing views set it to 1, because the parent times its own
+drivers, and a view written with them would count the clock port's driver
+into every arc.
 
 On-chip variation
 -----------------

@@ -165,11 +165,12 @@ them, 58 points for each net, written by ``flow/power_sources.py`` from the
 final DEF. Run it again if the die changes and paste its output under
 ``[power]`` in ``signoff/ratid.toml``.
 
-The drop budget is 2% of the typical supply of 0.70 V, 14 mV for each rail.
-The memories draw 8 x 4 mW + 10 x 3 mW = 62 mW, which with the logic gives
-a current of the order of 0.15 A. Spread over 58 feed points and seven
-straps of 1.6 um, the straps take only a small part of the budget, and most
-of it goes to the M5 to M7 mesh and the vias down to the rails.
+The drop limit is 2% of the supply for each rail, 12.6 mV at SS. The
+memories alone draw 62 mW, about 98 mA at 0.63 V, and the logic adds its
+share from the workload. Fed at 58 points, each point carries only a few
+mA, so the drop is set mostly by the M5 to M7 mesh and the via stacks down
+to the rails, not by the M8 pins. The measured drop is in
+``runs/signoff-01.rst``.
 
 Clock trees
 -----------

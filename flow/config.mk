@@ -23,8 +23,11 @@ export RATID_FUNC_SDC = $(RATID_ROOT)/constraints/ratid_func.sdc
 export RATID_SHIFT_SDC = $(RATID_ROOT)/constraints/ratid_shift.sdc
 
 # Timing corners for repair
-export CORNERS = slow fast
+# TT is repaired too: shift hold from the functional inputs came out worst at TT, 31 ps short, with
+# SS and FF clean.
+export CORNERS = slow typical fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan

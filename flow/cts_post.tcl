@@ -105,10 +105,10 @@ estimate_parasitics -placement
 
 # Hang the memories on the register tree
 # Each memory gets a clock buffer beside its clock pins, fed from the tree net whose FF arrival puts
-# the memory at the early edge of the core registers (their tenth percentile), 20 to 30 ps ahead of
-# their mean. That advance covers part of the memories' 50 ps hold at FF, and the memories add nothing
-# to the skew, which the 80 ps target counts over registers and memories together. An advance of 40 ps
-# on the mean took the spread to 113 ps at SS.
+# the memory at the early edge of the core registers (the earliest fiftieth of them). That advance
+# covers part of the memories' 50 ps hold at FF, and the memories add little to the skew, which the
+# 80 ps target counts over registers and memories together. An advance of 40 ps on the mean took the
+# spread to 113 ps at SS.
 proc early_edge {clock corner} {
   set arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
@@ -117,7 +117,7 @@ proc early_edge {clock corner} {
     if {$arrival ne ""} { lappend arrivals $arrival }
   }
   set arrivals [lsort -real $arrivals]
-  lindex $arrivals [expr {[llength $arrivals] / 10}]
+  lindex $arrivals [expr {[llength $arrivals] / 50}]
 }
 set core_root [tree_root core_clk]
 set target [early_edge core_clk fast]
@@ -280,23 +280,17 @@ foreach bterm [$block getBTerms] {
 global_connect
 puts "cts: $index ports buffered"
 
-# Time both modes at both corners
-# The first mode read replaces the flow's, so shift comes first and takes over the corners slow and
-# fast. func then gets scenes of its own with the same libraries, before its SDC is read, so that
-# its port budgets find its own clock arrivals. Repair sees all four, which gives
-# shift its hold repair on the paths that only it times (ring_clk to core_clk through scan_clk).
-set slow_libs {}
-set fast_libs {}
+# Time both modes at every corner
+# The first mode read replaces the flow's, so shift comes first and takes over the flow's corners.
+# func then gets scenes of its own with the same libraries, before its SDC is read, so that its port
+# budgets find its own clock arrivals. Repair sees every scene of both modes, which gives shift its
+# hold repair on the paths that only it times (ring_clk to core_clk through scan_clk).
+set corner_libs {}
 foreach lib [get_libs *] {
   set name [get_name $lib]
-  if {[string match *_FF_* $name]} {
-    lappend fast_libs $name
-  } elseif {[string match *_SS_* $name]} {
-    lappend slow_libs $name
-  } else {
-    lappend fast_libs $name
-    lappend slow_libs $name
-  }
+  set tags [lmap {tag corner} {_SS_ slow _TT_ typical _FF_ fast} { expr {[string match *${tag}* $name] ? $corner : [continue]} }]
+  if {![llength $tags]} { set tags {slow typical fast} }
+  foreach corner $tags { dict lappend corner_libs $corner $name }
 }
 read_sdc -mode shift $::env(RATID_SHIFT_SDC)
 set_propagated_clock [all_clocks]
@@ -326,7 +320,10 @@ proc shift_arrival {pins} {
   }
   expr {$count ? $total / $count : 0.0}
 }
-proc scan_input {mux} {
+# Find the mux pins that scan_clk reaches
+# Synthesis maps the mux to an OA222 gate with scan_clk on two of its pins, so both must be delayed.
+proc scan_inputs {mux} {
+  set found {}
   foreach iterm [$mux getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     set net [$iterm getNet]
@@ -339,9 +336,12 @@ proc scan_input {mux} {
       if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { set net "NULL"; break }
       set net [[[$driver getInst] findITerm A] getNet]
     }
-    if {$net ne "NULL" && [[lindex [$net getBTerms] 0] getName] eq "scan_clk"} { return $iterm }
+    if {$net ne "NULL" && [[lindex [$net getBTerms] 0] getName] eq "scan_clk"} { lappend found $iterm }
   }
-  error "cts: no scan_clk input on [$mux getName]"
+  if {![llength $found]} { error "cts: no scan_clk input on [$mux getName]" }
+  set nets [lsort -unique [lmap iterm $found { [$iterm getNet] getName }]]
+  if {[llength $nets] != 1} { error "cts: scan_clk reaches [$mux getName] on several nets: $nets" }
+  return $found
 }
 set added 0
 for {set round 0} {$round < 12} {incr round} {
@@ -353,17 +353,22 @@ for {set round 0} {$round < 12} {incr round} {
   if {![llength $early]} break
   foreach clock $early {
     set mux [lindex [dict get $trees $clock] 1]
-    set input [scan_input $mux]
+    set inputs [scan_inputs $mux]
     lassign [$mux getLocation] x y
-    buffer_loads [$input getNet] [list $input] BUFx4_ASAP7_75t_L scan_delay_$added $x $y
+    buffer_loads [[lindex $inputs 0] getNet] $inputs BUFx4_ASAP7_75t_L scan_delay_$added $x $y
     incr added
   }
   estimate_parasitics -placement
 }
 puts "cts: $added scan_clk delay buffers"
+
+# Read the shift constraints again, so that its port budgets count from the balanced trees
+read_sdc $::env(RATID_SHIFT_SDC)
+set_propagated_clock [all_clocks]
 set_mode func
-define_scene func_slow -mode func -liberty $slow_libs
-define_scene func_fast -mode func -liberty $fast_libs
+dict for {corner libs} $corner_libs {
+  define_scene func_$corner -mode func -liberty $libs
+}
 read_sdc $::env(RATID_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -4,9 +4,9 @@ set results $::env(RESULTS_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
-# Read both repair corners
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
+# Read the repair corners
+define_corners slow typical fast
+foreach {corner tag} {slow SS typical TT fast FF} {
   foreach flavour {LVT RVT SLVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
     foreach group {SIMPLE AO OA} {
@@ -27,7 +27,7 @@ source $platform/setRC.tcl
 proc extract_and_read {results} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $results/5_4_eco.spef
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     read_spef -corner $corner $results/5_4_eco.spef
   }
 }

@@ -27,10 +27,17 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 
-# Memory grid
-define_pdn_grid -name memories -macro -cells {fakeram_256x64 fakeregfile_128x64} -halo $::env(MACRO_ROWS_HALO_X)
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
+# Memory grids
+# Each memory gets M5 straps of its own across its M4 supply pins, every 1.62 um, kept 1.2 um and more
+# from both edges so that its signal pins stay clear. With only the core straps crossing them, the bin
+# memories dropped 22 to 24 mV at their own 3 mW.
+foreach {master straps} {fakeram_256x64 9 fakeregfile_128x64 4} {
+  define_pdn_grid -name memory_$master -macro -cells $master -halo $::env(MACRO_ROWS_HALO_X)
+  add_pdn_stripe -grid memory_$master -layer M5 -width 0.12 -spacing 0.072 -pitch 1.62 -offset 1.2 \
+    -number_of_straps $straps
+  add_pdn_connect -grid memory_$master -layers {M4 M5}
+  add_pdn_connect -grid memory_$master -layers {M5 M6}
+}
 
 # Block M8 over the notch while the grid is built
 # The notch's routing blockages stop at M7 so that the parent can route there. M8 is shut only until
