@@ -151,10 +151,13 @@ foreach net [$block getNets] {
   }
 }
 check notch-empty [expr {![llength $intruders]}] [expr {[llength $intruders] ? [join [lrange $intruders 0 9] ", "] : "no row, cell, wire or grid"}]
+# The routing obstructions may start up to 0.2 um inside the notch, which
+# keeps the end-of-line spacing to the capture pins on its edges.
+set inset [expr {round(0.2 * $dbu)}]
 set blocked {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[$box xMin] <= [$notch xMin] && [$box yMin] <= [$notch yMin] && [$box xMax] >= [$notch xMax] && [$box yMax] >= [$notch yMax]} {
+  if {[$box xMin] <= [$notch xMin] + $inset && [$box yMin] <= [$notch yMin] + $inset && [$box xMax] >= [$notch xMax] && [$box yMax] >= [$notch yMax]} {
     lappend blocked [[$box getTechLayer] getName]
   }
 }
