@@ -18,17 +18,33 @@ foreach {corner tag} {slow SS typical TT fast FF} {
   read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
 }
 read_db $results/5_route.odb
+
+# Time both modes at every corner
+# As in the clock step, shift takes over the corners read above and func gets scenes of its own.
+set corner_libs {}
+foreach lib [get_libs *] {
+  set name [get_name $lib]
+  set tags [lmap {tag corner} {_SS_ slow _TT_ typical _FF_ fast} { expr {[string match *${tag}* $name] ? $corner : [continue]} }]
+  if {![llength $tags]} { set tags {slow typical fast} }
+  foreach corner $tags { dict lappend corner_libs $corner $name }
+}
 set ::clock_tree_built 1
+read_sdc -mode shift $::env(RATID_ROOT)/constraints/ratid_shift.sdc
+set_propagated_clock [all_clocks]
+set_mode func
+dict for {corner libs} $corner_libs {
+  define_scene func_$corner -mode func -liberty $libs
+}
 read_sdc $::env(RATID_ROOT)/constraints/ratid_func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
-# Extract the routes and time each corner
+# Extract the routes and read them for every scene
 proc extract_and_read {results} {
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $results/5_4_eco.spef
-  foreach corner {slow typical fast} {
-    read_spef -corner $corner $results/5_4_eco.spef
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $results/5_4_eco.spef
   }
 }
 extract_and_read $results
@@ -56,6 +72,21 @@ remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin 2 -verbose
 repair_timing -setup -setup_margin 0 -verbose
+
+# Buffer the hold misses that repair left, one load pin at a time
+# Hold repair can leave a few ends in every round, so each one left gets a buffer before its pin.
+set added 0
+foreach mode {shift func} {
+  set_mode $mode
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold_$added -net_name eco_hold_${added}_net
+    incr added
+  }
+}
+set_mode func
+puts "eco: $added hold buffers put in by hand"
 detailed_placement
 
 # Drop the wires of every net whose pins changed or moved
@@ -72,7 +103,11 @@ puts "eco: $rerouted nets to route again"
 # Route the changes and fill again
 global_route -end_incremental
 detailed_route -output_drc $results/5_4_eco_drc.rpt -verbose 1
-filler_placement [lmap name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { string cat $name _ASAP7_75t_L }]
+set fillers {}
+foreach flavour {L R SL} {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fillers ${name}_ASAP7_75t_$flavour }
+}
+filler_placement $fillers
 global_connect
 extract_and_read $results
 puts "eco: after"

@@ -1,9 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow on the full RTL. Timing is functional mode at
-SS (0.63 V, 100 C) with 5% OCV, placement parasitics and ideal clocks. Area is
-the placed standard-cell area after global placement, without the 8,427 um2
+Each row is one run of the flow on the full RTL. Up to global placement,
+timing is functional mode at SS (0.63 V, 100 C) with 5% OCV, placement
+parasitics and ideal clocks. From the clock tree on, it is the worst of both
+modes and every corner with propagated clocks: placement estimates after the
+tree, extracted parasitics after routing, and sign-off's own figures where a
+sign-off run is named. Area is the standard-cell area without the 8,427 um2
 of macros.
 
 .. list-table::
@@ -34,4 +37,54 @@ of macros.
      - not routed
      - 5,223
 
-``runs/placed.png`` shows the second layout.
+   * - :doc:`cts-01` (memory pins on leaf inputs)
+     - clock tree, repaired
+     - +0.1
+     - 0
+     - +8.1
+     - not routed
+     - not routed
+     - about 5,900
+   * - :doc:`cts-01` (memory buffers, ``cap_clk`` delayed)
+     - clock tree, repaired
+     - +17.8
+     - 0
+     - +8.7
+     - not routed
+     - not routed
+     - 5,396
+   * - :doc:`route-01` (first route)
+     - detailed route
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0 (22 edges over the adjusted capacity, with free tracks)
+     - 1,080
+     - 5,400
+   * - :doc:`route-01` (notch gap, bin pairs on the tracks, banks apart)
+     - GDS
+     - +13.8
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 5,504
+   * - :doc:`partial-01` (both modes repaired, port buffers)
+     - GDS, sign-off timing checks
+     - +28.5
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 5,650
+   * - :doc:`signoff-01` (whole sign-off)
+     - GDS, sign-off
+     - +37.2
+     - 0
+     - -31.3 (shift, TT)
+     - 0
+     - 0
+     - 5,669
+
+``runs/placed.png`` shows the placed layout of the second row and
+``runs/routed.png`` the routed layout of the last one.
