@@ -10,11 +10,36 @@ one 64-bit record per capture. A daisy-chained register ring on `ring_clk`
 sets its thresholds and weights. It is one flat block in ASAP7 with 18 SRAM
 macros and an L-shaped outline whose notch holds the digital front end.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
 ## Targets and results
 
-STATUS_TABLE
+Figures come from the whole sign-off run of `make signoff` on the frozen
+RTL (runs/signoff-01.rst) and from the project's own checks on the same
+layout, unless a row says otherwise. The block is **not signed off**: the
+sign-off command's verdict was SIGNOFF FAIL, with the misses listed in
+[signoff/pending](signoff/pending).
+
+| target (specification) | limit | measured | status |
+|---|---|---|---|
+| setup at SS with 5% OCV, func | no violation | +37.2 ps | met |
+| hold at SS, TT, FF, func | no violation | +40.0, +25.8, +15.6 ps | met |
+| hold at SS, TT, FF, shift | no violation | +28.0, -31.3, +3.2 ps | **open** (TT) |
+| SLVT share of cells | at most 28% | 11.8% | met |
+| clock skew within a domain (SS, TT, FF) | at most 80 ps | core 48.2 / 37.1 / 31.1, cap 13.2, ring 8.5 ps | met |
+| clock insertion delay | at most 350 ps | core 221.9, cap 259.6, ring 204.3 ps (SS) | met |
+| hold buffers | under 10% of cell area | 4.58% (3,294 cells) | met |
+| static IR drop per rail | at most 2% | VDD 3.12%, VSS 3.45% | **open** |
+| result latency after the last beat | at most 2,400 cycles | 1,078 cycles | met |
+| sustained workload | 540,000 candidates/s | 540,000 | met |
+| DRC, LVS, routing, antenna | clean | clean; antenna not applicable | met |
+
+Other figures of that run: 32,136 cells after synthesis, 38,863 placed
+standard cells (taps, fill and decap excluded), die 215.838 x 143.910 um
+with an L of 24,694 um2, 160.9 mW on the workload (147.9 mW of it in the
+memories, estimate: their views are typical only). The RTL is frozen at
+commit 63e5744 (runs/rtl-freeze.rst). Flat timing across a hierarchy does
+not apply: the block is one flat level.
 
 ## Layout of the repository
 
@@ -36,7 +61,7 @@ STATUS_TABLE
 You need the machine's installed tools: the synthesis, layout, simulation
 and equivalence tools listed in [tools/README.rst](tools/README.rst),
 OpenROAD-flow-scripts with its ASAP7 platform, Verilator, Yosys, Python 3,
-and the `signoff` command, which is the project's sign-off.
+and the `signoff` command, which is the project's sign-off: only its verdict SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
