@@ -145,7 +145,12 @@ Power grid
    * - M5
      - 0.12
      - 5.4
-     - first straps, also over the memories' M4 supply pins
+     - first straps
+   * - M5 over each memory
+     - 0.12
+     - 1.62
+     - across the memory's M4 supply stripes, at least 1.2 um from its
+       edges
    * - M6
      - 0.288
      - 5.4
@@ -210,25 +215,38 @@ buffer (about 12 ps).
 The memories are taken off the clock before the trees are built, because
 the tree builder would give them a tree of their own, clocked far ahead of
 the registers. Afterwards each memory gets a ``BUFx8`` beside its clock
-pins, fed from the ``core_clk`` tree net whose FF arrival puts the memory
-about 40 ps ahead of the registers' mean. With a register's clock-to-output
-of about 35 ps at FF, that advance covers most of the memories' 50 ps hold
-without hold buffers, and it stays inside the 80 ps skew target. The log
-``4_1_cts.log`` lists the advance of each memory clock pin.
+pins, fed from the ``core_clk`` tree net whose FF arrival puts the memory at
+the early edge of the registers, the earliest fiftieth of them. The 80 ps
+skew target counts the memory clock pins together with the registers, so a
+larger advance costs skew directly: 40 ps on the mean took the spread to
+113 ps at SS. At the early edge the memories add little to the spread, and
+the rest of their 50 ps hold is repaired with buffers, one or two for each
+memory input, as the plan's hold budget expects. The log ``4_1_cts.log``
+lists the advance of each memory clock pin.
+
+In shift, ``scan_clk`` clocks all three trees through the scan muxes, and
+paths between them, ``ring_clk`` to ``core_clk`` among them, are timed in
+one cycle. ``scan_clk`` gets a ``BUFx12`` at its pin, and the early trees get
+LVT buffers on the ``scan_clk`` pins of their mux until every tree's mean
+arrival at SS is within half a buffer of the latest. Synthesis maps a mux to
+an OA222 with ``scan_clk`` on two pins, and both are delayed together. These
+buffers are outside the functional clock paths.
 
 Timing repair
 -------------
 
-After the trees, the functional SDC is read again, because the port budgets
-count from the registers' mean clock arrival, which exists only then. Setup
-and hold are repaired at SS and FF together (``CORNERS = slow fast``), with
-a hold margin of 8 ps. A second hold pass runs with ``scan_en`` free, which
-times the SI pins on the trees that scan shift uses. Global routing repairs
-once more on routed parasitics.
+After the trees, the constraints are read again, because the port budgets
+count from the registers' mean clock arrival, which exists only then. Both
+modes are timed together at SS, TT and FF, the shift file in the flow's own
+corners and the functional file in scenes of its own, and setup and hold
+are repaired over all of them with a hold margin of 8 ps. TT is included
+because shift hold from the functional inputs came out worst there. Global
+routing repairs once more on routed parasitics, in the functional mode.
 
-The hold-buffer budget is 10% of the standard-cell area, about 570 um2 for
-5,700 um2 of cells, or about 6,500 ``BUFx2`` cells. Scan chains stitched by
-location need a few hundred, the memories few because of their advance.
+The hold-buffer limit is 10% of the standard-cell area, about 570 um2 for
+5,700 um2 of cells, or about 6,500 ``BUFx2`` cells. The first whole run used
+4.6%: the memory inputs, the scan links, and the shift paths between the
+trees take most of it.
 
 Hand-off views
 --------------

@@ -25,7 +25,7 @@ set output [open $lef w]
 set in_obs 0
 set cut 0
 while {[gets $input line] >= 0} {
-  if {[regexp {^\s*OBS\b} $line]} { set in_obs 1 }
+  if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
   if {$in_obs && [regexp {^(\s*)RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} $line -> indent x1 y1 x2 y2]} {
     set parts [cut_notch $x1 $y1 $x2 $y2 $notch_x $notch_y]
     if {[llength $parts] != 1 || [lindex $parts 0] ne [list $x1 $y1 $x2 $y2]} { incr cut }

@@ -17,7 +17,7 @@ of macros.
      - WNS (ps)
      - TNS (ps)
      - worst hold (ps)
-     - placement overflow
+     - overflow (placement, later global routing)
      - DRC count
      - cell area (um2)
    * - :doc:`placed-01` (first)
@@ -36,7 +36,6 @@ of macros.
      - 0.099
      - not routed
      - 5,223
-
    * - :doc:`cts-01` (memory pins on leaf inputs)
      - clock tree, repaired
      - +0.1
@@ -85,6 +84,23 @@ of macros.
      - 0
      - 0
      - 5,669
+
+   * - :doc:`signoff-01` (shift mux pins, TT repair, memory M5 straps)
+     - GDS, sign-off checks
+     - +20.8
+     - 0
+     - -3.0 (shift, FF)
+     - 0
+     - 0
+     - 5,690
+   * - :doc:`signoff-01` (``make eco``)
+     - GDS, slack and routing checks
+     - +26.3
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 5,703
 
 ``runs/placed.png`` shows the placed layout of the second row and
 ``runs/routed.png`` the routed layout of the last one.

@@ -79,7 +79,18 @@ an OA222 with ``scan_clk`` on two pins, and only one was delayed, so the
 early edge still came through the other. ``flow/cts_post.tcl`` now delays
 every mux pin that ``scan_clk`` reaches, and the flow repairs at TT too
 (``CORNERS = slow typical fast``). The check that followed
-(``build/ratid/signoff-02``) left one endpoint 3.0 ps short in shift at FF.
+(``build/ratid/signoff-02``) left one endpoint 3.0 ps short in shift at FF::
+
+  fail hold/shift/FF: -0.003034 ns (at least 0), res_ready to
+  u_result_queue.tail_record[31]$_DFFE_PP_/D; 1 of 13082 endpoints miss
+
+``make eco`` mended it on the routed layout. Its own extraction read
+-12.7 ps over 12 ends, and hold repair with a 2 ps margin put in 1,249
+buffers, which touched 2,475 nets. Routing them again left no fault, and
+the slack check then passed in both modes at every corner
+(``build/ratid/signoff-03``). The first ECO attempt stopped at filler
+placement (DPL-0050), because fill cells of one flavour do not fill rows of
+another. It now places fillers of all three.
 
 Drop at the bin memories
 ------------------------
@@ -98,10 +109,16 @@ metal between the memories and the M8 pins, which was not tried.
      - after both fixes
    * - hold slack, shift TT (ps)
      - -31.3 (229 ends)
-     - met
+     - +31.2
    * - hold slack, shift FF (ps)
      - +3.2
-     - -3.0 (1 end)
+     - +16.3, after ``make eco``
+   * - setup slack, func SS (ps)
+     - +37.2
+     - +26.3
+   * - hold-buffer share (``make targets``)
+     - 4.58%
+     - 5.42%
    * - drop VDD / VSS
      - 3.12% / 3.45%
      - 2.46% / 2.95%
@@ -109,7 +126,9 @@ metal between the memories and the M8 pins, which was not tried.
      - 0, pass, pass
      - 0, pass, pass
 
-Not rerun after the fixes: the logic proofs, the bench, gatesim, mutants
-and crossings, which the changes do not touch but which a second whole run
-must confirm. ``runs/signoff.csv`` was not recorded, since the run was not
+Not rerun after the fixes: the logic proofs, the bench, gatesim, mutants,
+crossings, power, drop and the decks on the layout after the ECO. Drop,
+DRC and LVS were judged on the layout before it (``signoff-02``), the
+slack, routing, electrical and placement checks after it. A second whole
+run must confirm the rest. ``runs/signoff.csv`` was not recorded, since the run was not
 clean.
