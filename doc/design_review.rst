@@ -26,7 +26,7 @@ First review
      - Own models of both macros in ``rtl/macros/``: a write replaces the
        word, and a read in a write cycle returns the old word.
      - ``test=workload`` (more than two captures back to back); gate-level
-       runs of sign-off.
+       runs of sign-off (gatesim passed in runs/signoff-01).
    * - 2
      - ``core_rst_n`` alone at beat 200 leaves the crossing FIFO pointers out
        of step, so stale beats are taken as data and the next capture
@@ -81,7 +81,8 @@ First review
      - Capture banks along the left arm against the notch, bin memories in
        one row along the bottom, scorer and queue below the notch, channels
        either 14 um wide with rows or free of cells.
-     - Placement run and the floorplan check in CI
+     - Placement run and the floorplan check in CI; routing faults at the
+       memory pins (runs/route-01)
    * - 9
      - The macro clock advance of about 40 ps shrinks to about 22 ps at FF
        while the macros' 50 ps hold does not, and 28 macro clock pins had
@@ -89,14 +90,19 @@ First review
      - moderate
      - The advance is sized at FF, and the hold-buffer budget counts one
        buffer for each macro input, about 4.7% of standard-cell area.
-     - Routed timing at FF and the hold-buffer share
+     - Routed timing at FF and the hold-buffer share (runs/signoff-01:
+       FF hold +16.3 ps, hold buffers 5.42%). An advance of 40 ps spread
+       the core_clk arrivals over 113 ps, so the memories are clocked with
+       the registers and hold buffers cover their 50 ps hold
+       (runs/cts-01).
    * - 10
      - One stage for the scorer's squares of 24-bit sums and its threshold
        product cannot close at 904.2 ps at SS.
      - moderate
      - Sums are narrowed to 16 bits first, and wide products take two or
        three stages.
-     - Placed timing at SS
+     - Placed timing at SS (runs/rtl-freeze) and routed setup at SS,
+       +26.3 ps
    * - 11
      - Clock insertion from the notch corner to the far corner is 315 to
        360 ps with RVT clock cells and the platform's wire estimate, against
@@ -104,7 +110,8 @@ First review
      - moderate
      - LVT clock buffers and M5 resistance for clock wires in the tree
        script.
-     - Insertion delay and skew on each routed run
+     - Insertion delay and skew on each routed run (runs/signoff-01:
+       core_clk 230.5 ps and 42.7 ps at SS)
 
 Second review
 -------------

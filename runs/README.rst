@@ -36,6 +36,14 @@ of macros.
      - 0.099
      - not routed
      - 5,223
+   * - :doc:`rtl-freeze` (frozen RTL, flow's stage metrics)
+     - detailed placement, repaired
+     - -79.4
+     - -2,331
+     - -8.4
+     - not measured
+     - not routed
+     - 4,658 after synthesis
    * - :doc:`cts-01` (memory pins on leaf inputs)
      - clock tree, repaired
      - +0.1
@@ -43,7 +51,7 @@ of macros.
      - +8.1
      - not routed
      - not routed
-     - about 5,900
+     - not measured
    * - :doc:`cts-01` (memory buffers, ``cap_clk`` delayed)
      - clock tree, repaired
      - +17.8
@@ -51,7 +59,7 @@ of macros.
      - +8.7
      - not routed
      - not routed
-     - 5,396
+     - not measured
    * - :doc:`route-01` (first route)
      - detailed route
      - not extracted
