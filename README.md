@@ -14,32 +14,34 @@ macros and an L-shaped outline whose notch holds the digital front end.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of `make signoff` on the frozen
-RTL (runs/signoff-01.rst) and from the project's own checks on the same
-layout, unless a row says otherwise. The block is **not signed off**: the
-sign-off command's verdict was SIGNOFF FAIL, with the misses listed in
-[signoff/pending](signoff/pending).
+Figures come from the second whole sign-off run (`signoff run
+signoff/ratid.toml --record`, [runs/signoff-02.rst](runs/signoff-02.rst),
+recorded in [runs/signoff.csv](runs/signoff.csv)) and from the project's own
+checks on the same layout, built from commit 92a6c4c. The block is **not
+signed off**: the static drop misses its limit and stands in
+[signoff/pending](signoff/pending), so the best verdict is SIGNOFF OPEN.
 
 | target (specification) | limit | measured | status |
 |---|---|---|---|
-| setup at SS with 5% OCV, func | no violation | +37.2 ps | met |
-| hold at SS, TT, FF, func | no violation | +40.0, +25.8, +15.6 ps | met |
-| hold at SS, TT, FF, shift | no violation | +28.0, -31.3, +3.2 ps | **open** (TT) |
-| SLVT share of cells | at most 28% | 11.8% | met |
-| clock skew within a domain (SS, TT, FF) | at most 80 ps | core 48.2 / 37.1 / 31.1, cap 13.2, ring 8.5 ps | met |
-| clock insertion delay | at most 350 ps | core 221.9, cap 259.6, ring 204.3 ps (SS) | met |
-| hold buffers | under 10% of cell area | 4.58% (3,294 cells) | met |
-| static IR drop per rail | at most 2% | VDD 3.12%, VSS 3.45% | **open** |
+| setup at SS with 5% OCV, func and shift | no violation | +26.3 ps worst | met |
+| hold at SS, TT, FF, func and shift, memory pins and scan paths included | no violation | +16.3 ps worst | met |
+| SLVT share of cells | at most 28% | 11.4% | met |
+| clock skew within a domain (SS) | at most 80 ps | core 42.7, cap 18.7, ring 9.0 ps | met |
+| clock insertion delay (SS) | at most 350 ps | core 230.5, cap 259.6, ring 193.4 ps | met |
+| hold buffers | under 10% of cell area | 5.42% (4,252 cells) | met |
+| static IR drop per rail (estimate, typical-only memory views) | at most 2% | VDD 2.46%, VSS 2.95% | **open** |
 | result latency after the last beat | at most 2,400 cycles | 1,078 cycles | met |
 | sustained workload | 540,000 candidates/s | 540,000 | met |
-| DRC, LVS, routing, antenna | clean | clean; antenna not applicable | met |
+| DRC, LVS, routing | clean | clean (antenna: no kit rules) | met |
 
-Other figures of that run: 32,136 cells after synthesis, 38,863 placed
-standard cells (taps, fill and decap excluded), die 215.838 x 143.910 um
-with an L of 24,694 um2, 160.9 mW on the workload (147.9 mW of it in the
-memories, estimate: their views are typical only). The RTL is frozen at
-commit 63e5744 (runs/rtl-freeze.rst). Flat timing across a hierarchy does
-not apply: the block is one flat level.
+Other figures of that run: 32,136 cells after synthesis, 39,797 placed
+standard cells (taps, fill and decap excluded), 5,702.6 um2 of cells, die
+215.838 x 143.910 um with an L of 24,694 um2, 160.7 mW on the workload
+(estimate). The sign-off command adds the specification's 4 and 3 mW to
+each memory's own Liberty power, so the drop is judged at 147.9 mW of
+memories, not the 62 mW the specification names. The RTL is frozen at
+commit 63e5744 ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)). Flat timing
+across a hierarchy does not apply: the block is one flat level.
 
 ## Layout of the repository
 
