@@ -9,9 +9,13 @@ ir_drop_pct = 2
 [routing]
 top_layer = "M7"
 
+# Memory power for the static drop. The sign-off adds macro_mw to the power of each memory's own view.
+# Those views draw 1.345 pJ on each clock edge of each clock pin, about 2.97 mW per pin on a free-running
+# core_clk. fakeram_256x64 (one clock pin) is topped up by 1.03 mW to the specification's 4 mW.
+# fakeregfile_128x64 (two clock pins, about 5.9 mW) already exceeds the specification's 3 mW and gets
+# nothing added. Both figures assume memory clocks that are not gated.
 [power]
-macro_mw.fakeram_256x64 = 4.0
-macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeram_256x64 = 1.03
 
 [[timing.clock]]
 name = "core_clk"
@@ -74,3 +78,8 @@ min = 540000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 2400
+
+# Outline fixed at RTL freeze: 215.838 x 143.910 um bounding rectangle, 53% starting utilization of the L
+[[goal]]
+figure = "die_area_um2"
+max = 31061.3
