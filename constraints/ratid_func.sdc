@@ -43,7 +43,7 @@ set_output_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_dout]
 # Ring to core crossing
 # The toggle synchronizer and the configuration copy that it qualifies are the only paths from
 # ring_clk to core_clk. Bound them to one core_clk period and drop hold, because the copy is taken
-# only after the toggle has passed two synchronizer stages.
+# only after the toggle has passed three synchronizer stages.
 set_max_delay 904.2 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 

@@ -31,12 +31,21 @@ add_pdn_connect -grid core -layers {M7 M8}
 # Each memory gets M5 straps of its own across its M4 supply pins, every 1.62 um, kept 1.2 um and more
 # from both edges so that its signal pins stay clear. With only the core straps crossing them, the bin
 # memories dropped 22 to 24 mV at their own 3 mW.
+# The register files of the bin-memory row also get three pairs of M7 straps each, inside the same
+# 1.2 um margins. With one core M7 strap of each net near a memory, M7 carried the largest share of
+# the row's drop (5.8 of 14.0 mV on VSS); the own straps took the worst drop from 2.00% to 1.56%.
 foreach {master straps} {fakeram_256x64 9 fakeregfile_128x64 4} {
   define_pdn_grid -name memory_$master -macro -cells $master -halo $::env(MACRO_ROWS_HALO_X)
   add_pdn_stripe -grid memory_$master -layer M5 -width 0.12 -spacing 0.072 -pitch 1.62 -offset 1.2 \
     -number_of_straps $straps
+  if {$master eq "fakeregfile_128x64"} {
+    add_pdn_stripe -grid memory_$master -layer M7 -width 0.544 -spacing 0.544 -pitch 2.176 -offset 1.176 \
+      -number_of_straps 3
+  }
   add_pdn_connect -grid memory_$master -layers {M4 M5}
   add_pdn_connect -grid memory_$master -layers {M5 M6}
+  add_pdn_connect -grid memory_$master -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid memory_$master -layers {M7 M8}
 }
 
 # Block M8 over the notch while the grid is built
