@@ -166,7 +166,7 @@ Power grid
 
 The parent feeds the block from M9 straps that cross the M8 pins. Sign-off
 takes the feed points as a parent with one M9 pair every 21.6 um would make
-them, 58 points for each net, written by ``flow/power_sources.py`` from the
+them, 58 points for each net, written by ``flow/power_sources.tcl`` (``tclsh``) from the
 final DEF. Run it again if the die changes and paste its output under
 ``[power]`` in ``signoff/ratid.toml``.
 

@@ -110,7 +110,7 @@ reason = "the 122-bit configuration is copied into cfg only through a clock gate
 
 # Power and drop
 # The feed points are where a parent's M9 straps, one pair every 21.6 um, cross the M8 supply pins
-# (flow/power_sources.py on the final DEF). The workload is the bench's steady run at full port rate.
+# (tclsh flow/power_sources.tcl on the final DEF). The workload is the bench's steady run at full port rate.
 [power]
 workload = "test=workload"
 sources.VDD = [["M8", 5.40, 6.28], ["M8", 27.00, 6.28], ["M8", 48.60, 6.28], ["M8", 70.20, 6.28], ["M8", 91.80, 6.28], ["M8", 113.40, 6.28], ["M8", 135.00, 6.28], ["M8", 156.60, 6.28], ["M8", 178.20, 6.28], ["M8", 199.80, 6.28], ["M8", 5.40, 27.88], ["M8", 27.00, 27.88], ["M8", 48.60, 27.88], ["M8", 70.20, 27.88], ["M8", 91.80, 27.88], ["M8", 113.40, 27.88], ["M8", 135.00, 27.88], ["M8", 156.60, 27.88], ["M8", 178.20, 27.88], ["M8", 199.80, 27.88], ["M8", 5.40, 49.48], ["M8", 27.00, 49.48], ["M8", 48.60, 49.48], ["M8", 70.20, 49.48], ["M8", 91.80, 49.48], ["M8", 113.40, 49.48], ["M8", 135.00, 49.48], ["M8", 156.60, 49.48], ["M8", 178.20, 49.48], ["M8", 199.80, 49.48], ["M8", 5.40, 71.08], ["M8", 27.00, 71.08], ["M8", 48.60, 71.08], ["M8", 70.20, 71.08], ["M8", 91.80, 71.08], ["M8", 113.40, 71.08], ["M8", 135.00, 71.08], ["M8", 156.60, 71.08], ["M8", 178.20, 71.08], ["M8", 199.80, 71.08], ["M8", 5.40, 92.68], ["M8", 27.00, 92.68], ["M8", 48.60, 92.68], ["M8", 70.20, 92.68], ["M8", 91.80, 92.68], ["M8", 113.40, 92.68], ["M8", 5.40, 114.28], ["M8", 27.00, 114.28], ["M8", 48.60, 114.28], ["M8", 70.20, 114.28], ["M8", 91.80, 114.28], ["M8", 113.40, 114.28], ["M8", 5.40, 135.88], ["M8", 27.00, 135.88], ["M8", 48.60, 135.88], ["M8", 70.20, 135.88], ["M8", 91.80, 135.88], ["M8", 113.40, 135.88]]
