@@ -38,14 +38,14 @@ foreach {master straps} {fakeram_256x64 9 fakeregfile_128x64 4} {
   define_pdn_grid -name memory_$master -macro -cells $master -halo $::env(MACRO_ROWS_HALO_X)
   add_pdn_stripe -grid memory_$master -layer M5 -width 0.12 -spacing 0.072 -pitch 1.62 -offset 1.2 \
     -number_of_straps $straps
+  add_pdn_connect -grid memory_$master -layers {M4 M5}
+  add_pdn_connect -grid memory_$master -layers {M5 M6}
   if {$master eq "fakeregfile_128x64"} {
     add_pdn_stripe -grid memory_$master -layer M7 -width 0.544 -spacing 0.544 -pitch 2.176 -offset 1.176 \
       -number_of_straps 3
+    add_pdn_connect -grid memory_$master -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid memory_$master -layers {M7 M8}
   }
-  add_pdn_connect -grid memory_$master -layers {M4 M5}
-  add_pdn_connect -grid memory_$master -layers {M5 M6}
-  add_pdn_connect -grid memory_$master -layers {M6 M7} -cut_pitch {0.34 0.08}
-  add_pdn_connect -grid memory_$master -layers {M7 M8}
 }
 
 # Block M8 over the notch while the grid is built
