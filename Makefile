@@ -78,38 +78,51 @@ $(RESULTS)/4_cts.odb: $(BUILD)/placed.def $(CTS_SCRIPTS) $(FUNC_SDC)
 	grep -E "^cts: .*(hung|mean)|^worst slack|^tns" $(LOGS)/4_1_cts.log
 
 # Global and detailed routing, antenna repair and fill cells
-route: $(RESULTS)/5_route.odb
+# The routed database is kept as 5_route_before_eco.odb; the hold ECO writes 5_route.odb from it.
+# The names of the hold buffers after the clock tree and after routing tell the stages apart.
+route: $(RESULTS)/5_route_before_eco.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
-	rm -f $(RESULTS)/[56]_* $(RESULTS)/route.guide
+$(RESULTS)/5_route_before_eco.odb: $(RESULTS)/4_cts.odb
+	rm -f $(RESULTS)/[56]_* $(RESULTS)/route.guide $(RESULTS)/hold_cells_*
 	$(layout_command) $(KEEP_SYNTH) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+	mv $(RESULTS)/5_route.odb $@
+	for stage in cts route; do \
+	  source=$(RESULTS)/4_cts.odb; [ $$stage = route ] && source=$@; \
+	  HOLD_SOURCE=$$source HOLD_LIST=$(RESULTS)/hold_cells_$$stage.txt $(call router_script,flow/hold_cells.tcl) \
+	    > $(BUILD)/hold_cells_$$stage.log 2>&1 || (cat $(BUILD)/hold_cells_$$stage.log; exit 1); \
+	  grep "^hold_cells:" $(BUILD)/hold_cells_$$stage.log; done
 	grep -E "overflow|Total wire length|violations" $(LOGS)/5_1_grt.log $(LOGS)/5_2_route.log | tail -8
+
+# Hold ECO on the routed layout: timed in the sign-off timer, mended only where a pin fails
+ECO_TIMING = openroad -exit -no_init -threads 2
+
+eco: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_route_before_eco.odb flow/eco.tcl flow/eco_check.tcl flow/write_def.tcl \
+  scripts/eco.sh $(FUNC_SDC) $(SHIFT_SDC) constraints/ratid_common.sdc
+	RESULTS_DIR=$(RESULTS) ECO_DIR=$(BUILD)/eco RATID_ROOT=$(RATID_ROOT) LAYOUT_CMD="$(call layout_script,)" \
+	  TIMING_CMD="$(ECO_TIMING)" scripts/eco.sh > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
+	grep "^eco:" $(BUILD)/eco.log
 
 # Metal fill, final report, DEF, netlist and parasitics that sign-off reads
 final: $(RESULTS)/6_final.def
 
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(FINAL_SCRIPTS)
 	rm -f $(RESULTS)/6_*
-	$(layout_command) $(KEEP_SYNTH) $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc
+	$(layout_command) $(KEEP_SYNTH) -o $(RESULTS)/5_route.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc
 	grep -E "^final: corner|^worst slack|^tns" $(LOGS)/6_report.log
 
 # Layout merged with the cells' GDS
 gds: $(RESULTS)/6_final.gds
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
-	$(layout_command) $(KEEP_SYNTH) $(RESULTS)/6_final.gds
+	$(layout_command) $(KEEP_SYNTH) -o $(RESULTS)/5_route.odb $(RESULTS)/6_final.gds
 
 # Picture of the routed layout
 routed-picture: $(RESULTS)/6_final.def flow/picture.tcl
 	PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(BUILD)/routed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 	pngquant --force --quality 30-60 --output $(BUILD)/routed_small.png $(BUILD)/routed.png
 	@echo "picture: $(BUILD)/routed_small.png"
-
-# Hold and sizing mends on the routed layout, with incremental routing
-eco: $(RESULTS)/5_route.odb flow/eco.tcl
-	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb
-	RESULTS_DIR=$(RESULTS) RATID_ROOT=$(RATID_ROOT) $(call layout_script,flow/eco.tcl) > $(LOGS)/5_4_eco.log 2>&1 || (tail -20 $(LOGS)/5_4_eco.log; exit 1)
-	grep -E "^eco:" $(LOGS)/5_4_eco.log
 
 # Hand-off views: GDS, LEF, Liberty for each mode and corner, netlist, SPEF and SDC
 VIEW_CORNERS = SS TT FF

@@ -1,4 +1,7 @@
-# Placed layout as DEF
+# Layout as DEF
+# DEF_SOURCE names the database, the placed one by default; PLACED_DEF names the DEF written.
 
-read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
+set source $::env(RESULTS_DIR)/3_3_place_gp.odb
+if {[info exists ::env(DEF_SOURCE)]} { set source $::env(DEF_SOURCE) }
+read_db $source
 write_def $::env(PLACED_DEF)

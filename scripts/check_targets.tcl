@@ -172,26 +172,44 @@ foreach inst [$block getInsts] {
 if {!$cells} { stop "no standard cell in $def" }
 set slvt_share [expr {100.0 * $slvt_cells / $cells}]
 
-# Find the names that hold repair gives
-# The resizer names its hold buffers holdN. Any prefix that the flow's own scripts give with
-# -buffer_name is added, so that a hand ECO counts too.
-set prefixes {hold}
-foreach script [glob -nocomplain flow/*.tcl] {
-  set channel [open $script]
-  set text [read $channel]
+# Sort the hold buffers by stage
+# The resizer names its hold buffers holdN, and the routed-layout ECO names its delay cells
+# ecoR_hold_N. The lists written after the clock tree and after routing tell which stage put each
+# resizer buffer in.
+set stage_names {cts "clock tree" route "routing" eco "ECO"}
+set hold_lists {}
+foreach stage {cts route} {
+  set path $results/hold_cells_$stage.txt
+  if {[info exists ::env(TARGETS_HOLD_DIR)]} { set path $::env(TARGETS_HOLD_DIR)/hold_cells_$stage.txt }
+  if {![file exists $path]} { stop "missing $path" }
+  set channel [open $path]
+  foreach name [split [string trim [read $channel]] \n] { dict set hold_lists $stage $name 1 }
   close $channel
-  foreach {match prefix} [regexp -all -inline {\-buffer_name\s+"?([A-Za-z_]+)} $text] {
-    if {$prefix ni $prefixes} { lappend prefixes $prefix }
-  }
 }
-set hold_pattern "^([join $prefixes |])\[0-9_\]*\$"
 set hold_cells 0
 set hold_area 0.0
+set stage_cells {cts 0 route 0 eco 0}
+set stage_area {cts 0.0 route 0.0 eco 0.0}
 foreach inst [$block getInsts] {
-  if {[regexp $hold_pattern [$inst getName]]} {
-    incr hold_cells
-    set hold_area [expr {$hold_area + [master_area [$inst getMaster]]}]
+  set name [$inst getName]
+  if {[regexp {^eco[0-9]+_hold_[0-9]+$} $name]} {
+    set stage eco
+  } elseif {[regexp {^hold[0-9]+$} $name]} {
+    if {[dict exists $hold_lists cts $name]} {
+      set stage cts
+    } elseif {[dict exists $hold_lists route $name]} {
+      set stage route
+    } else {
+      stop "hold buffer $name is in neither the clock-tree nor the routing list"
+    }
+  } else {
+    continue
   }
+  set area [master_area [$inst getMaster]]
+  incr hold_cells
+  set hold_area [expr {$hold_area + $area}]
+  dict incr stage_cells $stage
+  dict set stage_area $stage [expr {[dict get $stage_area $stage] + $area}]
 }
 set hold_share [expr {100.0 * $hold_area / $cell_area}]
 
@@ -275,7 +293,11 @@ foreach name $corners {
     }
   }
 }
-row "hold buffers ([join $prefixes ,] prefix, $hold_cells cells)" [format "%.2f%%" $hold_share] "< 10%" [judge [expr {$hold_share < $hold_limit}]]
+foreach stage {cts route eco} {
+  row "hold buffers of the [dict get $stage_names $stage] ([dict get $stage_cells $stage])" \
+    [format "%.1f um2, %.2f%%" [dict get $stage_area $stage] [expr {100.0 * [dict get $stage_area $stage] / $cell_area}]] "" "reported"
+}
+row "hold buffers ($hold_cells cells)" [format "%.1f um2, %.2f%%" $hold_area $hold_share] "< 10%" [judge [expr {$hold_share < $hold_limit}]]
 row "utilization over the L" [format "%.1f%%" $utilization] "" "reported"
 row "utilization at the start (synthesized)" [format "%.1f%%" $start_utilization] "" "reported"
 
@@ -286,7 +308,7 @@ set report [list \
   "Standard cells: $cells, $physical tap, fill and decap cells left out" \
   [format "Areas: standard cells %.1f um2, taps %.1f um2, macros %.1f um2, L %.1f um2 (core %.1f less notch %.1f)" \
     $cell_area $tap_area $macro_area $l_area $core_area $notch_area] \
-  "Hold buffers: instance names matching $hold_pattern" \
+  "Hold buffers: holdN of the resizer, sorted by the lists of $results, and ecoR_hold_N of the ECO" \
   "" \
   [format "%-40s %18s %12s  %s" target value limit verdict] \
   {*}$rows]
