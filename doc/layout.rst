@@ -159,6 +159,10 @@ Power grid
      - 0.544
      - 10.8
      -
+   * - M7 over each register file
+     - 0.544
+     - 2.176
+     - three pairs, at least 1.2 um from the memory's edges
    * - M8
      - 1.6
      - 21.6
@@ -170,12 +174,29 @@ them, 58 points for each net, written by ``flow/power_sources.tcl`` (``tclsh``) 
 final DEF. Run it again if the die changes and paste its output under
 ``[power]`` in ``signoff/ratid.toml``.
 
-The drop limit is 2% of the supply for each rail, 12.6 mV at SS. The
-memories alone draw 62 mW, about 98 mA at 0.63 V, and the logic adds its
-share from the workload. Fed at 58 points, each point carries only a few
-mA, so the drop is set mostly by the M5 to M7 mesh and the via stacks down
-to the rails, not by the M8 pins. The measured drop is in
-``runs/signoff-01.rst``.
+The drop limit is 2% of the supply for each rail. Sign-off analyses the
+drop at its power corner (TT, 0.7 V) with the workload's activity, so the
+limit is 14 mV there.
+
+Sign-off takes each memory's power from the memory's own Liberty view and
+adds the locked ``macro_mw`` on top. It can add to a view's power but not
+replace it. Each view draws 1.345 pJ on every edge of every clock pin, about
+2.97 mW a pin on the free-running ``core_clk``. A capture bank has one clock
+pin and is topped up by 1.03 mW to the specification's 4 mW. A register file
+has two clock pins and draws about 5.9 mW from its view alone, so it gets
+nothing added and is judged at about twice the specification's 3 mW. The drop
+is therefore judged at about 92 mW of memories, against the 62 mW of the
+specification. Both figures assume memory clocks that are not gated, which
+is how the block runs them.
+
+The bin-memory row along the bottom edge draws the most current per area.
+Its drop builds up on the way from the memories' M4 stripes to the M8 pins,
+spread over M8, M7, M6 and M5 (``runs/ir-01.rst``). Each register file
+therefore carries three pairs of M7 straps of its own, 0.544 um wide at a
+2.176 um pitch, kept 1.2 um from the memory's edges like its M5 straps.
+VSS drops more than VDD because the parent's VSS straps cross the M8 pins
+10.8 um to the right of the VDD straps, which leaves the leftmost register
+file 6 to 14 um from its nearest VSS feed point and right under a VDD one.
 
 Clock trees
 -----------

@@ -513,6 +513,7 @@ this block. The 1,392 clocked memory inputs need one buffer each (about
 at FF while the clock advance of their pins does. The scan links and the
 crossing between ``cap_clk`` and ``core_clk`` take most of the rest.
 
-The static drop limit is 2% of 0.63 V, 12.6 mV per rail. The memories draw
-8 x 4 + 10 x 3 = 62 mW, about 98 mA, and the logic's share comes from the
-workload run.
+The static drop limit is 2% per rail. The memories draw 8 x 4 + 10 x 3 =
+62 mW, and the logic's share comes from the workload run. Sign-off judges the
+drop at a higher memory power, about 92 mW, because it can only add to the
+memory views' own power (``doc/layout.rst``).
