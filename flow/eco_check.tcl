@@ -64,6 +64,28 @@ read_sdc constraints/ratid_$mode.sdc
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
+# Keep the clock gates open in shift mode
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave every register
+# behind a clock gate untimed. The scan flops take scan_en's constant on their own SE pins instead.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_pins {}
+  foreach cell [get_cells -filter "ref_name =~ SDF*" *] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "SE"} { lappend scan_pins $pin }
+    }
+  }
+  set_case_analysis 1 $scan_pins
+  puts "eco_check: scan_en held on [llength $scan_pins] scan flops, not on the clock gates"
+}
+set held 0
+foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] in {ENA SE} && [sta::pin_sim_logic_value $pin] eq "1"} { incr held }
+  }
+}
+if {$held} { stop "$held clock-gate enables held at 1, which leaves their registers untimed" }
+
 # Collect the ends
 set out [open $::env(ECO_REPORT) w]
 proc row {args} { puts $::out [join $args \t] }
