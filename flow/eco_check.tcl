@@ -57,6 +57,23 @@ set spef [file rootname $::env(ECO_REPORT)].spef
 write_spef $spef
 read_spef $spef
 
+# Keep the clock gates open in shift mode
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave every register
+# behind a clock gate untimed and out of the mean clock arrival that the port budgets count from. The
+# gates' SE pins are held at 0 before the constraints hold scan_en at 1, so the clock passes them as
+# it does in shift mode, with ENA left free.
+set gates [get_cells -filter "ref_name =~ ICG*" *]
+if {$mode eq "shift"} {
+  set gate_pins {}
+  foreach cell $gates {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "SE"} { lappend gate_pins $pin }
+    }
+  }
+  set_case_analysis 0 $gate_pins
+  puts "eco_check: SE held at 0 on [llength $gate_pins] clock gates"
+}
+
 # Constraints of the mode, with the tree built
 set ::clock_tree_built 1
 cd $::env(RATID_ROOT)
@@ -64,22 +81,8 @@ read_sdc constraints/ratid_$mode.sdc
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
-# Keep the clock gates open in shift mode
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave every register
-# behind a clock gate untimed. The scan flops take scan_en's constant on their own SE pins instead.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_pins {}
-  foreach cell [get_cells -filter "ref_name =~ SDF*" *] {
-    foreach pin [get_pins -of_objects $cell] {
-      if {[get_property $pin lib_pin_name] eq "SE"} { lappend scan_pins $pin }
-    }
-  }
-  set_case_analysis 1 $scan_pins
-  puts "eco_check: scan_en held on [llength $scan_pins] scan flops, not on the clock gates"
-}
 set held 0
-foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+foreach cell $gates {
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin lib_pin_name] in {ENA SE} && [sta::pin_sim_logic_value $pin] eq "1"} { incr held }
   }
