@@ -98,7 +98,7 @@ ECO_TIMING = openroad -exit -no_init -threads 2
 
 eco: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_route_before_eco.odb flow/eco.tcl flow/eco_check.tcl flow/write_def.tcl \
+$(RESULTS)/5_route.odb: $(RESULTS)/5_route_before_eco.odb flow/eco.tcl flow/eco_check.tcl flow/open_gates.tcl flow/write_def.tcl \
   scripts/eco.sh $(FUNC_SDC) $(SHIFT_SDC) constraints/ratid_common.sdc
 	RESULTS_DIR=$(RESULTS) ECO_DIR=$(BUILD)/eco RATID_ROOT=$(RATID_ROOT) LAYOUT_CMD="$(call layout_script,)" \
 	  TIMING_CMD="$(ECO_TIMING)" scripts/eco.sh > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
@@ -125,23 +125,34 @@ routed-picture: $(RESULTS)/6_final.def flow/picture.tcl
 	@echo "picture: $(BUILD)/routed_small.png"
 
 # Hand-off views: GDS, LEF, Liberty for each mode and corner, netlist, SPEF and SDC
+# Each timing view is written in a session of its own, with one corner loaded, by OpenSTA from the
+# final DEF and SPEF (tools/README.rst gives the reason).
+VIEW_TIMING = openroad -exit -no_init -threads 2
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
+VIEW_SOURCES = flow/views.tcl flow/abstract.tcl flow/open_gates.tcl $(FUNC_SDC) $(SHIFT_SDC) constraints/ratid_common.sdc
 
-views: $(RESULTS)/6_final.gds flow/views.tcl flow/abstract.tcl
+views: $(VIEWS)/views.done
+
+$(VIEWS)/views.done: $(RESULTS)/6_final.gds $(VIEW_SOURCES)
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/ratid.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/ratid.v
 	cp $(FUNC_SDC) $(SHIFT_SDC) constraints/ratid_common.sdc $(VIEWS)/
 	for corner in $(VIEW_CORNERS); do cp $(RESULTS)/6_final.spef $(VIEWS)/ratid_$$corner.spef; done
-	RESULTS_DIR=$(RESULTS) VIEW_LEF=$(VIEWS)/ratid.lef $(call layout_script,flow/abstract.tcl) > $(VIEWS)/lef.log 2>&1 || (tail $(VIEWS)/lef.log; exit 1)
+	RESULTS_DIR=$(RESULTS) VIEW_LEF=$(VIEWS)/ratid.lef $(call router_script,flow/abstract.tcl) > $(VIEWS)/lef.log 2>&1 || (tail $(VIEWS)/lef.log; exit 1)
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	  RESULTS_DIR=$(RESULTS) RATID_ROOT=$(RATID_ROOT) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIB=$(VIEWS)/ratid_$${mode}_$$corner.lib \
-	    $(call layout_script,flow/views.tcl) > $(VIEWS)/ratid_$${mode}_$$corner.log 2>&1 || (tail $(VIEWS)/ratid_$${mode}_$$corner.log; exit 1); \
-	  grep "^views:" $(VIEWS)/ratid_$${mode}_$$corner.log; done; done
+	    $(VIEW_TIMING) flow/views.tcl > $(VIEWS)/ratid_$${mode}_$$corner.log 2>&1 & \
+	done; done; wait
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  grep "^views:" $(VIEWS)/ratid_$${mode}_$$corner.log || (tail $(VIEWS)/ratid_$${mode}_$$corner.log; exit 1) || exit 1; \
+	done; done
+	touch $@
 
 # Whole chain from synthesis to GDS, then sign-off and the own checks
-signoff: $(RESULTS)/6_final.gds
+signoff: $(RESULTS)/6_final.gds $(VIEWS)/views.done
 	signoff run signoff/ratid.toml -j $(LAYOUT_THREADS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -5 $(BUILD)/signoff.log; \
 	$(MAKE) targets scan-sim xcheck || status=1; exit $$status
 

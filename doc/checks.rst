@@ -1,10 +1,11 @@
 Sign-off checks
 ===============
 
-The sign-off run judges timing, power, layout and the testbench. Three short
+The sign-off run judges timing, power, layout and the testbench. Four short
 checks of the project cover what it does not measure: the layout targets of
 the routed design, a scan shift through every chain of the final netlist,
-and a four-state check of the RTL after reset. Each prints its progress,
+a four-state check of the RTL after reset, and the hand-off views against
+the routed design. Each prints its progress,
 ends with a ``PASS`` or ``FAIL`` line with its figures, and exits non-zero
 on a miss or on anything that it cannot read.
 
@@ -31,6 +32,11 @@ on a miss or on anything that it cannot read.
      - no unknown control output after reset, no unknown record while
        ``res_valid`` is high
      - the RTL, the macro models and ``tests/cases``
+   * - ``make views-check``
+     - the LEF abstract and the six Liberty views agree with the routed
+       design
+     - ``$(BUILD)/views``, the routed DEF and SPEF, Liberty of every
+       corner, both modes' SDC
 
 The targets are in ``scripts/checks.mk``, which the Makefile includes. The
 simulator commands that they use are in ``tools/tools.mk``.
@@ -128,6 +134,82 @@ The run passes once the record of the capture has been taken.
 To run it on another copy of the RTL, give ``XCHECK_RTL`` the list of its
 files, and ``XCHECK_SEED`` for another seed.
 
+Hand-off views
+--------------
+
+``scripts/check_views.tcl`` holds the views that ``make views`` wrote into
+``$(BUILD)/views`` to the routed design in the same build::
+
+    make views
+    make views-check
+
+To check another build, give both targets its ``BUILD``.
+
+The check writes its tables, the session logs and ``mismatches.txt`` to
+``build/checks/views`` (``VIEWS_CHECK_OUT``). It fails on a missing or
+empty view, on a line of the LEF or of a Liberty view that it cannot read,
+and on a timing session that does not finish.
+
+The LEF is read as text and compared with the routed DEF and with the
+outline that ``flow/outline.tcl`` reads from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - rule
+   * - size
+     - ``SIZE`` equals the die, and ``FOREIGN`` and ``ORIGIN`` are at 0 0
+   * - signal pins
+     - the same names as the DEF's signal ports, none missing or extra,
+       each with the DEF's direction and layers, on the same edge (left,
+       right, bottom, top, or the notch's left or bottom edge), with its
+       centre within 0.05 um of the DEF pin's
+   * - supply pins
+     - ``VDD`` is ``USE POWER`` and ``VSS`` is ``USE GROUND``, both on M8
+       alone
+   * - notch
+     - no pin shape and no obstruction on any layer reaches into the notch
+   * - parent's layers
+     - no obstruction on M8 or above, where the parent routes over the
+       whole block and only the supply pins stand
+
+For the Liberty views the check starts one session for each mode and
+corner, with that corner's Liberty, the routed DEF and SPEF, and the mode's
+SDC read with ``timing_view`` set, as ``flow/views.tcl`` does. In shift
+mode both hold the clock gates open (``flow/open_gates.tcl``). The six
+sessions run side by side, and the whole check takes about 10 minutes.
+
+Each session finds, for every input port and clock edge, the largest setup
+and the largest hold constraint over the registers that the port reaches.
+A setup constraint is the data delay plus the library setup time less the
+capture clock's latency, and a hold constraint is the latency plus the hold
+time less the data delay. Clock uncertainty is left out, as in a view. For
+every output it finds the latest and the earliest arrival after the
+launching clock edge. The view's table is read at the session's own
+conditions, which are ideal transitions at the ports and the SDC's port
+loads. Values must agree within 3 ps or 1%, whichever is larger, and every
+arc must be present on both sides.
+
+A view that gives one clock-to-output arc for both the early and the late
+arrival is compared with the late one. For the early arrival the check
+writes, for each output group, how far the block's earliest arrival lies
+below that arc (``early_spread.txt``), and fails only if it lies above it.
+
+Note that the block is timed with the derates set to 1. A view carries no
+on-chip variation, so the parent derates the block's arcs as it does any
+cell's (``set_timing_derate -cell_delay`` and ``-cell_check`` on the
+model).
+
+Each corner's view must be its own: on every output the FF view's late
+clock-to-output must be at most 90% of the SS view's.
+
+To see the check fail, run ``make views-check-fault`` with the same
+``BUILD``. ``scripts/damage_views.tcl`` copies the views into
+``build/checks/views-fault``, moves one LEF pin and raises one setup table,
+and the target passes only if the check then fails and names both faults.
+
 Seen to fail
 ------------
 
@@ -150,6 +232,12 @@ Seen to fail
    * - xcheck
      - a copy of the RTL whose result queue ``head_valid`` has no reset
      - ``res_valid`` unknown in every checked cycle
+   * - views
+     - a copy of the views with ``res_valid`` moved from the bottom edge on
+       M5 to the left edge on M4, and the func SS setup of
+       ``cap_data[127]`` raised by 20 ps (``make views-check-fault``)
+     - ``res_valid`` named for its layer, its edge and its distance (197.149
+       um), and the setup off by +19.8 ps, FAIL
 
 Before the clock tree is built, the skew and insertion rows fail by design,
 because the clock nets are still unbuffered.

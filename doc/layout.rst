@@ -282,9 +282,13 @@ Hand-off views
    * - ``ratid.gds``
      - the merged layout
    * - ``ratid.lef``
-     - the abstract, with the notch free of obstructions and pins
+     - the abstract, with M1 to M7 closed over the L, the notch free of
+       obstructions and pins, and M8 holding only the supply pins, so that
+       the parent can route M8 and M9 between them
    * - ``ratid_MODE_CORNER.lib``
-     - timing model for ``func`` and ``shift`` at SS, TT and FF
+     - timing model for ``func`` and ``shift`` at SS, TT and FF, written by
+       OpenSTA with one corner loaded, without port drivers or loads and
+       without on-chip variation
    * - ``ratid.v``
      - the final netlist
    * - ``ratid_CORNER.spef``

@@ -58,21 +58,8 @@ write_spef $spef
 read_spef $spef
 
 # Keep the clock gates open in shift mode
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would leave every register
-# behind a clock gate untimed and out of the mean clock arrival that the port budgets count from. The
-# gates' SE pins are held at 0 before the constraints hold scan_en at 1, so the clock passes them as
-# it does in shift mode, with ENA left free.
-set gates [get_cells -filter "ref_name =~ ICG*" *]
-if {$mode eq "shift"} {
-  set gate_pins {}
-  foreach cell $gates {
-    foreach pin [get_pins -of_objects $cell] {
-      if {[get_property $pin lib_pin_name] eq "SE"} { lappend gate_pins $pin }
-    }
-  }
-  set_case_analysis 0 $gate_pins
-  puts "eco_check: SE held at 0 on [llength $gate_pins] clock gates"
-}
+source $::env(RATID_ROOT)/flow/open_gates.tcl
+if {$mode eq "shift"} { puts "eco_check: SE held at 0 on [open_clock_gates] clock gates" }
 
 # Constraints of the mode, with the tree built
 set ::clock_tree_built 1
@@ -81,12 +68,7 @@ read_sdc constraints/ratid_$mode.sdc
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
-set held 0
-foreach cell $gates {
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin lib_pin_name] in {ENA SE} && [sta::pin_sim_logic_value $pin] eq "1"} { incr held }
-  }
-}
+set held [held_clock_gates]
 if {$held} { stop "$held clock-gate enables held at 1, which leaves their registers untimed" }
 
 # Collect the ends

@@ -6,7 +6,7 @@ PLACED_NETLIST = $(CHECKS)/placed.v
 XCHECK_RTL ?= $(RTL_FILES)
 XCHECK_SEED ?= 1
 
-.PHONY: targets scan-sim scan-sim-placed xcheck
+.PHONY: targets scan-sim scan-sim-placed xcheck views-check views-check-fault
 
 # Layout targets on the routed design
 targets:
@@ -35,3 +35,26 @@ xcheck:
 	if [ $$status -ne 0 ] || ! grep -q "^xcheck: PASS" $(CHECKS)/xcheck/sim.log; then \
 	  tail -5 $(CHECKS)/xcheck/sim.log; echo "xcheck: FAIL (exit $$status, log in $(CHECKS)/xcheck/sim.log)"; exit 1; \
 	fi
+
+# Hand-off views against the routed block
+VIEWS_CHECK_OUT ?= $(CHECKS)/views
+
+views-check:
+	VIEWS_DIR=$(VIEWS) VIEWS_RESULTS=$(RESULTS) VIEWS_OUT=$(VIEWS_CHECK_OUT) \
+	  openroad -exit -no_init -threads 1 scripts/check_views.tcl
+
+# The same check on a copy with one LEF pin moved and one setup table raised, which it must fail
+VIEWS_FAULT ?= $(CHECKS)/views-fault
+
+views-check-fault:
+	tclsh scripts/damage_views.tcl $(VIEWS) $(VIEWS_FAULT)/views
+	@echo "views-check-fault: checking the damaged copy, log in $(VIEWS_FAULT)/check.log"
+	@status=0; VIEWS_DIR=$(VIEWS_FAULT)/views VIEWS_RESULTS=$(RESULTS) VIEWS_OUT=$(VIEWS_FAULT)/check \
+	  openroad -exit -no_init -threads 1 scripts/check_views.tcl > $(VIEWS_FAULT)/check.log 2>&1 || status=$$?; \
+	grep "^views:" $(VIEWS_FAULT)/check.log; \
+	if [ $$status -eq 0 ]; then echo "views-check-fault: FAIL the check passed the damaged copy"; exit 1; fi; \
+	for fault in "pin res_valid is on M4 in the LEF" "pin res_valid is on side left in the LEF" \
+	  "func SS: setup cap_data[127] cap_clk rising rise: view"; do \
+	  grep -qF "$$fault" $(VIEWS_FAULT)/check/mismatches.txt || { echo "views-check-fault: FAIL no mismatch '$$fault'"; exit 1; }; \
+	done; \
+	echo "views-check-fault: PASS the check failed on the damaged copy and named the moved pin and the raised setup"

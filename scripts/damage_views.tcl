@@ -1,0 +1,62 @@
+# Damaged copy of the hand-off views
+
+lassign $argv source target
+if {![file isdirectory $source] || $target eq ""} {
+  puts "damage: usage: tclsh scripts/damage_views.tcl VIEWS_DIR COPY_DIR"
+  exit 1
+}
+
+# Copy the LEF, Liberty and SDC files and link the large ones
+file delete -force $target
+file mkdir $target
+foreach path [glob -directory $source *] {
+  set name [file tail $path]
+  if {[file extension $name] in {.lef .lib .sdc}} {
+    file copy $path $target/$name
+  } elseif {[file extension $name] in {.gds .v .spef}} {
+    file link -symbolic $target/$name [file normalize $path]
+  }
+}
+
+proc read_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc write_text {path text} {
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+# Move res_valid from the bottom edge on M5 to the left edge on M4
+set lef $target/ratid.lef
+set text [read_text $lef]
+set start [string first "  PIN res_valid\n" $text]
+set end [string first "  END res_valid\n" $text $start]
+if {$start < 0 || $end < 0} { puts "damage: no pin res_valid in $lef"; exit 1 }
+set pin [string range $text $start $end]
+if {![regexp {LAYER M5 ;\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $pin -> x1 y1 x2 y2]} {
+  puts "damage: res_valid is not a single M5 shape"
+  exit 1
+}
+regsub {LAYER M5 ;(\s*)RECT[^;]*;} $pin "LAYER M4 ;\\1RECT 0 40.012 0.2 40.036 ;" moved
+write_text $lef [string replace $text $start $end $moved]
+puts "damage: res_valid moved from M5 at ($x1, $y1) on the bottom edge to M4 at (0, 40.012) on the left edge"
+
+# Raise the setup of cap_data[127] against cap_clk by 20 ps in the func SS view
+set lib $target/ratid_func_SS.lib
+set text [read_text $lib]
+set start [string first {pin("cap_data[127]")} $text]
+foreach mark {"timing_type : setup_rising;" "values("} {
+  if {$start >= 0} { set start [string first $mark $text $start] }
+}
+set end [string first ");" $text $start]
+if {$start < 0 || $end < 0} { puts "damage: no setup table of cap_data\[127\] in $lib"; exit 1 }
+set table [string range $text $start $end]
+set raised [regsub -all {\-?[0-9]+(\.[0-9]+)?} [string range $table 7 end] {[format %.2f [expr {\0 + 20}]]}]
+set raised "values([subst -nobackslashes -novariables $raised]"
+write_text $lib [string replace $text $start $end $raised]
+puts "damage: setup of cap_data\[127\] against cap_clk (data rising) raised by 20 ps in [file tail $lib]"
