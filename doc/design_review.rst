@@ -90,8 +90,8 @@ First review
      - moderate
      - The advance is sized at FF, and the hold-buffer budget counts one
        buffer for each macro input, about 4.7% of standard-cell area.
-     - Routed timing at FF and the hold-buffer share (runs/signoff-01:
-       FF hold +16.3 ps, hold buffers 5.42%). An advance of 40 ps spread
+     - Routed timing at FF and the hold-buffer share (runs/signoff-04:
+       worst hold +4.0 ps, shift mode at FF, hold buffers 3.02%). An advance of 40 ps spread
        the core_clk arrivals over 113 ps, so the memories are clocked with
        the registers and hold buffers cover their 50 ps hold
        (runs/cts-01).
@@ -102,7 +102,7 @@ First review
      - Sums are narrowed to 16 bits first, and wide products take two or
        three stages.
      - Placed timing at SS (runs/rtl-freeze) and routed setup at SS,
-       +26.3 ps
+       +29.1 ps (runs/signoff-04)
    * - 11
      - Clock insertion from the notch corner to the far corner is 315 to
        360 ps with RVT clock cells and the platform's wire estimate, against
@@ -110,8 +110,8 @@ First review
      - moderate
      - LVT clock buffers and M5 resistance for clock wires in the tree
        script.
-     - Insertion delay and skew on each routed run (runs/signoff-01:
-       core_clk 230.5 ps and 42.7 ps at SS)
+     - Insertion delay and skew on each routed run (runs/signoff-04:
+       core_clk 221.9 ps and 36.2 ps at SS)
 
 Second review
 -------------

@@ -3,13 +3,40 @@ Integration notes
 
 ``ratid`` is delivered as a hardened block for the modem's top level. You
 place it with its L-shaped outline so that the digital front end fills the
-upper-right notch, next to the capture port and the clock pins on the notch's
-inner edges.
+upper-right notch, next to the capture port and the clock pins on the
+notch's inner edges. The figures below come from the signed-off layout
+(``runs/signoff-04.rst``).
+
+Outline and keep-outs
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die (bounding rectangle)
+     - 215.838 x 143.910 um
+   * - notch, upper right
+     - 86.346 x 64.800 um, from (129.492, 79.110) to the die corner
+   * - block area (the L)
+     - 25,466.1 um2 of die (24,855.7 um2 of core rows), 31,061.3 um2 of
+       bounding rectangle
+   * - metal in the notch
+     - none on any layer: the notch is yours from M1 to M9
+   * - block's own layers
+     - M1 to M7 for signals, M8 for the supply pins
+
+The LEF closes M1 to M7 over the L and leaves the notch open. M8 holds only
+the supply pins, so your M8 and M9 may cross the block between them, and
+nothing else of the block lies above M8.
 
 Views
 -----
 
-``make views`` builds the hand-off views into ``build/views/``:
+``make views`` builds the hand-off views into ``build/ratid/views/`` from
+the routed database. The LEF and the Liberty files are also committed in
+``views/``, and sign-off proves them equal to the ones just built.
 
 .. list-table::
    :header-rows: 1
@@ -19,54 +46,303 @@ Views
    * - layout
      - ``ratid.gds``
    * - abstract
-     - ``ratid.lef``, with the L outline as an obstruction-free notch
-   * - timing model
-     - ``ratid_func_<corner>.lib`` and ``ratid_shift_<corner>.lib``, one
-       for each mode and corner (SS, TT, FF), each written in a session
-       with one corner loaded
+     - ``ratid.lef``
+   * - timing models
+     - ``ratid_func_<corner>.lib`` and ``ratid_shift_<corner>.lib`` for SS,
+       TT and FF, each written in a session with one corner loaded and from
+       constraints without port drivers
    * - netlist
      - ``ratid.v`` (final, with scan)
    * - parasitics
-     - ``ratid_<corner>.spef``
+     - ``ratid_<corner>.spef`` (one extraction; ASAP7 has one set of RC
+       rules)
    * - constraints
-     - ``ratid_func.sdc`` and ``ratid_shift.sdc``
+     - ``ratid_func.sdc``, ``ratid_shift.sdc`` and ``ratid_common.sdc``
+
+``make views-check`` compares the views with the routed block
+(:doc:`checks`). The timing models leave out the driving cells, so you
+time your own drivers into the block's pins. They carry no on-chip
+variation, so derate them as you derate any cell.
+
+Every setup and hold arc of the inputs agrees with the block's own timing
+within 3 ps or 1%. The clock-to-output arcs do not. The model writer gives
+each output one arc for the early and the late arrival. It lies below the
+block's late clock-to-output where the port wire is long, and above the
+block's earliest arrival where paths of different length reach one port.
+Keep these margins in functional mode at the top level, as extra output
+delay for setup and as less for hold, or time the block flat with its
+netlist and SPEF:
+
+.. list-table:: Clock-to-output margins in functional mode (ps)
+   :header-rows: 1
+
+   * - outputs
+     - late arc short by (SS / TT / FF)
+     - early arrival below the arc by (SS / TT / FF)
+   * - ``res_data``
+     - 14.9 / 9.8 / 7.1
+     - 24.3 / 15.5 / 11.1
+   * - ``res_valid``
+     - 8.5 / 6.2 / 5.0
+     - 20.9 / 13.4 / 9.6
+   * - ``cap_ready``
+     - within 3 ps or 1%
+     - 21.4 / 14.7 / 11.4
+   * - ``ring_dout``
+     - 18.3 / 12.2 / 9.3
+     - 12.3 / 7.9 / 5.2
+   * - ``scan_out``
+     - 83.6 / 59.0 / 46.2
+     - 15.3 / 10.7 / 8.0
+
+In shift mode the late figures are the same and the early ones differ by
+up to 4.3 ps (``build/checks/views/early_spread.txt`` after ``make
+views-check``).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge
+     - layer
+   * - ``core_clk``, ``cap_clk``, ``cap_valid``, ``cap_ready``,
+       ``cap_header``, ``cap_data``
+     - the notch's lower and left inner edges, handed out from the inner
+       corner
+     - M5 on the lower edge, M4 on the left edge
+   * - ``res_data``, ``res_valid``, ``res_ready``
+     - bottom edge, 68% to 90% of the width
+     - M5
+   * - ``ring_clk``, ``ring_din``, ``ring_shift``, ``ring_update``,
+       ``ring_dout``
+     - bottom edge, lower right corner
+     - M5
+   * - resets, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - left edge
+     - M4
+   * - ``VDD``, ``VSS``
+     - M8 straps across the L, seven for each net
+     - M8
 
 Clocks
 ------
 
 ``core_clk`` and ``cap_clk`` must come from one clock generator with their
-rising edges aligned at the block's pins. Every path between them is timed as
-a single-cycle path, so the parent must balance the two pins to within the
-block's skew budget. ``ring_clk`` is asynchronous to both. ``scan_clk`` is used
-only in shift mode.
+rising edges aligned at the block's pins. Every path between them is timed
+in a single cycle, so your tree must deliver the two pins with no more skew
+than your own budget allows on top of the block's. ``ring_clk`` is
+asynchronous to both. ``scan_clk`` is used only in shift mode.
 
-The port budgets of the specification count from the mean clock arrival at
-the block's registers, not from the clock pin. The parent must therefore
-build its clock to the search controller and to the front end with the
-block's insertion delay (reported per run in ``runs/``) as the latency of the
-block's clock pins.
+Inside the block each clock has a tree from its pin. Balance your tree to
+the block's mean insertion delay below. It is the latency at which the
+block's port budgets start (the mean arrival at its registers).
+
+.. list-table:: Insertion delay from the pin to the registers (ps)
+   :header-rows: 1
+
+   * - clock
+     - SS mean
+     - SS range
+     - TT mean
+     - FF mean
+   * - ``core_clk`` (4,920 registers)
+     - 207.6
+     - 185.7 to 221.9
+     - 154.3
+     - 124.8
+   * - ``core_clk`` memory clock pins (28)
+     - 205.5
+     - 185.7 to 221.9
+     - 150.6
+     - 120.1
+   * - ``cap_clk`` (567 registers)
+     - 218.5
+     - 215.8 to 227.7
+     - 162.7
+     - 131.6
+   * - ``ring_clk`` (382 registers)
+     - 198.8
+     - 191.3 to 206.8
+     - 147.3
+     - 118.5
+
+``cap_clk`` is delayed inside the block so that its registers meet
+``core_clk``'s within 11 ps at SS. With the two pins aligned, the
+crossing between them needs nothing from you.
+
+Port budgets
+------------
+
+Budgets are in ps and count from the mean clock arrival at the block's
+registers. Input budgets are the external delay that you may use before
+the block's pin; output budgets are the external delay that the block
+leaves to you after its pin.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input max / min
+     - output max / min
+     - driver or load assumed
+   * - ``cap_data``, ``cap_header``, ``cap_valid``
+     - ``cap_clk``
+     - 1,630 / 60
+     -
+     - ``BUFx8_ASAP7_75t_R``
+   * - ``cap_ready``
+     - ``cap_clk``
+     -
+     - 1,450 / 0
+     - 4 fF
+   * - ``res_data``, ``res_valid``
+     - ``core_clk``
+     -
+     - 450 / 0
+     - 10 fF
+   * - ``res_ready``
+     - ``core_clk``
+     - 400 / 20
+     -
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``ring_din``, ``ring_shift``, ``ring_update``
+     - ``ring_clk``
+     - 8,000 / 0
+     -
+     - ``BUFx4_ASAP7_75t_R``
+   * - ``ring_dout``
+     - ``ring_clk``
+     -
+     - 8,000 / 0
+     - 6 fF
+   * - ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 180 / 0
+     - 180 / 0
+     - ``BUFx4_ASAP7_75t_R``, 6 fF
+
+In shift mode every data port is timed against ``scan_clk`` (100 MHz) with
+2,000 ps of input and output budget and a minimum of 0. The clock pins are
+driven by ``BUFx8_ASAP7_75t_R`` (``core_clk``, ``cap_clk``) and
+``BUFx4_ASAP7_75t_R`` (``ring_clk``, ``scan_clk``), the resets and test
+controls by ``BUFx4_ASAP7_75t_R``.
 
 Resets
 ------
 
-The three resets may be asserted at any time, independently and without a
-clock edge, and must last at least their minimum lengths (see
-:doc:`interface`). ``cap_rst_n`` must also reset the capture source, since
-the engine restarts its beat count with it. ``core_rst_n`` alone does not
-disturb the source: the engine drops the rest of the interrupted capture.
+The three resets are active low. Each may be asserted at any time,
+independently and without a clock edge, and is released through a
+two-stage synchronizer and one more register in each clock domain that it
+reaches. Every clock must run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - note
+   * - ``core_rst_n``
+     - 8 ``cap_clk`` cycles (28.9 ns)
+     - does not disturb the capture source; the engine drops the rest of
+       the interrupted capture
+   * - ``cap_rst_n``
+     - 8 ``cap_clk`` cycles (28.9 ns)
+     - must also reset the capture source, which starts again with beat 0
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles (80 ns)
+     - loads the default configuration
+
+No order is required. At power-up, assert all three together and release
+them in any order once every clock runs. Each reset pin is bounded to one
+``core_clk`` period to its synchronizers (``set_max_delay 904.2``) and has
+no hold check. :doc:`interface` gives what each reset clears.
 
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are straps on M8 over the whole L. The
-parent connects them from M9. The block's signals use M1 to M7 only, and the
-notch holds no metal of the block. The static drop limit of 2% per rail is the
-whole budget of this level. The parent's own drop adds to the block's, so the
-parent must keep its share separately.
+The supply pins ``VDD`` and ``VSS`` are seven M8 straps for each net,
+1.6 um wide at a 21.6 um pitch, over the whole L and not over the notch.
+Join them from M9. The drop figure assumes M9 straps in pairs every 21.6 um
+across the die, VDD at x = 5.4 + 21.6 k um and VSS at x = 16.2 + 21.6 k um,
+which feed the block at 58 points for each net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - static drop, VDD (estimate, typical-only memory views)
+     - 1.31%, 9.2 mV
+   * - static drop, VSS (estimate)
+     - 1.57%, 11.0 mV at the leftmost bin memory
+   * - limit of this level
+     - 2% per rail
+   * - power on the workload (estimate)
+     - 107.2 mW at TT, 94.1 mW of it in the memories
+
+The 2% is the limit of this level, and your own drop adds to the block's,
+so keep your share of the chip's budget separately. The drop was judged at
+about 92 mW of memories (:doc:`layout`), more than the specification's
+62 mW, with memory clocks that are not gated.
 
 Scan
 ----
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]`` in shift mode
-(``scan_mode`` and ``scan_en`` high, ``scan_clk`` running). Their lengths and
-order are written by the layout flow to ``build/views/ratid_scan_chains.txt``.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - chains
+     - 16, ``scan_in[i]`` to ``scan_out[i]``, 13 of 365 flops and 3 of
+       364 (5,837 in all)
+   * - shift clock
+     - ``scan_clk``, 100 MHz, at the block's left edge
+   * - shift mode
+     - ``scan_mode`` and ``scan_en`` high
+   * - capture
+     - not timed by the block's constraints, which hold functional mode
+       and shift mode only
+   * - lockup latches
+     - ``DLLx1`` latches (``scan_lockup_*``) where a chain passes from one
+       clock tree to another
+   * - polarity
+     - ASAP7's scan flop has only an inverted output, so a chain inverts at
+       every stage that is not followed by an inverter
+
+In shift mode ``scan_mode`` routes ``scan_clk`` to every tree, holds the
+synchronized resets inactive and makes the clock gates transparent. Hold
+``scan_clk`` low in functional mode, and ``core_clk``, ``cap_clk`` and
+``ring_clk`` low in shift mode. The chain order and polarity come from the
+final netlist; ``make scan-sim`` shifts a pattern through every chain of it.
+
+Configuration ring
+------------------
+
+Shift the 256 bits of a configuration into ``ring_din``, bit 0 first, one
+bit a ``ring_clk`` edge with ``ring_shift`` high, then raise
+``ring_update`` for one ``ring_clk`` cycle. A configuration is in force for
+every candidate that starts at least 40 ``core_clk`` cycles after the
+``ring_clk`` edge that took ``ring_update``. ``ring_dout`` returns the ring
+for a read-back. :doc:`interface` lists the fields and their defaults.
+
+Known limitations
+-----------------
+
+* At the default thresholds WCDMA is detected with about 1 dB of margin.
+  Three of 40 other WCDMA seeds were missed in the model.
+* A DC or in-band tone sets both prefix flags and decodes as GSM or OFDM.
+* The memories have typical-only timing and power views. The memory paths'
+  timing, the power and the drop are estimates. The timing carries a
+  derate of 10% on the memories for this.
+* The SPEF is one extraction, used at every corner.
+* The timing models' clock-to-output arcs need the margins given under
+  Views.
+* The timing models give the block's boundary only. Flat timing of the top
+  with the block's netlist and SPEF is yours to run, and hold inside the
+  block can read a few ps worse there than in the block alone.

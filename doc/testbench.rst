@@ -340,6 +340,11 @@ weaknesses.
      - ``scaled_a`` takes ``thr_cm * a`` at the edge at which the first
        extra update acts, so it still gets the finished product, and step 6
        restarts the product.
+   * - Line detector's reference update enabled in every step
+       (``step < 4'd14`` stuck true, ``rtl/ratid_line_detector.v`` line 192)
+     - Not analysed. This mutant survives sign-off's current draw (number
+       97) and has no better test yet, so it stands as an open weakness of
+       the bench.
 
 The clock gate of a crossing FIFO entry stuck open shows only while the
 FIFO holds unread beats. At 1:4 this does not happen: the ingest holds

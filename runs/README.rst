@@ -110,5 +110,40 @@ of macros.
      - 0
      - 5,703
 
+   * - :doc:`ir-01` (M7 straps on every memory grid)
+     - detailed route
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 704 (V6 cut spacing over the capture banks)
+     - not measured
+   * - :doc:`signoff-03` (M7 straps on the register files only)
+     - GDS, whole sign-off
+     - +29.1
+     - 0
+     - -5.7 (shift, FF)
+     - 0
+     - 0
+     - 5,606
+   * - :doc:`eco-01` (ECO stage with the clock gates timed)
+     - GDS, slack and electrical checks
+     - +29.1
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 5,607
+   * - :doc:`signoff-04` (signed-off layout)
+     - GDS, whole sign-off
+     - +29.1
+     - 0
+     - +4.0 (shift, FF)
+     - 0
+     - 0
+     - 5,607
+
 ``runs/placed.png`` shows the placed layout of the second row and
-``runs/routed.png`` the routed layout of the last one.
+``runs/routed.png`` the routed layout of the last one. :doc:`ir-01` and
+:doc:`eco-01` record the closure of the drop and of the routed-layout hold
+ECO.
