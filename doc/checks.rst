@@ -205,6 +205,10 @@ model).
 Each corner's view must be its own: on every output the FF view's late
 clock-to-output must be at most 90% of the SS view's.
 
+On the signed-off layout (``runs/signoff-04.rst``) the check passes the
+LEF and every setup and hold arc, and fails on 717 clock-to-output arcs, a
+listed miss of the timing models (:doc:`integration`).
+
 To see the check fail, run ``make views-check-fault`` with the same
 ``BUILD``. ``scripts/damage_views.tcl`` copies the views into
 ``build/checks/views-fault``, moves one LEF pin and raises one setup table,
@@ -237,7 +241,7 @@ Seen to fail
        M5 to the left edge on M4, and the func SS setup of
        ``cap_data[127]`` raised by 20 ps (``make views-check-fault``)
      - ``res_valid`` named for its layer, its edge and its distance (197.149
-       um), and the setup off by +19.8 ps, FAIL
+       um), and the setup off by +20.0 ps on the final views, FAIL
 
 Before the clock tree is built, the skew and insertion rows fail by design,
 because the clock nets are still unbuffered.

@@ -18,6 +18,28 @@ gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
 routing, power, drc, lvs, corners, parasitics, clocks, electrical, sdc,
 constrained and exceptions. ``signoff/pending`` is empty.
 
+A second run on the same layout with ``--release``, from the working tree
+of commit ab106fc (30 minutes with 6 cores), compared the figures with
+that record and passed every release bar::
+
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS ratid: 30 passed; not applicable: frozen, antenna, levels, faults
+
+A whole ``make signoff`` from a clean checkout of ab106fc then rebuilt
+everything from synthesis (48 minutes). Its routed DEF before the ECO was
+byte for byte the one judged above, its ECO took the same three rounds,
+and its sign-off compared the figures with the record and passed, as did
+the own checks::
+
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS ratid: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+  targets: PASS SLVT 17.8%, hold buffers 3.02%, every skew and insertion within limits
+  scan-sim: PASS 16 chains, 730 bits each
+  xcheck: PASS 3221 core cycles checked, 1 record, 512 beats accepted
+
+The lock check had nothing to compare there, because the checkout stands
+alone.
+
 Slack by mode and corner
 ------------------------
 

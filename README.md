@@ -14,34 +14,72 @@ macros and an L-shaped outline whose notch holds the digital front end.
 
 ## Targets and results
 
-Figures come from the second whole sign-off run (`signoff run
-signoff/ratid.toml --record`, [runs/signoff-02.rst](runs/signoff-02.rst),
-recorded in [runs/signoff.csv](runs/signoff.csv)) and from the project's own
-checks on the same layout, built from commit 92a6c4c. The block is **not
-signed off**: the static drop misses its limit and stands in
-[signoff/pending](signoff/pending), so the best verdict is SIGNOFF OPEN.
+Figures come from the fourth whole sign-off run (`signoff run
+signoff/ratid.toml --record`, [runs/signoff-04.rst](runs/signoff-04.rst),
+recorded in [runs/signoff.csv](runs/signoff.csv)) and from the project's
+own checks on the same layout. A whole `make signoff` from a clean checkout
+of commit ab106fc rebuilt that layout from scratch and gave the same
+verdict and figures, and `signoff run signoff/ratid.toml --release` passed
+on it. The verdict is **SIGNOFF PASS**, with nothing pending
+([signoff/pending](signoff/pending) is empty).
 
 | target (specification) | limit | measured | status |
 |---|---|---|---|
-| setup at SS with 5% OCV, func and shift | no violation | +26.3 ps worst | met |
-| hold at SS, TT, FF, func and shift, memory pins and scan paths included | no violation | +16.3 ps worst | met |
-| SLVT share of cells | at most 28% | 11.4% | met |
-| clock skew within a domain (SS) | at most 80 ps | core 42.7, cap 18.7, ring 9.0 ps | met |
-| clock insertion delay (SS) | at most 350 ps | core 230.5, cap 259.6, ring 193.4 ps | met |
-| hold buffers | under 10% of cell area | 5.42% (4,252 cells) | met |
-| static IR drop per rail (estimate, typical-only memory views) | at most 2% | VDD 2.46%, VSS 2.95% | **open** |
+| setup at SS with 5% OCV, func and shift | no violation | +29.1 ps worst (func SS) | met |
+| hold at SS, TT, FF, func and shift, memory pins and scan paths included | no violation | +4.0 ps worst (shift FF) | met |
+| SLVT share of cells | at most 28% | 17.8% | met |
+| clock skew within a domain (SS) | at most 80 ps | core 36.2, cap 11.9, ring 15.5 ps | met |
+| clock insertion delay (SS) | at most 350 ps | core 221.9, cap 227.7, ring 206.8 ps | met |
+| hold buffers | under 10% of cell area | 3.02% (2,185 cells: 1,026 clock tree, 1,139 routing, 20 ECO) | met |
+| static IR drop per rail (estimate, typical-only memory views) | at most 2% | VDD 1.31%, VSS 1.57% | met |
 | result latency after the last beat | at most 2,400 cycles | 1,078 cycles | met |
 | sustained workload | 540,000 candidates/s | 540,000 | met |
+| outline (frozen at RTL freeze) | at most 31,061.3 um2 | 31,061 um2, 215.838 x 143.910 um | met |
 | DRC, LVS, routing | clean | clean (antenna: no kit rules) | met |
 
-Other figures of that run: 32,136 cells after synthesis, 39,797 placed
-standard cells (taps, fill and decap excluded), 5,702.6 um2 of cells, die
-215.838 x 143.910 um with an L of 24,694 um2, 160.7 mW on the workload
-(estimate). The sign-off command adds the specification's 4 and 3 mW to
-each memory's own Liberty power, so the drop is judged at 147.9 mW of
-memories, not the 62 mW the specification names. The RTL is frozen at
-commit 63e5744 ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)). Flat timing
-across a hierarchy does not apply: the block is one flat level.
+Other figures of that run: 32,136 cells after synthesis, 37,780 placed
+standard cells (taps, fill and decap excluded), 5,607.0 um2 of cells, die
+215.838 x 143.910 um, 107.2 mW on the workload at TT (estimate), slack by
+mode and corner in [runs/signoff-04.rst](runs/signoff-04.rst). The RTL is
+frozen at commit 63e5744 ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
+Flat timing across a hierarchy does not apply: the block is one flat
+level.
+
+Memory power is taken as sign-off takes it: each memory's own Liberty
+view, plus the locked `macro_mw`. A capture bank is topped up to the
+specification's 4 mW. A register file draws about 5.9 mW from its view and
+gets nothing added, so it is judged at about twice the specification's
+3 mW, because sign-off can add to a view's power but not replace it. Both
+figures assume memory clocks that are not gated, as the block runs them.
+The drop is therefore judged at about 92 mW of memories, against the 62 mW
+of the specification ([doc/layout.rst](doc/layout.rst)).
+
+What is open: nothing in sign-off. The project's own view check
+(`make views-check`) fails on the timing models' clock-to-output: the
+model writer gives each output one arc, up to 18 ps below the block's own
+late clock-to-output on the result and ring outputs and up to 84 ps on
+`scan_out` at SS, and the block's earliest arrival lies up to 26 ps below
+it. The LEF and every setup and hold arc pass. The top level must keep
+these margins ([doc/integration.rst](doc/integration.rst)). The known
+limitations of the design
+(WCDMA detected with about 1 dB of margin at the default thresholds, DC and
+in-band tones that set both prefix flags, typical-only memory views, and
+seven surviving mutants of sign-off's draw, one of them not yet analysed)
+are in
+[doc/integration.rst](doc/integration.rst) and
+[doc/release.rst](doc/release.rst).
+
+## Hand-off views
+
+`make views` builds the GDS, the LEF abstract, Liberty timing models for
+`func` and `shift` at SS, TT and FF, the netlist with its scan chains, SPEF
+and the SDC of each mode into `build/ratid/views/` from the routed
+database. The LEF and the Liberty files are also committed in
+[views/](views/), and sign-off's `rebuilt` check proves them equal to the
+ones just built. `make views-check` holds the views against the routed
+block. [doc/integration.rst](doc/integration.rst) has what the top level
+needs to place, clock, feed and test the block, and
+[doc/release.rst](doc/release.rst) the release notes.
 
 ## Layout of the repository
 
@@ -55,6 +93,7 @@ across a hierarchy does not apply: the block is one flat level.
 | `flow/` | layout configuration and hook scripts (floorplan, pins, macros, grid, scan, clock tree, repair) |
 | `scripts/`, `tests/` | floorplan check, target measurements, scan shift simulation, four-state reset check |
 | `signoff/` | sign-off configuration, the specification's limits and the list of open items |
+| `views/` | the committed LEF and Liberty views, generated by `make views` |
 | `runs/` | table of runs, run records and report excerpts |
 | `tools/` | everything that names the tool set: see [tools/README.rst](tools/README.rst) |
 
@@ -74,5 +113,6 @@ and the `signoff` command, which is the project's sign-off: only its verdict SIG
 | `make early` | constraints and taps of the placed design |
 | `make signoff` | every stage to GDS, the whole sign-off and the own checks |
 | `make views` | GDS, LEF, Liberty by mode and corner, netlist, SPEF and SDC |
+| `make views-check` | holds the views against the routed block |
 
 `bash .ci/run` is what CI runs on every landing.
