@@ -19,7 +19,7 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDFL*
 
 # Hook scripts of each stage
 PLACE_SCRIPTS = $(addprefix flow/,floorplan.tcl macros.tcl outline.tcl pdn.tcl pdn_post.tcl pins.tcl \
-  place_post.tcl scan_stitch.tcl scan_swap.tcl tapcell.tcl write_def.tcl report_placed.tcl)
+  place_post.tcl port_buffers.tcl scan_stitch.tcl scan_swap.tcl tapcell.tcl write_def.tcl report_placed.tcl)
 CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl
 FINAL_SCRIPTS = flow/final_pre.tcl flow/final_post.tcl
 
