@@ -130,7 +130,7 @@ routed-picture: $(RESULTS)/6_final.def flow/picture.tcl
 VIEW_TIMING = openroad -exit -no_init -threads 2
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
-VIEW_SOURCES = flow/views.tcl flow/abstract.tcl flow/open_gates.tcl $(FUNC_SDC) $(SHIFT_SDC) constraints/ratid_common.sdc
+VIEW_SOURCES = flow/views.tcl flow/early_view.tcl flow/abstract.tcl flow/open_gates.tcl $(FUNC_SDC) $(SHIFT_SDC) constraints/ratid_common.sdc
 
 views: $(VIEWS)/views.done
 

@@ -33,8 +33,8 @@ on a miss or on anything that it cannot read.
        ``res_valid`` is high
      - the RTL, the macro models and ``tests/cases``
    * - ``make views-check``
-     - the LEF abstract and the six Liberty views agree with the routed
-       design
+     - the LEF abstract and the twelve Liberty views (late and early, each
+       mode and corner) agree with the routed design
      - ``$(BUILD)/views``, the routed DEF and SPEF, Liberty of every
        corner, both modes' SDC
 
@@ -189,13 +189,15 @@ time less the data delay. Clock uncertainty is left out, as in a view. For
 every output it finds the latest and the earliest arrival after the
 launching clock edge. The view's table is read at the session's own
 conditions, which are ideal transitions at the ports and the SDC's port
-loads. Values must agree within 3 ps or 1%, whichever is larger, and every
-arc must be present on both sides.
+loads. An output table is read at the whole load on the output, as a
+parent's timer sums it: the view's capacitance of that pin (the wire and
+pins inside the block) plus the SDC's load. Values must agree within 3 ps
+or 1%, whichever is larger, and every arc must be present on both sides.
 
-A view that gives one clock-to-output arc for both the early and the late
-arrival is compared with the late one. For the early arrival the check
-writes, for each output group, how far the block's earliest arrival lies
-below that arc (``early_spread.txt``), and fails only if it lies above it.
+The late arrival is compared with the clock-to-output of
+``ratid_<mode>_<corner>.lib``, the earliest with that of
+``ratid_<mode>_<corner>_early.lib``. Setup and hold are compared in both
+files, since each carries them.
 
 Note that the block is timed with the derates set to 1. A view carries no
 on-chip variation, so the parent derates the block's arcs as it does any
@@ -205,14 +207,15 @@ model).
 Each corner's view must be its own: on every output the FF view's late
 clock-to-output must be at most 90% of the SS view's.
 
-On the signed-off layout (``runs/signoff-04.rst``) the check passes the
-LEF and every setup and hold arc, and fails on 717 clock-to-output arcs, a
-listed miss of the timing models (:doc:`integration`).
+Release 1.0's check read the output tables at the SDC's load alone and
+had no early view to compare with. It failed there on 717 clock-to-output
+arcs (``runs/views-01.rst`` gives the cause and the figures).
 
 To see the check fail, run ``make views-check-fault`` with the same
 ``BUILD``. ``scripts/damage_views.tcl`` copies the views into
-``build/checks/views-fault``, moves one LEF pin and raises one setup table,
-and the target passes only if the check then fails and names both faults.
+``build/checks/views-fault``, moves one LEF pin, raises one setup table and
+one early clock-to-output table, and the target passes only if the check
+then fails and names all three faults.
 
 Seen to fail
 ------------
@@ -238,8 +241,9 @@ Seen to fail
      - ``res_valid`` unknown in every checked cycle
    * - views
      - a copy of the views with ``res_valid`` moved from the bottom edge on
-       M5 to the left edge on M4, and the func SS setup of
-       ``cap_data[127]`` raised by 20 ps (``make views-check-fault``)
+       M5 to the left edge on M4, the func SS setup of ``cap_data[127]``
+       and the func SS early clock-to-output of ``res_valid`` raised by
+       20 ps (``make views-check-fault``)
      - ``res_valid`` named for its layer, its edge and its distance (197.149
        um), and the setup off by +20.0 ps on the final views, FAIL
 

@@ -36,6 +36,15 @@ read_sdc constraints/ratid_$mode.sdc
 set_propagated_clock [all_clocks]
 if {[held_clock_gates]} { error "views: clock-gate enables held at 1 leave registers unclocked" }
 
+# Drop the derates
+# A view carries no on-chip variation: the parent derates the block as it does any cell. The writer
+# leaves the derates out of its arcs in any case; the early view's arrivals are timed without them too.
+foreach early_late {-early -late} {
+  set_timing_derate $early_late 1.0 -cell_delay
+  set_timing_derate $early_late 1.0 -net_delay
+  foreach macro {fakeram_256x64 fakeregfile_128x64} { set_timing_derate $early_late 1.0 -cell_delay [get_lib_cells */$macro] }
+}
+
 # Take the port loads off
 # The model's output tables are indexed by the load outside the block, which the SDC's set_load would
 # otherwise add a second time. The port budgets have already asked for arrivals, and the timer keeps the
@@ -43,7 +52,7 @@ if {[held_clock_gates]} { error "views: clock-gate enables held at 1 leave regis
 set_load 0 [all_outputs]
 read_spef $results/6_final.spef
 
-# Write the view
+# Write the late view
 write_timing_model -library_name ratid_${mode}_$corner $::env(VIEW_LIB)
 
 # End the area line with its semicolon
@@ -59,3 +68,7 @@ close $channel
 report_worst_slack -max
 report_worst_slack -min
 puts "views: $::env(VIEW_LIB)"
+
+# Write the early view from the block's earliest arrivals
+source $::env(RATID_ROOT)/flow/early_view.tcl
+write_early_view $::env(VIEW_LIB) [regsub {\.lib$} $::env(VIEW_LIB) _early.lib] ratid_${mode}_${corner}_early $results/6_final.spef

@@ -180,9 +180,7 @@ proc wait_sessions {mode sessions} {
   return $failed
 }
 
-file delete $out_dir/mismatches.txt $out_dir/early_spread.txt
-set copied {}
-set early_spread {}
+file delete $out_dir/mismatches.txt
 foreach corner $corners { file delete $out_dir/block_func_$corner.txt $out_dir/block_shift_$corner.txt }
 set func_sessions [start_sessions func]
 set shift_sessions [start_sessions shift]
@@ -191,7 +189,7 @@ set shift_sessions [start_sessions shift]
 set view_files [list ratid.lef ratid.gds ratid.v ratid_func.sdc ratid_shift.sdc ratid_common.sdc]
 foreach corner $corners {
   lappend view_files ratid_$corner.spef
-  foreach mode $modes { lappend view_files ratid_${mode}_$corner.lib }
+  foreach mode $modes { lappend view_files ratid_${mode}_$corner.lib ratid_${mode}_${corner}_early.lib }
 }
 set missing {}
 foreach name $view_files {
@@ -404,8 +402,7 @@ if {$notch_rects > 5} { fail "$notch_rects obstruction rectangles in the notch i
 if {$parent_rects > 5} { fail "$parent_rects obstruction rectangles on M8 and up in all" LEF }
 puts "views: LEF checked, $signal_count signal pins, [llength $failures] problems so far"
 
-# Parse a Liberty view into its units, templates and arcs
-# Arcs are keyed {kind port clock_port edge data_rf}. Early clock-to-output arcs carry an sdf_cond.
+# Parse a Liberty view into its units, arcs and output pin capacitances
 proc parse_rows {text} {
   lmap row [regexp -all -inline {"[^"]*"} $text] { split [string map {\" "" " " ""} $row] , }
 }
@@ -420,6 +417,7 @@ proc read_liberty_view {path} {
   set templates {}
   set arcs {}
   set units {}
+  set capacitances {}
   set number 0
   foreach line [split $text \n] {
     incr number
@@ -429,7 +427,7 @@ proc read_liberty_view {path} {
       lappend stack [list $group $name]
       switch -- $group {
         lu_table_template { set template [dict create variables {} index_1 {} index_2 {}] }
-        timing { set timing [dict create related_pin "" timing_type "" sdf_cond "" tables {}] }
+        timing { set timing [dict create related_pin "" timing_type "" tables {}] }
         default {
           if {[lindex $stack end-1 0] eq "timing"} {
             if {$name ne "scalar" && ![dict exists $templates $name]} { error "line $number: unknown template $name" }
@@ -456,7 +454,8 @@ proc read_liberty_view {path} {
     }
     if {[regexp {^(\w+)\s*:\s*(.*?)\s*;$} $line -> attribute value]} {
       set value [string trim $value \"]
-      if {[lindex $stack end 0] eq "timing" && $attribute in {related_pin timing_type sdf_cond}} { dict set timing $attribute $value }
+      if {[lindex $stack end 0] eq "timing" && $attribute in {related_pin timing_type}} { dict set timing $attribute $value }
+      if {[lindex $stack end 0] eq "pin" && $attribute eq "capacitance"} { dict set capacitances [lindex $stack end 1] $value }
       if {[lindex $stack end 0] eq "lu_table_template" && [string match variable_* $attribute]} { dict lappend template variables $value }
       if {$attribute eq "time_unit"} { dict set units time $value }
       continue
@@ -474,7 +473,7 @@ proc read_liberty_view {path} {
     error "line $number not read: $line"
   }
   if {[llength $stack]} { error "unclosed group [lindex $stack end]" }
-  return [list $units $arcs]
+  return [list $units $arcs $capacitances]
 }
 
 # Interpolate along one axis, and beyond its ends along the last step
@@ -502,14 +501,15 @@ proc table_value {table conditions} {
 }
 
 # Key each arc's tables as the block rows are keyed
-proc view_arcs {arcs} {
+# Clock-to-output arcs are late in the view and early in the early view.
+proc view_arcs {arcs output_kind} {
   set found {}
   foreach arc $arcs {
     lassign $arc pin timing
     dict with timing {}
     if {![regexp {^(setup|hold|recovery|removal)_(rising|falling)$|^(rising|falling)_edge$} $timing_type -> check edge output_edge]} continue
     if {$output_edge ne ""} {
-      set kind [expr {$sdf_cond ne "" ? "early" : "late"}]
+      set kind $output_kind
       foreach {rf name} {rise cell_rise fall cell_fall} {
         if {[dict exists $tables $name]} { dict set found [list $kind $pin $related_pin $output_edge $rf] [dict get $tables $name] }
       }
@@ -520,93 +520,81 @@ proc view_arcs {arcs} {
       }
     }
   }
-  # An output with late arcs alone gives the same delays early
-  dict for {key table} $found {
-    if {[lindex $key 0] eq "late" && ![dict exists $found [lreplace $key 0 0 early]]} {
-      dict set found [lreplace $key 0 0 early] $table
-      dict set ::copied [lreplace $key 0 0 early] 1
-    }
-  }
   return $found
 }
 
 set values {}
 foreach mode $modes {
   foreach corner $corners {
-    set name ratid_${mode}_$corner.lib
-    if {[catch {read_liberty_view $views/$name} parsed]} { stop "$name: $parsed" }
-    lassign $parsed units arcs
-    if {[dict get $units time] ne "1ps" || [dict get $units capacitance] ne "1,fF"} { stop "$name: units $units, expected 1ps and 1 fF" }
-    dict set library $mode $corner [view_arcs $arcs]
-    puts "views: $name read, [dict size [dict get $library $mode $corner]] arcs"
+    foreach {kind name} [list late ratid_${mode}_$corner.lib early ratid_${mode}_${corner}_early.lib] {
+      if {[catch {read_liberty_view $views/$name} parsed]} { stop "$name: $parsed" }
+      lassign $parsed units arcs capacitances
+      if {[dict get $units time] ne "1ps" || [dict get $units capacitance] ne "1,fF"} { stop "$name: units $units, expected 1ps and 1 fF" }
+      dict set library $mode $corner $kind [view_arcs $arcs $kind]
+      dict set pin_capacitance $mode $corner $kind $capacitances
+      puts "views: $name read, [dict size [dict get $library $mode $corner $kind]] arcs"
+    }
   }
 }
 
 # Compare the views with the block, one mode at a time
 # Table variables take the slews and loads that the block session had at the same port.
+# Each view's output tables are read at the whole load on the output, which a parent's timer sums from
+# the view's pin capacitance (the wire and pins inside the block) and its own load.
+# Setup and hold are held against both views, since each carries them.
 proc compare {mode corner} {
-  upvar #0 library library out_dir out_dir tolerance tolerance tolerance_share tolerance_share values values
+  upvar #0 library library out_dir out_dir tolerance tolerance tolerance_share tolerance_share values values \
+    pin_capacitance pin_capacitance
   set path $out_dir/block_${mode}_$corner.txt
   if {![file exists $path]} { fail "$mode $corner: the block session wrote no table" session; return }
-  set view [dict get $library $mode $corner]
   set channel [open $path]
   set rows [split [string trim [read $channel]] \n]
   close $channel
   if {[lindex $rows end 0] ne "end" || [lindex $rows end 1] != [llength $rows] - 1} { fail "$mode $corner: block table cut short" session; return }
   set compared 0
-  set worst 0.0
+  set worst {}
   set block_keys {}
   foreach row [lrange $rows 0 end-1] {
     lassign $row kind port related edge rf value first second
     set key [list $kind $port $related $edge $rf]
     dict set block_keys $key 1
-    if {![dict exists $view $key]} { fail [format "%s %s: no %s arc %s from %s %s for %s data in the view (block %.1f ps)" $mode $corner $kind $port $related $edge $rf $value] missing; continue }
-    if {$kind in {setup hold}} {
-      set conditions [dict create related_pin_transition $first constrained_pin_transition $second]
-    } else {
-      set conditions [dict create input_net_transition $first related_pin_transition $first total_output_net_capacitance $second]
-    }
-    if {[catch {table_value [dict get $view $key] $conditions} view_value]} { fail "$mode $corner: $key: $view_value" session; continue }
-    dict set values $mode $corner $key $view_value
-    set difference [expr {$view_value - $value}]
-
-    # Report how far the earliest arrival lies below a view that has one arc for both
-    # A view with late arcs alone overstates the early clock-to-output by that much, which the parent
-    # must allow for in hold at the block's outputs.
-    if {$kind eq "early" && [dict exists $::copied $key]} {
-      if {$difference < -$limit} {
-        fail [format "%s %s: early %s %s %s %s: block %.1f ps, above the view's one arc of %.1f ps" $mode $corner $port $related $edge $rf $value $view_value] off
+    set limit [expr {max($tolerance, $tolerance_share * abs($value))}]
+    foreach view_kind [expr {$kind in {setup hold} ? {late early} : $kind}] {
+      set view [dict get $library $mode $corner $view_kind]
+      set label [expr {$view_kind eq "early" ? "early view" : "view"}]
+      if {![dict exists $view $key]} {
+        fail [format "%s %s: no %s arc %s from %s %s for %s data in the %s (block %.1f ps)" $mode $corner $kind $port $related $edge $rf $label $value] missing
+        continue
       }
-      set group [regsub {\[[0-9]+\]$} $port {}]
-      if {![dict exists $::early_spread $mode $corner $group] || [dict get $::early_spread $mode $corner $group] < $difference} {
-        dict set ::early_spread $mode $corner $group $difference
+      if {$kind in {setup hold}} {
+        set conditions [dict create related_pin_transition $first constrained_pin_transition $second]
+      } else {
+        set capacitances [dict get $pin_capacitance $mode $corner $view_kind]
+        if {![dict exists $capacitances $port]} { fail "$mode $corner: output $port has no capacitance in the $label" missing; continue }
+        set load [expr {$second + [dict get $capacitances $port]}]
+        set conditions [dict create input_net_transition $first related_pin_transition $first total_output_net_capacitance $load]
+      }
+      if {[catch {table_value [dict get $view $key] $conditions} view_value]} { fail "$mode $corner: $key: $view_value" session; continue }
+      if {$view_kind eq "late"} { dict set values $mode $corner $key $view_value }
+      set difference [expr {$view_value - $value}]
+      if {![dict exists $worst $kind] || abs($difference) > abs([dict get $worst $kind])} { dict set worst $kind $difference }
+      if {abs($difference) > $limit} {
+        fail [format "%s %s: %s %s %s %s %s: %s %.1f ps, block %.1f ps, off by %+.1f ps" $mode $corner $kind $port $related $edge $rf $label $view_value $value $difference] off
       }
       incr compared
-      continue
-    }
-    set limit [expr {max($tolerance, $tolerance_share * abs($value))}]
-    if {abs($difference) > abs($worst)} { set worst $difference }
-    if {abs($difference) > $limit} {
-      fail [format "%s %s: %s %s %s %s %s: view %.1f ps, block %.1f ps, off by %+.1f ps" $mode $corner $kind $port $related $edge $rf $view_value $value $difference] off
-    }
-    incr compared
-  }
-  set extra 0
-  dict for {key table} $view {
-    if {![dict exists $block_keys $key] && [lindex $key 0] ne "early"} {
-      incr extra
-      fail "$mode $corner: the view has a [lindex $key 0] arc [lrange $key 1 end] that the block lacks" extra
     }
   }
-  puts [format "views: %s %s: %d arcs compared, largest difference %+.1f ps" $mode $corner $compared $worst]
-  if {[dict exists $::early_spread $mode $corner]} {
-    set spread [dict get $::early_spread $mode $corner]
-    set channel [open $out_dir/early_spread.txt a]
-    dict for {group amount} $spread { puts $channel [format "%s %s %s %.1f" $mode $corner $group $amount] }
-    close $channel
-    set widest [tcl::mathfunc::max {*}[dict values $spread]]
-    puts [format "views: %s %s: earliest clock-to-output up to %.1f ps below the view's one arc, by port in early_spread.txt" $mode $corner $widest]
+  foreach view_kind {late early} {
+    dict for {key table} [dict get $library $mode $corner $view_kind] {
+      if {![dict exists $block_keys $key]} {
+        fail "$mode $corner: the [expr {$view_kind eq "early" ? "early view" : "view"}] has a [lindex $key 0] arc [lrange $key 1 end] that the block lacks" extra
+      }
+    }
   }
+  set largest [lmap kind {setup hold late early} {
+    expr {[dict exists $worst $kind] ? [format "%s %+.1f" $kind [dict get $worst $kind]] : "$kind none"}
+  }]
+  puts [format "views: %s %s: %d arcs compared, largest difference (ps) %s" $mode $corner $compared [join $largest {, }]]
 }
 
 set failed [wait_sessions func $func_sessions]
@@ -644,6 +632,6 @@ if {[llength $failures]} {
   puts "views: FAIL [llength $failures] problems ([join $counts {, }]), listed in $out_dir/mismatches.txt"
   exit 1
 }
-puts [format "views: PASS LEF with %d signal pins, 6 Liberty views within %.0f ps or %.0f%%, FF clock-to-output at most %.0f%% of SS" \
+puts [format "views: PASS LEF with %d signal pins, 12 Liberty views within %.0f ps or %.0f%%, FF clock-to-output at most %.0f%% of SS" \
   $signal_count $tolerance [expr {100 * $tolerance_share}] [expr {100 * $highest}]]
 exit 0

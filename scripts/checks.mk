@@ -43,7 +43,8 @@ views-check:
 	VIEWS_DIR=$(VIEWS) VIEWS_RESULTS=$(RESULTS) VIEWS_OUT=$(VIEWS_CHECK_OUT) \
 	  openroad -exit -no_init -threads 1 scripts/check_views.tcl
 
-# The same check on a copy with one LEF pin moved and one setup table raised, which it must fail
+# The same check on a copy with one LEF pin moved, one setup table and one early clock-to-output table
+# raised, which it must fail
 VIEWS_FAULT ?= $(CHECKS)/views-fault
 
 views-check-fault:
@@ -54,7 +55,7 @@ views-check-fault:
 	grep "^views:" $(VIEWS_FAULT)/check.log; \
 	if [ $$status -eq 0 ]; then echo "views-check-fault: FAIL the check passed the damaged copy"; exit 1; fi; \
 	for fault in "pin res_valid is on M4 in the LEF" "pin res_valid is on side left in the LEF" \
-	  "func SS: setup cap_data[127] cap_clk rising rise: view"; do \
+	  "func SS: setup cap_data[127] cap_clk rising rise: view" "func SS: early res_valid core_clk rising rise: early view"; do \
 	  grep -qF "$$fault" $(VIEWS_FAULT)/check/mismatches.txt || { echo "views-check-fault: FAIL no mismatch '$$fault'"; exit 1; }; \
 	done; \
-	echo "views-check-fault: PASS the check failed on the damaged copy and named the moved pin and the raised setup"
+	echo "views-check-fault: PASS the check failed on the damaged copy and named the moved pin, the raised setup and the raised early arc"

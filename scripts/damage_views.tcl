@@ -60,3 +60,18 @@ set raised [regsub -all {\-?[0-9]+(\.[0-9]+)?} [string range $table 7 end] {[for
 set raised "values([subst -nobackslashes -novariables $raised]"
 write_text $lib [string replace $text $start $end $raised]
 puts "damage: setup of cap_data\[127\] against cap_clk (data rising) raised by 20 ps in [file tail $lib]"
+
+# Raise the early clock-to-output of res_valid (data rising) by 20 ps in the func SS early view
+set lib $target/ratid_func_SS_early.lib
+set text [read_text $lib]
+set start [string first {pin("res_valid")} $text]
+foreach mark {"timing_type : rising_edge;" "cell_rise(" "values("} {
+  if {$start >= 0} { set start [string first $mark $text $start] }
+}
+set end [string first ");" $text $start]
+if {$start < 0 || $end < 0} { puts "damage: no early clock-to-output table of res_valid in $lib"; exit 1 }
+set table [string range $text $start $end]
+set raised [regsub -all {\-?[0-9]+(\.[0-9]+)?} [string range $table 7 end] {[format %.2f [expr {\0 + 20}]]}]
+set raised "values([subst -nobackslashes -novariables $raised]"
+write_text $lib [string replace $text $start $end $raised]
+puts "damage: early clock-to-output of res_valid from core_clk (data rising) raised by 20 ps in [file tail $lib]"
