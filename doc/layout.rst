@@ -198,6 +198,14 @@ VSS drops more than VDD because the parent's VSS straps cross the M8 pins
 10.8 um to the right of the VDD straps, which leaves the leftmost register
 file 6 to 14 um from its nearest VSS feed point and right under a VDD one.
 
+The memory grids keep the core straps 0.54 um from each memory, half the
+rows' halo of 1.08 um. At the rows' halo the core M5 straps ended one row
+short of the memory, so the VSS rail of the row just below each capture
+bank had no via up for up to 43 um (the router's grid builder warned of it
+as PDN-0257 on all four lower banks). A clock buffer that the tree placed
+there on the first layout with port buffers dropped VSS by 16.2 mV, 2.32%
+(``runs/signoff-05.rst``).
+
 Clock trees
 -----------
 
@@ -264,6 +272,27 @@ are repaired over all of them with a hold margin of 8 ps. TT is included
 because shift hold from the functional inputs came out worst there. Global
 routing repairs once more on routed parasitics, in the functional mode.
 
+The repair after global routing takes buffers out, and on the first layout
+with port buffers it took ``res_ready``'s own buffer, which left the pin on
+logic and failed sign-off's electrical check. After the repair that follows
+the trees, the buffer at each signal port is therefore kept as it is
+(``dont_touch`` in the database). The clock ports are left out: their first
+cells belong to the trees.
+
+Output ports
+------------
+
+Each output is driven by a buffer of its own that stands at its pin
+(``flow/port_buffers.tcl``, run after the scan stitch and before the
+resizer). The flow's port buffers were placed where their wires were
+shortest, next to their drivers, and the scan outputs had none: in release
+1.0, ``scan_out[2]`` ran 300 um from the last flop of its chain, with
+41.5 fF and 104 ps of wire at the pin, and a slew of 360 ps there. A parent
+then sees each output's slew and delay from one cell, and the timing views,
+which model the last cell's drive but not the resistance of a wire behind
+it, hold for any load (``runs/views-01.rst``). The resizer buffers the
+longer wire ahead of each port buffer.
+
 The hold-buffer limit is 10% of the standard-cell area, about 570 um2 for
 5,700 um2 of cells, or about 6,500 ``BUFx2`` cells. The first whole run used
 4.6%: the memory inputs, the scan links, and the shift paths between the
@@ -286,9 +315,13 @@ Hand-off views
        obstructions and pins, and M8 holding only the supply pins, so that
        the parent can route M8 and M9 between them
    * - ``ratid_MODE_CORNER.lib``
-     - timing model for ``func`` and ``shift`` at SS, TT and FF, written by
-       OpenSTA with one corner loaded, without port drivers or loads and
-       without on-chip variation
+     - late timing model for ``func`` and ``shift`` at SS, TT and FF,
+       written by OpenSTA with one corner loaded, without port drivers or
+       loads and without on-chip variation
+   * - ``ratid_MODE_CORNER_early.lib``
+     - early timing model: the late model with each output's
+       clock-to-output and transition tables taken from the block's
+       earliest arrivals and slews (``flow/early_view.tcl``)
    * - ``ratid.v``
      - the final netlist
    * - ``ratid_CORNER.spef``
@@ -301,3 +334,13 @@ Each Liberty view is written in a session with one corner loaded, because
 with several corners loaded every view takes the slow corner's
 clock-to-output. The constraints are read with ``timing_view`` set, which
 leaves out the port drivers, since the parent times its own drivers.
+
+The model writer gives each output one clock-to-output arc per clock edge,
+from the latest path, so the same session then times the block again at
+each load of that output's table axis, reading the parasitics anew after
+each change of the port loads, and writes the earliest arrival and slew
+into the early model. A parent reads the two with ``read_liberty -min``
+and ``-max`` (:doc:`integration`). Each axis counts the whole load on the
+output: the model's pin capacitance (the wire and pins inside the block)
+and the parent's load. Points below the pin capacitance cannot occur and
+continue the line through the first two points that can.

@@ -380,6 +380,25 @@ repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
 
+# Keep the port buffers
+# The repair after global routing takes buffers out, a port's own buffer too (res_ready lost its own in
+# one run, which leaves the pin on logic). From here on each keeps the cell and size that it has now.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk cap_clk ring_clk scan_clk}} continue
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(BUF|HB)} [$master getName]]} { lappend buffers [$iterm getInst] }
+  }
+  if {[llength $buffers] == 1 && [llength [$net getITerms]] == 1} {
+    [lindex $buffers 0] setDoNotTouch 1
+    incr kept
+  }
+}
+puts "cts: $kept port buffers kept"
+
 # Report each mode
 foreach mode {func shift} {
   set_mode $mode

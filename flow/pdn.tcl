@@ -34,8 +34,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 # The register files of the bin-memory row also get three pairs of M7 straps each, inside the same
 # 1.2 um margins. With one core M7 strap of each net near a memory, M7 carried the largest share of
 # the row's drop (5.8 of 14.0 mV on VSS); the own straps took the worst drop from 2.00% to 1.56%.
+# The memory grids keep the core straps 0.54 um from each memory, half the rows' halo. At the rows' halo
+# the core M5 straps stopped one row short of the memory, so the VSS rail of the row beside each capture
+# bank had no via up for up to 43 um; a clock buffer that came to stand there dropped 16 mV.
 foreach {master straps} {fakeram_256x64 9 fakeregfile_128x64 4} {
-  define_pdn_grid -name memory_$master -macro -cells $master -halo $::env(MACRO_ROWS_HALO_X)
+  define_pdn_grid -name memory_$master -macro -cells $master -halo 0.54
   add_pdn_stripe -grid memory_$master -layer M5 -width 0.12 -spacing 0.072 -pitch 1.62 -offset 1.2 \
     -number_of_straps $straps
   add_pdn_connect -grid memory_$master -layers {M4 M5}
