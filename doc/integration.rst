@@ -5,7 +5,7 @@ Integration notes
 place it with its L-shaped outline so that the digital front end fills the
 upper-right notch, next to the capture port and the clock pins on the
 notch's inner edges. The figures below come from the signed-off layout
-(``runs/signoff-04.rst``).
+(release 1.0.1, ``runs/signoff-06.rst``).
 
 Outline and keep-outs
 ---------------------
@@ -49,7 +49,8 @@ the routed database. The LEF and the Liberty files are also committed in
      - ``ratid.lef``
    * - timing models
      - ``ratid_func_<corner>.lib`` and ``ratid_shift_<corner>.lib`` for SS,
-       TT and FF, each written in a session with one corner loaded and from
+       TT and FF (late), each with ``ratid_<mode>_<corner>_early.lib``
+       (early), written in a session with one corner loaded and from
        constraints without port drivers
    * - netlist
      - ``ratid.v`` (final, with scan)
@@ -64,40 +65,23 @@ the routed database. The LEF and the Liberty files are also committed in
 time your own drivers into the block's pins. They carry no on-chip
 variation, so derate them as you derate any cell.
 
-Every setup and hold arc of the inputs agrees with the block's own timing
-within 3 ps or 1%. The clock-to-output arcs do not. The model writer gives
-each output one arc for the early and the late arrival. It lies below the
-block's late clock-to-output where the port wire is long, and above the
-block's earliest arrival where paths of different length reach one port.
-Keep these margins in functional mode at the top level, as extra output
-delay for setup and as less for hold, or time the block flat with its
-netlist and SPEF:
+Read both models of a mode and corner, the early one for the minimum and
+the late one for the maximum analysis::
 
-.. list-table:: Clock-to-output margins in functional mode (ps)
-   :header-rows: 1
+    read_liberty -min ratid_func_FF_early.lib
+    read_liberty -max ratid_func_FF.lib
 
-   * - outputs
-     - late arc short by (SS / TT / FF)
-     - early arrival below the arc by (SS / TT / FF)
-   * - ``res_data``
-     - 14.9 / 9.8 / 7.1
-     - 24.3 / 15.5 / 11.1
-   * - ``res_valid``
-     - 8.5 / 6.2 / 5.0
-     - 20.9 / 13.4 / 9.6
-   * - ``cap_ready``
-     - within 3 ps or 1%
-     - 21.4 / 14.7 / 11.4
-   * - ``ring_dout``
-     - 18.3 / 12.2 / 9.3
-     - 12.3 / 7.9 / 5.2
-   * - ``scan_out``
-     - 83.6 / 59.0 / 46.2
-     - 15.3 / 10.7 / 8.0
-
-In shift mode the late figures are the same and the early ones differ by
-up to 4.3 ps (``build/checks/views/early_spread.txt`` after ``make
-views-check``).
+The late model holds each output's latest clock-to-output, the early one
+its earliest: paths of different length reach most outputs, and the
+earliest arrival lay up to 28 ps below the latest at SS on release 1.0's
+layout. The two carry the
+same setup and hold arcs. Each output's tables are indexed by the whole
+load on it, which your timer sums from the model's pin capacitance (the
+block's own wire and pins) and your load. Every output is driven by a
+buffer at its pin, so that wire is under a few fF. With the models read
+this way, every clock-to-output, setup and hold arc of both modes agrees
+with the block's own timing within 3 ps or 1% at SS, TT and FF
+(``runs/views-01.rst``).
 
 Pins
 ----
@@ -150,28 +134,29 @@ block's port budgets start (the mean arrival at its registers).
      - TT mean
      - FF mean
    * - ``core_clk`` (4,920 registers)
-     - 207.6
-     - 185.7 to 221.9
-     - 154.3
-     - 124.8
+     - 196.7
+     - 179.2 to 210.3
+     - 146.5
+     - 118.7
    * - ``core_clk`` memory clock pins (28)
-     - 205.5
-     - 185.7 to 221.9
-     - 150.6
-     - 120.1
+     - 194.7
+     - 179.2 to 206.2
+     - 142.9
+     - 114.1
    * - ``cap_clk`` (567 registers)
-     - 218.5
-     - 215.8 to 227.7
-     - 162.7
-     - 131.6
+     - 228.6
+     - 199.6 to 231.6
+     - 169.9
+     - 136.7
    * - ``ring_clk`` (382 registers)
-     - 198.8
-     - 191.3 to 206.8
-     - 147.3
-     - 118.5
+     - 190.6
+     - 186.4 to 211.3
+     - 141.3
+     - 113.8
 
-``cap_clk`` is delayed inside the block so that its registers meet
-``core_clk``'s within 11 ps at SS. With the two pins aligned, the
+``cap_clk`` is delayed inside the block toward ``core_clk``'s registers;
+on this layout its registers' mean arrival lies 31.9 ps after
+``core_clk``'s at SS, and every path between the two is timed with it. With the two pins aligned, the
 crossing between them needs nothing from you.
 
 Port budgets
@@ -277,13 +262,13 @@ which feed the block at 58 points for each net.
    * - figure
      - value
    * - static drop, VDD (estimate, typical-only memory views)
-     - 1.31%, 9.2 mV
+     - 1.07%, 7.5 mV
    * - static drop, VSS (estimate)
-     - 1.57%, 11.0 mV at the leftmost bin memory
+     - 1.52%, 10.6 mV at the leftmost bin memory
    * - limit of this level
      - 2% per rail
    * - power on the workload (estimate)
-     - 107.2 mW at TT, 94.1 mW of it in the memories
+     - 106.9 mW at TT, 94.1 mW of it in the memories
 
 The 2% is the limit of this level, and your own drop adds to the block's,
 so keep your share of the chip's budget separately. The drop was judged at
@@ -341,8 +326,6 @@ Known limitations
   timing, the power and the drop are estimates. The timing carries a
   derate of 10% on the memories for this.
 * The SPEF is one extraction, used at every corner.
-* The timing models' clock-to-output arcs need the margins given under
-  Views.
 * The timing models give the block's boundary only. Flat timing of the top
   with the block's netlist and SPEF is yours to run, and hold inside the
   block can read a few ps worse there than in the block alone.

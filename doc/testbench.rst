@@ -340,11 +340,36 @@ weaknesses.
      - ``scaled_a`` takes ``thr_cm * a`` at the edge at which the first
        extra update acts, so it still gets the finished product, and step 6
        restarts the product.
-   * - Line detector's reference update enabled in every step
-       (``step < 4'd14`` stuck true, ``rtl/ratid_line_detector.v`` line 192)
-     - Not analysed. This mutant survives sign-off's current draw (number
-       97) and has no better test yet, so it stands as an open weakness of
-       the bench.
+   * - Line detector's reference update enabled in steps 14 and 15 as
+       well (``step < 4'd14`` stuck true, number 97 of sign-off's draw)
+     - Counted from the cycle in which ``sums_done`` is high (cycle 0),
+       steps 0 to 15 run in cycles 1 to 16, and the product of each step
+       is added into ``reference`` at the end of the cycle two steps
+       later. Step 0 clears it at the end of cycle 3, ``scaled_es`` is
+       copied at the end of cycle 7, step 6 clears it again at the end of
+       cycle 9 and the last product of step 13 goes in at the end of cycle
+       16. ``compare`` is high in cycle 17, so ``fw`` is loaded at the end
+       of cycle 17 from the finished value. The two extra additions act at
+       the end of cycles 17 and 18, the first at the same edge as the load
+       of ``fw``, and spoil only a value that has been read. The next
+       candidate clears the reference in its own cycle 3, before its copy
+       and its compare, and this holds also when a new ``sums_done`` or a
+       core reset cuts a run short. ``fw`` and ``power`` are therefore
+       the same in every cycle, and the decision, which takes ``fw`` with
+       ``nb_done`` (cycle 22 in the ``edges`` run), sees no change.
+
+The last row was checked in three ways. All twelve runs pass on the
+mutated RTL, including ``edges``, in which ``wcdma_weak`` is compared at
+``thr_w`` 26 and 27, one step either side of its flip point. A trace of
+that run shows the same reference at every compare as in the design and a
+reference 16 times larger two cycles later. A formal proof on a hand-written
+model of the line detector's reference path beside the mutant's, with
+every input free and from any state that both copies share, showed that
+``fw`` never differs (PDR for the control, k-induction at depth 4 for the
+data). In that model the clock gate of the kept sums is an enable, and a
+variant that drops the update of step 13 failed the proof. The model was
+run once in a scratch build and is not kept in the repository, so CI does
+not run it again; the argument above stands on the cycle counts.
 
 The clock gate of a crossing FIFO entry stuck open shows only while the
 FIFO holds unread beats. At 1:4 this does not happen: the ingest holds

@@ -142,8 +142,24 @@ of macros.
      - 0
      - 0
      - 5,607
+   * - :doc:`signoff-05` (port buffers at the outputs)
+     - GDS, whole sign-off
+     - +20.2
+     - 0
+     - +8.5 (shift, FF)
+     - 0
+     - 0
+     - 5,654
+   * - :doc:`signoff-06` (memory grid halo 0.54 um, port buffers kept)
+     - GDS, whole sign-off
+     - +20.2
+     - 0
+     - +3.1 (shift, FF)
+     - 0
+     - 0
+     - 5,565
 
 ``runs/placed.png`` shows the placed layout of the second row and
 ``runs/routed.png`` the routed layout of the last one. :doc:`ir-01` and
 :doc:`eco-01` record the closure of the drop and of the routed-layout hold
-ECO.
+ECO, :doc:`views-01` that of the timing views' clock-to-output.

@@ -2212,6 +2212,7 @@ MACRO ratid
     USE GROUND ;
     PORT
       LAYER M8 ;
+        RECT  23.408 1.106 121.152 1.206 ;
         RECT  1.08 131.88 128.492 133.48 ;
         RECT  1.08 110.28 128.492 111.88 ;
         RECT  1.08 88.68 128.492 90.28 ;
