@@ -101,4 +101,5 @@ foreach bterm [$block getBTerms] {
   beside_pin $buffer $side $x $y
   incr added
 }
+global_connect
 puts "port buffers: $moved output buffers moved to their pins, $added added"

@@ -318,6 +318,15 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set reached 0
   while {$net ne "NULL" && $length <= $scan_flops + 16} {
     if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "scan_out\[$chain\]"] >= 0} { set reached 1; break }
+    # The port's own buffer stands between the chain's last flop and scan_out
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [lsearch -exact [lmap bterm [$output getBTerms] { $bterm getName }] "scan_out\[$chain\]"] >= 0} { set reached 1 }
+      }
+    }
+    if {$reached} break
     set next ""
     foreach iterm [$net getITerms] {
       set pin [[$iterm getMTerm] getName]
