@@ -96,6 +96,13 @@ foreach line [split $setup_messages "\n"] {
   if {$net ne "NULL"} {
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { lappend registers [$iterm getInst] } }
   }
+  # An output's own buffer stands between the port and its register
+  foreach driver $registers {
+    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} continue
+    foreach iterm [$input getITerms] { if {[$iterm isOutputSignal]} { lappend registers [$iterm getInst] } }
+  }
   if {[llength [lmap register $registers { if {[behind_clock_gate $register]} { set register } else continue }]]} {
     incr behind_gates
     continue
