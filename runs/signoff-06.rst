@@ -89,3 +89,9 @@ clock-to-output and -0.1 ps for early clock-to-output. By output group
 the late differences were ``res_data`` -1.0, ``scan_out`` -1.0,
 ``res_valid`` -0.5, ``ring_dout`` -0.4 and ``cap_ready`` -0.2, and every
 early one was within 0.1 ps, at SS, TT and FF in both modes.
+
+The layout was then built again from commit d2b6a3c, which connects the
+port buffers' supplies when they are created and mends the floorplan
+check. The rebuilt netlist and SPEF are byte for byte those above, the GDS
+differs only in its time stamps, and ``make views`` wrote the committed
+views byte for byte.

@@ -14,65 +14,82 @@ macros and an L-shaped outline whose notch holds the digital front end.
 
 ## Targets and results
 
-Figures come from the fourth whole sign-off run (`signoff run
-signoff/ratid.toml --record`, [runs/signoff-04.rst](runs/signoff-04.rst),
-recorded in [runs/signoff.csv](runs/signoff.csv)) and from the project's
-own checks on the same layout. A whole `make signoff` from a clean checkout
-of commit ab106fc rebuilt that layout from scratch and gave the same
-verdict and figures, and `signoff run signoff/ratid.toml --release` passed
-on it. The verdict is **SIGNOFF PASS**, with nothing pending
+Release 1.0.1, commit d2b6a3c. Figures come from the sixth whole sign-off
+run (`signoff run signoff/ratid.toml --record`,
+[runs/signoff-06.rst](runs/signoff-06.rst), recorded in
+[runs/signoff.csv](runs/signoff.csv)) on the layout of commit 53ec094,
+and from the project's own checks on the same layout. The layout that
+commit d2b6a3c builds is the same (equal netlist and SPEF, and a GDS equal
+but for its time stamps), and `signoff run signoff/ratid.toml --release`
+passed on it. The verdict is **SIGNOFF PASS**, with nothing pending
 ([signoff/pending](signoff/pending) is empty).
 
 | target (specification) | limit | measured | status |
 |---|---|---|---|
-| setup at SS with 5% OCV, func and shift | no violation | +29.1 ps worst (func SS) | met |
-| hold at SS, TT, FF, func and shift, memory pins and scan paths included | no violation | +4.0 ps worst (shift FF) | met |
-| SLVT share of cells | at most 28% | 17.8% | met |
-| clock skew within a domain (SS) | at most 80 ps | core 36.2, cap 11.9, ring 15.5 ps | met |
-| clock insertion delay (SS) | at most 350 ps | core 221.9, cap 227.7, ring 206.8 ps | met |
-| hold buffers | under 10% of cell area | 3.02% (2,185 cells: 1,026 clock tree, 1,139 routing, 20 ECO) | met |
-| static IR drop per rail (estimate, typical-only memory views) | at most 2% | VDD 1.31%, VSS 1.57% | met |
+| setup at SS with 5% OCV, func and shift | no violation | +20.2 ps worst (func SS) | met |
+| hold at SS, TT, FF, func and shift, memory pins and scan paths included | no violation | +3.1 ps worst (shift FF) | met |
+| SLVT share of cells | at most 28% | 11.8% | met |
+| clock skew within a domain (SS) | at most 80 ps | core 31.1, cap 32.0, ring 24.9 ps | met |
+| clock insertion delay (SS) | at most 350 ps | core 210.3, cap 231.6, ring 211.3 ps | met |
+| hold buffers | under 10% of cell area | 2.92% (2,089 cells: 941 clock tree, 1,127 routing, 21 ECO) | met |
+| static IR drop per rail (estimate, typical-only memory views) | at most 2% | VDD 1.07%, VSS 1.52% | met |
 | result latency after the last beat | at most 2,400 cycles | 1,078 cycles | met |
 | sustained workload | 540,000 candidates/s | 540,000 | met |
 | outline (frozen at RTL freeze) | at most 31,061.3 um2 | 31,061 um2, 215.838 x 143.910 um | met |
 | DRC, LVS, routing | clean | clean (antenna: no kit rules) | met |
 
-Other figures of that run: 32,136 cells after synthesis, 37,780 placed
-standard cells (taps, fill and decap excluded), 5,607.0 um2 of cells, die
-215.838 x 143.910 um, 107.2 mW on the workload at TT (estimate), slack by
-mode and corner in [runs/signoff-04.rst](runs/signoff-04.rst). The RTL is
+Other figures of that run: 32,136 cells after synthesis, 37,644 placed
+standard cells (taps, fill and decap excluded), 5,564.7 um2 of cells, die
+215.838 x 143.910 um, 106.9 mW on the workload at TT (estimate), slack by
+mode and corner in [runs/signoff-06.rst](runs/signoff-06.rst). The RTL is
 frozen at commit 63e5744 ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
 Flat timing across a hierarchy does not apply: the block is one flat
 level.
 
-Memory power is taken as sign-off takes it: each memory's own Liberty
-view, plus the locked `macro_mw`. A capture bank is topped up to the
-specification's 4 mW. A register file draws about 5.9 mW from its view and
-gets nothing added, so it is judged at about twice the specification's
-3 mW, because sign-off can add to a view's power but not replace it. Both
-figures assume memory clocks that are not gated, as the block runs them.
-The drop is therefore judged at about 92 mW of memories, against the 62 mW
-of the specification ([doc/layout.rst](doc/layout.rst)).
+Release 1.0 (commit ab106fc, [runs/signoff-04.rst](runs/signoff-04.rst))
+stays buildable from its commit; [doc/release.rst](doc/release.rst) keeps
+its notes.
 
-What is open: nothing in sign-off. The project's own view check
-(`make views-check`) fails on the timing models' clock-to-output: the
-model writer gives each output one arc, up to 18 ps below the block's own
-late clock-to-output on the result and ring outputs and up to 84 ps on
-`scan_out` at SS, and the block's earliest arrival lies up to 26 ps below
-it. The LEF and every setup and hold arc pass. The top level must keep
-these margins ([doc/integration.rst](doc/integration.rst)). The known
-limitations of the design
-(WCDMA detected with about 1 dB of margin at the default thresholds, DC and
-in-band tones that set both prefix flags, typical-only memory views, and
-seven surviving mutants of sign-off's draw, one of them not yet analysed)
-are in
-[doc/integration.rst](doc/integration.rst) and
-[doc/release.rst](doc/release.rst).
+### What changed since 1.0
+
+- Every output is driven by a buffer at its pin. In 1.0, `scan_out[2]`
+  ran 300 um from its chain's last flop with 41.5 fF of wire at the pin;
+  now no output has more than 1.3 fF.
+- The timing models come as a late and an early view for each mode and
+  corner, and `make views-check` passes: every clock-to-output, setup and
+  hold arc agrees with the block within 3 ps or 1%. The cause of 1.0's
+  errors was the model writer, which leaves out the wire after the last
+  cell and gives one arc from the latest path, and the check, which read
+  the tables without the model's pin capacitance
+  ([runs/views-01.rst](runs/views-01.rst)).
+- The memory grids keep the core straps 0.54 um from each memory, so
+  that the rail beside each lower capture bank is fed
+  ([runs/signoff-05.rst](runs/signoff-05.rst)), and the port buffers are
+  kept from the last repair.
+- Mutant 97 is analysed: it cannot change a record at the ports
+  ([doc/testbench.rst](doc/testbench.rst)).
+
+### Open
+
+Nothing in sign-off, and the project's own checks pass. Memory power is
+taken as sign-off takes it: each memory's own Liberty view, plus the
+locked `macro_mw`. A capture bank is topped up to the specification's
+4 mW. A register file draws about 5.9 mW from its view, about twice the
+specification's 3 mW, since sign-off can add to a view's power but not
+replace it. The drop is therefore judged at about 92 mW of memories
+([doc/layout.rst](doc/layout.rst)). The known limitations of the design
+are in [doc/integration.rst](doc/integration.rst) and
+[doc/release.rst](doc/release.rst):
+- WCDMA is detected with about 1 dB of margin at the default thresholds.
+- DC and in-band tones set both prefix flags.
+- The memory views are typical-only.
+- Seven mutants of sign-off's draw survive, none of them visible at the
+  ports.
 
 ## Hand-off views
 
-`make views` builds the GDS, the LEF abstract, Liberty timing models for
-`func` and `shift` at SS, TT and FF, the netlist with its scan chains, SPEF
+`make views` builds the GDS, the LEF abstract, late and early Liberty timing
+models for `func` and `shift` at SS, TT and FF, the netlist with its scan chains, SPEF
 and the SDC of each mode into `build/ratid/views/` from the routed
 database. The LEF and the Liberty files are also committed in
 [views/](views/), and sign-off's `rebuilt` check proves them equal to the
