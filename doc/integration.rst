@@ -83,6 +83,23 @@ this way, every clock-to-output, setup and hold arc of both modes agrees
 with the block's own timing within 3 ps or 1% at SS, TT and FF
 (``runs/views-01.rst``).
 
+Release 1.0's single models were off for three reasons, measured on its
+layout at func SS:
+
+* The model writer's table is the arrival at the pin with no outside
+  load, plus the last cell's own delay change with load. It leaves out
+  the resistance of the wire after the last cell. ``scan_out[2]``, 300 um
+  from its driver with 41.5 fF of wire, read 541.4 ps in the model against
+  556.3 ps in the block at 6 fF outside. Its transition was the driver's
+  203.5 ps, against 359.5 ps at the pin. The port buffers now keep that
+  wire under 1.3 fF.
+* The writer merges all paths to an output into one arc, from the
+  latest. The earliest arrival lay up to 25.8 ps below it on ``res_data``
+  (28.0 ps in shift mode). The early models mend this.
+* The writer wants no outside load: with the SDC's loads kept, the load
+  counted twice and ``res_data`` read 34.0 ps long. It leaves the
+  derates out, so models written with and without them were the same.
+
 Pins
 ----
 
