@@ -95,3 +95,14 @@ port buffers' supplies when they are created and mends the floorplan
 check. The rebuilt netlist and SPEF are byte for byte those above, the GDS
 differs only in its time stamps, and ``make views`` wrote the committed
 views byte for byte.
+
+``signoff run signoff/ratid.toml --release`` on the working tree of
+commit c84e508 (whose layout scripts, constraints and RTL are those of
+d2b6a3c) on that rebuilt layout, 19 minutes with 8 cores::
+
+  PASS  rebuilt      13 of 13 items passed
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS ratid: 30 passed; not applicable: frozen, antenna, levels, faults
+
+CI (``.ci/run``) on a clean clone of c84e508 passed 7 of 7 steps in
+7 minutes 43 seconds.
