@@ -157,6 +157,7 @@ signoff: $(RESULTS)/6_final.gds $(VIEWS)/views.done
 	$(MAKE) targets scan-sim xcheck || status=1; exit $$status
 
 include scripts/checks.mk
+include tests/formal/formal.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -362,14 +362,53 @@ The last row was checked in three ways. All twelve runs pass on the
 mutated RTL, including ``edges``, in which ``wcdma_weak`` is compared at
 ``thr_w`` 26 and 27, one step either side of its flip point. A trace of
 that run shows the same reference at every compare as in the design and a
-reference 16 times larger two cycles later. A formal proof on a hand-written
-model of the line detector's reference path beside the mutant's, with
-every input free and from any state that both copies share, showed that
-``fw`` never differs (PDR for the control, k-induction at depth 4 for the
-data). In that model the clock gate of the kept sums is an enable, and a
-variant that drops the update of step 13 failed the proof. The model was
-run once in a scratch build and is not kept in the repository, so CI does
-not run it again; the argument above stands on the cycle counts.
+reference 16 times larger two cycles later. A formal proof shows that
+``fw`` never differs. Its miter (``tests/formal/line_detector_miter.v``)
+contains the line detector's RTL at the chip's four lanes, with the clock
+gate of the kept sums modelled as an enable that opens on ``sums_done``, a
+core reset or ``scan_en``. Beside it is a copy of the mutant's reference
+path, from ``reference_update`` to ``fw``, which shares every other
+register with the design. Both copies start from any state that they
+share, and every input is free. Because ``power`` is not part of the
+reference path, it is the same register in both copies.
+
+You run the proof with ``make proof``, or on its own with
+``make -f tests/formal/formal.mk proof``. The target first compares the
+miter's design copy with ``rtl/ratid_line_detector.v`` and stops if the
+RTL has changed. It then runs the tasks of ``tests/formal/mutant97.sby``
+in ``build/formal/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Engine
+     - Property
+     - Result
+   * - ``control``
+     - PDR (``abc pdr``)
+     - The mutant adds writes to ``reference`` but no clearing ones, and
+       nothing reads ``reference`` between an extra write and the next
+       clearing write
+     - proved
+   * - ``data``
+     - k-induction at depth 4 (``smtbmc`` with Yices)
+     - ``reference`` is equal wherever it is not stale, and ``scaled_es``,
+       the partial product and ``fw`` are equal always
+     - proved
+   * - ``cover``
+     - bounded (``smtbmc`` with Yices)
+     - The two references differ
+     - reached at step 3
+
+The negative variant (``NEGATIVE`` defined) drops the update of step 13
+in place of the mutation. The target passes only if both tasks fail on it
+and a cover trace shows ``fw`` differing. In the recorded run, both tasks
+fail on the first control assertion at step 2, ``fw`` differs at step 4,
+and the whole target takes about 9 s. A missing tool, a time-out (600 s
+for each task) or an undecided result fails the target. Note that the
+proof covers the RTL with the gate as an enable, not the gate's latch or
+the netlist.
 
 The clock gate of a crossing FIFO entry stuck open shows only while the
 FIFO holds unread beats. At 1:4 this does not happen: the ingest holds
