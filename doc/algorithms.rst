@@ -66,8 +66,55 @@ taken modulo M:
   ``thr30``.
 
 The peak is the largest S[b]. Where several bins share it, the smallest b is
-taken. The flag (``f15`` or ``f30``) is set when the peak is above 0, and
-the peak bin is the offset of that numerology.
+taken. The peak bin is the offset of that numerology. In release 1.0.1 the
+flag (``f15`` or ``f30``) is set when the peak is above 0.
+
+Prefix floor
+------------
+
+From release 1.1 a flag also requires that the correlation fall well under
+the threshold in some other window, in both numerologies. With
+``T[b] = (thr * E2[b]) >> 10``, the term that S[b] subtracts:
+
+* ``fl15 = 1`` when ``(P[b] << floor_depth) < T[b]`` holds for at least one
+  15 kHz window b from 0 to 273 (thr is ``thr15``), and 0 otherwise;
+* ``fl30`` is the same over the 30 kHz windows 0 to 136 (thr is ``thr30``);
+* ``f15`` is set when the 15 kHz peak is above 0 and both fl15 and fl30 are
+  1, and ``f30`` when the 30 kHz peak is above 0 and both are 1.
+
+``floor_depth`` is a ring field (0 to 7, default 3). The test compares the
+smallest normalized correlation over the windows, min of P[b]/E2[b], with
+the threshold divided by 2 to the power ``floor_depth``. Each window is
+measured against its own energy, so the test does not depend on the signal
+level, and it reuses the T[b] that the scorer computes for S[b]. Release
+1.0.1 has no floor test: its flag is set when the peak is above 0.
+
+A cyclic prefix correlates only while the window overlaps the prefix, which
+is at most 2L - 1 of the M windows. In every other window P[b] falls to the
+noise floor, far under the threshold, and a cell of one numerology leaves
+the other numerology's correlation at the noise floor everywhere. A
+continuous tone correlates with itself at every lag, so P[b]/E2[b] is the
+same in every window of both numerologies apart from noise. With no noise
+it is 1/4, which is 6.4 times the default threshold of 40/1024. The peak
+against the minimum over the windows separates the two with one comparison
+a window and one register. The peak against the mean needs a division or a
+multiplication by M, and the peak against the window half a symbol away
+needs a store of M scores.
+
+Both flags take both floors because a tone on a real cell raises the two
+floors by different amounts. With one floor for each numerology, an LTE cell
+under a tone 4 dB weaker kept only its 30 kHz floor and was reported as NR
+30 kHz. With both floors it is reported as no cell.
+
+The default of ``floor_depth`` was chosen in the model on a first set of 20
+seeds: tones at six offsets from 30 dB down to -6 dB signal-to-noise ratio,
+and the bench's cells with and without a tone. The chosen depth is the one
+with the fewest tones flagged plus cells lost, and :doc:`integration` gives
+the rates of both releases on a second set of seeds. The test does not
+reject every tone: close to the signal-to-noise ratio at which a tone just
+sets a flag, its floor varies enough to fall under the depth now and then.
+A tone on top of a real cell raises the floors of both numerologies, and the
+cell is lost once the tone is within about 4 dB of the cell's power.
 
 Wideband power and chip-rate line
 ---------------------------------

@@ -174,3 +174,103 @@ Second review
        reset is seen first. After release the edge detector reloads and the
        defaults are copied once.
      - ``test=ring_reset`` (after one and after two loads)
+
+Review of release 1.1
+---------------------
+
+The prefix floor test of release 1.1 (:doc:`algorithms`) was reviewed before
+its RTL was written, on the specification, the planned RTL and the model. The
+review ran the planned RTL in a scratch testbench (78 candidates, every
+window's comparison checked against the model) and found no fault in the
+floor's alignment with the 274 and 137 windows, in the depth taken from each
+candidate's own configuration while the configuration changed between
+candidates, or in the flag's timing at the decision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - With one floor for each numerology, an LTE 10 MHz cell under a DC
+       tone 4 dB weaker keeps only its 30 kHz floor (least P/T 0.123
+       against 0.156 at 15 kHz) and is reported as NR 30 kHz, where 1.0.1
+       reported OFDM 15 kHz. 7 of 180 such captures at -4 and -5 dB.
+     - serious
+     - Both prefix flags need both floors. A tone raises the floors of both
+       numerologies, while a cell of one numerology leaves the other's at
+       the noise floor. The decision keeps both floors of each set and
+       applies them to both flags.
+     - Capture ``lte_tone_m4db`` (code 3 or 0, never 4); the tone-on-cell
+       rows of the model's rates
+   * - 18
+     - At a threshold of 0 the flag is always clear, so the flag is no
+       longer monotonic in the threshold, and the edge configurations took
+       the floor's flip for the peak's (``lte10_wrap`` flips at 1 and 252).
+     - moderate
+     - The edge search scans every threshold, takes the flip point that it
+       is asked for (peak or floor) and reads the set side from the flag.
+       A floor edge pair and perturbations of the floor join the edge
+       check.
+     - ``model-check`` (edge check), ``test=edges``
+   * - 19
+     - Ring images written for 1.0.1 carry 0 in bits 124:122, so the
+       bench's configuration named "defaults" no longer gave the reset
+       values, and no run loaded a nonzero depth.
+     - moderate
+     - The cases are written with ``floor_depth`` (3 in "defaults"), with
+       configurations at depth 0 and 7. The interface document tells
+       integrators to write the field.
+     - ``test=config``, ``test=edges``
+   * - 20
+     - P << 7 needs 39 bits. A shift in 32 bits wraps on a full-scale tone
+       (+1.5 MHz, rms 120, depth 7) and turns code 0 into code 4.
+     - moderate
+     - The shifted power is held in 39 bits and compared in full.
+     - Capture ``tone_fullscale`` under the depth-7 configuration
+   * - 21
+     - NB-IoT at 20 dB SNR sometimes loses its w15 bonus (least P/T 0.131),
+       and with a ``min_score`` between 111 and 210 its record becomes
+       code 0.
+     - minor
+     - No change. The bonus follows the prefix flag, as the decision
+       table states. The rate is given in the integration notes.
+     - Model rates on the second seed set
+   * - 22
+     - Widening the configuration to 125 bits at the top leaves the 122-bit
+       ports of the narrowband unit and the decision truncated.
+     - minor
+     - Those units get the 122 bits that they read, by part selects.
+     - RTL lint with ``-Wall``
+   * - 23
+     - Lone tones near the signal-to-noise ratio at which they just set a
+       flag still pass the floor now and then (-5 MHz, -4 dB, least P/T
+       0.100).
+     - minor
+     - No change. The residual rate is given in the integration notes.
+     - Model rates on the second seed set
+   * - 24
+     - A ``thr15`` or ``thr30`` of 0 now clears both flags, where 1.0.1 set
+       them on every capture.
+     - minor
+     - Stated in the interface document.
+     - ``test=edges`` (floor edge pair)
+   * - 25
+     - The specification pointed to rates and a tone level that the
+       integration notes did not give.
+     - minor
+     - The integration notes give the rates of both releases and the tone
+       level at which a cell is lost.
+     - Model rates on the second seed set
+   * - 26
+     - The new comparison loads the ``power`` and ``scaled_*`` registers,
+       which feed the score, and the ECO adds sinks to the scorers' gated
+       clocks.
+     - minor
+     - The comparison reads registers only and adds no gate to an existing
+       path. Timing is judged on the patched layout.
+     - Sign-off of the patched layout (runs/signoff-07.rst)

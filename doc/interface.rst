@@ -195,12 +195,13 @@ rising edge of ``ring_clk``:
 
 * with ``ring_shift`` high, ``ring_sr`` becomes ``{ring_din, ring_sr[255:1]}``;
 * with ``ring_update`` high, the update register ``ring_upd`` takes
-  ``ring_sr[121:0]`` as it was before the edge, and the update toggle flips.
+  ``ring_sr[124:0]`` as it was before the edge, and the update toggle flips
+  (``ring_sr[121:0]`` in release 1.0.1).
 
 Both can happen at the same edge. ``ring_dout`` is ``ring_sr[0]``. To load a
 configuration, shift in 256 bits, bit 0 first, and then raise
-``ring_update`` for one ``ring_clk`` cycle. Bits 255 to 122 pass through the
-ring and are not used. Two ``ring_update`` pulses must be at least one
+``ring_update`` for one ``ring_clk`` cycle. Bits 255 to 125 pass through the
+ring and are not used (bits 255 to 122 in release 1.0.1). Two ``ring_update`` pulses must be at least one
 ``ring_clk`` cycle apart, which any sequence of single-cycle pulses meets.
 
 The core domain copies ``ring_upd`` into its own configuration register
@@ -280,9 +281,19 @@ every candidate that starts at least 40 ``core_clk`` cycles after the
      - ``min_score``
      - 50
      - least score of a decision
+   * - 124:122
+     - ``floor_depth``
+     - 3
+     - prefix floor depth, in octaves under the prefix thresholds (from
+       release 1.1; see :doc:`algorithms`)
 
 All fields are unsigned. ``ring_sr`` resets to all zeros and ``ring_upd`` to
 the defaults above.
+
+From release 1.1 a ``thr15`` or ``thr30`` of 0 clears both prefix flags,
+because no window can lie under a threshold of 0. An image written for
+release 1.0.1 carries 0 in bits 124:122 and so selects a floor depth of 0,
+which rejects fewer tones: write 3 there to keep the default.
 
 Resets
 ------

@@ -415,3 +415,186 @@ FIFO holds unread beats. At 1:4 this does not happen: the ingest holds
 beat 511 until its capture can start within 300 cycles, so a capture
 never begins to write into a set that is still replayed while the
 streams hold three banks. Only the ``scan_clock`` run reaches that case.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the prefix floor test and its ring field ``floor_depth``
+(bits 124:122, default 3). A prefix flag is set only when both the 15 kHz
+and the 30 kHz floor are met. The testbench keeps its organisation, its
+checks and its twelve runs. It loads the 1.1 ring layout, reads the 1.1
+cases and uses the ``config`` run to show that ``floor_depth`` works and
+that every candidate takes it from its own snapshot.
+
+Case files
+~~~~~~~~~~
+
+The patched source tree is placed at ``build/ratid-1.1/src`` in the
+repository, and the bench reads ``captures.hex``, ``headers.hex``,
+``configs.hex`` and ``expected.hex`` from
+``build/ratid-1.1/src/tests/cases``. The path is set once, as ``CASE_DIR``
+in ``tb/ratid_bench_pkg.sv``. You must start the bench from the repository
+root and give the same folder as the include path for ``cases.svh``::
+
+   verilator --binary --timing -Wno-fatal -j 3 \
+     -Ibuild/ratid-1.1/src/tests/cases --top-module ratid_tb \
+     --Mdir build/tb-1.1/obj -o ratid_sim \
+     build/ratid-1.1/src/tb/*.sv build/ratid-1.1/src/tb/models/*.v \
+     build/ratid-1.1/src/rtl/*.v build/ratid-1.1/src/rtl/macros/*.v
+   build/tb-1.1/obj/ratid_sim +test=config
+
+The bench fills ``expected.hex`` with ones before it reads it. It fails
+when a record is missing or when the file holds more than ``NCFG * NCAP``
+records, so a ``cases.svh`` from other cases cannot pass.
+
+Configuration ring
+~~~~~~~~~~~~~~~~~~
+
+``ring_upd`` takes ``ring_sr[124:0]``, and bits 255 to 125 are unused. The
+package gives the layout (``RING_BITS``, ``CONFIG_BITS``, ``DEPTH_LSB``)
+and the reset value of ``ring_upd`` (``CONFIG_DEFAULTS``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - rule
+   * - Configuration 0
+     - Bits 124:0 of the first image in ``configs.hex`` must equal the
+       reset value of ``ring_upd``, because every ``ring_rst_n`` release
+       is entered in the timeline as a load of configuration 0.
+   * - Unused bits
+     - The driver replaces bits 255 to 125 of every image with its own
+       random bits before it shifts the image in. The records must still
+       follow the configuration, and ``ring_dout`` must still follow the
+       ring model.
+
+Runs
+~~~~
+
+The 1.1 cases add ten tone captures and two cells with a tone (captures 25
+to 36). Only the zero capture (11) gives the same record under every
+configuration. The runs below changed, and the others are as in release
+1.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - plusargs
+     - what happens
+   * - ``+test=stalls +seed=1``, ``+seed=2``
+     - All 37 captures in random order, with random loads that include
+       configurations 3, 6 and 7. The time limit is 2.8 us a capture plus
+       20 us, because 80 us no longer covers 37 captures with gaps and
+       stalls.
+   * - ``+test=config``
+     - Loads configurations 1 to 7 back to back, then 6 down to 0 with
+       random pauses, with captures at full rate. Then it walks between
+       configuration 0 and the configurations that change
+       ``floor_depth`` alone (6 with depth 0 and 7 with depth 7), and
+       ends with every capture under configuration 7.
+   * - ``+test=edges``
+     - Seven edge captures. ``lte_weak_tone`` (33) is placed at the flip
+       point of its 15 kHz floor.
+   * - ``+test=scan_clock``
+     - The same seven edge captures, three copies each.
+
+Each step of the walk loads a depth between candidates and sends a capture
+whose records differ between that depth and the one before. The next depth
+is then updated 600 core cycles after beat 511 of a capture that tells the
+two depths apart, while that candidate runs. Every other step sends one
+more capture, so that the steps fall on both context sets. The walk covers
+all six ordered pairs of the three depths. The bench picks the captures
+from ``expected.hex`` when the run starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - depths
+     - captures whose records differ
+   * - 3 and 0 (configurations 0 and 6)
+     - 34, 35
+   * - 3 and 7 (configurations 0 and 7)
+     - 6, 8, 23, 33
+   * - 0 and 7 (configurations 6 and 7)
+     - 6, 8, 23, 33, 34, 35
+
+Coverage of the prefix floor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rows below come from a replay of the logged runs of the patched RTL
+with each fault applied to the reference model, not from RTL mutants. The
+sign-off mutants of the patched RTL are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - fault
+     - runs
+     - how it shows
+   * - Floor test left out (flag from the peak alone, as in 1.0.1)
+     - every run but ``all_resets``
+     - Under configuration 0 the records of 15 captures change: 7, 14,
+       15, 22, 25 to 32 and 34 to 36.
+   * - Floor bit not cleared by the first window of a candidate
+     - every run but ``all_resets`` and ``phases``
+     - After any candidate that met its floors, a tone capture sets its
+       prefix flags again.
+   * - Each flag taken with its own floor only
+     - ``config``, ``stalls``, ``edges``
+     - ``gsm_burst`` (8), ``gsm_step_weak`` (23), ``lte_weak_tone`` (33)
+       and ``lte_tone_m4db`` (35) meet one floor only under some
+       configurations.
+   * - Depth taken from the other set's snapshot
+     - ``config``
+     - In each step the other set holds the previous depth, and the
+       record under that depth differs from the record expected under the
+       configuration in force.
+   * - Depth taken from ``cfg`` instead of the snapshot
+     - ``config``
+     - The update in the middle of a candidate reaches ``cfg`` before the
+       floor test runs, and the record then follows the later depth.
+   * - Depth read from other ring bits
+     - ``config``, ``stalls``
+     - A field shifted by one or two bits, two bits wide, reversed or held
+       at one value reads a wrong depth under configuration 0, 6 or 7, or
+       takes the random unused bits.
+   * - Depth one step off
+     - ``config``, ``edges``, ``workload`` and others
+     - One step deeper changes ``gsm_burst`` (8) under configuration 0.
+       One step shallower changes ``lte_tone_m4db`` (35) under
+       configuration 0, ``gsm`` (6) and ``gsm_step_weak`` (23) under
+       configuration 7. Both change ``lte_weak_tone`` (33) at its edge
+       configurations.
+   * - ``P << floor_depth`` cut to 32 bits
+     - ``config``
+     - ``tone_fullscale`` (36) meets its floors under configuration 7.
+       Only the last part of the run sends it at depth 7.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+The tone captures at 3 dB do not set their prefix flags even at depth 0,
+so depths 3 and 0 differ on ``nr_weak_tone`` (34) and ``lte_tone_m4db``
+(35) alone. Few captures lie within one depth step of their floor (see the
+table above).
+
+The ``all_resets`` run draws four captures with its seed, and with seed 3
+none of them shows the floor test.
+
+The bench cannot see which context set a candidate uses. The walk relies on
+the sets taking turns, and the extra capture in every other step covers
+either order.
+
+On the patched RTL, sign-off's draw leaves seven survivors (numbers 7, 18,
+90, 97, 100, 102 and 108). They are the seven faults in the table of
+faults that cannot be seen at the ports, and none of them lies in the
+logic that the patch adds.
+
+The patched sources are in ``eco/`` as two patches, which ``make
+eco-source`` applies to the copy. ``make eco-bench`` runs the bench,
+coverage and mutants on it, and CI runs the bench.
