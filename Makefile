@@ -158,6 +158,7 @@ signoff: $(RESULTS)/6_final.gds $(VIEWS)/views.done
 
 include scripts/checks.mk
 include tests/formal/formal.mk
+include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -17,6 +17,8 @@ ci-install:
 	$(tools_present)
 	@command -v pngquant > /dev/null || { apt-get update -qq && apt-get install -y -qq pngquant; }
 	@echo "ci-install: pngquant at $$(command -v pngquant)"
+	@command -v patch > /dev/null || { apt-get update -qq && apt-get install -y -qq patch; }
+	@echo "ci-install: patch at $$(command -v patch)"
 
 # Check the model and that the committed cases are the generator's
 model-check:
