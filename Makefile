@@ -151,10 +151,12 @@ $(VIEWS)/views.done: $(RESULTS)/6_final.gds $(VIEW_SOURCES)
 	done; done
 	touch $@
 
-# Whole chain from synthesis to GDS, then sign-off and the own checks
+# Whole chain from synthesis to GDS, then sign-off and the own checks, of release 1.0.1 and then of
+# its ECO, release 1.1 (eco/eco.mk)
 signoff: $(RESULTS)/6_final.gds $(VIEWS)/views.done
 	signoff run signoff/ratid.toml -j $(LAYOUT_THREADS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -5 $(BUILD)/signoff.log; \
-	$(MAKE) targets scan-sim xcheck || status=1; exit $$status
+	$(MAKE) targets scan-sim xcheck || status=1; \
+	$(MAKE) eco-signoff || status=1; exit $$status
 
 include scripts/checks.mk
 include tests/formal/formal.mk

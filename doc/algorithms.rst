@@ -106,11 +106,19 @@ floors by different amounts. With one floor for each numerology, an LTE cell
 under a tone 4 dB weaker kept only its 30 kHz floor and was reported as NR
 30 kHz. With both floors it is reported as no cell.
 
-The default of ``floor_depth`` was chosen in the model on a first set of 20
-seeds: tones at six offsets from 30 dB down to -6 dB signal-to-noise ratio,
-and the bench's cells with and without a tone. The chosen depth is the one
-with the fewest tones flagged plus cells lost, and :doc:`integration` gives
-the rates of both releases on a second set of seeds. The test does not
+The default of ``floor_depth`` was chosen in the model
+(``model/evaluate_floor.py`` of the 1.1 patch, ``make eco-rates``) on a
+first set of 20 seeds: 1,200 tones at six offsets from 30 dB down to -6 dB
+signal-to-noise ratio, and 700 captures of the bench's cells with and
+without a tone. The default is the smallest depth that flags no tone of
+that set. Depth 2 flagged 16 tones and depth 3 none. A deeper floor only
+loses more cells under a tone: of the 641 cells that 1.0.1 found, depth 3
+lost 67 and depth 4 lost 78. Depth 2 lost 44, so it had fewer errors in
+all (60 against 67), but this release is meant to stop tones from being
+reported as cells. The floor ratio P[b]/T[b] of every OFDM and NR cell
+found without a tone stayed under 0.0043, and that of a tone whose peak
+passed was at least 0.106. :doc:`integration` gives the rates of both
+releases on a second set of seeds. The test does not
 reject every tone: close to the signal-to-noise ratio at which a tone just
 sets a flag, its floor varies enough to fall under the depth now and then.
 A tone on top of a real cell raises the floors of both numerologies, and the

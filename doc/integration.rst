@@ -7,6 +7,15 @@ upper-right notch, next to the capture port and the clock pins on the
 notch's inner edges. The figures below come from the signed-off layout
 (release 1.0.1, ``runs/signoff-06.rst``).
 
+Release 1.1 is the same layout with the prefix floor test patched in by a
+functional ECO (``runs/eco-11.rst``, signed off in
+``runs/signoff-07.rst``). Its outline, pins, LEF abstract, placement of
+every 1.0.1 cell and clock trees are those of 1.0.1, so nothing in your
+floorplan changes. Read its timing models from ``views/1.1/``. The ring
+gains the field ``floor_depth`` (bits 124:122, default 3,
+:doc:`interface`); images written for 1.0.1 carry 0 there, so write 3
+to keep the default.
+
 Outline and keep-outs
 ---------------------
 
@@ -301,8 +310,9 @@ Scan
    * - item
      - value
    * - chains
-     - 16, ``scan_in[i]`` to ``scan_out[i]``, 13 of 365 flops and 3 of
-       364 (5,837 in all)
+     - 16, ``scan_in[i]`` to ``scan_out[i]``. Release 1.1: 364 to 409
+       flops (5,941 in all; chains 4 and 6 hold the 88 new scorer flops).
+       Release 1.0.1: 13 of 365 flops and 3 of 364 (5,837 in all)
    * - shift clock
      - ``scan_clk``, 100 MHz, at the block's left edge
    * - shift mode
@@ -338,7 +348,27 @@ Known limitations
 
 * At the default thresholds WCDMA is detected with about 1 dB of margin.
   Three of 40 other WCDMA seeds were missed in the model.
-* A DC or in-band tone sets both prefix flags and decodes as GSM or OFDM.
+* In release 1.0.1 a DC or in-band tone sets both prefix flags and is
+  reported as OFDM 15 kHz or NR 30 kHz wherever it lies outside the
+  decimator's passband. Release 1.1 sets a prefix flag only where the
+  correlation also falls ``floor_depth`` octaves under the threshold in
+  both numerologies (:doc:`algorithms`). In the model, on 40 seeds not
+  used to choose the default, tones at six offsets from 30 dB to -6 dB
+  signal-to-noise ratio set a prefix flag in 4 of 2,400 captures (1.0.1:
+  1,793), all at -5 and -6 dB, and noise alone in none. Detection of every
+  technology at the bench's signal-to-noise ratios is unchanged.
+* A tone on a real cell raises the floors. In release 1.1 a weak LTE cell
+  under a +1.5 MHz tone 4 dB weaker is found in 1 of 40 seeds (1.0.1: 40),
+  and at 2 dB or closer in none, where 1.0.1 found all. A weak NR cell
+  under such a tone is reported wrongly in 1 of 40 seeds at -4 dB (1.0.1:
+  32) and 3 of 40 at -6 dB (both releases), through the tie of equal
+  weights. This is a listed miss (capture ``nr_weak_tone``).
+* In-band tones inside the decimator's passband still decode as GSM, as
+  an FCCH burst does. The floor test clears their prefix flags only.
+* NB-IoT loses its w15 bonus in 2 of 40 seeds at 20 dB and 1 of 40 weak
+  ones, where its floor is not met. The code stays NB-IoT at the default
+  ``min_score``.
+* A ``thr15`` or ``thr30`` of 0 clears both prefix flags in release 1.1.
 * The memories have typical-only timing and power views. The memory paths'
   timing, the power and the drop are estimates. The timing carries a
   derate of 10% on the memories for this.

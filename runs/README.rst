@@ -158,8 +158,27 @@ of macros.
      - 0
      - 0
      - 5,565
+   * - :doc:`eco-11` (release 1.1 patch, no repair of the new logic)
+     - GDS, flow's report
+     - -12.6
+     - -12.6
+     - +3.6 (eco timing)
+     - 0
+     - 0
+     - not recorded
+   * - :doc:`signoff-07` (release 1.1 patch, new logic repaired)
+     - GDS, whole sign-off
+     - +20.0
+     - 0
+     - +3.0 (shift, FF)
+     - 0
+     - 0
+     - 5,658
 
 ``runs/placed.png`` shows the placed layout of the second row and
 ``runs/routed.png`` the routed layout of the last one. :doc:`ir-01` and
 :doc:`eco-01` record the closure of the drop and of the routed-layout hold
 ECO, :doc:`views-01` that of the timing views' clock-to-output.
+:doc:`eco-11-tones` is the run of the 1.1 bench on the 1.0.1 RTL that gave
+the reason for release 1.1, :doc:`eco-11-rates` the choice of its default
+and its rates in the model, and :doc:`eco-11` the functional ECO itself.

@@ -14,3 +14,18 @@ ratid,setup_slack_ns,0.020226
 ratid,synth_cells,32136
 ratid,timed_endpoints,26359
 ratid,wire_length_um,393456
+ratid_eco,bench_candidates_per_second,540000
+ratid_eco,bench_latency_cycles,1078
+ratid_eco,cell_area_um2,5658.37
+ratid_eco,core_area_um2,30288.9
+ratid_eco,die_area_um2,31061.2
+ratid_eco,excepted_endpoints,316
+ratid_eco,exceptions,12
+ratid_eco,hold_slack_ns,0.003031
+ratid_eco,max_delays_ns,0.9042
+ratid_eco,period_ns,0.9042
+ratid_eco,power_mw,106.926
+ratid_eco,setup_slack_ns,0.019995
+ratid_eco,synth_cells,33062
+ratid_eco,timed_endpoints,26775
+ratid_eco,wire_length_um,400065
