@@ -1,3 +1,108 @@
+Release 1.1
+===========
+
+Release 1.1 of ``ratid`` is the 1.0.1 layout with the prefix floor test
+patched in by a functional ECO, built by ``make eco-gds`` from commit
+cb27597. A prefix flag now also needs the normalized correlation to fall
+``floor_depth`` octaves under the threshold in some window of both
+numerologies (:doc:`algorithms`), so a continuous tone no longer names an
+OFDM or NR cell. The whole sign-off of ``signoff/ratid_eco.toml`` with
+``--record`` (``runs/signoff-07.rst``) gave SIGNOFF PASS with nothing
+pending, and ``--release`` passed on the same layout
+(``runs/signoff-08.rst``). Release 1.0.1 stays buildable: ``rtl/``,
+``model/``, ``tb/``, ``tests/cases/`` and the flow scripts are its own.
+
+What changed since 1.0.1
+------------------------
+
+* New ring field ``floor_depth`` (bits 124:122, default 3). The other
+  fields keep their places and defaults, and bits 255 to 125 are unused.
+* The RTL change is 104 registers and their logic in the ring, the
+  configuration copy, the contexts, both prefix scorers and the decision
+  (``eco/ratid-1.1-rtl.patch``). The new comparison in each scorer reads
+  registers only, so no existing path gains a gate.
+* The ECO added 694 cells, removed 11, and moved and resized none. It
+  rerouted 1,096 nets (``runs/eco-11.rst``). Ports, pins, pin order,
+  outline, the placement of every 1.0.1 cell and the clock trees are
+  those of 1.0.1, as sign-off's ``frozen`` check shows.
+* The scan chains hold 5,941 flops, 364 to 409 a chain.
+* The tone limitation is replaced by measured rates
+  (``runs/eco-11-rates.rst``). On 40 seeds that were not used to choose
+  the default, tones set a prefix flag in 4 of 2,400 captures in 1.1
+  against 1,793 in 1.0.1, noise in none, and detection of every technology
+  without a tone is unchanged.
+
+Sign-off figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - setup, worst (func SS)
+     - +20.0 ps
+     - no violation
+   * - hold, worst (shift FF)
+     - +3.0 ps
+     - no violation
+   * - static drop, VDD and VSS (estimate)
+     - 1.07% and 1.52%
+     - at most 2%
+   * - SLVT share of cells
+     - 11.6%
+     - at most 28%
+   * - skew at SS (core, cap, ring)
+     - 31.1, 32.0, 24.9 ps
+     - at most 80 ps
+   * - insertion at SS (core, cap, ring)
+     - 210.3, 231.6, 211.3 ps
+     - at most 350 ps
+   * - hold buffers
+     - 2.87% of the standard-cell area
+     - under 10%
+   * - latency after the last beat
+     - 1,078 cycles
+     - at most 2,400
+   * - workload
+     - 540,000 candidates/s
+     - at least 540,000
+   * - outline
+     - 215.838 x 143.910 um, 31,061 um2 (unchanged)
+     - at most 31,061.3 um2
+   * - power on the workload at TT (estimate)
+     - 106.9 mW
+     -
+   * - patch size (cells added, removed, moved, resized; nets rerouted)
+     - 694, 11, 0, 0; 1,096
+     - goals: 750, 11, 0, 0; 1,200
+
+Views
+-----
+
+The LEF abstract is byte for byte the one of 1.0.1 (``views/ratid.lef``).
+The twelve Liberty views of 1.1 are in ``views/1.1/``, with the names of
+1.0.1's, built by ``make eco-views`` from the patched layout. Sign-off's
+``rebuilt`` check proved them and the LEF equal to the ones that the
+signing run's layout gave, and ``make eco-views-check`` passed on them.
+
+Known limitations
+-----------------
+
+* A tone on a real cell raises its floors: a weak LTE cell under a tone
+  4 dB weaker is found in 1 of 40 seeds, and a weak NR cell under such a
+  tone is reported wrongly in 1 of 40 (:doc:`integration`).
+* Tones near the signal-to-noise ratio at which they just pass the
+  threshold still set a flag now and then (4 of 2,400, at -5 and -6 dB).
+* NB-IoT sometimes loses its w15 bonus (3 of 80 seeds), without a change
+  of code at the default ``min_score``.
+* Ring images written for 1.0.1 select a floor depth of 0.
+* The scan chains of the scorers are 44 and 40 flops longer than the
+  others.
+* The rest of 1.0.1's limitations below stand. The same seven mutants
+  survive, with the same numbers.
+
 Release 1.0.1
 =============
 

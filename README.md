@@ -14,74 +14,80 @@ macros and an L-shaped outline whose notch holds the digital front end.
 
 ## Targets and results
 
-Release 1.0.1, commit d2b6a3c. Figures come from the sixth whole sign-off
-run (`signoff run signoff/ratid.toml --record`,
-[runs/signoff-06.rst](runs/signoff-06.rst), recorded in
-[runs/signoff.csv](runs/signoff.csv)) on the layout of commit 53ec094,
-and from the project's own checks on the same layout. The layout that
-commit d2b6a3c builds is the same (equal netlist and SPEF, and a GDS equal
-but for its time stamps), and `signoff run signoff/ratid.toml --release`
-passed on it. The verdict is **SIGNOFF PASS**, with nothing pending
-([signoff/pending](signoff/pending) is empty).
+Release 1.1, commit cb27597: the 1.0.1 layout with the prefix floor test
+patched in by a functional ECO. Figures come from the seventh whole
+sign-off run (`signoff run signoff/ratid_eco.toml --record`,
+[runs/signoff-07.rst](runs/signoff-07.rst), recorded in
+[runs/signoff.csv](runs/signoff.csv)) on the layout that commit 59a3ac7
+builds, which commit cb27597 builds too, and from the project's own checks
+on that layout. `--release` passed on it
+([runs/signoff-08.rst](runs/signoff-08.rst)). The verdict is **SIGNOFF
+PASS**, with nothing pending ([signoff/pending](signoff/pending) is
+empty).
 
 | target (specification) | limit | measured | status |
 |---|---|---|---|
-| setup at SS with 5% OCV, func and shift | no violation | +20.2 ps worst (func SS) | met |
-| hold at SS, TT, FF, func and shift, memory pins and scan paths included | no violation | +3.1 ps worst (shift FF) | met |
-| SLVT share of cells | at most 28% | 11.8% | met |
+| setup at SS with 5% OCV, func and shift | no violation | +20.0 ps worst (func SS) | met |
+| hold at SS, TT, FF, func and shift, memory pins and scan paths included | no violation | +3.0 ps worst (shift FF) | met |
+| SLVT share of cells | at most 28% | 11.6% | met |
 | clock skew within a domain (SS) | at most 80 ps | core 31.1, cap 32.0, ring 24.9 ps | met |
 | clock insertion delay (SS) | at most 350 ps | core 210.3, cap 231.6, ring 211.3 ps | met |
-| hold buffers | under 10% of cell area | 2.92% (2,089 cells: 941 clock tree, 1,127 routing, 21 ECO) | met |
+| hold buffers | under 10% of cell area | 2.87% (2,089 cells: 941 clock tree, 1,127 routing, 21 ECO) | met |
 | static IR drop per rail (estimate, typical-only memory views) | at most 2% | VDD 1.07%, VSS 1.52% | met |
 | result latency after the last beat | at most 2,400 cycles | 1,078 cycles | met |
 | sustained workload | 540,000 candidates/s | 540,000 | met |
 | outline (frozen at RTL freeze) | at most 31,061.3 um2 | 31,061 um2, 215.838 x 143.910 um | met |
 | DRC, LVS, routing | clean | clean (antenna: no kit rules) | met |
+| ECO size (goals of the ECO) | 750 added, 11 removed, 0 moved or resized, 1,200 nets | 694, 11, 0, 0, 1,096 nets | met |
+| frozen against 1.0.1 | ports, pins, pin order, outline, placement, clock tree | unchanged but for the listed cells | met |
 
-Other figures of that run: 32,136 cells after synthesis, 37,644 placed
-standard cells (taps, fill and decap excluded), 5,564.7 um2 of cells, die
-215.838 x 143.910 um, 106.9 mW on the workload at TT (estimate), slack by
-mode and corner in [runs/signoff-06.rst](runs/signoff-06.rst). The RTL is
-frozen at commit 63e5744 ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
-Flat timing across a hierarchy does not apply: the block is one flat
-level.
+Other figures of that run: 38,327 placed standard cells (taps, fill and
+decap excluded), 5,658.4 um2 of cells, 106.9 mW on the workload at TT
+(estimate). Release 1.0.1 (commit d2b6a3c,
+[runs/signoff-06.rst](runs/signoff-06.rst)) and release 1.0 (commit
+ab106fc) stay buildable; [doc/release.rst](doc/release.rst) keeps their
+notes. `make` still builds the 1.0.1 database from `rtl/` and `flow/`, and
+the ECO is a stage on it.
 
-Release 1.0 (commit ab106fc, [runs/signoff-04.rst](runs/signoff-04.rst))
-stays buildable from its commit; [doc/release.rst](doc/release.rst) keeps
-its notes.
+### What changed since 1.0.1
 
-### What changed since 1.0
-
-- Every output is driven by a buffer at its pin. In 1.0, `scan_out[2]`
-  ran 300 um from its chain's last flop with 41.5 fF of wire at the pin;
-  now no output has more than 1.3 fF.
-- The timing models come as a late and an early view for each mode and
-  corner, and `make views-check` passes: every clock-to-output, setup and
-  hold arc agrees with the block within 3 ps or 1%. The cause of 1.0's
-  errors was the model writer, which leaves out the wire after the last
-  cell and gives one arc from the latest path, and the check, which read
-  the tables without the model's pin capacitance
-  ([runs/views-01.rst](runs/views-01.rst)).
-- The memory grids keep the core straps 0.54 um from each memory, so
-  that the rail beside each lower capture bank is fed
-  ([runs/signoff-05.rst](runs/signoff-05.rst)), and the port buffers are
-  kept from the last repair.
-- Mutant 97 is analysed: it cannot change a record at the ports
-  ([doc/testbench.rst](doc/testbench.rst)).
+- A DC or in-band tone no longer sets the prefix flags. A flag now also
+  needs the normalized correlation to fall `floor_depth` octaves (new ring
+  field, bits 124:122, default 3) under the threshold in some window of
+  both numerologies ([doc/algorithms.rst](doc/algorithms.rst)). In the
+  model, on seeds not used to choose the default, tones set a flag in 4 of
+  2,400 captures (1.0.1: 1,793), and detection of every technology
+  without a tone is unchanged ([runs/eco-11-rates.rst](runs/eco-11-rates.rst)).
+  The patched bench failed 11 of 12 runs on the 1.0.1 RTL
+  ([runs/eco-11-tones.rst](runs/eco-11-tones.rst)).
+- The change is two patches in [eco/](eco/) that make applies to a copy
+  of the sources, and a functional ECO on the routed 1.0.1 database
+  ([runs/eco-11.rst](runs/eco-11.rst)): 104 registers and their cones,
+  694 cells added, 11 removed, none moved or resized, 1,096 nets
+  rerouted, with the 1.0.1 cells locked. The LEF abstract is byte-equal
+  to 1.0.1's; the 1.1 Liberty views are in [views/1.1/](views/1.1/).
+- The review of the change before its RTL
+  ([doc/design_review.rst](doc/design_review.rst), rows 17 to 26) found
+  that one floor per numerology let an LTE cell under a tone be reported
+  as NR; both flags now take both floors.
+- The formal proof behind mutant 97's argument is in
+  [tests/formal/](tests/formal/) (`make proof`).
 
 ### Open
 
-Nothing in sign-off, and the project's own checks pass. Memory power is
-taken as sign-off takes it: each memory's own Liberty view, plus the
-locked `macro_mw`. A capture bank is topped up to the specification's
-4 mW. A register file draws about 5.9 mW from its view, about twice the
-specification's 3 mW, since sign-off can add to a view's power but not
-replace it. The drop is therefore judged at about 92 mW of memories
-([doc/layout.rst](doc/layout.rst)). The known limitations of the design
-are in [doc/integration.rst](doc/integration.rst) and
+Nothing in sign-off, and the project's own checks pass on the 1.1 layout.
+The whole sign-off of the 1.0.1 configuration was not repeated on the
+rebuilt 1.0.1 layout in this release; see
+[doc/release.rst](doc/release.rst) for what was run on it. Memory power
+is taken as sign-off takes it: each memory's own Liberty view, plus the
+locked `macro_mw`, so the drop is judged at about 92 mW of memories
+([doc/layout.rst](doc/layout.rst)). The known limitations are in
+[doc/integration.rst](doc/integration.rst) and
 [doc/release.rst](doc/release.rst):
+- A tone within about 4 dB of a weak real cell hides it.
+- Tones near the level at which they just pass the threshold still set a
+  flag now and then.
 - WCDMA is detected with about 1 dB of margin at the default thresholds.
-- DC and in-band tones set both prefix flags.
 - The memory views are typical-only.
 - Seven mutants of sign-off's draw survive, none of them visible at the
   ports.
@@ -94,7 +100,9 @@ and the SDC of each mode into `build/ratid/views/` from the routed
 database. The LEF and the Liberty files are also committed in
 [views/](views/), and sign-off's `rebuilt` check proves them equal to the
 ones just built. `make views-check` holds the views against the routed
-block. [doc/integration.rst](doc/integration.rst) has what the top level
+block. Release 1.1's views come from `make eco-views` into
+`build/ratid-1.1/views/`: the LEF equals 1.0.1's, and its Liberty files are
+committed in [views/1.1/](views/1.1/). [doc/integration.rst](doc/integration.rst) has what the top level
 needs to place, clock, feed and test the block, and
 [doc/release.rst](doc/release.rst) the release notes.
 
@@ -111,6 +119,7 @@ needs to place, clock, feed and test the block, and
 | `scripts/`, `tests/` | floorplan check, target measurements, scan shift simulation, four-state reset check |
 | `signoff/` | sign-off configuration, the specification's limits and the list of open items |
 | `views/` | the committed LEF and Liberty views, generated by `make views` |
+| `eco/` | release 1.1: the RTL patch, the model, bench and case patch, and the ECO's scripts |
 | `runs/` | table of runs, run records and report excerpts |
 | `tools/` | everything that names the tool set: see [tools/README.rst](tools/README.rst) |
 
@@ -128,8 +137,11 @@ and the `signoff` command, which is the project's sign-off: only its verdict SIG
 | `make floorplan-check` | holds the placed design to the floorplan and scan targets |
 | `make equiv` | proves the synthesized netlist equal to the RTL |
 | `make early` | constraints and taps of the placed design |
-| `make signoff` | every stage to GDS, the whole sign-off and the own checks |
+| `make signoff` | every stage to GDS, the whole sign-off and the own checks, of 1.0.1 and then of the 1.1 ECO |
 | `make views` | GDS, LEF, Liberty by mode and corner, netlist, SPEF and SDC |
 | `make views-check` | holds the views against the routed block |
+| `make eco-gds`, `make eco-views` | release 1.1: the patched sources, their synthesis and the ECO on the routed 1.0.1 layout, and its views |
+| `make eco-bench`, `make eco-rates` | bench, coverage and mutants of the patched sources; the floor depth's choice and rates in the model |
+| `make proof` | formal proof behind mutant 97's argument |
 
 `bash .ci/run` is what CI runs on every landing.
