@@ -182,4 +182,5 @@ ECO, :doc:`views-01` that of the timing views' clock-to-output.
 :doc:`eco-11-tones` is the run of the 1.1 bench on the 1.0.1 RTL that gave
 the reason for release 1.1, :doc:`eco-11-rates` the choice of its default
 and its rates in the model, and :doc:`eco-11` the functional ECO itself.
-:doc:`signoff-08` is the release run of release 1.1.
+:doc:`signoff-08` is the release run of release 1.1, and :doc:`signoff-09`
+the whole sign-off of the rebuilt 1.0.1 layout with CI on the final commit.

@@ -76,9 +76,10 @@ the ECO is a stage on it.
 ### Open
 
 Nothing in sign-off, and the project's own checks pass on the 1.1 layout.
-The whole sign-off of the 1.0.1 configuration was not repeated on the
-rebuilt 1.0.1 layout in this release; see
-[doc/release.rst](doc/release.rst) for what was run on it. Memory power
+The 1.0.1 configuration still passes its whole sign-off on the 1.0.1
+layout rebuilt from scratch ([runs/signoff-09.rst](runs/signoff-09.rst)).
+`make signoff` runs both; its pieces were run one by one for this release,
+not as one command from a clean checkout. Memory power
 is taken as sign-off takes it: each memory's own Liberty view, plus the
 locked `macro_mw`, so the drop is judged at about 92 mW of memories
 ([doc/layout.rst](doc/layout.rst)). The known limitations are in
