@@ -22,7 +22,8 @@ FIELDS = [("thr15", 7, 0, 40), ("thr30", 15, 8, 40), ("thr_w", 23, 16, 16),
           ("w15", 63, 56, 100), ("w30", 71, 64, 100),
           ("w_wcdma", 79, 72, 100), ("w_gsm", 87, 80, 100),
           ("w_fcch", 95, 88, 20), ("w_burst", 103, 96, 10),
-          ("w_nbiot", 111, 104, 110), ("min_score", 121, 112, 50)]
+          ("w_nbiot", 111, 104, 110), ("min_score", 121, 112, 50),
+          ("floor_depth", 124, 122, 3)]
 
 results = {"passed": 0, "failed": 0}
 
@@ -83,13 +84,31 @@ def direct_filter(samples):
     return [full[8 * m + 7] for m in range(512)]
 
 
-def direct_peak(window_sums, threshold):
+def direct_peak(window_sums, threshold, depth):
     scores = []
+    terms = []
     for c_re, c_im, c_en in window_sums:
         cr, ci, ce = c_re // 256, c_im // 256, c_en // 256
-        scores.append(cr * cr + ci * ci - (threshold * ce * ce) // 1024)
-    best = max(scores)
-    return scores, scores.index(best), best > 0
+        terms.append((threshold * ce * ce) // 1024)
+        scores.append(cr * cr + ci * ci - terms[-1])
+    floor = any((score + term) * 2 ** depth < term
+                for score, term in zip(scores, terms))
+    return scores, terms, scores.index(max(scores)), floor
+
+
+def paired_blocks(seed, block, lag, period, span):
+    """Return a capture of random blocks, each sent twice, with the first
+    span samples of every period copied lag samples later."""
+    rng = random.Random(seed)
+    samples = []
+    while len(samples) < 4096:
+        body = [(rng.randint(-40, 40), rng.randint(-40, 40))
+                for _ in range(block)]
+        samples += body + body
+    for start in range(0, 4096 - lag, period):
+        for n in range(start, min(start + span, 4096 - lag)):
+            samples[n + lag] = samples[n]
+    return [s[0] for s in samples], [s[1] for s in samples]
 
 
 # Checks
@@ -108,6 +127,13 @@ def check_ring():
         check(f"ring field {name} at bits {msb}:{lsb}", image == expected,
               f"{image:x}")
 
+    # Fill every unused bit and keep the fields
+    ones = (1 << 256) - 1
+    image = model.pack_config(defaults, ones)
+    check("filler starts at bit 125",
+          image >> 125 == ones >> 125 and (image >> 122) & 7 == 3
+          and model.unpack_config(image) == defaults, f"{image:064x}")
+
     # Shift random images through a bit-level ring
     for trial in range(20):
         config = {name: rng.getrandbits(msb - lsb + 1)
@@ -117,10 +143,11 @@ def check_ring():
         ring = [0] * 256
         for position in range(256):
             ring = ring[1:] + [(image >> position) & 1]
-        update = sum(bit << index for index, bit in enumerate(ring[:122]))
+        update = sum(bit << index for index, bit in enumerate(ring[:125]))
         same = model.unpack_config(update) == config
         same = same and model.unpack_config(image) == config
-        same = same and image >> 122 == filler >> 122
+        same = same and image >> 125 == filler >> 125
+        same = same and model.shift_ring(image) == update
         check(f"ring round trip {trial}", same)
 
 
@@ -135,19 +162,31 @@ def check_beats():
 
 
 def check_prefix(in_phase, quadrature, label):
-    for numerology, lag, products, bins, length, threshold in (
-            (15, 1024, 3072, 274, 18, 40), (30, 512, 3584, 137, 9, 40)):
+    direct = {}
+    for numerology, lag, products, bins, length in (
+            (15, 1024, 3072, 274, 18), (30, 512, 3584, 137, 9)):
         bin_re, bin_im, bin_en = model.prefix_bins(in_phase, quadrature,
                                                    numerology)
         windows = model.prefix_windows(bin_re, bin_im, bin_en, numerology)
-        direct = direct_windows(in_phase, quadrature, lag, products, bins,
-                                length)
+        direct[numerology] = direct_windows(in_phase, quadrature, lag,
+                                            products, bins, length)
         check(f"{label} {numerology} kHz windows against direct sums",
-              windows == direct)
+              windows == direct[numerology])
 
-        scores, peak_bin, flag = model.prefix_score(windows, threshold)
-        check(f"{label} {numerology} kHz score and peak",
-              (scores, peak_bin, flag) == direct_peak(direct, threshold))
+        for threshold, depth in ((40, 3), (40, 0), (200, 7)):
+            check(f"{label} {numerology} kHz score, peak and floor at "
+                  f"{threshold}, depth {depth}",
+                  model.prefix_score(windows, threshold, depth)
+                  == direct_peak(direct[numerology], threshold, depth))
+
+    # Compare the engine flags with both direct floors
+    result = model.run_engine(in_phase, quadrature, 0, model.default_config())
+    peaks = {n: direct_peak(direct[n], 40, 3) for n in (15, 30)}
+    both = peaks[15][3] and peaks[30][3]
+    expected = tuple(int(max(peaks[n][0]) > 0 and both) for n in (15, 30))
+    flags = (result["flags"]["f15"], result["flags"]["f30"])
+    check(f"{label} f15 and f30 from both floors", flags == expected,
+          f"{flags}")
 
 
 def check_filter(in_phase, quadrature, label):
@@ -224,6 +263,109 @@ def check_bin_counts():
             counts[(n >> 2) % bins] += 1
         check(f"{numerology} kHz bins hold at most {most} products",
               max(counts) == most)
+
+
+def check_floor():
+    # Windows as (cr, ci, ce), then threshold, depth, expected peak bin and
+    # floor bit
+    table = [
+        ([(1, 0, 32), (16, 0, 32)], 40, 3, (1, True)),
+        ([(16, 0, 32), (-1, 0, 32)], 40, 3, (0, True)),
+        ([(16, 0, 32), (16, 0, 32)], 40, 3, (0, False)),
+        ([(5, 0, 64), (64, 0, 64)], 50, 3, (1, False)),
+        ([(5, 0, 64), (64, 0, 64)], 50, 2, (1, True)),
+        ([(0, 3, 64), (64, 0, 64)], 50, 4, (1, True)),
+        ([(0, 3, 64), (64, 0, 64)], 50, 5, (1, False)),
+        ([(0, 0, 31), (30, 0, 31)], 1, 0, (1, False)),
+        ([(0, 0, 32), (30, 0, 32)], 1, 7, (1, True)),
+        ([(1, 0, 32), (1, 0, 32)], 40, 3, (0, True)),
+        ([(7, 0, 32)] * 3, 40, 0, (0, False)),
+        ([(-128, 0, 256)] * 5 + [(0, 0, 256)], 255, 7, (0, True)),
+    ]
+    for index, (windows, threshold, depth, expected) in enumerate(table):
+        sums = [(cr << 8, ci << 8, ce << 8) for cr, ci, ce in windows]
+        outcome = model.prefix_score(sums, threshold, depth)[2:]
+        check(f"floor case {index}", outcome == expected, f"{outcome}")
+
+    # Pair 15 and 30 kHz windows with a peak, a floor, both or neither, at
+    # threshold 40 and depth 3, and expect fl15, fl30, f15 and f30
+    both = [(16, 0, 32), (1, 0, 32)]
+    peak = [(16, 0, 32), (3, 0, 32)]
+    floor = [(1, 0, 32), (3, 0, 32)]
+    neither = [(3, 0, 32), (3, 0, 32)]
+    table = [
+        (both, both, (1, 1, 1, 1)),
+        (both, peak, (1, 0, 0, 0)),
+        (peak, both, (0, 1, 0, 0)),
+        (both, floor, (1, 1, 1, 0)),
+        (floor, both, (1, 1, 0, 1)),
+        (floor, floor, (1, 1, 0, 0)),
+        (peak, peak, (0, 0, 0, 0)),
+        (both, neither, (1, 0, 0, 0)),
+        (neither, both, (0, 1, 0, 0)),
+    ]
+    for index, (windows15, windows30, expected) in enumerate(table):
+        outcome = []
+        for windows in (windows15, windows30):
+            sums = [(cr << 8, ci << 8, ce << 8) for cr, ci, ce in windows]
+            scores, _, peak_bin, bit = model.prefix_score(sums, 40, 3)
+            outcome.append((scores[peak_bin], bit))
+        flags = model.prefix_flags(outcome[0][0], outcome[1][0],
+                                   outcome[0][1], outcome[1][1])
+        outcome = (int(outcome[0][1]), int(outcome[1][1])) + tuple(
+            int(flag) for flag in flags)
+        check(f"shared floor case {index}", outcome == expected,
+              f"{outcome}")
+
+    # Hold every window at a quarter of its energy, as a clean tone does
+    sums = [(16 << 8, 0, 32 << 8)] * 137
+    flags = []
+    for depth in range(8):
+        scores, _, peak_bin, bit = model.prefix_score(sums, 40, depth)
+        flags.append(model.prefix_flags(scores[peak_bin], scores[peak_bin],
+                                        bit, bit))
+    check("clean tone never flagged", flags == [(False, False)] * 8,
+          f"{flags}")
+
+    # Meet one floor only in the engine, with both peaks above 0
+    for label, seed, block, lag, period, span, expected in (
+            ("30 kHz correlation in every window", 1, 512, 1024, 1096, 72,
+             (1, 0)),
+            ("15 kHz correlation in every window", 2, 1024, 512, 548, 36,
+             (0, 1))):
+        in_phase, quadrature = paired_blocks(seed, block, lag, period, span)
+        result = model.run_engine(in_phase, quadrature, 0,
+                                  model.default_config())
+        outcome = (result["p15"]["floor"], result["p30"]["floor"],
+                   int(result["p15"]["peak_S"] > 0),
+                   int(result["p30"]["peak_S"] > 0),
+                   result["flags"]["f15"], result["flags"]["f30"],
+                   result["code"])
+        check(f"{label}: fl15 {expected[0]}, fl30 {expected[1]}, both "
+              f"peaks above 0, no flag", outcome == expected + (1, 1, 0, 0, 0),
+              f"{outcome}")
+
+    # Run a tone at -1.6 dB SNR through every depth
+    rng = random.Random(11)
+    in_phase, quadrature = [], []
+    for n in range(4096):
+        value = complex(40, -25) * complex(0.6, 0.8) ** n
+        in_phase.append(max(-128, min(127, round(value.real
+                                                 + rng.gauss(0, 40)))))
+        quadrature.append(max(-128, min(127, round(value.imag
+                                                   + rng.gauss(0, 40)))))
+    floors = []
+    flags = []
+    for depth in range(8):
+        config = dict(model.default_config(), floor_depth=depth)
+        result = model.run_engine(in_phase, quadrature, 0, config)
+        floors.append((result["p15"]["floor"], result["p30"]["floor"]))
+        flags.append((result["flags"]["f15"], result["flags"]["f30"]))
+    check("noisy tone flagged at depth 0 and not at depth 3",
+          flags[0] == (1, 1) and flags[3] == (0, 0), f"{flags}")
+    check("floor bits do not rise with depth",
+          all(high[0] >= low[0] and high[1] >= low[1]
+              for high, low in zip(floors, floors[1:])), f"{floors}")
 
 
 def check_decision():
@@ -318,6 +460,7 @@ def main():
     rng = random.Random(2024)
 
     check_ring()
+    check_floor()
     check_beats()
     check_bin_counts()
     check_decision()

@@ -297,6 +297,32 @@ def tone_out_of_band(rng):
     return quantise(add_noise(tone(3.2e6, 30), rng, 3.0))
 
 
+def tone_case(offset_hz, snr_db):
+    def build(rng):
+        signal = tone(offset_hz, 1.0, 2.0 * math.pi * rng.random())
+        return quantise(with_snr(signal, rng, 30, snr_db))
+    return build
+
+
+def cell_with_tone(numerology, tone_db, offset_hz=1.5e6, rms=10.0,
+                   noise_rms=1.0):
+    def build(rng):
+        if numerology == 15:
+            signal, _ = ofdm(rng, 1024, 72, lte_subcarriers(600))
+        else:
+            signal, _ = ofdm(rng, 512, 36, nr_subcarriers(288))
+        level = rms * 10.0 ** (tone_db / 20.0)
+        interferer = tone(offset_hz, level, 2.0 * math.pi * rng.random())
+        signal = [a + b for a, b in zip(scale_to(signal, rms), interferer)]
+        return quantise(add_noise(signal, rng, noise_rms))
+    return build
+
+
+def tone_full_scale(rng):
+    signal = tone(1.5e6, 124.0, 2.0 * math.pi * rng.random())
+    return quantise(add_noise(signal, rng, 4.0))
+
+
 def lte_plus_nr(rng):
     first, _ = ofdm(rng, 1024, 72, lte_subcarriers(600), 500)
     second, _ = ofdm(rng, 512, 36, nr_subcarriers(288), 200)
@@ -353,19 +379,61 @@ CASES = [
     ("gsm_step_weak", "weak GSM, 9 dB lower from sample 2900 on",
      weak_gsm_step),
     ("nbiot_weak", "weak NB-IoT, rms 10, 20 dB SNR", weak_nbiot),
+    ("tone_dc_3db", "tone at DC, 3 dB SNR, fnb clear, expect no decision "
+     "and prefix flags clear", tone_case(0.0, 3.0)),
+    ("tone_0m4_30db", "tone at +0.4 MHz, in the passband, 30 dB SNR, "
+     "expect GSM with prefix flags clear", tone_case(0.4e6, 30.0)),
+    ("tone_0m4_3db", "tone at +0.4 MHz, 3 dB SNR, fnb clear, expect no "
+     "decision", tone_case(0.4e6, 3.0)),
+    ("tone_m0m7_30db", "tone at -0.7 MHz, 30 dB SNR, fnb clear, expect no "
+     "decision", tone_case(-0.7e6, 30.0)),
+    ("tone_1m5_30db", "tone at +1.5 MHz, outside the passband, 30 dB SNR, "
+     "expect no decision", tone_case(1.5e6, 30.0)),
+    ("tone_m2m5_3db", "tone at -2.5 MHz, outside the passband, 3 dB SNR, "
+     "expect no decision", tone_case(-2.5e6, 3.0)),
+    ("tone_7m2_30db", "tone at +7.2 MHz, near the band edge, 30 dB SNR, "
+     "expect no decision", tone_case(7.2e6, 30.0)),
+    ("tone_7m2_3db", "tone at +7.2 MHz, near the band edge, 3 dB SNR, "
+     "expect no decision", tone_case(7.2e6, 3.0)),
+    ("lte_weak_tone", "weak LTE 10 MHz with a +1.5 MHz tone 6 dB under it, "
+     "expect OFDM 15 kHz", cell_with_tone(15, -6.0)),
+    ("nr_weak_tone", "weak NR 30 kHz with a +1.5 MHz tone 2 dB under it, "
+     "expect no decision (known miss)", cell_with_tone(30, -2.0)),
+    ("lte_tone_m4db", "LTE 10 MHz, rms 20, with a DC tone 4 dB under it, "
+     "15 kHz floor missed, expect no decision (known miss)",
+     cell_with_tone(15, -4.0, 0.0, 20.0, 2.0)),
+    ("tone_fullscale", "tone at +1.5 MHz, rms 124, noise rms 4, widest P, "
+     "expect no decision", tone_full_scale),
+]
+
+# Captures drawn from a fixed seed rather than from their index. With a
+# floor for each numerology, seed 9014 of lte_tone_m4db met the 30 kHz floor
+# alone and was reported as NR 30 kHz, while most seeds at this tone level
+# miss both floors.
+FIXED_SEEDS = {"lte_tone_m4db": 9014}
+
+# Captures whose config 0 record names no technology although a cell is
+# present, with the reason
+KNOWN_MISSES = [
+    ("nr_weak_tone", "the tone raises the correlation of every window, so "
+     "neither prefix floor is met"),
+    ("lte_tone_m4db", "the tone keeps the 15 kHz floor from being met, and "
+     "both flags need both floors"),
 ]
 
 # Captures that get a pair of edge configurations, with the numerology
-# whose peak bin the first of the pair shows
-EDGE_CASES = [("nr30_wrap", 30), ("lte10_wrap", 15), ("wcdma_weak", 30),
-              ("gsm_fcch_weak", 30), ("gsm_step_weak", 30),
-              ("nbiot_weak", 15)]
+# whose peak bin the first of the pair shows and the prefix flip point taken
+EDGE_CASES = [("nr30_wrap", 30, "peak"), ("lte10_wrap", 15, "peak"),
+              ("wcdma_weak", 30, "peak"), ("gsm_fcch_weak", 30, "peak"),
+              ("gsm_step_weak", 30, "peak"), ("nbiot_weak", 15, "peak"),
+              ("lte_weak_tone", 15, "floor")]
 
 
 def make_captures(seed_base=1000):
     cases = []
     for index, (name, purpose, build) in enumerate(CASES):
-        in_phase, quadrature = build(random.Random(seed_base + index))
+        seed = FIXED_SEEDS.get(name, seed_base + index)
+        in_phase, quadrature = build(random.Random(seed))
         cases.append({"name": name, "purpose": purpose,
                       "I": in_phase, "Q": quadrature})
     return cases
@@ -399,9 +467,9 @@ def make_configs():
         elif name == "min_score":
             randomised[name] = rng.randint(0, 63)
         else:
-            randomised[name] = rng.getrandbits(8)
+            randomised[name] = rng.getrandbits(width)
     filler = rng.getrandbits(model.RING_BITS)
-    configs.append(("random", "random fields, random bits 255 to 122",
+    configs.append(("random", "random fields, random bits 255 to 125",
                     randomised, filler))
 
     floor = dict(defaults, min_score=101)
@@ -411,24 +479,24 @@ def make_configs():
     lenient = dict(defaults, thr15=20, thr30=20, thr_w=8)
     configs.append(("lenient", "low prefix and line thresholds, equal "
                     "weights", lenient, 0))
+
+    configs.append(("floor_depth_0", "shallowest prefix floor, a tone "
+                    "on a weak cell sets both prefix flags again",
+                    dict(defaults, floor_depth=0), 0))
+    configs.append(("floor_depth_7", "deepest prefix floor, a weak cell "
+                    "under a tone is lost", dict(defaults, floor_depth=7), 0))
     return configs
 
 
 # Edge configurations
 
-# Threshold, flag and whether the flag is set above the flip point
-THRESHOLDS = [("thr15", "f15", False), ("thr30", "f30", False),
-              ("thr_w", "fw", False), ("thr_nb", "fnb", False),
-              ("thr_cm", "fcm", True), ("thr_fc", "ffc", False),
-              ("thr_be", "fbe", False)]
+# Threshold and the flag it tests, prefix thresholds apart
+THRESHOLDS = [("thr_w", "fw"), ("thr_nb", "fnb"), ("thr_cm", "fcm"),
+              ("thr_fc", "ffc"), ("thr_be", "fbe")]
 
 
 def flag_at(result, field, value):
     config = dict(model.default_config(), **{field: value})
-    if field in ("thr15", "thr30"):
-        prefix = result["p15" if field == "thr15" else "p30"]
-        sums = list(zip(prefix["Cre"], prefix["Cim"], prefix["Cen"]))
-        return model.prefix_score(sums, value)[2]
     if field == "thr_w":
         return model.line_flag(result["Pw"], result["Lre"], result["Lim"],
                                value)
@@ -440,19 +508,67 @@ def flag_at(result, field, value):
 def flip_points(result):
     """Return {field: (set value, clear value)} for every flag that flips."""
     points = {}
-    for field, _, rising in THRESHOLDS:
-        previous = flag_at(result, field, 0)
-        for value in range(1, 256):
-            flag = flag_at(result, field, value)
-            if flag != previous:
-                low, high = value - 1, value
-                points[field] = (high, low) if rising else (low, high)
-                break
-            previous = flag
+    for field, _ in THRESHOLDS:
+        flags = [flag_at(result, field, value) for value in range(256)]
+        flips = [value for value in range(1, 256)
+                 if flags[value] != flags[value - 1]]
+        if not flips:
+            continue
+        value = flips[-1]
+        if flags[value]:
+            points[field] = (value, value - 1)
+        else:
+            points[field] = (value - 1, value)
     return points
 
 
-def edge_configs(case, numerology):
+def prefix_limits(result, numerology):
+    """Return the lowest threshold that meets the floor and the lowest that
+    leaves no score above 0, either of them None when there is none."""
+    prefix = result[f"p{numerology}"]
+    sums = list(zip(prefix["Cre"], prefix["Cim"], prefix["Cen"]))
+    depth = model.default_config()["floor_depth"]
+    onset = clear = None
+    for value in range(256):
+        scores, _, peak_bin, floor = model.prefix_score(sums, value, depth)
+        if onset is None and floor:
+            onset = value
+        if clear is None and scores[peak_bin] <= 0:
+            clear = value
+    return onset, clear
+
+
+def prefix_points(result, numerology, edge):
+    """Return {field: (first value, second value)} for thr15 and thr30.
+
+    A flag can only be set between the floor onset and the peak limit of its
+    own threshold, and only while the other floor is met as well. At the
+    peak edge each flag that can be set sits just under its peak limit in
+    the first configuration and on it in the second, so that its own peak
+    alone clears it. A threshold whose flag cannot be set is moved to its
+    floor onset to let the other flag through. At the floor edge both
+    thresholds sit on their floor onsets in the first configuration, and the
+    second moves only the given numerology one below its onset, so that this
+    floor alone clears both flags.
+    """
+    limits = {n: prefix_limits(result, n) for n in (15, 30)}
+    shown = {n: onset is not None and (clear is None or onset < clear)
+             for n, (onset, clear) in limits.items()}
+    points = {}
+    for n, (onset, clear) in limits.items():
+        other = 30 if n == 15 else 15
+        if edge == "floor":
+            if onset is not None:
+                points[f"thr{n}"] = (onset,
+                                     onset - 1 if n == numerology else onset)
+        elif shown[n] and clear is not None:
+            points[f"thr{n}"] = (clear - 1, clear)
+        elif shown[other] and onset is not None:
+            points[f"thr{n}"] = (onset, onset)
+    return points
+
+
+def edge_configs(case, numerology, edge):
     """Return two configurations with every threshold at a flip point.
 
     The first sets the prefix, line and narrowband flags and clears fnb, so
@@ -461,23 +577,45 @@ def edge_configs(case, numerology):
     through the NB-IoT decision.
     """
     result = model.run_engine(case["I"], case["Q"], 0, model.default_config())
-    points = flip_points(result)
     first = model.default_config()
     second = model.default_config()
-    for field, (set_value, clear_value) in points.items():
+    for field, (set_value, clear_value) in flip_points(result).items():
         if field == "thr_nb":
             first[field], second[field] = clear_value, set_value
         else:
             first[field], second[field] = set_value, clear_value
+    for field, values in prefix_points(result, numerology, edge).items():
+        first[field], second[field] = values
     if numerology == 30:
         first["w30"] = 130
     else:
         first["w15"] = 130
     name = case["name"]
-    return [(f"set_{name}", f"flags of {name} just set, fnb just clear",
-             first, 0),
-            (f"clear_{name}", f"flags of {name} just clear, fnb just set",
-             second, 0)]
+    return [(f"set_{name}", f"flags of {name} just set, fnb just clear, "
+             f"prefix at its {edge} flip", first, 0),
+            (f"clear_{name}", f"flags of {name} just clear, fnb just set, "
+             f"prefix at its {edge} flip", second, 0)]
+
+
+def check_edge_flags(case, numerology, edge, first, second):
+    """Stop unless the prefix flags of an edge pair flip as intended."""
+    flags = [model.run_engine(case["I"], case["Q"], 0, config)["flags"]
+             for config in (first, second)]
+    if edge == "floor":
+        other = 30 if numerology == 15 else 15
+        wanted = [(f"f{numerology}", 1, 0), (f"f{other}", None, 0)]
+    else:
+        wanted = [(f"f{n}", 1, 0) for n in (15, 30)
+                  if first[f"thr{n}"] != second[f"thr{n}"]]
+    for flag, on_first, on_second in wanted:
+        if (on_first is not None and flags[0][flag] != on_first
+                or flags[1][flag] != on_second):
+            raise SystemExit(f"edge {case['name']}: {flag} is "
+                             f"{flags[0][flag]} then {flags[1][flag]}")
+    print(f"edge {case['name']} ({edge}): thr15 {first['thr15']}/"
+          f"{second['thr15']}, thr30 {first['thr30']}/{second['thr30']}, "
+          f"f15 f30 {flags[0]['f15']}{flags[0]['f30']} then "
+          f"{flags[1]['f15']}{flags[1]['f30']}")
 
 
 # Perturbations for the edge check
@@ -523,10 +661,13 @@ def perturbed_record(case, config, perturbation):
     """Return the record of a capture with one stage of the engine altered."""
     result = model.run_engine(case["I"], case["Q"], 0, config)
     flags = dict(result["flags"])
-    peaks = {15: result["p15"]["peak_bin"], 30: result["p30"]["peak_bin"]}
+    peaks = {n: result[f"p{n}"]["peak_bin"] for n in (15, 30)}
+    peak_scores = {n: result[f"p{n}"]["peak_S"] for n in (15, 30)}
+    floors = {n: result[f"p{n}"]["floor"] for n in (15, 30)}
     kind, numerology = perturbation
+    depth = config["floor_depth"]
 
-    # Alter the prefix windows
+    # Alter the prefix windows or the floor test of one numerology
     sums = None
     if kind == "product bit":
         bins = perturbed_bins(case["I"], case["Q"], numerology,
@@ -538,10 +679,32 @@ def perturbed_record(case, config, perturbation):
         sums = model.prefix_windows(*bins, numerology)
     elif kind == "no wrap":
         sums = unwrapped_windows(result, numerology)
+    elif kind == "deeper floor":
+        prefix = result[f"p{numerology}"]
+        sums = list(zip(prefix["Cre"], prefix["Cim"], prefix["Cen"]))
+        depth += 1
     if sums is not None:
         threshold = config["thr15" if numerology == 15 else "thr30"]
-        _, peaks[numerology], flag = model.prefix_score(sums, threshold)
-        flags[f"f{numerology}"] = int(flag)
+        scores, _, peaks[numerology], floors[numerology] = (
+            model.prefix_score(sums, threshold, depth))
+        peak_scores[numerology] = scores[peaks[numerology]]
+
+    # Cut P << floor_depth to a register of that many bits, in both
+    if kind == "narrow shift":
+        mask = (1 << numerology) - 1
+        for n in (15, 30):
+            prefix = result[f"p{n}"]
+            floors[n] = any((((score + term) << depth) & mask) < term
+                            for score, term in zip(prefix["S"], prefix["T"]))
+
+    f15, f30 = model.prefix_flags(peak_scores[15], peak_scores[30],
+                                  floors[15], floors[30])
+    flags.update(f15=int(f15), f30=int(f30))
+    if kind == "no floor":
+        flags[f"f{numerology}"] = int(peak_scores[numerology] > 0)
+    elif kind == "own floor":
+        flags[f"f{numerology}"] = int(peak_scores[numerology] > 0
+                                      and floors[numerology])
 
     # Drop the first decimated outputs from the narrowband sums
     if kind == "late sums":
@@ -558,10 +721,14 @@ def perturbed_record(case, config, perturbation):
     return model.build_record(0, code, offset, score, flags)
 
 
-# Perturbation and the numerology it touches (the output count for late sums)
+# Perturbation and the numerology it touches (the output count for late
+# sums, the register width for a narrow shift)
 PERTURBATIONS = [("product bit", 30), ("product bit", 15),
                  ("sample bit", 30), ("sample bit", 15),
-                 ("no wrap", 30), ("no wrap", 15), ("late sums", 32)]
+                 ("no wrap", 30), ("no wrap", 15), ("late sums", 32),
+                 ("no floor", 30), ("no floor", 15),
+                 ("deeper floor", 30), ("deeper floor", 15),
+                 ("own floor", 30)]
 
 
 def check_edges(edges):
@@ -577,6 +744,18 @@ def check_edges(edges):
               f"edge records")
         if changed == 0:
             raise SystemExit(f"edge check: {label} changes no record")
+
+
+def check_changed(label, case, config, perturbation):
+    """Stop unless the perturbation changes the record of a capture."""
+    plain = model.record_of(case["I"], case["Q"], 0, config)
+    altered = perturbed_record(case, config, perturbation)
+    print(f"{label}: {case['name']} gives {plain:016x}, "
+          f"{perturbation[0]} at {perturbation[1]} gives {altered:016x}")
+    if altered == plain:
+        raise SystemExit(f"{label}: {case['name']} does not show "
+                         f"{perturbation[0]} at {perturbation[1]}")
+    return altered
 
 
 # Output files
@@ -606,8 +785,11 @@ def main():
     configs = make_configs()
     by_name = {case["name"]: case for case in cases}
     edges = []
-    for name, numerology in EDGE_CASES:
-        for entry in edge_configs(by_name[name], numerology):
+    for name, numerology, edge in EDGE_CASES:
+        pair = edge_configs(by_name[name], numerology, edge)
+        check_edge_flags(by_name[name], numerology, edge, pair[0][2],
+                         pair[1][2])
+        for entry in pair:
             configs.append(entry)
             edges.append((by_name[name], entry[2]))
     print(f"built {len(cases)} captures and {len(configs)} configurations "
@@ -631,8 +813,30 @@ def main():
         if records[index] >> 29 & 7 and records[count + index] == records[index]:
             raise SystemExit(f"case {index}: config 1 gives the config 0 record")
 
+    # Check that the known misses stay undecided
+    for name, _ in KNOWN_MISSES:
+        index = [case["name"] for case in cases].index(name)
+        if records[index] >> 29 & 7:
+            raise SystemExit(f"case {index}: {name} is no longer a miss")
+
     # Check that the edge records react to small changes
     check_edges(edges)
+
+    # Check that a flag taking only its own floor changes records
+    defaults = model.default_config()
+    altered = check_changed("own floor", by_name["lte_tone_m4db"], defaults,
+                            ("own floor", 30))
+    if altered >> 29 & 7 != model.CODE_NR30:
+        raise SystemExit("own floor: lte_tone_m4db is not reported as NR")
+    lenient = next(config for name, _, config, _ in configs
+                   if name == "lenient")
+    check_changed("own floor", by_name["gsm_burst"], lenient,
+                  ("own floor", 15))
+
+    # Check that a 32-bit P << floor_depth changes the full-scale tone
+    deepest = dict(defaults, floor_depth=7)
+    check_changed("narrow shift", by_name["tone_fullscale"], deepest,
+                  ("narrow shift", 32))
 
     # Write captures and headers
     beat_lines = []
@@ -651,7 +855,8 @@ def main():
 
     # Write testbench parameters
     names = [case["name"] for case in cases]
-    edge_captures = ", ".join(str(names.index(name)) for name, _ in EDGE_CASES)
+    edge_captures = ", ".join(str(names.index(name))
+                              for name, _, _ in EDGE_CASES)
     edge_config = len(configs) - 2 * len(EDGE_CASES)
     write_lines(os.path.join(arguments.out, "cases.svh"),
                 [f"localparam int NCAP = {len(cases)};",
@@ -671,6 +876,9 @@ def main():
         lines.append(f"   code {fields['code']} ({CODE_NAMES[fields['code']]}),"
                      f" offset {fields['offset']}, score {fields['score']},"
                      f" flags {flag_text(fields)}")
+    lines += ["", "Known misses under config 0 (name, reason)", ""]
+    for name, reason in KNOWN_MISSES:
+        lines.append(f"   {name:<17} {reason}")
     lines += ["", "Configurations (index, name, purpose)", ""]
     for index, (name, purpose, config, _) in enumerate(configs):
         lines.append(f"{index:2d} {name:<22} {purpose}")

@@ -10,7 +10,7 @@ CAPTURE_LENGTH = 4096
 BEATS = 512
 SAMPLES_PER_BEAT = 8
 RING_BITS = 256
-CONFIG_BITS = 122
+CONFIG_BITS = 125
 
 # Numerology constants
 NUMEROLOGY = {
@@ -41,6 +41,7 @@ CONFIG_FIELDS = [
     ("w_burst", 96, 8, 10),
     ("w_nbiot", 104, 8, 110),
     ("min_score", 112, 10, 50),
+    ("floor_depth", 122, 3, 3),
 ]
 
 CODE_NONE, CODE_GSM, CODE_WCDMA, CODE_OFDM15, CODE_NR30, CODE_NBIOT = range(6)
@@ -66,7 +67,7 @@ def check_config(config):
 def pack_config(config, filler=0):
     """Return the 256-bit ring image, bit 0 being the first bit shifted in.
 
-    Bits 255 to 122 pass through the ring unused; filler sets them so that a
+    Bits 255 to 125 pass through the ring unused; filler sets them so that a
     test can show that they are ignored.
     """
     check_config(config)
@@ -178,22 +179,38 @@ def prefix_windows(bin_re, bin_im, bin_en, numerology):
     return sums
 
 
-def prefix_score(window_sums, threshold):
+def prefix_score(window_sums, threshold, floor_depth):
+    """Return the scores, the subtracted terms, the peak bin and the floor
+    bit of one numerology."""
     scores = []
+    terms = []
+    floor = False
     for c_re, c_im, c_en in window_sums:
         cr = c_re >> 8
         ci = c_im >> 8
         ce = c_en >> 8
         power = cr * cr + ci * ci
         energy = ce * ce
-        scores.append(power - ((threshold * energy) >> 10))
+        term = (threshold * energy) >> 10
+        scores.append(power - term)
+        terms.append(term)
+
+        # Look for a window well under the threshold
+        if (power << floor_depth) < term:
+            floor = True
 
     # Keep the first bin of the largest score
     peak_bin = 0
     for b, value in enumerate(scores):
         if value > scores[peak_bin]:
             peak_bin = b
-    return scores, peak_bin, scores[peak_bin] > 0
+    return scores, terms, peak_bin, floor
+
+
+def prefix_flags(peak15, peak30, floor15, floor30):
+    """Return f15 and f30 from the peak scores and the floor bits."""
+    both = floor15 and floor30
+    return peak15 > 0 and both, peak30 > 0 and both
 
 
 # Wideband power and chip-rate line
@@ -340,20 +357,28 @@ def run_engine(in_phase, quadrature, header, config):
 
     # Prefix tests
     peaks = {}
+    floors = {}
     for numerology in (15, 30):
         bin_re, bin_im, bin_en = prefix_bins(in_phase, quadrature, numerology)
         window_sums = prefix_windows(bin_re, bin_im, bin_en, numerology)
         threshold = config["thr15"] if numerology == 15 else config["thr30"]
-        scores, peak_bin, flag = prefix_score(window_sums, threshold)
+        scores, terms, peak_bin, floor = prefix_score(
+            window_sums, threshold, config["floor_depth"])
         peaks[numerology] = peak_bin
-        flags[f"f{numerology}"] = flag
+        floors[numerology] = floor
         result[f"p{numerology}"] = {
             "Bre": bin_re, "Bim": bin_im, "Ben": bin_en,
             "Cre": [c[0] for c in window_sums],
             "Cim": [c[1] for c in window_sums],
             "Cen": [c[2] for c in window_sums],
-            "S": scores, "peak_S": scores[peak_bin], "peak_bin": peak_bin,
+            "S": scores, "T": terms, "peak_S": scores[peak_bin],
+            "peak_bin": peak_bin, "floor": int(floor),
         }
+
+    # Both flags need both floors
+    flags["f15"], flags["f30"] = prefix_flags(
+        result["p15"]["peak_S"], result["p30"]["peak_S"], floors[15],
+        floors[30])
 
     # Chip-rate line
     power, line_re, line_im = line_sums(in_phase, quadrature)

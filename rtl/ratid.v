@@ -57,10 +57,12 @@ module ratid #(
   wire       p15_done;
   wire       p15_set;
   wire       p15_flag;
+  wire       p15_floor;
   wire [8:0] p15_bin;
   wire       p30_done;
   wire       p30_set;
   wire       p30_flag;
+  wire       p30_floor;
   wire [8:0] p30_bin;
   wire       nb_done;
   wire       nb_set;
@@ -77,13 +79,13 @@ module ratid #(
   wire         cand_done_set;
   wire [31:0]  ctx_header0;
   wire [31:0]  ctx_header1;
-  wire [121:0] ctx_cfg0;
-  wire [121:0] ctx_cfg1;
+  wire [124:0] ctx_cfg0;
+  wire [124:0] ctx_cfg1;
 
   // Configuration
-  wire [121:0] ring_upd;
+  wire [124:0] ring_upd;
   wire         ring_toggle;
-  wire [121:0] cfg;
+  wire [124:0] cfg;
 
   ratid_clocking u_clocking (
     .core_clk         (core_clk),
@@ -152,10 +154,12 @@ module ratid #(
     .p15_done  (p15_done),
     .p15_set   (p15_set),
     .p15_flag  (p15_flag),
+    .p15_floor (p15_floor),
     .p15_bin   (p15_bin),
     .p30_done  (p30_done),
     .p30_set   (p30_set),
     .p30_flag  (p30_flag),
+    .p30_floor (p30_floor),
     .p30_bin   (p30_bin)
   );
 
@@ -169,8 +173,8 @@ module ratid #(
     .rep_index (rep_index),
     .rep_s0    (rep_s0),
     .rep_set   (rep_set),
-    .ctx_cfg0  (ctx_cfg0),
-    .ctx_cfg1  (ctx_cfg1),
+    .ctx_cfg0  (ctx_cfg0[121:0]),
+    .ctx_cfg1  (ctx_cfg1[121:0]),
     .nb_done   (nb_done),
     .nb_set    (nb_set),
     .nb_fw     (nb_fw),
@@ -186,10 +190,12 @@ module ratid #(
     .p15_done      (p15_done),
     .p15_set       (p15_set),
     .p15_flag      (p15_flag),
+    .p15_floor     (p15_floor),
     .p15_bin       (p15_bin),
     .p30_done      (p30_done),
     .p30_set       (p30_set),
     .p30_flag      (p30_flag),
+    .p30_floor     (p30_floor),
     .p30_bin       (p30_bin),
     .nb_done       (nb_done),
     .nb_set        (nb_set),
@@ -200,8 +206,8 @@ module ratid #(
     .nb_fbe        (nb_fbe),
     .ctx_header0   (ctx_header0),
     .ctx_header1   (ctx_header1),
-    .ctx_cfg0      (ctx_cfg0),
-    .ctx_cfg1      (ctx_cfg1),
+    .ctx_cfg0      (ctx_cfg0[121:0]),
+    .ctx_cfg1      (ctx_cfg1[121:0]),
     .rec_push      (rec_push),
     .rec_data      (rec_data),
     .cand_done     (cand_done),

@@ -5,15 +5,15 @@ module ratid_config_copy (
   input          scan_en,
   input          core_rst,
   input          ring_rst_core,
-  input  [121:0] ring_upd,
+  input  [124:0] ring_upd,
   input          ring_toggle,
-  output [121:0] cfg
+  output [124:0] cfg
 );
 
   wire        toggle_sync;
   reg         toggle_seen;
   reg         reset_seen;
-  reg [121:0] cfg_reg;
+  reg [124:0] cfg_reg;
   wire        copy_clk;
 
   // Give the toggle three stages so that a ring reset reaches the core before the toggle clears.

@@ -7,17 +7,17 @@ module ratid_context (
   input          start,
   input          start_set,
   input  [31:0]  start_header,
-  input  [121:0] cfg,
+  input  [124:0] cfg,
   output [31:0]  ctx_header0,
   output [31:0]  ctx_header1,
-  output [121:0] ctx_cfg0,
-  output [121:0] ctx_cfg1
+  output [124:0] ctx_cfg0,
+  output [124:0] ctx_cfg1
 );
 
   reg [31:0]  header0;
   reg [31:0]  header1;
-  reg [121:0] cfg0;
-  reg [121:0] cfg1;
+  reg [124:0] cfg0;
+  reg [124:0] cfg1;
   wire        context0_clk;
   wire        context1_clk;
 

@@ -6,10 +6,12 @@ module ratid_decision (
   input          p15_done,
   input          p15_set,
   input          p15_flag,
+  input          p15_floor,
   input  [8:0]   p15_bin,
   input          p30_done,
   input          p30_set,
   input          p30_flag,
+  input          p30_floor,
   input  [8:0]   p30_bin,
   input          nb_done,
   input          nb_set,
@@ -37,6 +39,8 @@ module ratid_decision (
   reg [1:0]  have_nb;
   reg [1:0]  flag15;
   reg [1:0]  flag30;
+  reg [1:0]  floor15;
+  reg [1:0]  floor30;
   reg [8:0]  bin15_0;
   reg [8:0]  bin15_1;
   reg [8:0]  bin30_0;
@@ -52,6 +56,7 @@ module ratid_decision (
   wire [1:0] pending = have15 | have30 | have_nb;
   wire [1:0] complete = have15 & have30 & have_nb;
   wire       decide = complete[older];
+  wire [1:0] floor_both = floor15 & floor30;
   wire [1:0] decided = {decide & older, decide & ~older};
 
   always @(posedge core_clk) begin
@@ -69,6 +74,7 @@ module ratid_decision (
   always @(posedge core_clk) begin
     if (p15_done) begin
       flag15[p15_set] <= p15_flag;
+      floor15[p15_set] <= p15_floor;
       if (p15_set)
         bin15_1 <= p15_bin;
       else
@@ -79,6 +85,7 @@ module ratid_decision (
   always @(posedge core_clk) begin
     if (p30_done) begin
       flag30[p30_set] <= p30_flag;
+      floor30[p30_set] <= p30_floor;
       if (p30_set)
         bin30_1 <= p30_bin;
       else
@@ -127,8 +134,8 @@ module ratid_decision (
     if (decide) begin
       held_set <= older;
       weights <= older ? ctx_cfg1[111:56] : ctx_cfg0[111:56];
-      f15 <= flag15[older];
-      f30 <= flag30[older];
+      f15 <= flag15[older] & floor_both[older];
+      f30 <= flag30[older] & floor_both[older];
       outcome <= older ? nb_flags1 : nb_flags0;
     end
   end
@@ -221,7 +228,10 @@ module ratid_decision (
                      : (push_code == 3'd4) ? push_bin30
                      : 9'd0;
 
-  assign rec_data = {header, push_code, offset, push_score, flag15[push_set], flag30[push_set], push_outcome, 3'b000};
+  wire        push_f15 = flag15[push_set] & floor_both[push_set];
+  wire        push_f30 = flag30[push_set] & floor_both[push_set];
+
+  assign rec_data = {header, push_code, offset, push_score, push_f15, push_f30, push_outcome, 3'b000};
   assign rec_push = push;
   assign cand_done = push;
   assign cand_done_set = push_set;

@@ -13,16 +13,18 @@ module ratid_prefix #(
   input  [16*LANES-1:0]  rep_s2,
   input                  rep_set,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  [121:0]         ctx_cfg0,
-  input  [121:0]         ctx_cfg1,
+  input  [124:0]         ctx_cfg0,
+  input  [124:0]         ctx_cfg1,
   /* verilator lint_on UNUSEDSIGNAL */
   output                 p15_done,
   output                 p15_set,
   output                 p15_flag,
+  output                 p15_floor,
   output [8:0]           p15_bin,
   output                 p30_done,
   output                 p30_set,
   output                 p30_flag,
+  output                 p30_floor,
   output [8:0]           p30_bin
 );
 
@@ -164,12 +166,15 @@ module ratid_prefix #(
     .start_set   (set_2),
     .threshold_x (ctx_cfg0[7:0]),
     .threshold_y (ctx_cfg1[7:0]),
+    .depth_x     (ctx_cfg0[124:122]),
+    .depth_y     (ctx_cfg1[124:122]),
     .read_enable (score15_read_enable),
     .read_row    (score15_read_row),
     .read_data   (read15_data),
     .done        (p15_done),
     .set         (p15_set),
     .flag        (p15_flag),
+    .floor       (p15_floor),
     .peak_bin    (p15_bin)
   );
 
@@ -185,12 +190,15 @@ module ratid_prefix #(
     .start_set   (set_2),
     .threshold_x (ctx_cfg0[15:8]),
     .threshold_y (ctx_cfg1[15:8]),
+    .depth_x     (ctx_cfg0[124:122]),
+    .depth_y     (ctx_cfg1[124:122]),
     .read_enable (score30_read_enable),
     .read_row    (score30_read_row),
     .read_data   (read30_data),
     .done        (p30_done),
     .set         (p30_set),
     .flag        (p30_flag),
+    .floor       (p30_floor),
     .peak_bin    (p30_bin)
   );
 

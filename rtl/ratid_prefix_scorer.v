@@ -13,6 +13,8 @@ module ratid_prefix_scorer #(
   input                       start_set,
   input      [7:0]            threshold_x,
   input      [7:0]            threshold_y,
+  input      [2:0]            depth_x,
+  input      [2:0]            depth_y,
 
   output     [2*FILES-1:0]    read_enable,
   output     [7*FILES-1:0]    read_row,
@@ -21,6 +23,7 @@ module ratid_prefix_scorer #(
   output reg                  done,
   output reg                  set,
   output reg                  flag,
+  output reg                  floor,
   output reg [8:0]            peak_bin
 );
 
@@ -327,12 +330,14 @@ module ratid_prefix_scorer #(
 
   wire [31:0] energy_square = {energy_packed[30:1], 1'b0, energy_packed[0]};
 
-  // Hold the threshold of the set from the start, off the multiplier path
+  // Hold the threshold and floor depth of the set from the start, off the multiplier path
   reg [7:0] threshold;
+  reg [2:0] depth;
 
   always @(posedge gated_clk) begin
     if (start) begin
       threshold <= start_set ? threshold_y : threshold_x;
+      depth     <= start_set ? depth_y : depth_x;
     end
   end
 
@@ -345,11 +350,13 @@ module ratid_prefix_scorer #(
   reg [23:0] scaled_high;
   reg [13:0] scaled_low;
   reg [31:0] power_delayed;
+  reg [38:0] power_shifted;
 
   always @(posedge gated_clk) begin
     scaled_high   <= threshold * energy_square[31:16];
     scaled_low    <= scaled_low_next;
     power_delayed <= power;
+    power_shifted <= {7'd0, power} << depth;
   end
 
   // Subtract the scaled energy, which is (high << 6) + (low >> 10) exactly
@@ -357,6 +364,13 @@ module ratid_prefix_scorer #(
 
   always @(posedge gated_clk) begin
     score <= {1'b0, power_delayed} - {3'd0, scaled_high, 6'd0} - {19'd0, scaled_low};
+  end
+
+  // Compare the shifted power with the same scaled energy, beside the score
+  reg below;
+
+  always @(posedge gated_clk) begin
+    below <= power_shifted < ({9'd0, scaled_high, 6'd0} + {25'd0, scaled_low});
   end
 
   // Pipe the window strobe
@@ -400,9 +414,11 @@ module ratid_prefix_scorer #(
   always @(posedge gated_clk) begin
     if (core_rst) begin
       flag     <= 1'b0;
+      floor    <= 1'b0;
       peak_bin <= 0;
     end else if (score_valid) begin
       flag <= positive | (flag & ~first_window);
+      floor <= below | (floor & ~first_window);
       if (better) begin
         peak_bin <= window_count;
       end

@@ -8,12 +8,13 @@ module ratid_ring (
   input          ring_shift,
   input          ring_update,
   output         ring_dout,
-  output [121:0] ring_upd,
+  output [124:0] ring_upd,
   output         ring_toggle
 );
 
-  // Default configuration, min_score down to thr15
-  localparam [121:0] DEFAULTS = {
+  // Default configuration, floor_depth down to thr15
+  localparam [124:0] DEFAULTS = {
+    3'd3,
     10'd50,
     8'd110,
     8'd10,
@@ -32,7 +33,7 @@ module ratid_ring (
   };
 
   reg [255:0] ring_sr;
-  reg [121:0] update_reg;
+  reg [124:0] update_reg;
   reg         toggle;
   wire        update_clk;
 
@@ -57,7 +58,7 @@ module ratid_ring (
     if (ring_rst)
       update_reg <= DEFAULTS;
     else
-      update_reg <= ring_sr[121:0];
+      update_reg <= ring_sr[124:0];
   end
 
   // Update toggle

@@ -106,7 +106,7 @@ reason = "the ring update toggle crosses into core_clk through a three-stage syn
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.update_reg*"]
-reason = "the 122-bit configuration is copied into cfg only through a clock gate opened by an edge of the synchronized toggle, or after a reset, while it stands still"
+reason = "the 125-bit configuration is copied into cfg only through a clock gate opened by an edge of the synchronized toggle, or after a reset, while it stands still"
 
 # Power and drop
 # The feed points are where a parent's M9 straps, one pair every 21.6 um, cross the M8 supply pins

@@ -6,6 +6,21 @@ package ratid_bench_pkg;
 
   `include "cases.svh"
 
+  // Case files, relative to the repository root of the build
+  localparam string CASE_DIR = "tests/cases";
+
+  // Ring layout
+  localparam int RING_BITS = 256;
+  localparam int CONFIG_BITS = 125;
+  localparam int DEPTH_LSB = 122;
+  localparam int DEPTH_WIDTH = 3;
+
+  // Reset value of ring_upd, field by field from floor_depth down to thr15
+  localparam logic [CONFIG_BITS-1:0] CONFIG_DEFAULTS = {
+    3'd3, 10'd50, 8'd110, 8'd10, 8'd20, 8'd100, 8'd100, 8'd100, 8'd100,
+    8'd64, 8'd28, 8'd96, 8'd96, 8'd16, 8'd40, 8'd40
+  };
+
   localparam int BEATS = 512;
   localparam int LATENCY_LIMIT = 2400;
   localparam int CONFIG_SETTLE = 40;
@@ -80,6 +95,14 @@ package ratid_bench_pkg;
     int unsigned value;
     value = next_random(state);
     return (limit == 0) ? 0 : value % limit;
+  endfunction
+
+  function automatic string case_file(string name);
+    return {CASE_DIR, "/", name};
+  endfunction
+
+  function automatic int floor_depth_of(logic [RING_BITS-1:0] image);
+    return int'(image[DEPTH_LSB +: DEPTH_WIDTH]);
   endfunction
 
   // Configuration timeline

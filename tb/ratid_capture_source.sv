@@ -47,8 +47,8 @@ module ratid_capture_source
   int blocked_cycles = 0;
 
   initial begin
-    $readmemh("tests/cases/captures.hex", beat_memory);
-    $readmemh("tests/cases/headers.hex", header_memory);
+    $readmemh(case_file("captures.hex"), beat_memory);
+    $readmemh(case_file("headers.hex"), header_memory);
     cap_valid = 1'b0;
     cap_data = '0;
     cap_header = '0;

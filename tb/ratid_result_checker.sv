@@ -12,7 +12,7 @@ module ratid_result_checker
   output logic        res_ready
 );
 
-  logic [63:0] expected_memory [0:NCFG*NCAP-1];
+  logic [63:0] expected_memory [0:NCFG*NCAP];
 
   // Controls
   int          stall_percent = 0;
@@ -47,8 +47,11 @@ module ratid_result_checker
   bit          burst_low = 0;
   int          idle_cycles = 0;
 
+  // Fill before reading, so that a short or long file shows in either simulator
   initial begin
-    $readmemh("tests/cases/expected.hex", expected_memory);
+    for (int c = 0; c <= NCFG * NCAP; c++)
+      expected_memory[c] = '1;
+    $readmemh(case_file("expected.hex"), expected_memory);
     res_ready = 1'b0;
   end
 
@@ -58,6 +61,8 @@ module ratid_result_checker
     for (int c = 0; c < NCFG * NCAP; c++)
       if ($isunknown(expected_memory[c]) || expected_memory[c][2:0] != 3'd0)
         fail($sformatf("expected.hex line %0d is missing or carries sequence bits", c));
+    if (expected_memory[NCFG * NCAP] !== '1)
+      fail($sformatf("expected.hex holds more than %0d records, cases.svh is from other cases", NCFG * NCAP));
   end
 
   function automatic string describe(logic [63:0] record);

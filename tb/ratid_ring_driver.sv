@@ -13,7 +13,7 @@ module ratid_ring_driver
   output logic ring_update
 );
 
-  logic [255:0] image_memory [0:NCFG-1];
+  logic [RING_BITS-1:0] image_memory [0:NCFG-1];
 
   // Controls
   int          requests[$];
@@ -21,11 +21,14 @@ module ratid_ring_driver
   bit          auto_loads = 0;
   int          auto_gap_limit = 200;
   bit          random_mode = 0;
+  bit          fill_unused = 1;
+  bit          hold_update = 0;
   int unsigned random_state = 32'h0000_0002;
 
   // Load state
   bit shifting = 0;
   int loading = -1;
+  logic [RING_BITS-1:0] image = '0;
   int position = 0;
   int update_config = -1;
   int auto_wait = 0;
@@ -33,19 +36,47 @@ module ratid_ring_driver
   int loads_aborted = 0;
 
   // Ring model and reset tracking
-  logic [255:0] ring_model = '0;
+  logic [RING_BITS-1:0] ring_model = '0;
   bit reset_ever = 0;
   int quiet_edges = 0;
 
   initial begin
-    $readmemh("tests/cases/configs.hex", image_memory);
+    $readmemh(case_file("configs.hex"), image_memory);
     ring_din = 1'b0;
     ring_shift = 1'b0;
     ring_update = 1'b0;
   end
 
+  // Check the images against the ring layout
+  // The ring resets count as loads of configuration 0, so its used bits must
+  // be the reset value of ring_upd.
+  initial begin
+    #1;
+    for (int k = 0; k < NCFG; k++)
+      if ($isunknown(image_memory[k]))
+        fail($sformatf("configs.hex line %0d is missing or unknown", k));
+    if (image_memory[0][CONFIG_BITS-1:0] !== CONFIG_DEFAULTS)
+      fail($sformatf("configuration 0 is %h, the reset value of ring_upd is %h",
+                     image_memory[0][CONFIG_BITS-1:0], CONFIG_DEFAULTS));
+  end
+
+  // Take an image, with random bits in the unused part
+  function automatic void begin_image(int index);
+    loading = index;
+    image = image_memory[index];
+    if (fill_unused)
+      for (int i = CONFIG_BITS; i < RING_BITS; i++)
+        image[i] = 1'(next_random(random_state));
+    shifting = 1;
+    position = 0;
+  endfunction
+
   function automatic bit busy();
     return shifting || update_config >= 0 || requests.size() > 0;
+  endfunction
+
+  function automatic bit shifted_in();
+    return shifting && position == RING_BITS && requests.size() == 0;
   endfunction
 
   always @(posedge ring_clk) begin
@@ -83,7 +114,7 @@ module ratid_ring_driver
       end
 
       if (ring_shift === 1'b1)
-        ring_model = {ring_din, ring_model[255:1]};
+        ring_model = {ring_din, ring_model[RING_BITS-1:1]};
 
       if (quiet_edges < 4)
         quiet_edges++;
@@ -92,8 +123,8 @@ module ratid_ring_driver
         next_shift = 1'(next_random(random_state));
         next_update = random_below(random_state, 20) == 0;
       end else if (quiet_edges >= 4) begin
-        // Finish the image with its update pulse
-        if (shifting && position == 256) begin
+        // Finish the image with its update pulse, unless held back
+        if (shifting && position == RING_BITS && !hold_update) begin
           shifting = 0;
           next_update = 1'b1;
           update_config = loading;
@@ -102,14 +133,10 @@ module ratid_ring_driver
         // Start the next image, at the update edge only with overlap
         if (!shifting && (overlap || !next_update)) begin
           if (requests.size() > 0) begin
-            loading = requests.pop_front();
-            shifting = 1;
-            position = 0;
+            begin_image(requests.pop_front());
           end else if (auto_loads) begin
             if (auto_wait == 0) begin
-              loading = random_below(random_state, NCFG);
-              shifting = 1;
-              position = 0;
+              begin_image(random_below(random_state, NCFG));
               auto_wait = random_below(random_state, auto_gap_limit + 1);
             end else begin
               auto_wait--;
@@ -118,8 +145,8 @@ module ratid_ring_driver
         end
 
         // Shift one bit, bit 0 first
-        if (shifting) begin
-          next_din = image_memory[loading][position];
+        if (shifting && position < RING_BITS) begin
+          next_din = image[position];
           next_shift = 1'b1;
           position++;
         end

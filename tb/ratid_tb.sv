@@ -202,6 +202,18 @@ module ratid_tb;
     end
   endtask
 
+  // Pick a capture whose records differ between two configurations
+  // Successive calls with a growing rotation go round all such captures.
+  function automatic int telling_capture(int first, int second, int rotation);
+    int found[$];
+    for (int c = 0; c < NCAP; c++)
+      if (results.expected_memory[first * NCAP + c] != results.expected_memory[second * NCAP + c])
+        found.push_back(c);
+    if (found.size() == 0)
+      return -1;
+    return found[rotation % found.size()];
+  endfunction
+
   // Assert one reset in a chosen core cycle of the capture cycle
   task automatic pulse_reset(string name, int phase, int cycles);
     wait_phase(phase);
@@ -315,7 +327,7 @@ module ratid_tb;
   task automatic run_stalls();
     int order[NCAP];
 
-    watchdog_ns = 80000.0;
+    watchdog_ns = 20000.0 + 2800.0 * NCAP;
     for (int i = 0; i < NCAP; i++)
       order[i] = i;
     for (int i = NCAP - 1; i > 0; i--) begin
@@ -336,24 +348,144 @@ module ratid_tb;
   endtask
 
   task automatic run_config();
-    watchdog_ns = 60000.0;
+    int depth_configs[$];
+    int chain[$];
+    bit walked [NCFG][NCFG];
+    int current;
+    int rotation;
+    int deepest;
+    int sent;
+
+    watchdog_ns = 20000.0 + 13000.0 * EDGE_CONFIG;
     feed_telling_captures();
     source.auto_feed = 1;
 
     // Load back to back with the update on the next image's first shift
     ring.overlap = 1;
-    ring.requests.push_back(1);
-    ring.requests.push_back(2);
-    ring.requests.push_back(3);
+    for (int k = 1; k < EDGE_CONFIG; k++)
+      ring.requests.push_back(k);
     wait_ring_idle();
 
-    // Load with random pauses
+    // Load with random pauses, in the opposite order
     ring.overlap = 0;
-    for (int i = 0; i < 3; i++) begin
+    for (int k = EDGE_CONFIG - 2; k >= 0; k--) begin
       wait_core(random_below(plan_state, 2048));
-      ring.requests.push_back(3 - i);
+      ring.requests.push_back(k);
       wait_ring_idle();
     end
+    wait_core(2600);
+
+    // Find the configurations that change floor_depth alone
+    for (int k = 1; k < EDGE_CONFIG; k++)
+      if (ring.image_memory[k][DEPTH_LSB-1:0] == ring.image_memory[0][DEPTH_LSB-1:0] &&
+          floor_depth_of(ring.image_memory[k]) != floor_depth_of(ring.image_memory[0])) begin
+        depth_configs.push_back(k);
+        note($sformatf("configuration %0d changes floor_depth alone, to %0d", k, floor_depth_of(ring.image_memory[k])));
+      end
+    if (depth_configs.size() == 0) begin
+      fail("no configuration changes floor_depth alone");
+      return;
+    end
+
+    // Walk every pair of depths that some capture tells apart
+    // The walk takes the nearest unwalked successor in a fixed cyclic order,
+    // which for up to three depths covers every ordered pair.
+    depth_configs.push_front(0);
+    chain.push_back(0);
+    current = 0;
+    for (int step = 0; step < 4 * depth_configs.size(); step++) begin
+      int next;
+      next = -1;
+      for (int distance = 1; distance < depth_configs.size() && next < 0; distance++) begin
+        int candidate;
+        candidate = (current + distance) % depth_configs.size();
+        if (!walked[current][candidate] &&
+            telling_capture(depth_configs[current], depth_configs[candidate], 0) >= 0)
+          next = candidate;
+      end
+      if (next < 0)
+        break;
+      walked[current][next] = 1;
+      chain.push_back(next);
+      current = next;
+    end
+    if (chain.size() < 3)
+      fail($sformatf("only %0d steps between floor depths have a capture that tells them apart", chain.size() - 1));
+
+    // Step through the walk. Each depth is loaded between candidates and
+    // shown by a capture that tells it from the depth before, so a candidate
+    // that used the other set's snapshot fails. The steps alternate between
+    // the two sets. Then the next depth is shifted in and updated 600 cycles
+    // after beat 511 of a capture that tells the two apart, while that
+    // candidate runs on its own snapshot.
+    watchdog_ns = $realtime + 10000.0 + 15000.0 * chain.size();
+    source.auto_feed = 0;
+    while (!source.idle())
+      @(posedge cap_clk);
+    rotation = 0;
+    ring.requests.push_back(depth_configs[chain[1]]);
+    wait_ring_idle();
+    for (int i = 1; i < chain.size(); i++) begin
+      int previous;
+      int present;
+      int following;
+      int capture;
+      int done;
+      longint accepted;
+
+      // Capture after a load between candidates
+      previous = depth_configs[chain[i - 1]];
+      present = depth_configs[chain[i]];
+      capture = telling_capture(previous, present, rotation++);
+      note($sformatf("depth step %0d: capture %0d under configuration %0d after configuration %0d",
+                     i, capture, present, previous));
+      done = source.captures_done;
+      source.plan.push_back(capture);
+      wait_captures(done + 1);
+      if (i + 1 == chain.size())
+        break;
+
+      // Send one more capture in every other step to swap the sets
+      if (i % 2 == 1) begin
+        done = source.captures_done;
+        source.plan.push_back(telling_capture(previous, present, rotation++));
+        wait_captures(done + 1);
+      end
+
+      // Capture with a load in the middle of its candidate
+      following = depth_configs[chain[i + 1]];
+      ring.hold_update = 1;
+      ring.requests.push_back(following);
+      while (!ring.shifted_in())
+        @(posedge ring_clk);
+      capture = telling_capture(present, following, rotation++);
+      done = source.captures_done;
+      source.plan.push_back(capture);
+      wait_captures(done + 1);
+      accepted = (expected_queue.size() > 0) ? expected_queue[$].accept_cycle : core_cycle;
+      wait_core(600);
+      ring.hold_update = 0;
+      wait_ring_idle();
+      note($sformatf("depth step %0d: capture %0d under configuration %0d, configuration %0d updated %0d cycles after its beat 511",
+                     i, capture, present, following, core_cycle - accepted));
+    end
+
+    // Send every capture at the deepest floor
+    // The largest shift of P shows a datapath too narrow for it, which no
+    // telling capture needs to reveal.
+    deepest = depth_configs[1];
+    foreach (depth_configs[i])
+      if (floor_depth_of(ring.image_memory[depth_configs[i]]) > floor_depth_of(ring.image_memory[deepest]))
+        deepest = depth_configs[i];
+    watchdog_ns = $realtime + 20000.0 + 2500.0 * NCAP;
+    ring.requests.push_back(deepest);
+    wait_ring_idle();
+    note($sformatf("every capture under configuration %0d, floor_depth %0d", deepest,
+                   floor_depth_of(ring.image_memory[deepest])));
+    sent = source.captures_done;
+    for (int c = 0; c < NCAP; c++)
+      source.plan.push_back(c);
+    wait_captures(sent + NCAP);
     wait_core(2600);
   endtask
 
