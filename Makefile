@@ -19,14 +19,15 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDFL*
 
 # Hook scripts of each stage
 PLACE_SCRIPTS = $(addprefix flow/,floorplan.tcl macros.tcl outline.tcl pdn.tcl pdn_post.tcl pins.tcl \
-  place_post.tcl port_buffers.tcl scan_stitch.tcl scan_swap.tcl tapcell.tcl write_def.tcl report_placed.tcl)
+  place_post.tcl port_buffers.tcl scan_stitch.tcl scan_swap.tcl spare_plan.tcl spares.tcl tapcell.tcl write_def.tcl \
+  report_placed.tcl)
 CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl
 FINAL_SCRIPTS = flow/final_pre.tcl flow/final_post.tcl
 
 # Keep the synthesized netlist and its SDC from being made again by the flow
 KEEP_SYNTH = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth place floorplan-check equiv early picture cts route final gds routed-picture eco views signoff clean
+.PHONY: synth place floorplan-check equiv early picture cts route final gds routed-picture eco views signoff spares clean
 
 # Synthesis
 synth: $(BUILD)/synth/ratid.v
@@ -61,7 +62,7 @@ equiv: $(BUILD)/synth/ratid.v
 
 # Early sign-off on the placed layout
 early: $(BUILD)/placed.def
-	signoff run signoff/ratid.toml --early $(BUILD)/placed.def
+	signoff run signoff/ratid.toml --early $(BUILD)/placed.def --out build/signoff/early
 
 # Picture of the placed layout, reduced to a palette to stay small
 picture: $(BUILD)/placed.def
@@ -151,16 +152,28 @@ $(VIEWS)/views.done: $(RESULTS)/6_final.gds $(VIEW_SOURCES)
 	done; done
 	touch $@
 
-# Whole chain from synthesis to GDS, then sign-off and the own checks, of release 1.0.1 and then of
-# its ECO, release 1.1 (eco/eco.mk)
+# Spare map of the routed layout, held to the plan
+spares: $(RESULTS)/6_final.def
+	SPARE_DEF=$(RESULTS)/6_final.def SPARE_MAP=$(BUILD)/spares.txt openroad -exit -no_init -threads 1 scripts/spare_map.tcl
+
+# Whole release chain: every stage to GDS and the views, the whole sign-off with --record and then with
+# --release, the views check and the own checks. Each sign-off run has a folder of its own.
+SIGNOFF_OUT = $(RATID_ROOT)/build/signoff
+
 signoff: $(RESULTS)/6_final.gds $(VIEWS)/views.done
-	signoff run signoff/ratid.toml -j $(LAYOUT_THREADS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -5 $(BUILD)/signoff.log; \
-	$(MAKE) targets scan-sim xcheck || status=1; \
-	$(MAKE) eco-signoff || status=1; exit $$status
+	@status=0; \
+	signoff run signoff/ratid.toml --record -j $(LAYOUT_THREADS) --out $(SIGNOFF_OUT)/record > $(BUILD)/signoff-record.log 2>&1 || status=1; \
+	tail -3 $(BUILD)/signoff-record.log; \
+	signoff run signoff/ratid.toml --release -j $(LAYOUT_THREADS) --out $(SIGNOFF_OUT)/release > $(BUILD)/signoff-release.log 2>&1 || status=1; \
+	tail -3 $(BUILD)/signoff-release.log; \
+	for verdict in record release; do \
+	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff-$$verdict.log || { echo "signoff: $$verdict run is not SIGNOFF PASS"; status=1; }; \
+	done; \
+	$(MAKE) views-check targets scan-sim xcheck spares || status=1; \
+	echo "signoff: exit $$status"; exit $$status
 
 include scripts/checks.mk
 include tests/formal/formal.mk
-include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -27,5 +27,6 @@ foreach inst [$block getInsts] {
 }
 puts "place: $moved cells pulled out of the notch"
 
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] port_buffers.tcl]

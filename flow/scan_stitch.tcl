@@ -135,11 +135,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr core_next [expr {$head + $tail}]
   incr other_next $others
 
-  # End the chain on a core flop that is no synchronizer first stage
+  # End the chain on a core flop that is no synchronizer first stage and no spare
   set last [expr {[llength $members] - 1}]
   set core_places [concat [lreverse [lsearch -all -index 1 -exact $members $core_root]]]
   foreach k $core_places {
-    if {![dict exists $first_stages [[lindex $members $k 0] getName]]} break
+    set name [[lindex $members $k 0] getName]
+    if {![dict exists $first_stages $name] && ![string match spare_* $name]} break
   }
   if {$k != $last} {
     set members [concat [lreplace $members $k $k] [list [lindex $members $k]]]

@@ -1,6 +1,32 @@
 RTL freeze
 ==========
 
+Release 2.0
+-----------
+
+The 2.0 RTL is frozen at commit 6ad909c, which puts release 1.1's prefix
+floor test into ``rtl/`` (the 1.1 patch applied, equal file for file to
+the copy that the 1.1 build patched). The reason for the change is 1.1's
+ECO (``runs/eco-11.rst``): a DC or in-band tone set the prefix flags. From
+here on, an RTL change needs a reason from a report, a review or a failing
+test, given in its commit message. The outline is unchanged
+(``FROZEN_DIE_HEIGHT`` in ``flow/config.mk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (synthesis of the 2.0 RTL)
+     - value
+   * - cells, of them registers
+     - 33,080, 5,955
+   * - standard-cell area after synthesis
+     - 4,583.6 um2
+   * - starting utilization over the L (floorplan check, spares left out)
+     - 54.2%
+
+Release 1.0
+-----------
+
 The RTL is frozen at commit 63e5744, the last commit that changes ``rtl/``.
 The first routed runs and the full sign-off runs called for no further RTL
 change: their misses are in the layout (shift-mode hold, slew on the scan

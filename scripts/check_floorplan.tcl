@@ -173,8 +173,8 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} { if {$layer ni $blocked} { lappend unblock
 check notch-blockages [expr {![llength $unblocked]}] [expr {[llength $unblocked] ? "no blockage on $unblocked" : "M1 to M7 blocked"}]
 
 # Utilization over the L at the start
-# Scan flops count at their plain twin's area and the flow's taps, port buffers and lockup latches are
-# left out, so this is the netlist that sized the outline.
+# Scan flops count at their plain twin's area and the flow's taps, port buffers, lockup latches and
+# spares are left out, so this is the netlist that sized the outline.
 set core [$block getCoreArea]
 set margin [expr {([$core xMin] - [$die xMin]) / $dbu}]
 set core_l_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin) - ($die_width - $margin - ($notch_x - $margin)) * ($die_height - $margin - ($notch_y - $margin))}]
@@ -187,6 +187,7 @@ foreach inst [$block getInsts] {
   set placed_area [expr {$placed_area + $area}]
   set name [$master getName]
   if {[string match TAPCELL* $name] || [string match DLL* $name] || [regexp {^(input|output)\d+$} [$inst getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   if {[regexp {^SDFHx(\d)_ASAP7_75t_(\w+)$} $name -> strength flavour]} {
     set plain [$db findMaster "DFFHQNx${strength}_ASAP7_75t_$flavour"]
     if {$plain ne "NULL"} { set area [expr {[$plain getWidth] * [$plain getHeight] / $dbu / $dbu}] }
@@ -355,6 +356,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 check scan-chains [expr {![llength $broken] && $visited == $scan_flops}] \
   "chains of [lsort -integer -unique $lengths] flops cover $visited of $scan_flops, broken: [expr {[llength $broken] ? $broken : "none"}]"
+
+# Spare cells against their plan
+source scripts/spare_checks.tcl
+spare_checks
 
 # Verdict
 if {[llength $failures]} {

@@ -6,7 +6,7 @@ PLACED_NETLIST = $(CHECKS)/placed.v
 XCHECK_RTL ?= $(RTL_FILES)
 XCHECK_SEED ?= 1
 
-.PHONY: targets scan-sim scan-sim-placed xcheck views-check views-check-fault
+.PHONY: targets scan-sim scan-sim-placed xcheck views-check views-check-fault floorplan-check-fault
 
 # Layout targets on the routed design
 targets:
@@ -59,3 +59,20 @@ views-check-fault:
 	  grep -qF "$$fault" $(VIEWS_FAULT)/check/mismatches.txt || { echo "views-check-fault: FAIL no mismatch '$$fault'"; exit 1; }; \
 	done; \
 	echo "views-check-fault: PASS the check failed on the damaged copy and named the moved pin, the raised setup and the raised early arc"
+
+# The floorplan check on a copy with a spare cluster removed and a spare input open, which it must fail
+SPARES_FAULT ?= $(CHECKS)/spares-fault
+
+floorplan-check-fault: $(BUILD)/placed.def
+	@mkdir -p $(SPARES_FAULT)
+	DAMAGE_DEF=$(BUILD)/placed.def DAMAGE_OUT=$(SPARES_FAULT)/placed.def openroad -exit -no_init -threads 1 scripts/damage_spares.tcl \
+	  > $(SPARES_FAULT)/damage.log 2>&1 || (tail $(SPARES_FAULT)/damage.log; exit 1)
+	@grep "^damage:" $(SPARES_FAULT)/damage.log
+	@status=0; CHECK_DEF=$(SPARES_FAULT)/placed.def CHECK_SDC=constraints/ratid_func.sdc openroad -exit -no_init -threads 1 \
+	  scripts/check_floorplan.tcl > $(SPARES_FAULT)/check.log 2>&1 || status=$$?; \
+	grep "FAILED" $(SPARES_FAULT)/check.log | cut -c1-200; \
+	if [ $$status -eq 0 ]; then echo "floorplan-check-fault: FAIL the check passed the damaged copy"; exit 1; fi; \
+	for fault in "spare-clusters FAILED: scorer30n2 missing" "spare-inputs FAILED: spare_fill03_NAND2x1_0/B open"; do \
+	  grep -qF "$$fault" $(SPARES_FAULT)/check.log || { echo "floorplan-check-fault: FAIL no line '$$fault'"; exit 1; }; \
+	done; \
+	echo "floorplan-check-fault: PASS the check failed on the damaged copy and named the missing cluster and the open input"
