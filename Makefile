@@ -157,11 +157,13 @@ spares: $(RESULTS)/6_final.def
 	SPARE_DEF=$(RESULTS)/6_final.def SPARE_MAP=$(BUILD)/spares.txt openroad -exit -no_init -threads 1 scripts/spare_map.tcl
 
 # Whole release chain: every stage to GDS and the views, the whole sign-off with --record and then with
-# --release, the views check and the own checks. Each sign-off run has a folder of its own.
+# --release, the views check and the own checks. Each sign-off run has a folder of its own, and the
+# floor mutants run beside the sign-off on four cores.
 SIGNOFF_OUT = $(RATID_ROOT)/build/signoff
 
 signoff: $(RESULTS)/6_final.gds $(VIEWS)/views.done
 	@status=0; \
+	$(MAKE) floor-mutants > $(BUILD)/floor-mutants.log 2>&1 & mutants=$$!; \
 	signoff run signoff/ratid.toml --record -j $(LAYOUT_THREADS) --out $(SIGNOFF_OUT)/record > $(BUILD)/signoff-record.log 2>&1 || status=1; \
 	tail -3 $(BUILD)/signoff-record.log; \
 	signoff run signoff/ratid.toml --release -j $(LAYOUT_THREADS) --out $(SIGNOFF_OUT)/release > $(BUILD)/signoff-release.log 2>&1 || status=1; \
@@ -169,11 +171,14 @@ signoff: $(RESULTS)/6_final.gds $(VIEWS)/views.done
 	for verdict in record release; do \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff-$$verdict.log || { echo "signoff: $$verdict run is not SIGNOFF PASS"; status=1; }; \
 	done; \
+	wait $$mutants || { echo "signoff: floor-mutants failed"; status=1; }; \
+	tail -2 $(BUILD)/floor-mutants.log; \
 	$(MAKE) views-check targets scan-sim xcheck spares || status=1; \
 	echo "signoff: exit $$status"; exit $$status
 
 include scripts/checks.mk
 include tests/formal/formal.mk
+include tests/mutants/floor.mk
 
 clean:
 	rm -rf $(BUILD)

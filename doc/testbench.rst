@@ -193,7 +193,7 @@ Runs
        two loads while captures continue, and during a shift at bit 100.
        Candidates that start during a reset use the configuration loaded
        before it, and later ones configuration 0.
-   * - ``+test=all_resets +seed=3``
+   * - ``+test=all_resets +seed=60``
      - Random inputs on every port from the unknown start for a random time,
        then all three resets together at their minimum lengths, then four
        captures with gaps, stalls and one load.
@@ -416,32 +416,31 @@ beat 511 until its capture can start within 300 cycles, so a capture
 never begins to write into a set that is still replayed while the
 streams hold three banks. Only the ``scan_clock`` run reaches that case.
 
-Release 1.1
------------
+The prefix floor test
+---------------------
 
-Release 1.1 adds the prefix floor test and its ring field ``floor_depth``
-(bits 124:122, default 3). A prefix flag is set only when both the 15 kHz
-and the 30 kHz floor are met. The testbench keeps its organisation, its
-checks and its twelve runs. It loads the 1.1 ring layout, reads the 1.1
-cases and uses the ``config`` run to show that ``floor_depth`` works and
-that every candidate takes it from its own snapshot.
+Release 1.1 added the prefix floor test and its ring field ``floor_depth``
+(bits 124:122, default 3), and from release 2.0 it is part of ``rtl/``. A
+prefix flag is set only when both the 15 kHz and the 30 kHz floor are met.
+The testbench keeps its organisation, its checks and its twelve runs. It
+loads the 125-bit ring layout, reads the cases with the floor test and
+uses the ``config`` run to show that ``floor_depth`` works and that every
+candidate takes it from its own snapshot.
 
 Case files
 ~~~~~~~~~~
 
-The patched source tree is placed at ``build/ratid-1.1/src`` in the
-repository, and the bench reads ``captures.hex``, ``headers.hex``,
-``configs.hex`` and ``expected.hex`` from
-``build/ratid-1.1/src/tests/cases``. The path is set once, as ``CASE_DIR``
-in ``tb/ratid_bench_pkg.sv``. You must start the bench from the repository
-root and give the same folder as the include path for ``cases.svh``::
+The bench reads ``captures.hex``, ``headers.hex``, ``configs.hex`` and
+``expected.hex`` from ``tests/cases``. The path is set once, as
+``CASE_DIR`` in ``tb/ratid_bench_pkg.sv``. You must start the bench from the
+repository root and give the same folder as the include path for
+``cases.svh``::
 
    verilator --binary --timing -Wno-fatal -j 3 \
-     -Ibuild/ratid-1.1/src/tests/cases --top-module ratid_tb \
-     --Mdir build/tb-1.1/obj -o ratid_sim \
-     build/ratid-1.1/src/tb/*.sv build/ratid-1.1/src/tb/models/*.v \
-     build/ratid-1.1/src/rtl/*.v build/ratid-1.1/src/rtl/macros/*.v
-   build/tb-1.1/obj/ratid_sim +test=config
+     -Itests/cases --top-module ratid_tb \
+     --Mdir build/tb/obj -o ratid_sim \
+     tb/*.sv tb/models/*.v rtl/*.v rtl/macros/*.v
+   build/tb/obj/ratid_sim +test=config
 
 The bench fills ``expected.hex`` with ones before it reads it. It fails
 when a record is missing or when the file holds more than ``NCFG * NCAP``
@@ -499,7 +498,10 @@ configuration. The runs below changed, and the others are as in release
      - Seven edge captures. ``lte_weak_tone`` (33) is placed at the flip
        point of its 15 kHz floor.
    * - ``+test=scan_clock``
-     - The same seven edge captures, three copies each.
+     - The same seven edge captures, three copies each, then the depth
+       step described below: each capture whose records differ between
+       configurations 7 and 6 twice, with configuration 6 loaded while the
+       first copy is scored.
 
 Each step of the walk loads a depth between candidates and sends a capture
 whose records differ between that depth and the one before. The next depth
@@ -525,76 +527,269 @@ from ``expected.hex`` when the run starts.
 Coverage of the prefix floor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rows below come from a replay of the logged runs of the patched RTL
-with each fault applied to the reference model, not from RTL mutants. The
-sign-off mutants of the patched RTL are listed after the table.
+The rows below come from RTL mutants of the floor logic, run by ``make
+floor-mutants`` (``tests/mutants/floor.mk``). Each mutant is a small patch
+in ``tests/mutants/floor/``, named after its fault, and the first line of
+the patch says what it changes. For each patch the target copies ``rtl/``
+to ``build/floor-mutants/NAME/rtl``, applies the patch, compiles the bench
+with Verilator in the same way as under Running, and starts every run
+listed in ``design.json`` from the repository root with
+``+period_ns=0.9042`` and a time-out of 300 s. A run fails when its log has
+no ``BENCH PASS`` line, and a mutant is caught when at least one run fails.
+The unmodified RTL is compiled and run first and must pass every run. The
+target prints one line for each mutant and writes
+``build/floor-mutants/results.csv``.
+
+The target fails when a mutant survives, unless
+``tests/mutants/floor/survivors.txt`` gives the argument for it, and also
+on a patch that does not apply, a compile error, a missing log or a listed
+survivor that is caught. It uses four cores, because the compile takes four
+jobs and the runs go one at a time. ``make floor-mutants-selftest`` shows
+that the runner fails on an empty patch, which comes out as a survivor, and
+on a patch that does not apply.
+
+The set holds 31 mutants. A full run compiles the bench 32 times and starts
+384 runs. It took 651 s and 694 s in two runs on four cores, depending on
+the other load of the machine, and nearly all of that time goes into the
+compiles. 29 mutants are caught and two survive, both argued under Known
+weaknesses.
+
+In scan clocking the next candidate starts while the scorers still run on
+the one before, for the last few dozen windows of each numerology. The
+``scan_clock`` run therefore ends with one more step. For each capture whose
+records differ between the deepest and the shallowest floor (configurations
+7 and 6, captures 6, 8, 23, 33, 34 and 35), it loads configuration 7, sends
+the capture twice back to back and updates configuration 6, which was
+shifted in beforehand, 600 core cycles after the first copy's beat 511. The
+first copy must give its record under configuration 7 and the second its
+record under configuration 6. This adds about 180 us to the run. At 1:4
+two candidates never overlap in this way.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 48
+   :widths: 26 24 50
 
-   * - fault
-     - runs
+   * - mutant
+     - runs that catch it
      - how it shows
-   * - Floor test left out (flag from the peak alone, as in 1.0.1)
-     - every run but ``all_resets``
-     - Under configuration 0 the records of 15 captures change: 7, 14,
-       15, 22, 25 to 32 and 34 to 36.
-   * - Floor bit not cleared by the first window of a candidate
-     - every run but ``all_resets`` and ``phases``
-     - After any candidate that met its floors, a tone capture sets its
-       prefix flags again.
-   * - Each flag taken with its own floor only
-     - ``config``, ``stalls``, ``edges``
-     - ``gsm_burst`` (8), ``gsm_step_weak`` (23), ``lte_weak_tone`` (33)
-       and ``lte_tone_m4db`` (35) meet one floor only under some
-       configurations.
-   * - Depth taken from the other set's snapshot
+   * - ``floor_left_out``: floor test left out, flags from the peak alone
+       as in 1.0.1
+     - all twelve
+     - A tone capture sets its prefix flags again, for example
+       ``gsm_fcch`` (7) under configuration 0, or ``lte_tone_m4db`` (35)
+       in ``all_resets``.
+   * - ``floor_left_out_of_code``: floor left out of the decision only
+     - ``stalls`` (both seeds), ``config``, ``ring_reset``,
+       ``all_resets``, ``edges``, ``scan_clock``
+     - The code and score follow the peak while the flag bits stay clear.
+       ``tone_3m2`` (15) is reported as OFDM 15 kHz with offset 188.
+   * - ``floor_left_out_of_flags``: floor left out of the record's flag
+       bits only
+     - all twelve
+     - Bits f15 and f30 of a tone capture are set while code and score
+       are right, for example ``gsm_fcch`` (7).
+   * - ``floor15_left_out``: the 30 kHz floor alone for both flags
+     - ``stalls`` (seed 1), ``config``, ``all_resets``, ``edges``
+     - ``lte_tone_m4db`` (35) under configuration 0 and ``lte_weak_tone``
+       (33) under configuration 21 miss only their 15 kHz floor and set
+       both flags.
+   * - ``floor30_left_out``: the 15 kHz floor alone for both flags
+     - ``stalls`` (seed 2), ``config``, ``scan_clock``
+     - ``gsm_burst`` (8) under configuration 7 and ``lte_tone_m4db`` (35)
+       under configuration 11 miss only their 30 kHz floor and set both
+       flags.
+   * - ``own_floor_only``: each flag taken with its own floor only
+     - ``stalls`` (both seeds), ``config``, ``all_resets``, ``edges``,
+       ``scan_clock``
+     - A capture that meets one floor keeps the flag of that numerology.
+       ``lte_tone_m4db`` (35) comes out as NR 30 kHz under configuration
+       0, and ``gsm_burst`` (8) and ``lte_weak_tone`` (33) set one flag.
+   * - ``floors_swapped``: ``floor15`` and ``floor30`` each loaded from
+       the other scorer
+     - ``edges``, ``scan_clock``
+     - The 30 kHz scorer ends first, so ``floor30`` takes the 15 kHz floor
+       before its last windows. ``lte_weak_tone`` (33) meets its 15 kHz
+       floor only in those windows at configuration 20 and loses its
+       OFDM 15 kHz decision.
+   * - ``floor_other_set``: the decision takes the floors of the other
+       set
+     - all twelve
+     - Each candidate reads the floors of the candidate before. The first
+       one of a run reads those of the unused set, which start at 0 in
+       Verilator, so ``lte10_a`` (0) or the first cell of the run loses
+       its flag.
+   * - ``floor_not_cleared``: floor bit not cleared by the first window
+       of a candidate
+     - all but ``phases``
+     - After a candidate that met its floors, a tone capture in the same
+       set sets its flags again, for example ``gsm_fcch`` (7).
+   * - ``floor_never_set``: the sticky floor bit never set
+     - all twelve
+     - No prefix flag is ever set, so the first cell of the run loses its
+       decision.
+   * - ``floor_last_window``: floor bit from the last window alone
+     - all twelve
+     - The last window of most cells does not meet the floor in both
+       numerologies, so ``lte10_a`` (0) or the first cell of the run
+       loses its flag.
+   * - ``compare_or_equal``: ``<`` of the floor compare turned into ``<=``
+     - none
+     - Survives, see Known weaknesses.
+   * - ``compare_without_low``: floor compared with T less its low part
+     - ``stalls`` (both seeds), ``config``, ``phases``, ``edges``,
+       ``scan_clock``
+     - The weak ``nr30_wrap`` (19) misses its floor and loses its NR 30
+       kHz decision under configurations 0, 6 and 8.
+   * - ``power_window_late``: floor compare with the power of the window
+       before
+     - none
+     - Survives, see Known weaknesses.
+   * - ``power_shift_32_bits``: ``P << floor_depth`` cut to 32 bits
      - ``config``
-     - In each step the other set holds the previous depth, and the
-       record under that depth differs from the record expected under the
-       configuration in force.
-   * - Depth taken from ``cfg`` instead of the snapshot
-     - ``config``
+     - ``tone_fullscale`` (36) meets its floors under configuration 7 and
+       comes out as OFDM 15 kHz. Only the last part of the run sends it
+       at depth 7.
+   * - ``depth_deeper``: P shifted by ``floor_depth`` + 1
+     - ``workload``, ``config``, ``cap_reset``, ``backpressure``,
+       ``edges``, ``scan_clock``
+     - ``gsm_burst`` (8) under configuration 0 misses its floor and loses
+       both flags, and ``lte_weak_tone`` (33) changes at configuration 20.
+   * - ``depth_shallower``: P shifted by ``floor_depth`` - 1, and by 0 at
+       depth 0
+     - ``stalls`` (seed 1), ``config``, ``all_resets``, ``edges``,
+       ``scan_clock``
+     - ``lte_tone_m4db`` (35) under configuration 0 meets its floors and
+       comes out as OFDM 15 kHz, ``gsm`` (6) under configuration 7 keeps
+       its flags and ``lte_weak_tone`` (33) changes at configuration 21.
+   * - ``depth_other_set``: depth from the other set's snapshot
+     - ``config``, ``scan_clock``
+     - In the depth walk ``gsm_step_weak`` (23) under configuration 6
+       takes depth 7 from the set of the candidate before and loses its
+       flags.
+   * - ``depth30_other_set``: the same in the 30 kHz scorer alone
+     - ``config``, ``scan_clock``
+     - ``gsm_step_weak`` (23) under configuration 6 misses its 30 kHz
+       floor at depth 7.
+   * - ``depth_not_held``: depth loaded in every cycle from the set being
+       started
+     - ``scan_clock``
+     - Only in the last step: the first copy of ``gsm_burst`` (8) under
+       configuration 7 meets its floors in its last windows at depth 0,
+       taken from the second copy's snapshot, and sets its flags.
+   * - ``depth_from_cfg``: depth from ``cfg`` instead of the snapshot
+     - ``config``, ``scan_clock``
      - The update in the middle of a candidate reaches ``cfg`` before the
-       floor test runs, and the record then follows the later depth.
-   * - Depth read from other ring bits
-     - ``config``, ``stalls``
-     - A field shifted by one or two bits, two bits wide, reversed or held
-       at one value reads a wrong depth under configuration 0, 6 or 7, or
-       takes the random unused bits.
-   * - Depth one step off
-     - ``config``, ``edges``, ``workload`` and others
-     - One step deeper changes ``gsm_burst`` (8) under configuration 0.
-       One step shallower changes ``lte_tone_m4db`` (35) under
-       configuration 0, ``gsm`` (6) and ``gsm_step_weak`` (23) under
-       configuration 7. Both change ``lte_weak_tone`` (33) at its edge
-       configurations.
-   * - ``P << floor_depth`` cut to 32 bits
-     - ``config``
-     - ``tone_fullscale`` (36) meets its floors under configuration 7.
-       Only the last part of the run sends it at depth 7.
+       scorers start, so ``gsm_step_weak`` (23) under configuration 6
+       follows depth 7.
+   * - ``depth_bits_123_121``: depth from bits 123:121
+     - all but ``all_resets`` and ``phases``
+     - Configuration 0 reads depth 6, so ``gsm_burst`` (8) loses its
+       flags.
+   * - ``depth_bits_125_123``: update register takes the depth from ring
+       bits 125:123
+     - ``stalls`` (both seeds), ``config``, ``edges``, ``scan_clock``
+     - The random unused bit 125 becomes the top bit, so configuration 0
+       reads depth 1 or 5. ``gsm`` (6), ``lte_weak_tone`` (33) and
+       ``nr_weak_tone`` (34) change under configurations 3, 7, 14, 20 and
+       21.
+   * - ``depth_bits_123_122``: two bits wide, top bit read as 0
+     - ``config``, ``scan_clock``
+     - Only depth 7 is read wrong, as 3, so ``lte_weak_tone`` (33) and
+       ``gsm`` (6) keep their flags under configuration 7.
+   * - ``depth_bits_124_123``: two bits wide, bottom bit read as 0
+     - ``stalls`` (seed 1), ``config``, ``all_resets``, ``edges``,
+       ``scan_clock``
+     - Depth 3 is read as 2 and 7 as 6, which shows as for
+       ``depth_shallower``.
+   * - ``depth_bits_reversed``: bit 122 read as the top bit
+     - all but ``all_resets`` and ``phases``
+     - Depth 3 is read as 6, so ``gsm_burst`` (8) under configuration 0
+       loses its flags.
+   * - ``depth_held_at_3``: depth held at the default in both scorers
+     - ``config``, ``scan_clock``
+     - ``nr_weak_tone`` (34) under configuration 3 (depth 1) and ``gsm``
+       (6) under configuration 7 follow depth 3.
+   * - ``ring_default_depth_2``: reset value of ``floor_depth`` 2
+     - ``all_resets``
+     - Configuration 0 loaded through the ring still has depth 3, so only
+       a capture after a ring reset shows it. ``lte_tone_m4db`` (35), the
+       second capture of ``all_resets``, meets its floors at depth 2.
+   * - ``ring_default_depth_4``: reset value of ``floor_depth`` 4
+     - ``workload``, ``cap_reset``, ``backpressure``
+     - These runs load no configuration, and ``gsm_burst`` (8) loses its
+       flags at depth 4.
+   * - ``copy_122_bits``: configuration copy left at 122 bits
+     - ``stalls`` (both seeds), ``config``, ``all_resets``, ``edges``,
+       ``scan_clock``
+     - ``cfg`` reads depth 0, so ``lte_tone_m4db`` (35) under
+       configuration 0 and ``gsm`` (6) under configuration 7 set their
+       flags.
+   * - ``context0_122_bits``: snapshot of set 0 left at 122 bits
+     - ``stalls`` (both seeds), ``config``
+     - Only set 0 reads depth 0, so ``gsm`` (6) under configuration 7 or
+       ``lte_weak_tone`` (33) under configuration 21 sets its flags when
+       it falls on set 0.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
+
+Two mutants survive every run. The target passes with them only because
+``survivors.txt`` gives the argument for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - mutant
+     - reason
+   * - ``compare_or_equal``
+     - A floor bit changes only when no window has ``P << floor_depth``
+       below T and some window has the two equal. In the cases this holds
+       only for the zero capture (11), where both are 0 in every window
+       under every configuration. Its peak score is 0, so its flags stay
+       clear either way. The reference model finds 11 equal windows in
+       other captures, and each of those floors is already met by another
+       window. A tone followed by zero samples would show the fault, and
+       the cases hold no such capture.
+   * - ``power_window_late``
+     - The power of the window before changes a floor bit in 6 of the 814
+       pairs of capture and configuration (capture 35 under configurations
+       0, 1, 4, 14 and 15, capture 34 under configuration 2). In each of
+       them the other floor is missed or the peak is not above 0, so no
+       expected record changes. For window 0 the mutant reads the power of
+       the partial window before it, which the model takes in the same
+       way.
 
 The tone captures at 3 dB do not set their prefix flags even at depth 0,
 so depths 3 and 0 differ on ``nr_weak_tone`` (34) and ``lte_tone_m4db``
 (35) alone. Few captures lie within one depth step of their floor (see the
 table above).
 
-The ``all_resets`` run draws four captures with its seed, and with seed 3
-none of them shows the floor test.
+Several mutants are caught by one run or by one capture only.
+``depth_not_held`` shows only in the last step of ``scan_clock``,
+``power_shift_32_bits`` only in the last part of ``config``,
+``ring_default_depth_2`` only in ``all_resets``, and ``floors_swapped`` only
+through ``lte_weak_tone`` (33) at configuration 20.
+
+With seed 3 the ``all_resets`` run drew captures 11, 1, 12 and 2, and none
+of their records depends on the floor test. A record depends on it when the
+reference model gives another record with the floor test left out, under
+the configuration that the run's log names for that record. 84 of the
+seeds 1 to 100 draw such a capture, and the ``floor_left_out`` mutant fails
+exactly those seeds. The run now uses seed 60. It draws ``lte10_a`` (0) and
+``lte_tone_m4db`` (35) under the reset value of the ring, before its load,
+and ``tone_0m4_3db`` (27) and ``tone_1m5_30db`` (29) under configuration 15
+after it. Seed 60 is the smallest seed that sends capture 35 under the reset
+value and also sends a capture with a prefix flag set.
 
 The bench cannot see which context set a candidate uses. The walk relies on
 the sets taking turns, and the extra capture in every other step covers
 either order.
 
-On the patched RTL, sign-off's draw leaves seven survivors (numbers 7, 18,
-90, 97, 100, 102 and 108). They are the seven faults in the table of
-faults that cannot be seen at the ports, and none of them lies in the
-logic that the patch adds.
+On the RTL, sign-off's draw leaves seven survivors (numbers 7, 18, 90, 97,
+100, 102 and 108). They are the seven faults in the table of faults that
+cannot be seen at the ports, and none of them lies in the floor logic.
+``make floor-mutants`` covers that logic apart from the draw.
 
-The patched sources are in ``eco/`` as two patches, which ``make
-eco-source`` applies to the copy. ``make eco-bench`` runs the bench,
-coverage and mutants on it, and CI runs the bench.
+``make bench`` runs the bench, coverage and sign-off's mutants on
+``rtl/``, and CI runs it.

@@ -214,6 +214,17 @@ module ratid_tb;
     return found[rotation % found.size()];
   endfunction
 
+  // Find the configuration that changes floor_depth alone to the deepest or the shallowest floor
+  function automatic int depth_config(bit deepest);
+    int found;
+    found = -1;
+    for (int k = 1; k < EDGE_CONFIG; k++)
+      if (ring.image_memory[k][DEPTH_LSB-1:0] == ring.image_memory[0][DEPTH_LSB-1:0] &&
+          (found < 0 || (floor_depth_of(ring.image_memory[k]) > floor_depth_of(ring.image_memory[found])) == deepest))
+        found = k;
+    return found;
+  endfunction
+
   // Assert one reset in a chosen core cycle of the capture cycle
   task automatic pulse_reset(string name, int phase, int cycles);
     wait_phase(phase);
@@ -665,6 +676,9 @@ module ratid_tb;
   endtask
 
   task automatic run_scan_clock();
+    int deep;
+    int shallow;
+
     watchdog_ns = 600000.0;
 
     // Stop the functional clocks while every clock is low, then select scan_clk
@@ -691,6 +705,42 @@ module ratid_tb;
       repeat (3)
         source.plan.push_back(EDGE_CAPTURE[i]);
       wait_records(done + 3);
+    end
+
+    // Change floor_depth between two candidates that overlap
+    // At 1:1 the next candidate starts while the scorers still run on the one
+    // before, so each capture that tells the deepest floor from the shallowest
+    // is sent twice, and the shallow depth is updated between the two starts.
+    deep = depth_config(1);
+    shallow = depth_config(0);
+    if (deep < 0 || shallow == deep) begin
+      fail("no two configurations change floor_depth alone");
+      return;
+    end
+    for (int c = 0; c < NCAP; c++) begin
+      int done;
+      int sent;
+
+      if (results.expected_memory[deep * NCAP + c] == results.expected_memory[shallow * NCAP + c])
+        continue;
+      watchdog_ns = $realtime + 60000.0;
+      ring.requests.push_back(deep);
+      wait_ring_idle();
+      done = results.records;
+      sent = source.captures_done;
+      repeat (2)
+        source.plan.push_back(c);
+      ring.hold_update = 1;
+      ring.requests.push_back(shallow);
+      while (!ring.shifted_in())
+        @(posedge ring_clk);
+      wait_captures(sent + 1);
+      wait_core(600);
+      ring.hold_update = 0;
+      wait_ring_idle();
+      note($sformatf("two copies of capture %0d, configuration %0d updated 600 cycles after the first beat 511, after %0d",
+                     c, shallow, deep));
+      wait_records(done + 2);
     end
   endtask
 
