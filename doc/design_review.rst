@@ -274,3 +274,109 @@ candidates, or in the flag's timing at the decision.
      - The comparison reads registers only and adds no gate to an existing
        path. Timing is judged on the patched layout.
      - Sign-off of the patched layout (runs/signoff-07.rst)
+
+Review of the spare-cell plan (release 2.0)
+-------------------------------------------
+
+The spare-cell plan in :doc:`layout` was given to a reviewer who had not
+written it, with the placed layout that it built, and hunted for failures
+in a fix in the 30 kHz scorer, a changed ring default, a fix at the
+capture port, the drop, scan, equivalence and fill. The first plan placed
+a fixed number of clusters per region at the medians of equal groups of
+its registers along x.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 27
+     - A fix of 6 flops and 50 gates with adders at the 30 kHz scorer's
+       energy registers (77 flops about (147, 42)) found one fill cluster
+       within 16 um and the nearest datapath clusters 20.6 to 23.6 um away:
+       two of the four clusters fell 6 um apart in the power column, and
+       190 of the scorer's 694 registers lay more than 16 um from every
+       scorer cluster. The configuration copy's one cluster sat 2.9 um from
+       a ring cluster, with registers up to 62 um away.
+     - serious
+     - Clusters are placed until every register of a region lies within
+       16 um of one of the region's own clusters (8 and 6 in the scorers
+       on the 2.0 layout). 643 of the scorer's registers are behind clock
+       gates, so the datapath mix has one ``AO22x1`` for each flop.
+     - Floorplan check ``spare-regions`` (CI); ``make spares`` on the
+       routed layout (runs/spares-01.rst)
+   * - 28
+     - A changed ring default was planned with tie cells, but synthesis
+       folds each default into one gate per bit (NAND2 for a 1, NOR2 or
+       AND2 for a 0) between the shift register and the reset term: a
+       tied D would freeze the bit. ``thr15`` lay 51 um from both ring
+       clusters.
+     - moderate
+     - The plan swaps the bit's gate for a spare of the other kind. The
+       ring has a mix of its own with four NAND2 and four NOR2, and every
+       ring register lies within 16 um of a ring cluster.
+     - ``spare-regions``; the procedure in :doc:`integration`
+   * - 29
+     - The spare checks passed a copy with a ring cluster swapped with a
+       scorer cluster, a ring spare flop on ``core_clk``, a spare flop
+       behind a clock gate, and (in ``make spares``) a flop clocked by its
+       own tie. Flavour was not checked.
+     - moderate
+     - New checks: ``spare-regions`` (a swapped cluster leaves its region
+       uncovered), ``spare-clocks`` (every spare flop on an ungated clock
+       root that a clock mux or port drives, a region's flops on the root
+       most of its registers use) and ``spare-flavour`` for gates and
+       ties. Flops may be sized and swapped like any register.
+     - ``make floorplan-check-fault`` (a removed cluster and an open
+       input); the floorplan check in CI
+   * - 30
+     - The scan stitch sorted each tree's flops by x and only then by
+       band, because the band sort came first and ``lsort`` is stable:
+       scan links took 105.6 mm, about 26% of the wire, and isolated fill
+       flops near the top edge cost about 200 um of detour each.
+     - moderate
+     - The stitch sorts by position first and by band last, so each band
+       is walked in turn. The fault was there before the spares.
+     - ``make scan-sim`` through every chain; wire length in the sign-off
+       record (runs/spares-01.rst)
+   * - 31
+     - The capture port had 5 ``cap_clk`` spare flops; one more flop at
+       ``cap_valid`` found two at 17 um, and the ``cap_data`` pins none
+       within 26 um. No spare can move to another clock domain.
+     - moderate
+     - Ingest and crossing FIFO are regions of their own with ``cap_clk``
+       clusters covering every register. The pins on the notch's vertical
+       edge stay farther: the capture banks stand between them and the
+       rows, and a fix there acts on the first registers. The plan states
+       that a spare flop does not serve another domain.
+     - ``spare-regions``, ``spare-clocks``
+   * - 32
+     - The plan let a fix change M2 to M7 and V1 to V6, which hold supply
+       rails and straps.
+     - minor
+     - A fix changes only signal wires and vias on M2 to M7 and keeps
+       every supply shape.
+     - The plan's text
+   * - 33
+     - Cell facts: the functional flops are mostly RVT, not LVT; both of
+       ``FAx1``'s outputs are inverted; a sized spare flop keeps its
+       planned name.
+     - minor
+     - Corrected in the plan.
+     - The plan's text
+   * - 34
+     - The plan named a run record and a fix procedure that did not exist,
+       and its area figure came from another layout than the check's.
+     - minor
+     - Both written; each figure names its layout.
+     - runs/spares-01.rst, :doc:`integration`
+
+Power and drop (the spare flops drew 0.16 mW and all spares 0.25 mW of
+149.8 mW in a vectorless estimate at TT), the tree builder (the spare
+flops' arrivals lay inside each clock's functional spread) and
+equivalence (the spares reach only scan inputs with ``scan_en`` at 0)
+showed no fault. The reviewer did not run sign-off or a fix.

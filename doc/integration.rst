@@ -343,6 +343,45 @@ every candidate that starts at least 40 ``core_clk`` cycles after the
 ``ring_clk`` edge that took ``ring_update``. ``ring_dout`` returns the ring
 for a read-back. :doc:`interface` lists the fields and their defaults.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 2.0 the block carries 66 clusters of spare cells
+(:doc:`layout`, Spare cells). ``make spares`` writes the map of the routed
+layout, one line per cluster with its mix, centre, cells and the clock of
+its flops, and holds it to the plan. Every spare is named
+``spare_<cluster>_<master>_<n>``, its inputs are on the cluster's tie net
+``spare_<cluster>_lo`` and its outputs are open, except the flops' QN,
+which feeds the next scan input.
+
+A metal-only fix goes as follows:
+
+#. Change the RTL and synthesize it; the changed registers and their
+   fan-in cones are the fix (release 1.1's ECO, at commit cb27597, gives a
+   script that finds them by simulating both netlists on the same random
+   words).
+#. Map each new gate onto a spare of the same function within 16 um of the
+   logic it joins, from the map. A register takes a spare flop of the same
+   clock (the map's ``clock`` column); behind a clock gate it closes its
+   loop through a spare ``AO22x1``, and a synchronous reset goes into a
+   gate in front of D. A changed ring default swaps the bit's NAND2
+   (default 1) for a spare NOR2 (default 0), or the reverse. A spare flop
+   of another clock domain must not be used.
+#. In a session on the routed database, take the chosen inputs off the
+   tie net, connect them and the outputs to the logic, and rename each
+   spare flop after its RTL register, so that equivalence pairs it. The
+   flop keeps its clock, SE and scan links.
+#. Route only the changed nets, holding every other wire and every supply
+   shape, on M2 to M7 (the closing notes of the layout flow give a way:
+   make the held nets special in a scratch session from the DEF and
+   splice the new wiring back). Nothing on M1, no supply shape and no
+   cell may change.
+#. Sign off the patched layout with a ``[frozen]`` section against the
+   released database that keeps ``base_layers``, ``ports``, ``pins`` and
+   ``outline``, and run ``make spares`` and ``make scan-sim`` again: the
+   used spares then fail ``spare-inputs`` and ``spare-outputs`` by name,
+   which lists what the fix took.
+
 Known limitations
 -----------------
 

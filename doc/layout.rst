@@ -304,48 +304,64 @@ Spare cells
 From release 2.0 the block carries spare cells, so that a fault found
 after tape-out can be mended by a change of metal alone. This section is
 the plan; ``flow/spare_plan.tcl`` holds its numbers, ``flow/spares.tcl``
-builds it, and the floorplan check holds the layout to it.
+builds it, and the floorplan check holds the layout to it. The plan was
+reviewed before the layout was built, and
+:doc:`design_review` (rows 27 to 34) lists what the review found and how
+the plan changed.
 
 Mix
 ~~~
 
-A cluster is one of three mixes. The library has no multiplexer, so a
-MUX2 is an ``AO22x1`` with an inverter on one select; an XOR, an XNOR and
-a majority gate (``MAJx2``) make one bit of an adder or a comparison, as in
-the scorers' power and threshold terms, and ``FAx1`` a whole bit. The spare
-flops are ``SDFHx1``, the library's only scan flop with the plain flops'
-pins, and ``TIEHIx1`` and ``TIELOx1`` give a changed constant, such as a
-ring default. Cells are LVT, the flavour of the flops and of most logic.
+A cluster is one of four mixes. The library has no multiplexer, so a
+MUX2 is an ``AO22x1`` with an inverter on one select, and a register that
+must hold its value on a free clock closes its loop through one. An XOR,
+an XNOR and a majority gate (``MAJx2``) make one bit of an adder or a
+comparison, as in the scorers' power and threshold terms, and ``FAx1`` a
+whole bit; both of its outputs are inverted, so a true bit takes two of
+the cluster's inverters. The spare flops are ``SDFHx1``, the library's
+only scan flop with the plain flops' pins. A ring default is a gate per
+bit in the netlist (a NAND2 where the default is 1, a NOR2 or AND2 where
+it is 0, between the shift register's QN and the reset term), so a
+changed default swaps that gate for a spare of the other kind; the ring
+mix is rich in both. ``TIEHIx1`` and ``TIELOx1`` give a constant where a
+fix needs one. Gates and ties are LVT, the fastest flavour that the SLVT
+limit leaves free of charge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 10 10 10
+   :widths: 12 58 10 10 10
 
    * - mix
-     - cells
+     - cells, besides the cluster's tie
      - cells
      - flops
      - um2
    * - datapath
-     - 3 ``INVx2``, 1 ``BUFx2``, 3 ``NAND2x1``, 2 ``NOR2x1``, 1 ``AOI21x1``,
-       1 ``OAI21x1``, 2 ``AOI22x1``, 1 ``OAI22x1``, 2 ``AO22x1``,
+     - 3 ``INVx2``, 1 ``BUFx2``, 3 ``NAND2x1``, 3 ``NOR2x1``, 1 ``AOI21x1``,
+       1 ``OAI21x1``, 2 ``AOI22x1``, 1 ``OAI22x1``, 4 ``AO22x1``,
        2 ``XOR2x1``, 2 ``XNOR2x1``, 2 ``MAJx2``, 1 ``FAx1``, 1 ``TIEHIx1``,
-       1 ``TIELOx1``, 4 ``SDFHx1``, and the cluster's tie
-     - 30
+       1 ``TIELOx1``, 4 ``SDFHx1``
+     - 33
      - 4
-     - 4.374
+     - 4.724
+   * - ring
+     - 2 ``INVx2``, 4 ``NAND2x1``, 4 ``NOR2x1``, 1 ``AOI21x1``,
+       1 ``OAI21x1``, 2 ``AO22x1``, 1 ``TIEHIx1``, 1 ``TIELOx1``,
+       2 ``SDFHx1``
+     - 19
+     - 2
+     - 2.172
    * - logic
      - 2 ``INVx2``, 1 ``BUFx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, 1 ``AOI21x1``,
        1 ``OAI21x1``, 1 ``AOI22x1``, 1 ``OAI22x1``, 1 ``AO22x1``,
        1 ``XOR2x1``, 1 ``XNOR2x1``, 1 ``MAJx2``, 1 ``TIEHIx1``,
-       1 ``TIELOx1``, 2 ``SDFHx1``, and the cluster's tie
+       1 ``TIELOx1``, 2 ``SDFHx1``
      - 20
      - 2
      - 2.537
    * - fill
      - 2 ``INVx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, 1 ``AOI22x1``,
-       1 ``OAI22x1``, 1 ``XOR2x1``, 1 ``TIEHIx1``, 1 ``SDFHx1``, and the
-       cluster's tie
+       1 ``OAI22x1``, 1 ``XOR2x1``, 1 ``TIEHIx1``, 1 ``SDFHx1``
      - 12
      - 1
      - 1.385
@@ -355,57 +371,65 @@ Count and places
 
 Release 1.1 has 5,658 um2 of standard cells, so spares of 1 to 3% of the
 cell area come to 57 to 170 um2. They go where a later fix is likeliest:
-the prefix scorers and the decision, whose statistic changed once already,
-and the configuration ring, whose defaults a fix may change. The clusters
-there take the datapath mix:
+the prefix scorers and the decision, whose statistic changed once
+already, the configuration ring, whose defaults a fix may change, and the
+capture port. The count follows from one rule: every register of such a
+region lies within the plan's distance, 16 um, of a cluster of the
+region's own mix and clock.
 
 .. list-table::
    :header-rows: 1
 
    * - region (registers found by name)
-     - clusters
      - mix
+     - clusters on the 2.0 layout
    * - 15 kHz scorer (``u_prefix.u_scorer15.*``)
-     - 4
      - datapath
+     - 8
    * - 30 kHz scorer (``u_prefix.u_scorer30.*``)
-     - 4
      - datapath
+     - 6
    * - decision and result queue (``u_decision.*``, ``u_result_queue.*``)
-     - 2
      - datapath
+     - 3
    * - ring (``u_ring.*``)
-     - 2
-     - datapath
+     - ring
+     - 5
    * - configuration copy and contexts (``u_config_copy.*``, ``u_context.*``)
-     - 1
-     - datapath
-   * - capture port: ingest (``u_capture.u_ingest.*``) and crossing FIFO
-       (``u_capture.u_fifo.*``)
-     - 1 and 1
      - logic
+     - 5
+   * - capture port: ingest (``u_capture.u_ingest.*``)
+     - logic
+     - 2
+   * - capture port: crossing FIFO (``u_capture.u_fifo.*``)
+     - logic
+     - 2
 
-The registers of a region are sorted by x and split into as many equal
-groups as the region has clusters, and a cluster is centred on the median
-x and y of its group. So a scorer, which spreads over about 120 um of the
-lower half, gets one cluster in each quarter of its registers. Fill
-clusters then cover the rest: each goes to the row point farthest from any
-cluster, moved to the middle of the uncovered points around it, until no
-point of the rows lies more than 15 um from a cluster centre, 1 um inside
-the plan's distance of 16 um to allow for legalization. 16 um is less than
-twice the mean net length of release 1.1 (400,065 um of wire on 42,790
-nets, 9.3 um), so a fix's new wires are ordinary nets. Row pieces shorter
-than 5 um, the slivers beside the memories, hold only fill and are not
-counted. A cluster whose block of rows would reach into the notch, past the
-core's edge or within a memory's 1.08 um row halo (which contains the
-memory grid's 0.54 um halo) moves to the nearest free centre, so no spare
-lies in the notch or inside a memory's halo. The five rows above the
-capture banks hold clusters too: without them the top edge between the
-pin channels lay 19 um from the nearest free centre.
+Clusters are placed one at a time: each new cluster goes to the register
+(for fill, the row point) that lies farthest from all clusters so far,
+moved to the centre of the uncovered points within 15 um of it, until no
+point lies beyond 15 um, 1 um inside the plan's distance to allow for
+legalization. Fill clusters then cover the rest of the rows in the same
+way. 16 um is less than twice the mean net length of release 1.1
+(400,065 um of wire on 42,790 nets, 9.3 um), so a fix's new wires are
+ordinary nets. Row pieces shorter than 5 um, the slivers beside the
+memories, hold only fill and are not counted. A cluster whose block of
+rows would reach into the notch, past the core's edge or within a
+memory's 1.08 um row halo (which contains the memory grid's 0.54 um halo)
+moves to the nearest free centre, so no spare lies in the notch or inside
+a memory's halo. The five rows above the capture banks hold clusters too:
+without them the top edge between the pin channels lay 19 um from the
+nearest free centre.
 
-On the 2.0 layout this gives 15 region clusters and 46 fill clusters,
-982 cells and 126.4 um2, 2.2% of the 5,784 um2 of standard cells, with
-102 spare flops (``runs/spares-01.rst``).
+The capture pins on the notch's vertical edge have the capture banks
+between them and the rows: the nearest free centre is more than 20 um
+away, in the channel between the bank columns. A fix at the capture port
+acts on its first registers, the ingest's and the FIFO's, which their
+regions cover.
+
+On the 2.0 layout this gives 31 region clusters and 35 fill clusters,
+1,256 cells and 162.5 um2, 2.8% of the standard-cell area, with 142
+spare flops (``runs/spares-01.rst``).
 
 Connections
 ~~~~~~~~~~~
@@ -416,20 +440,28 @@ flop's D low. Gate outputs are left unconnected, as are the spare
 ``TIEHIx1`` and ``TIELOx1``. Gates, ties and the tie nets are
 ``dont_touch``, so the resizer neither sizes nor removes them. Every cell
 and net name starts with ``spare_``, then the cluster (``scorer30n2``,
-``fill17``), then the master and a number.
+``fill17``), then the planned master and a number; a flop that the
+resizer sized keeps its planned name.
 
 The spare flops are not ``dont_touch``: the tree builder must buffer their
-clock nets, and a ``dont_touch`` flop stops it. Each flop's clock pin is on
-the ungated root of the clock that most registers of its region use, the
-net behind the scan mux (``ring_clk`` in the ring, ``cap_clk`` at the
-ingest, ``core_clk`` elsewhere), and a fill cluster takes the root of the
+clock nets, and a ``dont_touch`` flop stops it. The resizer may size or
+swap them like any register (on the first 2.0 layout it made all of them
+RVT and sized 19 up), so the check counts every scan flop of a cluster as
+one of its ``SDFHx1``. Each region cluster's flops hang on the ungated
+root of the clock that most of the region's registers use, the net behind
+the scan mux (``ring_clk`` in the ring, ``cap_clk`` at the ingest and the
+FIFO, ``core_clk`` elsewhere); a fill cluster takes the root of the
 register nearest to it. The tree builder then gives them leaves like any
 register, so their skew and insertion are those that sign-off measures.
-A fix that needs a gated register keeps it on the free clock and closes
-the loop through an ``AO22x1`` (hold or load). SE is on ``scan_en`` and
-the scan stitch, which runs after the spares are made, puts the flops into
-the chains by place like any other; no chain ends on a spare, so
-``scan_out`` always has a functional register behind it.
+Most registers of the scorers sit behind clock gates: a fix that needs
+such a register keeps it on the free clock and closes its loop through an
+``AO22x1``, which is why the datapath mix has one for each flop. SE is on
+the scan enable of the nearest register, and the scan stitch, which runs
+after the spares are made, puts the flops into the chains by place like
+any other; no chain ends on a spare, so ``scan_out`` always has a
+functional register behind it. A spare flop cannot serve another clock
+domain: its clock would have to move to another tree, which the chain
+(with no lockup latch there) and the tree's balance do not allow.
 
 A metal-only fix
 ~~~~~~~~~~~~~~~~
@@ -437,22 +469,21 @@ A metal-only fix
 A fix cuts a spare's inputs from its tie and wires them, and its output,
 to the logic. For a flop it rewires D and takes QN (with a spare inverter
 where Q is wanted); clock, SE and the chain stay as they are, so the chain
-order and length do not change. A fix may change M2 to M7 and the vias V1
-to V6 between them. It keeps the base layers and M1 (the cells, their
-pins and rails, taps, fill and decap cells) and the M8 and M9 grid. The
-flow inserts no metal fill (its fill step copies the database), so no
+order and length do not change. A fix changes only signal wires and
+signal vias on M2 to M7 and V1 to V6. It keeps every supply shape and via
+(the rails on M1 and M2, the straps on M5 to M7, the pins on M8), the
+base layers and M1 (the cells, their pins, taps, fill and decap cells).
+The flow inserts no metal fill (its fill step copies the database), so no
 fill has to be redone. ``make spares`` writes the map of the routed
-layout, and the integration notes describe the fix procedure.
+layout, and :doc:`integration` describes the procedure.
 
 Costs
 ~~~~~
 
-The spares cost their area, 126 um2 of cells, and their leakage, and the
-102 spare flops are clock sinks: 1.7% more clock loads, whose switching
-is part of the power and drop that sign-off measures. The chains grow by
-about six flops each. The resizer may size or swap a spare flop, as any
-register, so the check counts every scan flop of a cluster as one of its
-``SDFHx1``.
+The spares cost their area, 162.5 um2 of cells, and their leakage, and
+the 142 spare flops are clock sinks: 2.4% more clock loads, whose
+switching is part of the power and drop that sign-off measures. The
+chains grow by about nine flops each.
 
 Hand-off views
 --------------

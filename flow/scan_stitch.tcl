@@ -99,6 +99,7 @@ foreach flop $flops {
 puts "scan stitch: [dict size $first_stages] synchronizer first stages"
 
 # Order each tree's flops along horizontal bands in alternating direction
+# lsort is stable, so the band sort comes last and the position within a band is kept.
 set by_tree {}
 foreach root $roots {
   set keyed {}
@@ -107,7 +108,7 @@ foreach root $roots {
     set band [expr {int($y / $band_height)}]
     lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $flop]
   }
-  dict set by_tree $root [lmap item [lsort -real -index 1 [lsort -integer -index 0 $keyed]] { lindex $item 2 }]
+  dict set by_tree $root [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }]
 }
 
 # Split core and other trees over the chains

@@ -21,24 +21,28 @@ set spare_mix(logic) {
   AO22x1 1  XOR2x1 1  XNOR2x1 1  MAJx2 1  TIEHIx1 1  TIELOx1 1  SDFHx1 2
 }
 set spare_mix(datapath) {
-  INVx2 3  BUFx2 1  NAND2x1 3  NOR2x1 2  AOI21x1 1  OAI21x1 1  AOI22x1 2  OAI22x1 1
-  AO22x1 2  XOR2x1 2  XNOR2x1 2  MAJx2 2  FAx1 1  TIEHIx1 1  TIELOx1 1  SDFHx1 4
+  INVx2 3  BUFx2 1  NAND2x1 3  NOR2x1 3  AOI21x1 1  OAI21x1 1  AOI22x1 2  OAI22x1 1
+  AO22x1 4  XOR2x1 2  XNOR2x1 2  MAJx2 2  FAx1 1  TIEHIx1 1  TIELOx1 1  SDFHx1 4
 }
 
+set spare_mix(ring) {
+  INVx2 2  NAND2x1 4  NOR2x1 4  AOI21x1 1  OAI21x1 1  AO22x1 2  TIEHIx1 1  TIELOx1 1  SDFHx1 2
+}
 set spare_mix(fill) {
   INVx2 2  NAND2x1 2  NOR2x1 2  AOI22x1 1  OAI22x1 1  XOR2x1 1  TIEHIx1 1  SDFHx1 1
 }
 
-# Regions where fixes are likeliest: name, register patterns, clusters, mix
-# A region's clusters split its registers into equal groups along x and sit at each group's median.
+# Regions where fixes are likeliest: name, mix, register patterns, and for a region of pins in place
+# of registers, the pin patterns and the registers whose clock its flops take
+# Every register (or pin) of a region lies within reach of one of the region's own clusters.
 set spare_regions {
-  {scorer15 {u_prefix.u_scorer15.*} 4 datapath}
-  {scorer30 {u_prefix.u_scorer30.*} 4 datapath}
-  {decision {u_decision.* u_result_queue.*} 2 datapath}
-  {ring {u_ring.*} 2 datapath}
-  {config {u_config_copy.* u_context.*} 1 datapath}
-  {ingest {u_capture.u_ingest.*} 1 logic}
-  {fifo {u_capture.u_fifo.*} 1 logic}
+  {scorer15 datapath {u_prefix.u_scorer15.*}}
+  {scorer30 datapath {u_prefix.u_scorer30.*}}
+  {decision datapath {u_decision.* u_result_queue.*}}
+  {ring ring {u_ring.*}}
+  {config logic {u_config_copy.* u_context.*}}
+  {ingest logic {u_capture.u_ingest.*}}
+  {fifo logic {u_capture.u_fifo.*}}
 }
 
 # Cluster name from a spare cell's name
@@ -50,7 +54,7 @@ proc spare_cluster_of {name} {
 # Mix of a cluster
 proc spare_kind_of {cluster} {
   foreach region $::spare_regions {
-    if {[regexp "^[lindex $region 0]n\\d+$" $cluster]} { return [lindex $region 3] }
+    if {[regexp "^[lindex $region 0]n\\d+$" $cluster]} { return [lindex $region 1] }
   }
   if {[regexp {^fill\d+$} $cluster]} { return fill }
   return ""

@@ -38,6 +38,7 @@ proc spare_root_net {flop} {
 
 # Registers by place, clock root and scan enable net
 # The placer has already buffered scan_en, so a spare flop takes the enable of its nearest register.
+global spare_registers
 set registers {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -45,6 +46,7 @@ foreach inst [$block getInsts] {
   lappend registers [list [$inst getName] [expr {$x / $dbu}] [expr {$y / $dbu}] [spare_root_net $inst] \
     [[$inst findITerm SE] getNet]]
 }
+set spare_registers $registers
 
 # Most common clock root among registers
 proc spare_common_root {members} {
@@ -113,36 +115,101 @@ proc spare_free_point {x y kind} {
   error "spares: no free point near $x $y"
 }
 
-# Cluster centres in the regions
-set clusters {}
-foreach region $spare_regions {
-  lassign $region name patterns count kind
+# Cover points with clusters
+# Each new cluster goes near the point farthest from all clusters so far, at the centre of the
+# uncovered points within reach of it, until no point lies beyond reach. Returns the new centres.
+proc spare_cover {points centres reach kind} {
+  set nearest {}
+  foreach point $points {
+    set best 1e9
+    foreach centre $centres {
+      set best [expr {min($best, hypot([lindex $centre 0] - [lindex $point 0], [lindex $centre 1] - [lindex $point 1]))}]
+    }
+    lappend nearest $best
+  }
+  set added {}
+  while 1 {
+    set worst -1.0
+    set where 0
+    set index 0
+    foreach distance $nearest {
+      if {$distance > $worst} { set worst $distance; set where $index }
+      incr index
+    }
+    if {$worst <= $reach} break
+    lassign [lindex $points $where] wx wy
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set index 0
+    foreach point $points {
+      lassign $point px py
+      if {[lindex $nearest $index] > $reach && hypot($px - $wx, $py - $wy) <= $reach} {
+        set sum_x [expr {$sum_x + $px}]
+        set sum_y [expr {$sum_y + $py}]
+        incr count
+      }
+      incr index
+    }
+    lassign [spare_free_point [expr {$sum_x / $count}] [expr {$sum_y / $count}] $kind] x y
+    if {hypot($x - $wx, $y - $wy) > $reach} { lassign [spare_free_point $wx $wy $kind] x y }
+    if {hypot($x - $wx, $y - $wy) > $reach} { error "spares: no free centre within reach of $wx $wy" }
+    lappend added [list $x $y]
+    set index 0
+    foreach point $points {
+      lset nearest $index [expr {min([lindex $nearest $index], hypot($x - [lindex $point 0], $y - [lindex $point 1]))}]
+      incr index
+    }
+  }
+  return $added
+}
+
+# Registers of a list of name patterns
+proc spare_members {patterns} {
   set members {}
-  foreach register $registers {
+  foreach register $::spare_registers {
     foreach pattern $patterns {
       if {[string match $pattern [lindex $register 0]]} { lappend members $register; break }
     }
   }
-  if {[llength $members] < $count} { error "spares: region $name has [llength $members] registers" }
-  set members [lsort -real -index 1 $members]
+  return $members
+}
+
+# Region clusters: every register of a region, or every pin of a pin region, within reach of one
+# of the region's own clusters, which hang on the clock most of the region's registers use
+set reach [expr {$spare_distance - 1.0}]
+set clusters {}
+foreach region $spare_regions {
+  lassign $region name kind patterns clock_patterns
+  set members [spare_members $patterns]
+  if {[llength $members]} {
+    set points [lmap member $members { lrange $member 1 2 }]
+  } else {
+    set points {}
+    foreach bterm [$block getBTerms] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$bterm getName]]} {
+          set box [$bterm getBBox]
+          lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+          break
+        }
+      }
+    }
+    set members [spare_members $clock_patterns]
+  }
+  if {![llength $points] || ![llength $members]} { error "spares: region $name matches nothing" }
   set root [spare_common_root $members]
-  for {set k 0} {$k < $count} {incr k} {
-    set group [lrange $members [expr {$k * [llength $members] / $count}] [expr {($k + 1) * [llength $members] / $count - 1}]]
-    set xs [lsort -real [lmap member $group { lindex $member 1 }]]
-    set ys [lsort -real [lmap member $group { lindex $member 2 }]]
-    set middle [expr {[llength $group] / 2}]
-    lassign [spare_free_point [lindex $xs $middle] [lindex $ys $middle] $kind] x y
-    lappend clusters [list "${name}n[expr {$k + 1}]" $kind $x $y $root]
+  set k 0
+  foreach centre [spare_cover $points {} $reach $kind] {
+    lappend clusters [list "${name}n[incr k]" $kind {*}$centre $root]
   }
 }
+set region_count [llength $clusters]
 
 # Fill clusters where the rows are farthest from any cluster
 # Points along every row, 2 um apart, stand for the standard-cell area; row pieces shorter than
-# the plan's minimum, such as the slivers beside the memories, are left out. Each new cluster goes
-# near the point farthest from all clusters so far, at the centre of the uncovered points around it,
-# until none lies beyond the plan's distance less 1 um for legalization. A fill cluster takes the
+# the plan's minimum, such as the slivers beside the memories, are left out. A fill cluster takes the
 # clock root of the register nearest to it.
-set reach [expr {$spare_distance - 1.0}]
 set samples {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -152,54 +219,16 @@ foreach row [$block getRows] {
     lappend samples [list $x $y]
   }
 }
-set nearest {}
-foreach sample $samples {
-  set best 1e9
-  foreach cluster $clusters {
-    set best [expr {min($best, hypot([lindex $cluster 2] - [lindex $sample 0], [lindex $cluster 3] - [lindex $sample 1]))}]
-  }
-  lappend nearest $best
-}
 set fill_count 0
-while 1 {
-  set worst -1.0
-  set where 0
-  set index 0
-  foreach distance $nearest {
-    if {$distance > $worst} { set worst $distance; set where $index }
-    incr index
-  }
-  if {$worst <= $reach} break
-  if {$fill_count > 200} { error "spares: fill does not converge at [lindex $samples $where], $worst um" }
-  lassign [lindex $samples $where] wx wy
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  set index 0
-  foreach sample $samples {
-    lassign $sample px py
-    if {[lindex $nearest $index] > $reach && hypot($px - $wx, $py - $wy) <= $reach} {
-      set sum_x [expr {$sum_x + $px}]
-      set sum_y [expr {$sum_y + $py}]
-      incr count
-    }
-    incr index
-  }
-  lassign [spare_free_point [expr {$sum_x / $count}] [expr {$sum_y / $count}] fill] x y
-  if {hypot($x - $wx, $y - $wy) > $reach} { lassign [spare_free_point $wx $wy fill] x y }
+foreach centre [spare_cover $samples [lmap cluster $clusters { lrange $cluster 2 3 }] $reach fill] {
+  lassign $centre x y
   set closest ""
   set best 1e9
   foreach register $registers {
     set distance [expr {hypot([lindex $register 1] - $x, [lindex $register 2] - $y)}]
     if {$distance < $best} { set best $distance; set closest $register }
   }
-  incr fill_count
-  lappend clusters [list [format fill%02d $fill_count] fill $x $y [lindex $closest 3]]
-  set index 0
-  foreach sample $samples {
-    lset nearest $index [expr {min([lindex $nearest $index], hypot($x - [lindex $sample 0], $y - [lindex $sample 1]))}]
-    incr index
-  }
+  lappend clusters [list [format fill%02d [incr fill_count]] fill $x $y [lindex $closest 3]]
 }
 
 # Build each cluster as a small block of rows around its centre
@@ -253,4 +282,5 @@ foreach cluster $clusters {
   $tie_net setDoNotTouch 1
 }
 global_connect
-puts [format "spares: %d clusters (%d to fill the rows), %d cells, %.1f um2" [llength $clusters] $fill_count $cells $area]
+puts [format "spares: %d clusters (%d in the regions, %d to fill the rows), %d cells, %.1f um2" [llength $clusters] \
+  $region_count $fill_count $cells $area]

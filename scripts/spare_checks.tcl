@@ -60,6 +60,33 @@ proc spare_from_port {net port} {
   return 0
 }
 
+# Centre of a box in um
+proc spare_centre {box} {
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Clock root of a register: the net at the first cell that is no clock buffer, inverter or gate (the
+# clock mux), or at a port, and whether a clock gate stands on the way
+proc spare_clock_root {inst} {
+  set gated 0
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return [list [$net getName] $gated] }
+    set driver [spare_net_driver $net]
+    if {$driver eq ""} { return [list "" $gated] }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match TIE* $master]} { return [list "" $gated] }
+    if {![regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} { return [list [$net getName] $gated] }
+    if {[string match ICG* $master]} { set gated 1 }
+    set input [$cell findITerm CLK]
+    if {$input eq "NULL"} { set input [$cell findITerm A] }
+    set net [$input getNet]
+  }
+  return [list "" $gated]
+}
+
 proc spare_checks {} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -72,7 +99,9 @@ proc spare_checks {} {
   }
   set missing {}
   foreach region $::spare_regions {
-    lassign $region name patterns count kind
+    set name [lindex $region 0]
+    set count [llength [lsearch -all -regexp [dict keys $members] "^${name}n\\d+$"]]
+    if {!$count} { lappend missing "${name}n1 missing" }
     for {set k 1} {$k <= $count} {incr k} {
       if {![dict exists $members "${name}n$k"]} { lappend missing "${name}n$k missing" }
     }
@@ -150,6 +179,76 @@ proc spare_checks {} {
   }
   check spare-reach [expr {[llength $centres] && $worst <= $::spare_distance}] \
     [format "farthest row point %s lies %.1f um from a cluster (plan %.1f)" $where $worst $::spare_distance]
+
+  # Regions: every register or pin of a region within the plan's distance of one of its own clusters
+  set far {}
+  set region_worst 0.0
+  foreach region $::spare_regions {
+    lassign $region name kind patterns
+    set own [lsearch -all -inline -regexp -index 0 $centres "^${name}n\\d+$"]
+    set points {}
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} { lappend points [list [$inst getName] [spare_centre [$inst getBBox]]]; break }
+      }
+    }
+    if {![llength $points]} {
+      foreach bterm [$block getBTerms] {
+        foreach pattern $patterns {
+          if {[string match $pattern [$bterm getName]]} { lappend points [list [$bterm getName] [spare_centre [$bterm getBBox]]]; break }
+        }
+      }
+    }
+    if {![llength $points]} { lappend far "region $name matches nothing"; continue }
+    foreach point $points {
+      lassign [lindex $point 1] x y
+      set best 1e9
+      foreach centre $own { set best [expr {min($best, hypot([lindex $centre 1] - $x, [lindex $centre 2] - $y))}] }
+      set region_worst [expr {max($region_worst, min($best, 1e6))}]
+      if {$best > $::spare_distance} { lappend far "[lindex $point 0] [expr {$best > 1e6 ? "has no cluster of $name" : [format "%.1f um from the clusters of %s" $best $name]}]" }
+    }
+  }
+  check spare-regions [expr {![llength $far]}] [expr {[llength $far] ? "[llength $far] far: [join [lrange $far 0 7] ", "]" : \
+    [format "every register or pin of a region within %.1f um of its own clusters (plan %.1f)" $region_worst $::spare_distance]}]
+
+  # Clocks: a spare flop hangs on an ungated clock root, the one of its region's registers
+  set wrong_clock {}
+  dict for {cluster insts} $members {
+    set region_root ""
+    foreach region $::spare_regions {
+      lassign $region name kind patterns clock_patterns
+      if {![regexp "^${name}n\\d+$" $cluster]} continue
+      set counts {}
+      foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+        foreach pattern [expr {[llength $clock_patterns] ? $clock_patterns : $patterns}] {
+          if {[string match $pattern [$inst getName]]} { dict incr counts [lindex [spare_clock_root $inst] 0]; break }
+        }
+      }
+      set most 0
+      dict for {root count} $counts { if {$count > $most} { set most $count; set region_root $root } }
+    }
+    foreach inst $insts {
+      if {[spare_base_master $inst] ne "SDFHx1"} continue
+      lassign [spare_clock_root $inst] root gated
+      if {$root eq ""} { lappend wrong_clock "[$inst getName] has no clock root"; continue }
+      if {$gated} { lappend wrong_clock "[$inst getName] behind a clock gate"; continue }
+      if {$region_root ne "" && $root ne $region_root} { lappend wrong_clock "[$inst getName] on $root, its region on $region_root" }
+    }
+  }
+  check spare-clocks [expr {![llength $wrong_clock]}] [expr {[llength $wrong_clock] ? [join [lrange $wrong_clock 0 9] ", "] : \
+    "every spare flop on an ungated clock root, region clusters on their region's"}]
+
+  # Flavour: the gates and ties are dont_touch and keep the plan's flavour
+  set flavour {}
+  dict for {cluster insts} $members {
+    foreach inst $insts {
+      if {[spare_base_master $inst] eq "SDFHx1"} continue
+      if {![string match "*_ASAP7_75t_$::spare_flavour" [[$inst getMaster] getName]]} { lappend flavour "[$inst getName] is [[$inst getMaster] getName]" }
+    }
+  }
+  check spare-flavour [expr {![llength $flavour]}] [expr {[llength $flavour] ? [join [lrange $flavour 0 9] ", "] : "every spare gate and tie in flavour $::spare_flavour"}]
 
   # Keep-outs: no spare within a memory's row halo
   set halo [expr {round(1.08 * $dbu)}]
