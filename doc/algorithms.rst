@@ -107,7 +107,9 @@ under a tone 4 dB weaker kept only its 30 kHz floor and was reported as NR
 30 kHz. With both floors it is reported as no cell.
 
 The default of ``floor_depth`` was chosen in the model
-(``model/evaluate_floor.py`` of the 1.1 patch, ``make eco-rates``) on a
+(``model/evaluate_floor.py``, run with ``--baseline`` pointing at the
+1.0.1 model of commit d2b6a3c, as ``make eco-rates`` did at commit
+cb27597) on a
 first set of 20 seeds: 1,200 tones at six offsets from 30 dB down to -6 dB
 signal-to-noise ratio, and 700 captures of the bench's cells with and
 without a tone. The default is the smallest depth that flags no tone of

@@ -1,11 +1,12 @@
 Sign-off checks
 ===============
 
-The sign-off run judges timing, power, layout and the testbench. Four short
+The sign-off run judges timing, power, layout and the testbench. Short
 checks of the project cover what it does not measure: the layout targets of
 the routed design, a scan shift through every chain of the final netlist,
-a four-state check of the RTL after reset, and the hand-off views against
-the routed design. Each prints its progress,
+a four-state check of the RTL after reset, the hand-off views against the
+routed design, the spare cells against their plan, and RTL mutants of the
+prefix floor. Each prints its progress,
 ends with a ``PASS`` or ``FAIL`` line with its figures, and exits non-zero
 on a miss or on anything that it cannot read.
 
@@ -37,6 +38,21 @@ on a miss or on anything that it cannot read.
        mode and corner) agree with the routed design
      - ``$(BUILD)/views``, the routed DEF and SPEF, Liberty of every
        corner, both modes' SDC
+   * - ``make spares``
+     - count, mix, spread, reach and keep-outs of the spare clusters; each
+       region's registers near its own clusters; spare flops on their
+       region's ungated clock; inputs tied, outputs open; writes the map
+     - the routed DEF, ``flow/spare_plan.tcl``
+   * - ``make floorplan-check``
+     - the same spare rules on the placed layout, with the floorplan and
+       scan targets (CI); ``make floorplan-check-fault`` must fail on a
+       copy with a cluster removed and an input open
+     - ``build/ratid/placed.def``
+   * - ``make floor-mutants``
+     - 31 RTL mutants of the prefix floor through all twelve bench runs;
+       a survivor must be argued in ``tests/mutants/floor/survivors.txt``;
+       ``make floor-mutants-selftest`` must fail on a no-op patch
+     - ``rtl/``, ``tb/``, ``tests/cases``, ``design.json``
 
 The targets are in ``scripts/checks.mk``, which the Makefile includes. The
 simulator commands that they use are in ``tools/tools.mk``.

@@ -4,17 +4,26 @@ Integration notes
 ``ratid`` is delivered as a hardened block for the modem's top level. You
 place it with its L-shaped outline so that the digital front end fills the
 upper-right notch, next to the capture port and the clock pins on the
-notch's inner edges. The figures below come from the signed-off layout
-(release 1.0.1, ``runs/signoff-06.rst``).
+notch's inner edges. The figures below come from the signed-off layout of
+release 2.0 (``runs/signoff-10.rst``).
 
-Release 1.1 is the same layout with the prefix floor test patched in by a
-functional ECO (``runs/eco-11.rst``, signed off in
-``runs/signoff-07.rst``). Its outline, pins, LEF abstract, placement of
-every 1.0.1 cell and clock trees are those of 1.0.1, so nothing in your
-floorplan changes. Read its timing models from ``views/1.1/``. The ring
-gains the field ``floor_depth`` (bits 124:122, default 3,
-:doc:`interface`); images written for 1.0.1 carry 0 there, so write 3
-to keep the default.
+Release 2.0 has release 1.1's function in its RTL, spare cells for
+metal-only fixes, and a layout built again from that RTL. Its outline,
+pins, pin order and LEF abstract are byte for byte those of 1.0.1 and
+1.1, so nothing in your floorplan changes. What you see differently from
+1.1:
+
+* the timing models in ``views/``, with new arcs: the clock insertion
+  below changed (``ring_clk`` 37 ps earlier, ``cap_clk`` 27 ps later at
+  SS) and the port arcs with it;
+* scan chains of 379 and 380 flops, 131 of them spare flops, with 7
+  lockup latches;
+* 66 clusters of spare cells (below), and a power of about
+  107 mW on the workload at TT (estimate).
+
+The ring is as in 1.1, with the field ``floor_depth`` (bits 124:122,
+default 3, :doc:`interface`); images written for 1.0.1 carry 0 there, so
+write 3 to keep the default.
 
 Outline and keep-outs
 ---------------------
@@ -159,31 +168,32 @@ block's port budgets start (the mean arrival at its registers).
      - SS range
      - TT mean
      - FF mean
-   * - ``core_clk`` (4,920 registers)
-     - 196.7
-     - 179.2 to 210.3
-     - 146.5
-     - 118.7
+   * - ``core_clk`` (5,130 registers, spares included)
+     - 207.6
+     - 182.7 to 225.3
+     - 154.5
+     - 125.1
    * - ``core_clk`` memory clock pins (28)
-     - 194.7
-     - 179.2 to 206.2
-     - 142.9
-     - 114.1
-   * - ``cap_clk`` (567 registers)
-     - 228.6
-     - 199.6 to 231.6
-     - 169.9
-     - 136.7
-   * - ``ring_clk`` (382 registers)
-     - 190.6
-     - 186.4 to 211.3
-     - 141.3
-     - 113.8
+     - 213.2
+     - 195.4 to 225.3
+     - 156.4
+     - 124.7
+   * - ``cap_clk`` (576 registers)
+     - 253.2
+     - 247.6 to 258.4
+     - 188.3
+     - 151.4
+   * - ``ring_clk`` (398 registers)
+     - 171.6
+     - 163.3 to 173.9
+     - 126.9
+     - 102.2
 
 ``cap_clk`` is delayed inside the block toward ``core_clk``'s registers;
-on this layout its registers' mean arrival lies 31.9 ps after
-``core_clk``'s at SS, and every path between the two is timed with it. With the two pins aligned, the
-crossing between them needs nothing from you.
+on this layout its registers' mean arrival lies 45.6 ps after
+``core_clk``'s at SS (release 1.0.1: 31.9 ps), and every path between the
+two is timed with it. With the two pins aligned, the crossing between them
+needs nothing from you.
 
 Port budgets
 ------------
@@ -310,9 +320,10 @@ Scan
    * - item
      - value
    * - chains
-     - 16, ``scan_in[i]`` to ``scan_out[i]``. Release 1.1: 364 to 409
-       flops (5,941 in all; chains 4 and 6 hold the 88 new scorer flops).
-       Release 1.0.1: 13 of 365 flops and 3 of 364 (5,837 in all)
+     - 16, ``scan_in[i]`` to ``scan_out[i]``, of 379 and 380 flops (6,072
+       in all, 131 of them spare flops). Release 1.1: 364 to 409 flops
+       (5,941 in all). Release 1.0.1: 13 of 365 flops and 3 of 364 (5,837
+       in all)
    * - shift clock
      - ``scan_clk``, 100 MHz, at the block's left edge
    * - shift mode

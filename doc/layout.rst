@@ -428,7 +428,7 @@ acts on its first registers, the ingest's and the FIFO's, which their
 regions cover.
 
 On the 2.0 layout this gives 31 region clusters and 35 fill clusters,
-1,256 cells and 162.5 um2, 2.8% of the standard-cell area, with 142
+1,256 cells and 162.5 um2, 2.8% of the 5,893 um2 of standard cells, with 131
 spare flops (``runs/spares-01.rst``).
 
 Connections
@@ -445,7 +445,7 @@ resizer sized keeps its planned name.
 
 The spare flops are not ``dont_touch``: the tree builder must buffer their
 clock nets, and a ``dont_touch`` flop stops it. The resizer may size or
-swap them like any register (on the first 2.0 layout it made all of them
+swap them like any register (on a first 2.0 layout it made all of them
 RVT and sized 19 up), so the check counts every scan flop of a cluster as
 one of its ``SDFHx1``. Each region cluster's flops hang on the ungated
 root of the clock that most of the region's registers use, the net behind
@@ -481,9 +481,9 @@ Costs
 ~~~~~
 
 The spares cost their area, 162.5 um2 of cells, and their leakage, and
-the 142 spare flops are clock sinks: 2.4% more clock loads, whose
+the 131 spare flops are clock sinks: 2.2% more clock loads, whose
 switching is part of the power and drop that sign-off measures. The
-chains grow by about nine flops each.
+chains grow by about eight flops each.
 
 Hand-off views
 --------------

@@ -79,7 +79,7 @@ because the product-bit alteration at 30 kHz then changes no record.
 Release 1.1
 -----------
 
-The generator of the 1.1 patch keeps the six edge pairs and adds a
+The generator with the floor test (release 1.1 on) keeps the six edge pairs and adds a
 seventh, for ``lte_weak_tone``, placed at the flip point of its 15 kHz
 floor, so there are 14 edge records. With the floor test a prefix flag is
 clear at a threshold of 0 and can flip twice, so the generator scans every
@@ -88,5 +88,5 @@ the floor's) and reads the set side from the flag. It stops if an edge pair
 does not flip as intended. The alterations add the floor left out, the
 floor one octave deeper, each flag taken with its own floor only, and
 ``P << floor_depth`` cut to 32 bits, each of which must change a record.
-``make eco-model-check`` runs the patched model's checks and regenerates
-the cases.
+``make model-check`` runs the model's checks and compares the committed
+cases with the generator's.

@@ -5,9 +5,9 @@
 #
 # Seen to fail: on a copy of the placed DEF with cluster scorer30n2 removed and input B of
 # spare_fill03_NAND2x1_0 left open (make floorplan-check-fault, scripts/damage_spares.tcl), it printed
-# "spare-clusters FAILED: scorer30n2 missing", "spare-reach FAILED: farthest row point (131.9, 32.8)
-# lies 20.9 um from a cluster" and "spare-inputs FAILED: spare_fill03_NAND2x1_0/B open", and exited
-# with 1.
+# "spare-clusters FAILED: scorer30n2 missing", "spare-reach FAILED: farthest row point (96.5, 1.2)
+# lies 22.6 um from a cluster", "spare-regions FAILED: 41 far: ...", "spare-inputs FAILED:
+# spare_fill03_NAND2x1_0/B open", and exited with 1.
 
 source flow/spare_plan.tcl
 
