@@ -1,3 +1,129 @@
+Release 2.0
+===========
+
+Release 2.0 of ``ratid`` is the next base-layer revision: release 1.1's
+function in the RTL, spare cells designed into the layout for metal-only
+fixes, and the layout built again from that RTL, from commit 2ca84ee.
+``make signoff`` ran as one command on a clean checkout of that commit:
+the whole sign-off with ``--record`` (``runs/signoff-10.rst``) and with
+``--release`` (``runs/signoff-11.rst``) gave SIGNOFF PASS with nothing
+pending, and the views check and the own checks passed. Outline, pins,
+pin order and the LEF abstract are those of 1.1, so the top level can
+drop 2.0 in where 1.1 was.
+
+What changed since 1.1
+----------------------
+
+* The RTL, model, bench and cases hold the prefix floor test (1.1's two
+  patches applied; RTL frozen at commit 6ad909c). The ring is as in 1.1.
+* 31 RTL mutants of the floor logic run through the bench
+  (``make floor-mutants``): 29 caught, 2 argued survivors. The bench's
+  ``scan_clock`` run gained a depth step and ``all_resets`` uses seed 60.
+* Spare cells: 66 clusters, 1,256 cells, 162.5 um2 (2.8% of the cell
+  area), 131 spare scan flops on their regions' clocks, placed after
+  global placement by ``flow/spares.tcl`` and held to the plan by the
+  floorplan check in CI and by ``make spares`` on the routed layout
+  (``runs/spares-01.rst``). :doc:`integration` describes a metal-only
+  fix.
+* The scan stitch walks each band in turn: 16 chains of 379 and 380
+  flops, 322,090 um of wire against 393,444 um in 1.1.
+
+Sign-off figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - setup, worst (func SS)
+     - +25.8 ps
+     - no violation
+   * - hold, worst (shift FF)
+     - +5.9 ps
+     - no violation
+   * - static drop, VDD and VSS (estimate)
+     - 1.10% and 1.52%
+     - at most 2%
+   * - SLVT share of cells
+     - 11.4%
+     - at most 28%
+   * - skew at SS (core, cap, ring)
+     - 42.6, 10.8, 10.6 ps
+     - at most 80 ps
+   * - insertion at SS (core, cap, ring)
+     - 225.3, 258.4, 173.9 ps
+     - at most 350 ps
+   * - hold buffers
+     - 4.08% of the standard-cell area
+     - under 10%
+   * - latency after the last beat
+     - 1,078 cycles
+     - at most 2,400
+   * - workload
+     - 540,000 candidates/s
+     - at least 540,000
+   * - outline
+     - 215.838 x 143.910 um, 31,061 um2 (unchanged)
+     - at most 31,061.3 um2
+   * - power on the workload at TT (estimate)
+     - 107.0 mW
+     -
+
+Views
+-----
+
+The LEF abstract is byte for byte the one of 1.0.1 and 1.1
+(``views/ratid.lef``). The twelve Liberty views in ``views/`` are the 2.0
+layout's, built by ``make views``; sign-off's ``rebuilt`` check proved them
+and the LEF equal to the ones that the signing build made, and ``make
+views-check`` passed on them.
+
+Known limitations
+-----------------
+
+* The limitations of 1.1 below stand, but for the longer scorer chains.
+* A spare flop serves only its own clock domain, and the capture pins on
+  the notch's vertical edge lie more than 20 um from the nearest spare,
+  behind the capture banks.
+* Hold buffers take 4.08% of the cell area, up from 2.87%.
+* Two floor mutants survive with a written argument (``compare_or_equal``,
+  ``power_window_late``), and six of sign-off's draw, none of them visible
+  at the ports (:doc:`testbench`).
+
+Rebuilding the releases
+-----------------------
+
+Each release is rebuilt from its own commit in a clean clone, with
+``build`` empty; the thread counts are those that ``tools/tools.mk``
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - release
+     - commit
+     - commands
+   * - 2.0
+     - 2ca84ee
+     - ``make signoff`` (GDS, views, sign-off with ``--record`` and
+       ``--release``, own checks)
+   * - 1.1
+     - cb27597
+     - ``make eco-gds eco-views``, then ``signoff run
+       signoff/ratid_eco.toml -j 8 --out build/signoff/ratid_eco``
+       (``runs/rebuild-11.rst``: 628 s to GDS, slack equal to the signing
+       run)
+   * - 1.0.1
+     - d2b6a3c
+     - ``make gds views``, then ``signoff run signoff/ratid.toml -j 8``
+       (``runs/signoff-09.rst`` rebuilt it from the unchanged flow)
+   * - 1.0
+     - ab106fc
+     - ``make signoff``
+
 Release 1.1
 ===========
 

@@ -786,9 +786,11 @@ The bench cannot see which context set a candidate uses. The walk relies on
 the sets taking turns, and the extra capture in every other step covers
 either order.
 
-On the RTL, sign-off's draw leaves seven survivors (numbers 7, 18, 90, 97,
-100, 102 and 108). They are the seven faults in the table of faults that
-cannot be seen at the ports, and none of them lies in the floor logic.
+On the 2.0 RTL, sign-off's draw leaves six survivors (numbers 7, 18, 90,
+97, 100 and 108; runs/signoff-10.rst). Number 102 is now set aside by
+sign-off's own rule (a change of scan mode only) and redrawn. The six are
+faults of the table of faults that cannot be seen at the ports, and none
+of them lies in the floor logic.
 ``make floor-mutants`` covers that logic apart from the draw.
 
 ``make bench`` runs the bench, coverage and sign-off's mutants on

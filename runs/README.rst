@@ -174,6 +174,30 @@ of macros.
      - 0
      - 0
      - 5,658
+   * - :doc:`rebuild-11` (release 1.1 rebuilt from cb27597)
+     - GDS, slack check
+     - +20.0
+     - 0
+     - +3.0 (shift, FF)
+     - 0
+     - not run
+     - not recorded
+   * - :doc:`spares-01` (2.0 RTL, first spare plan, scan sorted by x)
+     - GDS, whole sign-off but ``rebuilt`` and ``record``
+     - +28.5
+     - 0
+     - +3.4 (shift, FF)
+     - 0
+     - 0
+     - 5,784
+   * - :doc:`signoff-10` (release 2.0: spares after review, scan by band)
+     - GDS, whole sign-off
+     - +25.8
+     - 0
+     - +5.9 (shift, FF)
+     - 0
+     - 0
+     - 5,893
 
 ``runs/placed.png`` shows the placed layout of the second row and
 ``runs/routed.png`` the routed layout of the last one. :doc:`ir-01` and
@@ -184,3 +208,7 @@ the reason for release 1.1, :doc:`eco-11-rates` the choice of its default
 and its rates in the model, and :doc:`eco-11` the functional ECO itself.
 :doc:`signoff-08` is the release run of release 1.1, and :doc:`signoff-09`
 the whole sign-off of the rebuilt 1.0.1 layout with CI on the final commit.
+:doc:`spares-01` records the spare cells of release 2.0 and the trial
+layout before the plan's review; :doc:`signoff-10` and :doc:`signoff-11`
+are the recording and release runs of release 2.0, made by one ``make
+signoff`` from a clean checkout.

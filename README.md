@@ -14,75 +14,92 @@ macros and an L-shaped outline whose notch holds the digital front end.
 
 ## Targets and results
 
-Release 1.1, commit cb27597: the 1.0.1 layout with the prefix floor test
-patched in by a functional ECO. Figures come from the seventh whole
-sign-off run (`signoff run signoff/ratid_eco.toml --record`,
-[runs/signoff-07.rst](runs/signoff-07.rst), recorded in
-[runs/signoff.csv](runs/signoff.csv)) on the layout that commit 59a3ac7
-builds, which commit cb27597 builds too, and from the project's own checks
-on that layout. `--release` passed on it
-([runs/signoff-08.rst](runs/signoff-08.rst)). The verdict is **SIGNOFF
-PASS**, with nothing pending ([signoff/pending](signoff/pending) is
-empty).
+Release 2.0, commit 2ca84ee: release 1.1's function in the RTL, spare
+cells for metal-only fixes, and the layout built again from that RTL.
+`make signoff` ran as one command on a clean checkout of that commit
+(39 minutes on this machine): every stage to GDS, the views, the whole sign-off with
+`--record` ([runs/signoff-10.rst](runs/signoff-10.rst), recorded in
+[runs/signoff.csv](runs/signoff.csv)), `--release`
+([runs/signoff-11.rst](runs/signoff-11.rst)), the views check and the
+own checks. The verdict of both sign-off runs is **SIGNOFF PASS**, with
+nothing pending ([signoff/pending](signoff/pending) is empty). The figures
+below come from those runs and from the own checks of the same build.
 
 | target (specification) | limit | measured | status |
 |---|---|---|---|
-| setup at SS with 5% OCV, func and shift | no violation | +20.0 ps worst (func SS) | met |
-| hold at SS, TT, FF, func and shift, memory pins and scan paths included | no violation | +3.0 ps worst (shift FF) | met |
-| SLVT share of cells | at most 28% | 11.6% | met |
-| clock skew within a domain (SS) | at most 80 ps | core 31.1, cap 32.0, ring 24.9 ps | met |
-| clock insertion delay (SS) | at most 350 ps | core 210.3, cap 231.6, ring 211.3 ps | met |
-| hold buffers | under 10% of cell area | 2.87% (2,089 cells: 941 clock tree, 1,127 routing, 21 ECO) | met |
-| static IR drop per rail (estimate, typical-only memory views) | at most 2% | VDD 1.07%, VSS 1.52% | met |
+| setup at SS with 5% OCV, func and shift | no violation | +25.8 ps worst (func SS) | met |
+| hold at SS, TT, FF, func and shift, memory pins and scan paths included | no violation | +5.9 ps worst (shift FF) | met |
+| SLVT share of cells | at most 28% | 11.4% | met |
+| clock skew within a domain (SS) | at most 80 ps | core 42.6, cap 10.8, ring 10.6 ps | met |
+| clock insertion delay (SS) | at most 350 ps | core 225.3, cap 258.4, ring 173.9 ps | met |
+| hold buffers | under 10% of cell area | 4.08% (3,092 cells: 1,944 clock tree, 1,147 routing, 1 ECO) | met |
+| static IR drop per rail (estimate, typical-only memory views) | at most 2% | VDD 1.10%, VSS 1.52% | met |
 | result latency after the last beat | at most 2,400 cycles | 1,078 cycles | met |
 | sustained workload | 540,000 candidates/s | 540,000 | met |
 | outline (frozen at RTL freeze) | at most 31,061.3 um2 | 31,061 um2, 215.838 x 143.910 um | met |
 | DRC, LVS, routing | clean | clean (antenna: no kit rules) | met |
-| ECO size (goals of the ECO) | 750 added, 11 removed, 0 moved or resized, 1,200 nets | 694, 11, 0, 0, 1,096 nets | met |
-| frozen against 1.0.1 | ports, pins, pin order, outline, placement, clock tree | unchanged but for the listed cells | met |
 
-Other figures of that run: 38,327 placed standard cells (taps, fill and
-decap excluded), 5,658.4 um2 of cells, 106.9 mW on the workload at TT
-(estimate). Release 1.0.1 (commit d2b6a3c,
-[runs/signoff-06.rst](runs/signoff-06.rst)) and release 1.0 (commit
-ab106fc) stay buildable; [doc/release.rst](doc/release.rst) keeps their
-notes. `make` still builds the 1.0.1 database from `rtl/` and `flow/`, and
-the ECO is a stage on it.
+Other figures of that build: 40,740 placed standard cells (taps, fill
+and decap excluded), 5,892.7 um2 of cells, 58.1% utilization of the L,
+322,090 um of wire, 107.0 mW on the workload at TT (estimate). The LEF
+abstract is byte-equal to that of 1.0.1 and 1.1. Releases 1.1 (commit
+cb27597), 1.0.1 (commit d2b6a3c) and 1.0 (commit ab106fc) are rebuilt
+from their own commits; [doc/release.rst](doc/release.rst) gives the
+commands, and release 1.1 rebuilt from its commit matched its signing run
+to the last digit ([runs/rebuild-11.rst](runs/rebuild-11.rst)).
 
-### What changed since 1.0.1
+### What changed since 1.1
 
-- A DC or in-band tone no longer sets the prefix flags. A flag now also
-  needs the normalized correlation to fall `floor_depth` octaves (new ring
-  field, bits 124:122, default 3) under the threshold in some window of
-  both numerologies ([doc/algorithms.rst](doc/algorithms.rst)). In the
-  model, on seeds not used to choose the default, tones set a flag in 4 of
-  2,400 captures (1.0.1: 1,793), and detection of every technology
-  without a tone is unchanged ([runs/eco-11-rates.rst](runs/eco-11-rates.rst)).
-  The patched bench failed 11 of 12 runs on the 1.0.1 RTL
-  ([runs/eco-11-tones.rst](runs/eco-11-tones.rst)).
-- The change is two patches in [eco/](eco/) that make applies to a copy
-  of the sources, and a functional ECO on the routed 1.0.1 database
-  ([runs/eco-11.rst](runs/eco-11.rst)): 104 registers and their cones,
-  694 cells added, 11 removed, none moved or resized, 1,096 nets
-  rerouted, with the 1.0.1 cells locked. The LEF abstract is byte-equal
-  to 1.0.1's; the 1.1 Liberty views are in [views/1.1/](views/1.1/).
-- The review of the change before its RTL
-  ([doc/design_review.rst](doc/design_review.rst), rows 17 to 26) found
-  that one floor per numerology let an LTE cell under a tone be reported
-  as NR; both flags now take both floors.
-- The formal proof behind mutant 97's argument is in
-  [tests/formal/](tests/formal/) (`make proof`).
+- **RTL.** The prefix floor test, patched into the 1.0.1 layout by
+  release 1.1's ECO, is now in `rtl/`, `model/`, `tb/` and `tests/`
+  (frozen at commit 6ad909c, [runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
+  The bench, coverage and sign-off's mutants run on it, and 31 RTL
+  mutants of the floor logic (`make floor-mutants`) replace the fault
+  table that 1.1 took from a model replay: 29 are caught, and 2 survive
+  with a written argument ([doc/testbench.rst](doc/testbench.rst)).
+- **Spares.** 66 clusters of spare cells, 1,256 cells and 162.5 um2
+  (2.8% of the cell area), with 131 spare scan flops. Every register of
+  the scorers, the decision, the ring, the configuration copy and the
+  capture port lies within 16 um of a cluster of its region's mix and
+  clock, and every row point within 16 um of some cluster. The plan is in
+  [doc/layout.rst](doc/layout.rst); its review found eight faults, all
+  fixed before the layout ([doc/design_review.rst](doc/design_review.rst),
+  rows 27 to 34). The floorplan check in CI holds the spares to the plan
+  and was seen to fail on a copy with a cluster removed and an input
+  left open; `make spares` writes the map
+  ([runs/spares-01.rst](runs/spares-01.rst)).
+  [doc/integration.rst](doc/integration.rst) describes a metal-only fix.
+- **Layout.** Same outline, pins, pin order, memory placement, grid and
+  clock structure. The scan stitch now walks each band in turn (it had
+  sorted by x first), which took the wire from 393,444 to 322,090 um;
+  chains hold 379 and 380 flops (1.1: 364 to 409). The scorer rows are no
+  longer full: the fullest 10 um bin at the scorers holds 73.2% cells
+  against 95.8% in 1.1.
+
+Against release 1.1 (its signing run and own checks):
+
+| figure | 1.1 | 2.0 | why worse, where it is |
+|---|---|---|---|
+| setup func SS / TT / FF (ps) | +20.0 / +225.0 / +278.9 | +25.8 / +198.6 / +223.9 | TT and FF: the worst path is now a scan link from a lockup latch to the cap reset synchronizer, timed in func mode at the core period |
+| hold func SS / TT / FF (ps) | +26.9 / +20.4 / +13.3 | +30.9 / +21.0 / +12.7 | FF: a spare flop's scan link into the 30 kHz scorer |
+| setup shift SS / TT / FF (ps) | +4,296.7 / +4,431.8 / +4,508.6 | +4,307.2 / +4,447.3 / +4,523.0 | |
+| hold shift SS / TT / FF (ps) | +10.4 / +5.6 / +3.0 | +30.9 / +19.6 / +5.9 | |
+| drop VDD / VSS | 1.07% / 1.52% | 1.10% / 1.52% | VDD: 0.03 points; the block has 6.3% more cells, spares and hold buffers among them |
+| SLVT share of cells | 11.6% | 11.4% | |
+| hold buffers | 2.87% | 4.08% | the scan links between neighbours are shorter, so more shift paths fall under the hold margin |
+| skew SS core / cap / ring (ps) | 31.1 / 32.0 / 24.9 | 42.6 / 10.8 / 10.6 | core: the spread from the earliest register to the latest memory clock pin |
+| insertion SS core / cap / ring (ps) | 210.3 / 231.6 / 211.3 | 225.3 / 258.4 / 173.9 | cap: its delay toward core_clk ended 45.6 ps after core_clk's register mean once routed (1.0.1: 31.9 ps); core: the latest memory pin |
+| standard cells | 38,327 | 40,740 | 1,256 spares and 1,003 more hold buffers |
+| cell area | 5,658.4 um2 | 5,892.7 um2 | spares 162.5 um2, hold buffers +98 um2 |
+| utilization of the L, routed | 57.2% | 58.1% | the same |
+| power on the workload at TT (estimate) | 106.9 mW | 107.0 mW | |
 
 ### Open
 
-Nothing in sign-off, and the project's own checks pass on the 1.1 layout.
-The 1.0.1 configuration still passes its whole sign-off on the 1.0.1
-layout rebuilt from scratch ([runs/signoff-09.rst](runs/signoff-09.rst)).
-`make signoff` runs both; its pieces were run one by one for this release,
-not as one command from a clean checkout. Memory power
-is taken as sign-off takes it: each memory's own Liberty view, plus the
-locked `macro_mw`, so the drop is judged at about 92 mW of memories
-([doc/layout.rst](doc/layout.rst)). The known limitations are in
+Nothing in sign-off, and the project's own checks pass on the 2.0 layout.
+Memory power is taken as sign-off takes it: each memory's own Liberty
+view, plus the locked `macro_mw`, so the drop is judged at about 92 mW of
+memories ([doc/layout.rst](doc/layout.rst)). The known limitations are in
 [doc/integration.rst](doc/integration.rst) and
 [doc/release.rst](doc/release.rst):
 - A tone within about 4 dB of a weak real cell hides it.
@@ -90,8 +107,10 @@ locked `macro_mw`, so the drop is judged at about 92 mW of memories
   flag now and then.
 - WCDMA is detected with about 1 dB of margin at the default thresholds.
 - The memory views are typical-only.
-- Seven mutants of sign-off's draw survive, none of them visible at the
-  ports.
+- Six mutants of sign-off's draw survive, none of them visible at the
+  ports, and two floor mutants survive with an argument.
+- A spare flop serves only its own clock domain, and the capture pins on
+  the notch's vertical edge lie more than 20 um from the nearest spare.
 
 ## Hand-off views
 
@@ -101,9 +120,7 @@ and the SDC of each mode into `build/ratid/views/` from the routed
 database. The LEF and the Liberty files are also committed in
 [views/](views/), and sign-off's `rebuilt` check proves them equal to the
 ones just built. `make views-check` holds the views against the routed
-block. Release 1.1's views come from `make eco-views` into
-`build/ratid-1.1/views/`: the LEF equals 1.0.1's, and its Liberty files are
-committed in [views/1.1/](views/1.1/). [doc/integration.rst](doc/integration.rst) has what the top level
+block. [doc/integration.rst](doc/integration.rst) has what the top level
 needs to place, clock, feed and test the block, and
 [doc/release.rst](doc/release.rst) the release notes.
 
@@ -116,11 +133,10 @@ needs to place, clock, feed and test the block, and
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking testbench (twelve runs) and the clock-gate simulation model |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | layout configuration and hook scripts (floorplan, pins, macros, grid, scan, clock tree, repair) |
-| `scripts/`, `tests/` | floorplan check, target measurements, scan shift simulation, four-state reset check |
+| `flow/` | layout configuration and hook scripts (floorplan, pins, macros, grid, spares, scan, clock tree, repair) |
+| `scripts/`, `tests/` | floorplan and spare checks, target measurements, scan shift simulation, four-state reset check, floor mutants, formal proof |
 | `signoff/` | sign-off configuration, the specification's limits and the list of open items |
 | `views/` | the committed LEF and Liberty views, generated by `make views` |
-| `eco/` | release 1.1: the RTL patch, the model, bench and case patch, and the ECO's scripts |
 | `runs/` | table of runs, run records and report excerpts |
 | `tools/` | everything that names the tool set: see [tools/README.rst](tools/README.rst) |
 
@@ -135,14 +151,15 @@ and the `signoff` command, which is the project's sign-off: only its verdict SIG
 |---|---|
 | `make bench` | lock, design, testbench, coverage and mutants on the RTL |
 | `make place` | synthesis and the layout through global placement |
-| `make floorplan-check` | holds the placed design to the floorplan and scan targets |
+| `make floorplan-check` | holds the placed design to the floorplan, scan and spare targets |
+| `make floorplan-check-fault` | the same check on a damaged copy, which it must fail |
 | `make equiv` | proves the synthesized netlist equal to the RTL |
 | `make early` | constraints and taps of the placed design |
-| `make signoff` | every stage to GDS, the whole sign-off and the own checks, of 1.0.1 and then of the 1.1 ECO |
+| `make signoff` | every stage to GDS and the views, the whole sign-off with `--record` and `--release`, the floor mutants, the views check and the own checks |
+| `make spares` | the spare map of the routed layout, held to the plan |
+| `make floor-mutants` | RTL mutants of the prefix floor through the bench |
 | `make views` | GDS, LEF, Liberty by mode and corner, netlist, SPEF and SDC |
 | `make views-check` | holds the views against the routed block |
-| `make eco-gds`, `make eco-views` | release 1.1: the patched sources, their synthesis and the ECO on the routed 1.0.1 layout, and its views |
-| `make eco-bench`, `make eco-rates` | bench, coverage and mutants of the patched sources; the floor depth's choice and rates in the model |
 | `make proof` | formal proof behind mutant 97's argument |
 
 `bash .ci/run` is what CI runs on every landing.
