@@ -27,7 +27,7 @@ FINAL_SCRIPTS = flow/final_pre.tcl flow/final_post.tcl
 # Keep the synthesized netlist and its SDC from being made again by the flow
 KEEP_SYNTH = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth place floorplan-check equiv early picture cts route final gds routed-picture eco views signoff spares clean
+.PHONY: synth place floorplan-check equiv early picture cts route final gds routed-picture spares-picture eco views signoff spares clean
 
 # Synthesis
 synth: $(BUILD)/synth/ratid.v
@@ -124,6 +124,12 @@ routed-picture: $(RESULTS)/6_final.def flow/picture.tcl
 	PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(BUILD)/routed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 	pngquant --force --quality 30-60 --output $(BUILD)/routed_small.png $(BUILD)/routed.png
 	@echo "picture: $(BUILD)/routed_small.png"
+
+# Picture of the spare clusters of the routed layout
+spares-picture: $(RESULTS)/6_final.def flow/spare_picture.tcl
+	PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(BUILD)/spares.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/spare_picture.tcl
+	pngquant --force --quality 30-60 --output $(BUILD)/spares_small.png $(BUILD)/spares.png
+	@echo "picture: $(BUILD)/spares_small.png"
 
 # Hand-off views: GDS, LEF, Liberty for each mode and corner, netlist, SPEF and SDC
 # Each timing view is written in a session of its own, with one corner loaded, by OpenSTA from the

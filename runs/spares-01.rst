@@ -52,6 +52,13 @@ spares`` on the routed layout (``build/ratid/spares.txt``):
    spares: spare-outputs ok no spare gate output connected, spare flops drive only scan inputs
    spares: all passed
 
+``runs/spares.png`` (``make spares-picture``) shows the clusters of the
+routed layout with the memories and nothing else: the datapath and ring
+clusters crowd the lower right, where the scorers, the decision and the
+ring lie, and the fill clusters spread over the rest.
+
+.. image:: spares.png
+
 Excerpt of the map (cluster, mix, centre in um, cells, clock of its
 flops):
 

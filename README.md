@@ -156,7 +156,7 @@ and the `signoff` command, which is the project's sign-off: only its verdict SIG
 | `make equiv` | proves the synthesized netlist equal to the RTL |
 | `make early` | constraints and taps of the placed design |
 | `make signoff` | every stage to GDS and the views, the whole sign-off with `--record` and `--release`, the floor mutants, the views check and the own checks |
-| `make spares` | the spare map of the routed layout, held to the plan |
+| `make spares` | the spare map of the routed layout, held to the plan (`make spares-picture` draws the clusters) |
 | `make floor-mutants` | RTL mutants of the prefix floor through the bench |
 | `make views` | GDS, LEF, Liberty by mode and corner, netlist, SPEF and SDC |
 | `make views-check` | holds the views against the routed block |
