@@ -94,6 +94,12 @@ Against release 1.1 (its signing run and own checks):
 | utilization of the L, routed | 57.2% | 58.1% | the same |
 | power on the workload at TT (estimate) | 106.9 mW | 107.0 mW | |
 
+CI (`.ci/run`) on a clean clone of commit 8bc4744 with an empty HOME
+passed 8 of 8 steps in 5 min 40 s: model, bench on the 2.0 RTL with
+coverage and mutants, placement with spares, equivalence, the floorplan
+and spare check, the same check failing on the damaged copy, and the
+early sign-off.
+
 ### Open
 
 Nothing in sign-off, and the project's own checks pass on the 2.0 layout.
