@@ -231,8 +231,8 @@ every candidate that starts at least 40 ``core_clk`` cycles after the
      - 30 kHz prefix threshold, in 1/1024
    * - 23:16
      - ``thr_w``
-     - 16
-     - WCDMA chip-rate line threshold
+     - 13
+     - WCDMA chip-rate line threshold (default 16 up to release 2.0)
    * - 31:24
      - ``thr_nb``
      - 96
@@ -288,7 +288,8 @@ every candidate that starts at least 40 ``core_clk`` cycles after the
        release 1.1; see :doc:`algorithms`)
 
 All fields are unsigned. ``ring_sr`` resets to all zeros and ``ring_upd`` to
-the defaults above.
+the defaults above. The defaults are those of release 2.0.1; release 2.0
+and earlier reset ``thr_w`` to 16 and are otherwise the same.
 
 From release 1.1 a ``thr15`` or ``thr30`` of 0 clears both prefix flags,
 because no window can lie under a threshold of 0. An image written for
