@@ -11,6 +11,9 @@
 
 source flow/spare_plan.tcl
 
+# Spares that a metal-only fix has taken, which the caller may list
+if {![info exists ::spare_used]} { set ::spare_used {} }
+
 # Master without its flavour; the resizer may size and swap spare flops like any register, so every
 # scan flop counts as SDFHx1
 proc spare_base_master {inst} {
@@ -279,6 +282,7 @@ proc spare_checks {} {
     }
     if {!$tie_ok} { lappend open "spare_${cluster}_lo not driven by the cluster's tie" }
     foreach inst $insts {
+      if {[lsearch -exact $::spare_used [$inst getName]] >= 0} continue
       set master [spare_base_master $inst]
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -304,6 +308,7 @@ proc spare_checks {} {
   set driven {}
   dict for {cluster insts} $members {
     foreach inst $insts {
+      if {[lsearch -exact $::spare_used [$inst getName]] >= 0} continue
       set master [spare_base_master $inst]
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -325,5 +330,28 @@ proc spare_checks {} {
     }
   }
   check spare-outputs [expr {![llength $driven]}] [expr {[llength $driven] ? [join [lrange $driven 0 9] ", "] : "no spare gate output connected, spare flops drive only scan inputs"}]
+
+  # Spares that a fix took: every input off the tie and driven, the output loaded
+  if {[llength $::spare_used]} {
+    set faults {}
+    foreach name $::spare_used {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [spare_cluster_of $name] eq ""} { lappend faults "$name is not a spare of the layout"; continue }
+      set tie_net [$block findNet "spare_[spare_cluster_of $name]_lo"]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set pin "$name/[[$iterm getMTerm] getName]"
+        if {[$iterm isInputSignal]} {
+          if {$net eq "NULL"} { lappend faults "$pin open" } \
+          elseif {$net eq $tie_net} { lappend faults "$pin still on the cluster's tie" } \
+          elseif {[spare_net_driver $net] eq "" && ![llength [$net getBTerms]]} { lappend faults "$pin on an undriven net" }
+        } elseif {[$iterm isOutputSignal]} {
+          if {$net eq "NULL" || ![llength [spare_loads $net]]} { lappend faults "$pin drives nothing" }
+        }
+      }
+    }
+    check spare-used [expr {![llength $faults]}] [expr {[llength $faults] ? [join [lrange $faults 0 9] ", "] : \
+      "[llength $::spare_used] spares of the fix wired in: [join $::spare_used {, }]"}]
+  }
   return $centres
 }

@@ -20,6 +20,14 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $def
 puts "spares: $def"
+
+# Spares taken by a fix, one name a line
+if {[info exists ::env(SPARE_USED)]} {
+  set file [open $::env(SPARE_USED)]
+  set ::spare_used [split [string trim [read $file]] "\n"]
+  close $file
+  puts "spares: [llength $::spare_used] spares of $::env(SPARE_USED) are in use"
+}
 source scripts/spare_checks.tcl
 set centres [spare_checks]
 
@@ -39,7 +47,9 @@ foreach centre [lsort -index 0 $centres] {
     if {$clock ne "NULL" && [$clock getNet] ne "NULL"} { lappend clocks [[$clock getNet] getName] }
   }
   set list [join [lmap {master count} [lsort -stride 2 $cells] { set item "$count $master" }] ", "]
-  puts $out [format "%-12s %-8s %7.1f %7.1f  %s  clock: %s" $cluster [spare_kind_of $cluster] $x $y $list [join [lsort -unique $clocks] " "]]
+  set taken [lmap name $::spare_used { if {[spare_cluster_of $name] eq $cluster} { set name } else continue }]
+  puts $out [format "%-12s %-8s %7.1f %7.1f  %s  clock: %s%s" $cluster [spare_kind_of $cluster] $x $y $list \
+    [join [lsort -unique $clocks] " "] [expr {[llength $taken] ? "  used: [join [lsort $taken] { }]" : ""}]]
 }
 close $out
 puts "spares: map of [llength $centres] clusters in $map"
