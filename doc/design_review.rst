@@ -380,3 +380,66 @@ Power and drop (the spare flops drew 0.16 mW and all spares 0.25 mW of
 flops' arrivals lay inside each clock's functional spread) and
 equivalence (the spares reach only scan inputs with ``scan_en`` at 0)
 showed no fault. The reviewer did not run sign-off or a fix.
+
+Review of the metal-only fix (release 2.0.1)
+--------------------------------------------
+
+The plan of release 2.0.1, which lowers the reset value of ``thr_w`` from
+16 to 13 with spare gates, was given to a reviewer who had not written it,
+with the patched layout, the ECO script and its lists. The reviewer
+hunted for failures in the changed bits and gates, the spares and their
+reach, the old gates, the ring reset and the copy into the core domain,
+scan, equivalence, the held wiring, the tie with OFDM and the timing at
+the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 35
+     - The model's tie count looked only for WCDMA captures that lose to
+       OFDM, which cannot happen at equal weights: a tie goes to the lower
+       code, WCDMA. The other way does happen. In ``wcdma_plus_lte`` seed
+       138 (line statistic 13.41) and choice seed 36 (14.74) move from OFDM
+       to WCDMA at 13.
+     - minor
+     - The evaluation counts captures with an OFDM flag whose code moves
+       from OFDM or NR to WCDMA, and fails on a class that is worse and not
+       listed. ``wcdma_plus_lte`` is a listed miss of 2.0.1 (1 of 40).
+     - ``make eco-rates`` (runs/eco-201-rates.rst)
+   * - 36
+     - The nearest-spare rule took 3 of the 4 NAND2 of cluster ringn3,
+       while ringn5's lay within 16 um of bits 16, 18 and 19 (14.95 to
+       15.40 um). Ring bits 10 to 14 (``thr30``) have only ringn3 in reach,
+       so a later change of ``thr30`` from 40 to 52, which sets bits 10 and
+       12, finds one NAND2 and stops at the second.
+     - minor
+     - None for 2.0.1. The spares left near the fix are listed
+       (runs/eco-201.rst); a later fix at bits 10 to 14 takes a NAND2
+       beyond the reach or reuses a gate that this fix left idle.
+     - ``make eco-spares`` map, doc/integration.rst
+   * - 37
+     - The plan said every ring default is a NAND2 or NOR2 into an SDFHx1.
+       Bit 0's default is an AND2 (``_40294_``) whose output also feeds an
+       AO32, and ``update_reg[123]`` is an SDFHx2. The ECO script stops on
+       any default that is not a NAND2 or NOR2.
+     - minor
+     - Wording corrected in :doc:`layout`; bits 16 to 20 are NOR2 and
+       NAND2, and the script's stop is the right answer for the others.
+     - ``eco/patch.tcl`` (stops with the gate's name)
+
+The reviewer found the rest sound: the new gates load 1 and 0 under the
+ring reset with the right polarity (``net3595`` is the inverted reset and
+``net3603`` the reset that also clears ``ring_sr``), the four spares lie
+1.1 to 3.7 um from their registers, the old gates keep their inputs and
+drive nothing, the copy into ``cfg`` is the same for every bit, scan
+links and chain order are unchanged and capture mode keeps 2.0's
+behaviour, the resynthesized netlist has the same gates on the same nets,
+exactly the 11 listed nets differ from 2.0 in the DEF, and hold at the
+fast corner on the changed pins is 33.2 to 40.5 ps (2.0: 33.6 to 39.8 ps).
+The reviewer did not run sign-off, scan simulation or the DRC deck.

@@ -365,39 +365,87 @@ its flops, and holds it to the plan. Every spare is named
 ``spare_<cluster>_lo`` and its outputs are open, except the flops' QN,
 which feeds the next scan input.
 
-A metal-only fix goes as follows:
+Release 2.0.1 is the first such fix: it lowers the reset value of
+``thr_w`` from 16 to 13 with four spare gates of cluster ringn3, and
+changes nothing else (``runs/eco-201.rst``). A metal-only fix goes as it
+did there:
 
-#. Change the RTL and synthesize it; the changed registers and their
-   fan-in cones are the fix (release 1.1's ECO, at commit cb27597, gives a
-   script that finds them by simulating both netlists on the same random
-   words).
+#. Change the RTL, bench, model and cases in a patch in ``eco/``, which
+   ``make eco-source`` applies to a copy, and synthesize the patched RTL
+   with the released script (``make eco-synth``); that netlist is the
+   reference of equivalence. For logic beyond a default, the changed
+   registers and their fan-in cones are the fix (release 1.1's ECO, at
+   commit cb27597, gives a script that finds them by simulating both
+   netlists on the same random words).
 #. Map each new gate onto a spare of the same function within 16 um of the
-   logic it joins, from the map. A register takes a spare flop of the same
-   clock (the map's ``clock`` column); behind a clock gate it closes its
-   loop through a spare ``AO22x1``, and a synchronous reset goes into a
-   gate in front of D. A changed ring default swaps the bit's NAND2
-   (default 1) for a spare NOR2 (default 0), or the reverse. A spare flop
-   of another clock domain must not be used.
-#. In a session on the routed database, take the chosen inputs off the
-   tie net, connect them and the outputs to the logic, and rename each
-   spare flop after its RTL register, so that equivalence pairs it. The
-   flop keeps its clock, SE and scan links.
-#. Route only the changed nets, holding every other wire and every supply
-   shape, on M2 to M7 (the closing notes of the layout flow give a way:
-   make the held nets special in a scratch session from the DEF and
-   splice the new wiring back). Nothing on M1, no supply shape and no
-   cell may change.
-#. Sign off the patched layout with a ``[frozen]`` section against the
-   released database that keeps ``base_layers``, ``ports``, ``pins`` and
-   ``outline``, and run ``make spares`` and ``make scan-sim`` again: the
-   used spares then fail ``spare-inputs`` and ``spare-outputs`` by name,
-   which lists what the fix took.
+   logic it joins, from the map. A changed ring default swaps the bit's
+   NAND2 (default 1, on the inverted ring reset) for a spare NOR2
+   (default 0, on the ring reset), or the reverse; ``eco/ring_defaults.py``
+   lists the changed bits from the two ring sources. A register takes a
+   spare flop of the same clock (the map's ``clock`` column); behind a
+   clock gate it closes its loop through a spare ``AO22x1``, and a
+   synchronous reset goes into a gate in front of D. A spare flop of
+   another clock domain must not be used.
+#. In a session on the routed database (``make eco-patch``,
+   ``eco/patch.tcl``), find the cells by query, take the chosen inputs off
+   the tie net, connect them and the outputs to the logic, and cut the old
+   gate's output. Spares and tie nets are ``dont_touch``; the flag is
+   lifted for the edit and set again. Rename a spare flop after its RTL
+   register, so that equivalence pairs it; it keeps its clock, SE and scan
+   links.
+#. Destroy the changed nets' wires, mark every other signal net special
+   so that the router holds its wires, route on M2 to M7 with antennas
+   mended by metal alone, clear the flags and check the whole layout's
+   rules, wiring and antennas. Nothing on M1 but V1 landings, no supply
+   shape and no cell may change. The result is the fill stage of a flow
+   variant of its own (``build/ratid/results/asap7/ratid/2.0.1``), from
+   which the flow's final stages report, extract and stream the GDS
+   (``make eco-gds``).
+#. Sign off the patched layout with its own configuration
+   (``signoff/ratid_201.toml``): a ``[frozen]`` section against the
+   released DEF that keeps ``base_layers``, ``ports``, ``pins``,
+   ``pin_order`` and ``outline`` and the supply layers above M7, and goals
+   of no cell added, removed, resized or moved and at most the estimated
+   count of rerouted nets. Run ``make eco-spares`` with the list of spares
+   that the ECO wrote: it fails when another spare is connected or a
+   listed one is left open (``make eco-spares-fault`` shows both).
+
+New defaults of release 2.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - 2.0 default
+     - 2.0.1 default
+   * - ``thr_w``
+     - 23:16
+     - 16
+     - 13
+
+Only the reset value changes. A ring image that writes ``thr_w`` works as
+before, and images written for 2.0 with 16 there keep 2.0's behaviour;
+write 13 to take the new default. The copy into the core domain takes the
+new value after ``core_rst_n`` or ``ring_rst_n`` like any other bit.
 
 Known limitations
 -----------------
 
-* At the default thresholds WCDMA is detected with about 1 dB of margin.
-  Three of 40 other WCDMA seeds were missed in the model.
+* At release 2.0's ``thr_w`` of 16, WCDMA was missed in 2 to 6 of 40
+  seeds of each WCDMA class of the bench in the model. At 2.0.1's 13,
+  every WCDMA capture at the bench's levels is found on 40 seeds not used
+  to choose it; the weakest clears the threshold by 0.18 (a line
+  statistic of 13.18), and weak WCDMA 3 dB under the bench's level is
+  still missed in 1 of 40 (``runs/eco-201-rates.rst``).
+* With WCDMA and LTE in one capture, 2.0.1 names WCDMA where 2.0 named
+  OFDM in 1 of 40 seeds: at equal weights a tie goes to WCDMA.
+* The fix of 2.0.1 took 3 of the 4 NAND2 spares of cluster ringn3, the
+  only ring cluster within 16 um of ring bits 10 to 14 (``thr30``). A
+  later change there that sets more than one of those bits finds no
+  second NAND2 within the plan's reach, and must take one farther away or
+  reuse a gate that this fix left idle.
 * In release 1.0.1 a DC or in-band tone sets both prefix flags and is
   reported as OFDM 15 kHz or NR 30 kHz wherever it lies outside the
   decimator's passband. Release 1.1 sets a prefix flag only where the

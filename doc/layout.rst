@@ -320,10 +320,11 @@ comparison, as in the scorers' power and threshold terms, and ``FAx1`` a
 whole bit; both of its outputs are inverted, so a true bit takes two of
 the cluster's inverters. The spare flops are ``SDFHx1``, the library's
 only scan flop with the plain flops' pins. A ring default is a gate per
-bit in the netlist (a NAND2 where the default is 1, a NOR2 or AND2 where
-it is 0, between the shift register's QN and the reset term), so a
-changed default swaps that gate for a spare of the other kind; the ring
-mix is rich in both. ``TIEHIx1`` and ``TIELOx1`` give a constant where a
+bit in the netlist (a NAND2 where the default is 1, a NOR2 where it is 0,
+between the shift register's QN and the reset term), so a changed default
+swaps that gate for a spare of the other kind; the ring mix is rich in
+both. Bit 0 is the exception: its default 0 is an AND2 whose output also
+feeds other logic. ``TIEHIx1`` and ``TIELOx1`` give a constant where a
 fix needs one. Gates and ties are LVT, the fastest flavour that the SLVT
 limit leaves free of charge.
 
@@ -472,7 +473,11 @@ where Q is wanted); clock, SE and the chain stay as they are, so the chain
 order and length do not change. A fix changes only signal wires and
 signal vias on M2 to M7 and V1 to V6. It keeps every supply shape and via
 (the rails on M1 and M2, the straps on M5 to M7, the pins on M8), the
-base layers and M1 (the cells, their pins, taps, fill and decap cells).
+base layers and the shapes on M1 (the cells, their pins, taps, fill and
+decap cells). A new connection lands on a cell pin with a V1 via, which
+sign-off's ``frozen`` check counts as a change on M1, so M1 cannot be held
+as a whole layer there; the cells and their M1 shapes are held as base
+layers.
 The flow inserts no metal fill (its fill step copies the database), so no
 fill has to be redone. ``make spares`` writes the map of the routed
 layout, and :doc:`integration` describes the procedure.
