@@ -5,7 +5,15 @@ Integration notes
 place it with its L-shaped outline so that the digital front end fills the
 upper-right notch, next to the capture port and the clock pins on the
 notch's inner edges. The figures below come from the signed-off layout of
-release 2.0 (``runs/signoff-10.rst``).
+release 2.0 (``runs/signoff-10.rst``); release 2.0.1 gave the same
+figures (``runs/signoff-12.rst``).
+
+Release 2.0.1 is release 2.0 with the reset value of ``thr_w`` lowered
+from 16 to 13 by a change of metal alone (below, Spare cells and
+metal-only fixes). Its LEF abstract, pins and every figure of this guide
+are 2.0's; its timing views in ``views/2.0.1/`` differ from 2.0's by at
+most 1.8 ps on the ring's ports and two scan inputs. Drop it in where 2.0
+was.
 
 Release 2.0 has release 1.1's function in its RTL, spare cells for
 metal-only fixes, and a layout built again from that RTL. Its outline,

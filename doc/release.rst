@@ -1,3 +1,93 @@
+Release 2.0.1
+=============
+
+Release 2.0.1 of ``ratid`` is the routed 2.0 layout with the reset value
+of ``thr_w`` lowered from 16 to 13 by a change of metal alone, from
+commit 37d3a16. At 16 the WCDMA line test missed WCDMA cells at the
+bench's own levels (capture ``wcdma_missed``), and searches run on the
+defaults until software writes the ring. Four spare gates of cluster
+ringn3 take the place of the four ring defaults that change, and only the
+11 nets that they touch were routed again. ``make signoff`` ran as one
+command on a clean checkout of commit 37d3a16: it built 2.0 and signed it
+off, applied the ECO and signed 2.0.1 off with ``--record``
+(``runs/signoff-12.rst``) and with ``--release`` (``runs/signoff-13.rst``).
+Both releases gave SIGNOFF PASS with nothing pending, and the views check
+and the own checks passed on both.
+
+What changed since 2.0
+----------------------
+
+* Ring default of ``thr_w`` (bits 23:16): 13, was 16. No other field,
+  port, register or timing arc changes. The patch in ``eco/`` changes the
+  RTL's ``DEFAULTS``, the model, the bench's copy of the defaults and the
+  cases, and adds capture 37, ``wcdma_missed``, which the 2.0 RTL reports
+  as no technology (``runs/eco-201-rates.rst``).
+* In the model, on 40 seeds not used to choose the value, every WCDMA
+  capture at the bench's levels is found (2.0: 108 of 120), and no other
+  class is reported as WCDMA or changes its code, but for one capture of
+  WCDMA with LTE (below).
+* Layout: bits 16, 18 and 19 (0 to 1) take spare NAND2 gates and bit 20
+  (1 to 0) a spare NOR2, all of ringn3, 1.1 to 3.7 um from their
+  registers. The old gates stay placed with their outputs open. No cell
+  was added, removed, moved or resized; sign-off's ``frozen`` check held
+  base layers, ports, pins, pin order, outline and the layers V7, M8, V8
+  and M9 to the 2.0 layout (``runs/eco-201.rst``).
+
+Sign-off figures
+----------------
+
+Every figure of the table of release 2.0 below stands unchanged to the
+reported digit: setup +25.8 ps (func SS), hold +5.9 ps (shift FF), drop
+1.10% and 1.52%, SLVT 11.4%, skew 42.6, 10.8 and 10.6 ps, insertion
+225.3, 258.4 and 173.9 ps, hold buffers 4.08%, power 107.0 mW (estimate).
+The wire grew by 17 um to 322,107 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch size
+     - goal (set before the run)
+     - result
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - at most 11
+     - 11
+
+Views
+-----
+
+The LEF abstract is byte for byte 2.0's (``views/ratid.lef``). The twelve
+Liberty views of 2.0.1 are in ``views/2.0.1/``, with the names of 2.0's,
+built by ``make eco-views`` from the patched layout; sign-off's
+``rebuilt`` check proved them and the LEF equal to those of the signing
+build, and ``make eco-views-check`` passed on them. They differ from 2.0's
+on the arcs of the ring's ports and of two scan inputs, by at most 1.8 ps
+(``ring_shift``'s setup at SS, whose path now meets the loads of the new
+gates on the shift register's outputs), and nowhere else.
+
+Spares
+------
+
+The fix used ``spare_ringn3_NAND2x1_1``, ``_2`` and ``_3`` and
+``spare_ringn3_NOR2x1_3`` (``build/ratid-2.0.1/patch/spares_used.txt``,
+which ``make eco-spares`` checks). Cluster ringn3 has one NAND2 and three
+NOR2 left; the other 65 clusters are untouched.
+
+Known limitations
+-----------------
+
+* In WCDMA with LTE, 2.0.1 names WCDMA where 2.0 named OFDM in 1 of 40
+  seeds, since a tie of equal weights goes to WCDMA.
+* The weakest WCDMA capture of the report seeds clears the new threshold
+  by 0.18 of the line statistic; weak WCDMA 3 dB under the bench's level
+  is still missed in 1 of 40.
+* Ring bits 10 to 14 (``thr30``) now have one NAND2 spare within the
+  plan's reach.
+* Images that write 16 into ``thr_w`` keep 2.0's behaviour.
+* The limitations of 2.0 below stand.
+
 Release 2.0
 ===========
 
@@ -106,6 +196,11 @@ pins.
    * - release
      - commit
      - commands
+   * - 2.0.1
+     - 37d3a16
+     - ``make signoff`` (2.0, then the ECO and 2.0.1, each with
+       ``--record`` and ``--release`` and the own checks); ``make
+       eco-gds eco-views`` alone gives the 2.0.1 layout and views
    * - 2.0
      - 2ca84ee
      - ``make signoff`` (GDS, views, sign-off with ``--record`` and

@@ -198,6 +198,14 @@ of macros.
      - 0
      - 0
      - 5,893
+   * - :doc:`eco-201` (release 2.0.1: four spare gates, 11 nets rerouted)
+     - GDS of the flow variant, whole sign-off (:doc:`signoff-12`)
+     - +25.8
+     - 0
+     - +5.9 (shift, FF)
+     - 0
+     - 0
+     - 5,893
 
 ``runs/placed.png`` shows the placed layout of the second row and
 ``runs/routed.png`` the routed layout of the last one. :doc:`ir-01` and
@@ -212,3 +220,8 @@ the whole sign-off of the rebuilt 1.0.1 layout with CI on the final commit.
 layout before the plan's review; :doc:`signoff-10` and :doc:`signoff-11`
 are the recording and release runs of release 2.0, made by one ``make
 signoff`` from a clean checkout.
+:doc:`eco-201-rates` gives the fault of release 2.0.1, its failing bench
+run and the choice of the new ``thr_w`` in the model, :doc:`eco-201` the
+metal-only ECO with its picture ``runs/eco-201.png``, and
+:doc:`signoff-12` and :doc:`signoff-13` the recording and release runs of
+both releases, made by one ``make signoff`` from a clean checkout.

@@ -14,16 +14,20 @@ macros and an L-shaped outline whose notch holds the digital front end.
 
 ## Targets and results
 
-Release 2.0, commit 2ca84ee: release 1.1's function in the RTL, spare
-cells for metal-only fixes, and the layout built again from that RTL.
+Release 2.0.1, commit 37d3a16: the routed 2.0 layout with the reset value
+of `thr_w` lowered from 16 to 13 by a metal-only ECO on spare cells.
 `make signoff` ran as one command on a clean checkout of that commit
-(39 minutes on this machine): every stage to GDS, the views, the whole sign-off with
-`--record` ([runs/signoff-10.rst](runs/signoff-10.rst), recorded in
-[runs/signoff.csv](runs/signoff.csv)), `--release`
-([runs/signoff-11.rst](runs/signoff-11.rst)), the views check and the
-own checks. The verdict of both sign-off runs is **SIGNOFF PASS**, with
-nothing pending ([signoff/pending](signoff/pending) is empty). The figures
-below come from those runs and from the own checks of the same build.
+(72 minutes on this machine): it built release 2.0 from synthesis to GDS and
+its views and signed it off, then applied the ECO to the rebuilt 2.0
+database, built the 2.0.1 views and signed 2.0.1 off with its own
+configuration ([signoff/ratid_201.toml](signoff/ratid_201.toml)), each
+with `--record` and `--release` and the own checks. The verdict of all
+four sign-off runs is **SIGNOFF PASS**, with nothing pending
+([signoff/pending](signoff/pending) is empty):
+[runs/signoff-12.rst](runs/signoff-12.rst) (record) and
+[runs/signoff-13.rst](runs/signoff-13.rst) (release). The figures below
+come from the 2.0.1 runs and the own checks of the same build; every one
+equals 2.0's to the reported digit.
 
 | target (specification) | limit | measured | status |
 |---|---|---|---|
@@ -38,15 +42,44 @@ below come from those runs and from the own checks of the same build.
 | sustained workload | 540,000 candidates/s | 540,000 | met |
 | outline (frozen at RTL freeze) | at most 31,061.3 um2 | 31,061 um2, 215.838 x 143.910 um | met |
 | DRC, LVS, routing | clean | clean (antenna: no kit rules) | met |
+| ECO size (2.0.1's goals) | 0 cells added, removed, resized, moved; at most 11 nets rerouted | 0, 0, 0, 0; 11 | met |
+| frozen against 2.0 | base layers, ports, pins, pin order, outline, V7 to M9 | 0 changes | met |
 
-Other figures of that build: 40,740 placed standard cells (taps, fill
-and decap excluded), 5,892.7 um2 of cells, 58.1% utilization of the L,
-322,090 um of wire, 107.0 mW on the workload at TT (estimate). The LEF
-abstract is byte-equal to that of 1.0.1 and 1.1. Releases 1.1 (commit
-cb27597), 1.0.1 (commit d2b6a3c) and 1.0 (commit ab106fc) are rebuilt
-from their own commits; [doc/release.rst](doc/release.rst) gives the
-commands, and release 1.1 rebuilt from its commit matched its signing run
-to the last digit ([runs/rebuild-11.rst](runs/rebuild-11.rst)).
+Other figures of 2.0.1: 40,740 placed standard cells (taps, fill and
+decap excluded), 5,892.7 um2 of cells, 58.1% utilization of the L,
+322,107 um of wire, 107.0 mW on the workload at TT (estimate). The LEF
+abstract is byte-equal to that of 2.0, 1.1 and 1.0.1.
+[doc/release.rst](doc/release.rst) gives the commands that rebuild each
+release from its own commit.
+
+### What changed since 2.0
+
+- **Fault.** At `thr_w` 16 the WCDMA chip-rate line test missed WCDMA
+  cells at the bench's own levels: in the model, 2 to 6 of 40 seeds of
+  each WCDMA class. The new capture `wcdma_missed` (line statistic 15.75)
+  fails the bench on the 2.0 RTL
+  ([runs/eco-201-rates.rst](runs/eco-201-rates.rst)).
+- **Fix.** `thr_w` resets to 13, chosen on seeds 1 to 40 by
+  `model/evaluate_wcdma.py`. On seeds 101 to 140 every WCDMA capture at
+  the bench's levels is found (2.0: 108 of 120), and no other class is
+  reported as WCDMA or changes its code, but for one capture of WCDMA with
+  LTE, now named WCDMA instead of OFDM. The RTL, model, bench and case
+  changes are the patch in [eco/](eco/); `rtl/` and the flow are 2.0's,
+  so `make` still rebuilds the 2.0 database.
+- **ECO.** [eco/patch.tcl](eco/patch.tcl) swaps the four changed ring
+  defaults for spare gates of cluster ringn3 (three NAND2, one NOR2, 1.1
+  to 3.7 um from their registers) and routes only the 11 changed nets
+  with every other net held ([runs/eco-201.rst](runs/eco-201.rst)). The
+  review of the fix plan found no serious fault and three minor ones
+  ([doc/design_review.rst](doc/design_review.rst), rows 35 to 37).
+- **Views.** The Liberty views of 2.0.1 are in [views/2.0.1/](views/2.0.1/);
+  they differ from 2.0's by at most 1.8 ps, on the ring's ports and two
+  scan inputs.
+
+Release 2.0 (commit 2ca84ee) was signed off from its own clean checkout
+with the same figures ([runs/signoff-10.rst](runs/signoff-10.rst),
+[runs/signoff-11.rst](runs/signoff-11.rst)); what it changed against
+release 1.1 follows.
 
 ### What changed since 1.1
 
@@ -102,7 +135,8 @@ early sign-off.
 
 ### Open
 
-Nothing in sign-off, and the project's own checks pass on the 2.0 layout.
+Nothing in sign-off, and the project's own checks pass on the 2.0 and
+2.0.1 layouts.
 Memory power is taken as sign-off takes it: each memory's own Liberty
 view, plus the locked `macro_mw`, so the drop is judged at about 92 mW of
 memories ([doc/layout.rst](doc/layout.rst)). The known limitations are in
@@ -111,7 +145,12 @@ memories ([doc/layout.rst](doc/layout.rst)). The known limitations are in
 - A tone within about 4 dB of a weak real cell hides it.
 - Tones near the level at which they just pass the threshold still set a
   flag now and then.
-- WCDMA is detected with about 1 dB of margin at the default thresholds.
+- The weakest WCDMA capture clears the new `thr_w` by 0.18 of the line
+  statistic, weak WCDMA 3 dB under the bench's level is still missed in 1
+  of 40 seeds, and WCDMA with LTE is named WCDMA in 1 of 40 where 2.0
+  named OFDM.
+- Ring bits 10 to 14 (`thr30`) have one NAND2 spare left within the
+  plan's reach after the fix.
 - The memory views are typical-only.
 - Six mutants of sign-off's draw survive, none of them visible at the
   ports, and two floor mutants survive with an argument.
@@ -125,7 +164,9 @@ models for `func` and `shift` at SS, TT and FF, the netlist with its scan chains
 and the SDC of each mode into `build/ratid/views/` from the routed
 database. The LEF and the Liberty files are also committed in
 [views/](views/), and sign-off's `rebuilt` check proves them equal to the
-ones just built. `make views-check` holds the views against the routed
+ones just built. `make eco-views` builds those of release 2.0.1 into
+`build/ratid-2.0.1/views/`; its Liberty files are committed in
+[views/2.0.1/](views/2.0.1/) and its LEF equals 2.0's. `make views-check` holds the views against the routed
 block. [doc/integration.rst](doc/integration.rst) has what the top level
 needs to place, clock, feed and test the block, and
 [doc/release.rst](doc/release.rst) the release notes.
@@ -141,7 +182,8 @@ needs to place, clock, feed and test the block, and
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | layout configuration and hook scripts (floorplan, pins, macros, grid, spares, scan, clock tree, repair) |
 | `scripts/`, `tests/` | floorplan and spare checks, target measurements, scan shift simulation, four-state reset check, floor mutants, formal proof |
-| `signoff/` | sign-off configuration, the specification's limits and the list of open items |
+| `signoff/` | sign-off configurations of 2.0 and 2.0.1, the specification's limits and the list of open items |
+| `eco/` | release 2.0.1: the RTL and bench patch, the ECO script and its make include |
 | `views/` | the committed LEF and Liberty views, generated by `make views` |
 | `runs/` | table of runs, run records and report excerpts |
 | `tools/` | everything that names the tool set: see [tools/README.rst](tools/README.rst) |
@@ -161,7 +203,11 @@ and the `signoff` command, which is the project's sign-off: only its verdict SIG
 | `make floorplan-check-fault` | the same check on a damaged copy, which it must fail |
 | `make equiv` | proves the synthesized netlist equal to the RTL |
 | `make early` | constraints and taps of the placed design |
-| `make signoff` | every stage to GDS and the views, the whole sign-off with `--record` and `--release`, the floor mutants, the views check and the own checks |
+| `make signoff` | release 2.0: every stage to GDS and the views, the whole sign-off with `--record` and `--release`, the floor mutants, the views check and the own checks; then release 2.0.1: the ECO, its views, its sign-off with `--record` and `--release` and its own checks |
+| `make eco-gds eco-views` | release 2.0.1 alone: the patched sources, the ECO on the routed 2.0 layout, its final stages, GDS and views |
+| `make eco-checks` | the own checks of 2.0.1, the spare check with the ECO's list, and the spare and routing checks failing on damaged copies |
+| `make eco-rates` | the choice of the new `thr_w` and both releases' rates in the model |
+| `make eco-bench-released` | the 2.0.1 bench on the 2.0 RTL, which must fail on the WCDMA capture |
 | `make spares` | the spare map of the routed layout, held to the plan (`make spares-picture` draws the clusters) |
 | `make floor-mutants` | RTL mutants of the prefix floor through the bench |
 | `make views` | GDS, LEF, Liberty by mode and corner, netlist, SPEF and SDC |
