@@ -127,11 +127,12 @@ Against release 1.1 (its signing run and own checks):
 | utilization of the L, routed | 57.2% | 58.1% | the same |
 | power on the workload at TT (estimate) | 106.9 mW | 107.0 mW | |
 
-CI (`.ci/run`) on a clean clone of commit 8bc4744 with an empty HOME
-passed 8 of 8 steps in 5 min 40 s: model, bench on the 2.0 RTL with
-coverage and mutants, placement with spares, equivalence, the floorplan
-and spare check, the same check failing on the damaged copy, and the
-early sign-off.
+CI (`.ci/run`) on a clean clone of commit b5a6144 with an empty HOME
+passed 11 of 11 steps in 6 min 4 s: model, bench on the 2.0 RTL with
+coverage and mutants, the 2.0.1 model and cases, the 2.0.1 bench, the
+2.0.1 bench failing on the 2.0 RTL as it must, placement with spares,
+equivalence, the floorplan and spare check, the same check failing on the
+damaged copy, and the early sign-off.
 
 ### Open
 
