@@ -163,12 +163,11 @@ spares: $(RESULTS)/6_final.def
 	SPARE_DEF=$(RESULTS)/6_final.def SPARE_MAP=$(BUILD)/spares.txt openroad -exit -no_init -threads 1 scripts/spare_map.tcl
 
 # Whole release chain: every stage to GDS and the views, the whole sign-off with --record and then with
-# --release, the views check and the own checks, first of release 2.0 and then of the ECO of release
-# 2.0.1 on it (eco/eco.mk). Each sign-off run has a folder of its own, and the floor mutants run beside
-# the sign-off on four cores.
+# --release, the views check and the own checks. Each sign-off run has a folder of its own, and the floor
+# mutants run beside the sign-off on four cores.
 SIGNOFF_OUT = $(RATID_ROOT)/build/signoff
 
-signoff: $(RESULTS)/6_final.gds $(VIEWS)/views.done
+signoff: $(RESULTS)/6_final.gds $(VIEWS)/views.done bench-cases
 	@status=0; \
 	$(MAKE) floor-mutants > $(BUILD)/floor-mutants.log 2>&1 & mutants=$$!; \
 	signoff run signoff/ratid.toml --record -j $(LAYOUT_THREADS) --out $(SIGNOFF_OUT)/record > $(BUILD)/signoff-record.log 2>&1 || status=1; \
@@ -181,12 +180,9 @@ signoff: $(RESULTS)/6_final.gds $(VIEWS)/views.done
 	wait $$mutants || { echo "signoff: floor-mutants failed"; status=1; }; \
 	tail -2 $(BUILD)/floor-mutants.log; \
 	$(MAKE) views-check targets scan-sim xcheck spares || status=1; \
-	echo "signoff: release 2.0 exit $$status"; \
-	$(MAKE) eco-signoff || status=1; \
 	echo "signoff: exit $$status"; exit $$status
 
 include scripts/checks.mk
-include eco/eco.mk
 include tests/formal/formal.mk
 include tests/mutants/floor.mk
 

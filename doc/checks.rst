@@ -103,14 +103,14 @@ purpose. The table goes to ``build/ratid/targets/targets.txt``. You can
 point the script at another layout with ``TARGETS_DEF`` and at another
 output folder with ``TARGETS_OUT``.
 
-Release 2.0.1
--------------
+Spares taken by a fix
+---------------------
 
-``make eco-checks`` runs the views check, the targets, the scan shift, the
-four-state check and the spare map on the 2.0.1 layout. The spare map
-takes the ECO's list of used spares (``SPARE_USED``): those must have
-every input off the cluster's tie and driven, and a loaded output
-(``spare-used``), and every other spare is held to the plan as before.
+``scripts/spare_map.tcl`` also takes a fix's list of used spares
+(``SPARE_USED``). Those must have every input off the cluster's tie and
+driven, and a loaded output (``spare-used``), and every other spare is held
+to the plan as before. Release 2.0.1 ran it as ``make eco-spares`` from
+commit 37d3a16, whose ``eco/`` holds that fix.
 
 Scan shift simulation
 ---------------------
@@ -273,12 +273,14 @@ Seen to fail
        um), and the setup off by +20.0 ps on the final views, FAIL
    * - spares with a fix's list
      - the 2.0.1 DEF with one more spare of ringn3 wired to a QN net and a
-       listed spare put back on its tie (``make eco-spares-fault``)
+       listed spare put back on its tie (``make eco-spares-fault`` at
+       commit 37d3a16)
      - ``spare-inputs`` names the extra spare and ``spare-used`` the
        listed one, FAIL
    * - ECO routing check
      - the routed 2.0 layout with a spare input moved onto a routed net and
-       a gate shifted off its wires by one site (``make eco-check-fault``)
+       a gate shifted off its wires by one site (``make eco-check-fault``
+       at commit 37d3a16)
      - 17 rule violations and 12 wiring faults, FAIL
    * - WCDMA rates
      - ``model/evaluate_wcdma.py`` with its list of known misses emptied

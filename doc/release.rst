@@ -189,6 +189,12 @@ Each release is rebuilt from its own commit in a clean clone, with
 ``build`` empty; the thread counts are those that ``tools/tools.mk``
 pins.
 
+The testbench of these commits is 2.0's, or older. Their RTL, layout and
+timing rebuild as signed, but sign-off's ``lock`` item, run now, fails
+against the current lock, which holds release 2.0.1's testbench and
+cases. ``main`` holds 2.0.1's function in ``rtl/``, ``model/``, ``tb/``
+and ``tests/cases/``, and ``eco/`` is no longer part of it.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 12 78

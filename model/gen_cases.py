@@ -404,13 +404,17 @@ CASES = [
      cell_with_tone(15, -4.0, 0.0, 20.0, 2.0)),
     ("tone_fullscale", "tone at +1.5 MHz, rms 124, noise rms 4, widest P, "
      "expect no decision", tone_full_scale),
+    ("wcdma_missed", "WCDMA at 25 dB SNR, line statistic 15.75, missed at "
+     "thr_w 16", wcdma_case(30, 25.0)),
 ]
 
 # Captures drawn from a fixed seed rather than from their index. With a
 # floor for each numerology, seed 9014 of lte_tone_m4db met the 30 kHz floor
 # alone and was reported as NR 30 kHz, while most seeds at this tone level
-# miss both floors.
-FIXED_SEEDS = {"lte_tone_m4db": 9014}
+# miss both floors. Seed 9026 of wcdma_missed gives a chip-rate line just
+# under the thr_w of 16 that release 2.0 had, so release 2.0 reports no
+# technology for it.
+FIXED_SEEDS = {"lte_tone_m4db": 9014, "wcdma_missed": 9026}
 
 # Captures whose config 0 record names no technology although a cell is
 # present, with the reason

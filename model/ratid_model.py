@@ -28,7 +28,7 @@ DECIMATED_LENGTH = 512
 CONFIG_FIELDS = [
     ("thr15", 0, 8, 40),
     ("thr30", 8, 8, 40),
-    ("thr_w", 16, 8, 16),
+    ("thr_w", 16, 8, 13),
     ("thr_nb", 24, 8, 96),
     ("thr_cm", 32, 8, 96),
     ("thr_fc", 40, 8, 28),

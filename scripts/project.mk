@@ -6,7 +6,7 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= 4
 CI_COMMANDS = python3 verilator yosys openroad signoff make git
 
-.PHONY: ci-install model-check cases bench mutants
+.PHONY: ci-install model-check cases bench-cases bench mutants wcdma-rates
 
 # Check that the installed tools are present
 ci-install:
@@ -31,10 +31,25 @@ model-check:
 cases:
 	$(PYTHON) model/gen_cases.py
 
+# Put the cases where the bench reads them
+# The bench's package names the folder of release 2.0.1's patched sources, so the committed cases are
+# copied there before each run of the bench.
+BENCH_CASES = build/ratid-2.0.1/src/tests/cases
+
+bench-cases:
+	rm -rf $(BENCH_CASES)
+	mkdir -p $(BENCH_CASES)
+	cp tests/cases/* $(BENCH_CASES)/
+	@echo "bench-cases: tests/cases copied to $(BENCH_CASES)"
+
 # Lock, design and bench on the RTL, with coverage and mutants
-bench:
+bench: bench-cases
 	signoff run signoff/ratid.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 # Mutants alone
-mutants:
+mutants: bench-cases
 	signoff run signoff/ratid.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
+
+# Choice of the reset value of thr_w and the WCDMA detection rates of 2.0 and 2.0.1, in the model
+wcdma-rates:
+	cd model && $(PYTHON) evaluate_wcdma.py

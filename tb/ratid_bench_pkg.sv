@@ -7,7 +7,7 @@ package ratid_bench_pkg;
   `include "cases.svh"
 
   // Case files, relative to the repository root of the build
-  localparam string CASE_DIR = "tests/cases";
+  localparam string CASE_DIR = "build/ratid-2.0.1/src/tests/cases";
 
   // Ring layout
   localparam int RING_BITS = 256;
@@ -18,7 +18,7 @@ package ratid_bench_pkg;
   // Reset value of ring_upd, field by field from floor_depth down to thr15
   localparam logic [CONFIG_BITS-1:0] CONFIG_DEFAULTS = {
     3'd3, 10'd50, 8'd110, 8'd10, 8'd20, 8'd100, 8'd100, 8'd100, 8'd100,
-    8'd64, 8'd28, 8'd96, 8'd96, 8'd16, 8'd40, 8'd40
+    8'd64, 8'd28, 8'd96, 8'd96, 8'd13, 8'd40, 8'd40
   };
 
   localparam int BEATS = 512;

@@ -8,7 +8,7 @@ FLOOR_SELFTEST = $(FLOOR_BUILD)/selftest
 
 # The lock keeps the two targets from running at once under make -j, which
 # would take more than the runner's four cores.
-floor-mutants:
+floor-mutants: bench-cases
 	@mkdir -p $(FLOOR_BUILD)
 	flock $(FLOOR_BUILD)/lock tests/mutants/floor_mutants.sh $(FLOOR_MUTANTS) $(FLOOR_MUTANTS)/survivors.txt $(FLOOR_BUILD)
 
