@@ -43,8 +43,3 @@ netlist_sim_command = $(SIMULATOR) sim --threads $(CHECK_THREADS) -nospecify --t
 tools_present = @for tool in gatesyn laypnr poppy eqcheck; do \
   command -v $$tool > /dev/null || { echo "ci-install: $$tool is missing" >&2; exit 1; }; \
   echo "ci-install: $$tool $$($$tool --version 2>&1 | head -1)"; done
-
-# Metal-only ECO: antennas mended by metal alone, so that the router adds no cell, and the router's
-# own check of rules and wiring on the whole layout
-ECO_ROUTE_ARGS = -bridge_antennas
-ECO_CHECK_TCL = tools/eco_check.tcl
