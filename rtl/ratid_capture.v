@@ -100,6 +100,7 @@ module ratid_capture #(parameter LANES = 2) (
 
   ratid_replay #(.LANES(LANES)) u_replay (
     .core_clk      (core_clk),
+    .scan_en       (scan_en),
     .core_rst      (core_rst),
     .full          (full),
     .write_set     (write_set),

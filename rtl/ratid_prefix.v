@@ -40,11 +40,20 @@ module ratid_prefix #(
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  wire               sample_clk;
   reg [28*LANES-1:0] near_square;
 
   integer lane;
 
-  always @(posedge core_clk) begin
+  ratid_clock_gate u_sample_gate (
+    .clk         (core_clk),
+    .enable      (rep_valid),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (sample_clk)
+  );
+
+  always @(posedge sample_clk) begin
     for (lane = 0; lane < LANES; lane = lane + 1) begin
       near_square[28*lane +: 14]    <= square(rep_s0[16*lane +: 8]);
       near_square[28*lane+14 +: 14] <= square(rep_s0[16*lane+8 +: 8]);
@@ -84,6 +93,7 @@ module ratid_prefix #(
     .PRODUCTS (3072)
   ) u_correlator15 (
     .core_clk     (core_clk),
+    .scan_en      (scan_en),
     .core_rst     (core_rst),
     .rep_valid    (rep_valid),
     .rep_index    (rep_index),
@@ -109,6 +119,7 @@ module ratid_prefix #(
     .PRODUCTS (3584)
   ) u_correlator30 (
     .core_clk     (core_clk),
+    .scan_en      (scan_en),
     .core_rst     (core_rst),
     .rep_valid    (rep_valid),
     .rep_index    (rep_index),

@@ -7,6 +7,7 @@ module ratid_prefix_correlator #(
   parameter PRODUCTS = 3072
 ) (
   input                       core_clk,
+  input                       scan_en,
   input                       core_rst,
 
   input                       rep_valid,
@@ -49,6 +50,17 @@ module ratid_prefix_correlator #(
   wire advance    = in_range & bin_end;
   wire fetch      = advance & ~first_fold;
 
+  // Clock the sample stage only with a replay sample
+  wire sample_clk;
+
+  ratid_clock_gate u_sample_gate (
+    .clk         (core_clk),
+    .enable      (rep_valid),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (sample_clk)
+  );
+
   // Track the bin of the replay index
   reg [FILE_BITS-1:0] file;
   reg [6:0]           row;
@@ -56,7 +68,7 @@ module ratid_prefix_correlator #(
   wire file_wrap = file == LAST_FILE;
   wire last_bin  = (file == BIN_FILE) & (row == LAST_ROW);
 
-  always @(posedge core_clk) begin
+  always @(posedge sample_clk) begin
     if (core_rst) begin
       file <= 0;
       row  <= 0;
@@ -118,7 +130,7 @@ module ratid_prefix_correlator #(
 
   integer lane;
 
-  always @(posedge core_clk) begin
+  always @(posedge sample_clk) begin
     for (lane = 0; lane < LANES; lane = lane + 1) begin
       real_a[16*lane +: 16]        <= product(rep_near[16*lane +: 8], rep_far[16*lane +: 8]);
       real_b[16*lane +: 16]        <= product(rep_near[16*lane+8 +: 8], rep_far[16*lane+8 +: 8]);
@@ -163,6 +175,18 @@ module ratid_prefix_correlator #(
     end
   end
 
+  // Clock the write stage only when a write follows
+  reg  write_pending_1;
+  wire write_clk;
+
+  ratid_clock_gate u_write_gate (
+    .clk         (core_clk),
+    .enable      (write_pending_1),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (write_clk)
+  );
+
   // Form the four-sample sums
   reg [18:0] four_real;
   reg [18:0] four_imag;
@@ -174,16 +198,22 @@ module ratid_prefix_correlator #(
       reg [17:0] first_imag;
       reg [17:0] first_energy;
 
-      always @(posedge core_clk) begin
+      // Take the first pair on the sample clock
+      // The replay sends both samples of a pair on adjacent valid cycles,
+      // so the edge that takes the first pair always has rep_valid high.
+      always @(posedge sample_clk) begin
         first_real   <= group_real_next;
         first_imag   <= group_imag_next;
         first_energy <= group_energy_next;
+      end
+
+      always @(posedge write_clk) begin
         four_real    <= {group_real_next[17], group_real_next} + {first_real[17], first_real};
         four_imag    <= {group_imag_next[17], group_imag_next} + {first_imag[17], first_imag};
         four_energy  <= {1'b0, group_energy_next} + {1'b0, first_energy};
       end
     end else begin : g_quad
-      always @(posedge core_clk) begin
+      always @(posedge write_clk) begin
         four_real   <= group_real_next;
         four_imag   <= group_imag_next;
         four_energy <= group_energy_next;
@@ -192,7 +222,6 @@ module ratid_prefix_correlator #(
   endgenerate
 
   // Pipe the bin address to the write
-  reg                 write_pending_1;
   reg                 write_pending_2;
   reg                 fetch_1;
   reg                 final_1;
@@ -214,16 +243,21 @@ module ratid_prefix_correlator #(
     end
   end
 
-  always @(posedge core_clk) begin
+  always @(posedge sample_clk) begin
     final_1 <= final_bin;
-    final_2 <= final_1;
     file_1  <= file;
-    file_2  <= file_1;
     row_1   <= row;
+  end
+
+  always @(posedge write_clk) begin
+    final_2 <= final_1;
+    file_2  <= file_1;
     row_2   <= row_1;
   end
 
   // Register the old bin, zero on a first fold
+  // The write clock runs on every advance, first folds included, so the
+  // zero is loaded ahead of the first write of each bin.
   wire [FILES-1:0] old_file;
   wire [FILES-1:0] store_file;
 
@@ -250,7 +284,7 @@ module ratid_prefix_correlator #(
     end
   end
 
-  always @(posedge core_clk) begin
+  always @(posedge write_clk) begin
     old_word <= old_word_next;
   end
 

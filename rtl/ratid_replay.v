@@ -2,6 +2,7 @@
 
 module ratid_replay #(parameter LANES = 2) (
   input                     core_clk,
+  input                     scan_en,
   input                     core_rst,
   input      [1:0]          full,
   input                     write_set,
@@ -47,16 +48,31 @@ module ratid_replay #(parameter LANES = 2) (
       start <= 1'b0;
       read_active <= 1'b0;
       read_set <= 1'b1;
-      read_count <= {COUNT_BITS{1'b0}};
     end else begin
       start <= launch;
       read_active <= launch | read_active & ~read_last;
       if (launch) begin
         read_set <= next_set;
       end
-      if (read_active) begin
-        read_count <= read_count + 1'b1;
-      end
+    end
+  end
+
+  // Count the reads
+  wire read_clk;
+
+  ratid_clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (read_active),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (read_clk)
+  );
+
+  always @(posedge read_clk) begin
+    if (core_rst) begin
+      read_count <= {COUNT_BITS{1'b0}};
+    end else begin
+      read_count <= read_count + 1'b1;
     end
   end
 
@@ -98,25 +114,52 @@ module ratid_replay #(parameter LANES = 2) (
   always @(posedge core_clk) begin
     if (core_rst) begin
       rep_valid <= 1'b0;
-      rep_count <= {COUNT_BITS{1'b0}};
     end else begin
       rep_valid <= data_valid;
-      if (rep_valid) begin
-        rep_count <= rep_count + 1'b1;
-      end
     end
   end
 
-  always @(posedge core_clk) begin
-    rep_set <= data_set;
+  // Count the replayed samples
+  wire index_clk;
+
+  ratid_clock_gate u_index_gate (
+    .clk         (core_clk),
+    .enable      (rep_valid),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (index_clk)
+  );
+
+  always @(posedge index_clk) begin
+    if (core_rst) begin
+      rep_count <= {COUNT_BITS{1'b0}};
+    end else begin
+      rep_count <= rep_count + 1'b1;
+    end
   end
 
   assign rep_index = {rep_count, {STEP_BITS{1'b0}}};
 
-  // Register the samples
+  // Register the set and samples only with read data
+  // Users read rep_set and the samples only in a rep_valid cycle or in a
+  // pipeline stage that follows one, so they can hold between candidates.
+  wire sample_clk;
+
+  ratid_clock_gate u_sample_gate (
+    .clk         (core_clk),
+    .enable      (data_valid),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (sample_clk)
+  );
+
+  always @(posedge sample_clk) begin
+    rep_set <= data_set;
+  end
+
   generate
     if (LANES == 4) begin : g_quad
-      always @(posedge core_clk) begin
+      always @(posedge sample_clk) begin
         rep_s0 <= data0;
         rep_s1 <= data1;
         rep_s2 <= data2;
@@ -131,7 +174,7 @@ module ratid_replay #(parameter LANES = 2) (
       // upper half, because every candidate starts at n = 0.
       wire second_half = rep_valid & ~rep_index[1];
 
-      always @(posedge core_clk) begin
+      always @(posedge sample_clk) begin
         upper0 <= data0[63:32];
         upper1 <= data1[63:32];
         upper2 <= data2[63:32];
