@@ -186,6 +186,7 @@ module ratid #(
 
   ratid_decision u_decision (
     .core_clk      (core_clk_m),
+    .scan_en       (scan_en),
     .core_rst      (core_rst),
     .p15_done      (p15_done),
     .p15_set       (p15_set),
@@ -216,6 +217,7 @@ module ratid #(
 
   ratid_result_queue u_result_queue (
     .core_clk    (core_clk_m),
+    .scan_en     (scan_en),
     .core_rst    (core_rst),
     .reserve     (start),
     .push        (rec_push),

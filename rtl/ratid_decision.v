@@ -2,6 +2,7 @@
 
 module ratid_decision (
   input          core_clk,
+  input          scan_en,
   input          core_rst,
   input          p15_done,
   input          p15_set,
@@ -93,13 +94,20 @@ module ratid_decision (
     end
   end
 
-  always @(posedge core_clk) begin
-    if (nb_done & nb_set)
-      nb_flags1 <= {nb_fw, nb_fnb, nb_fcm, nb_ffc, nb_fbe};
-  end
+  wire nb_clk;
 
-  always @(posedge core_clk) begin
-    if (nb_done & ~nb_set)
+  ratid_clock_gate u_nb_gate (
+    .clk         (core_clk),
+    .enable      (nb_done),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (nb_clk)
+  );
+
+  always @(posedge nb_clk) begin
+    if (nb_set)
+      nb_flags1 <= {nb_fw, nb_fnb, nb_fcm, nb_ffc, nb_fbe};
+    else
       nb_flags0 <= {nb_fw, nb_fnb, nb_fcm, nb_ffc, nb_fbe};
   end
 
@@ -122,6 +130,7 @@ module ratid_decision (
   reg          f15;
   reg          f30;
   reg  [4:0]   outcome;
+  wire         held_clk;
 
   always @(posedge core_clk) begin
     if (core_rst)
@@ -130,7 +139,17 @@ module ratid_decision (
       held_valid <= decide;
   end
 
-  always @(posedge core_clk) begin
+  ratid_clock_gate u_held_gate (
+    .clk         (core_clk),
+    .enable      (decide),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (held_clk)
+  );
+
+  // Keep the decide condition, which repeats the enable of the gate,
+  // because the floor mutant patches match these lines
+  always @(posedge held_clk) begin
     if (decide) begin
       held_set <= older;
       weights <= older ? ctx_cfg1[111:56] : ctx_cfg0[111:56];
@@ -172,6 +191,7 @@ module ratid_decision (
   reg          best_set;
   reg  [2:0]   best_code;
   reg  [9:0]   best_score;
+  wire         best_clk;
 
   always @(posedge core_clk) begin
     if (core_rst)
@@ -180,13 +200,19 @@ module ratid_decision (
       best_valid <= held_valid;
   end
 
-  always @(posedge core_clk) begin
-    if (held_valid) begin
-      best_set <= held_set;
-      best_any <= fnb | wide_any_first | f30;
-      best_code <= fnb ? (fcm ? 3'd1 : 3'd5) : wide_code;
-      best_score <= fnb ? (fcm ? gsm_score : nbiot_score) : {2'd0, wide_score};
-    end
+  ratid_clock_gate u_best_gate (
+    .clk         (core_clk),
+    .enable      (held_valid),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (best_clk)
+  );
+
+  always @(posedge best_clk) begin
+    best_set <= held_set;
+    best_any <= fnb | wide_any_first | f30;
+    best_code <= fnb ? (fcm ? 3'd1 : 3'd5) : wide_code;
+    best_score <= fnb ? (fcm ? gsm_score : nbiot_score) : {2'd0, wide_score};
   end
 
   // Apply min_score
@@ -197,6 +223,7 @@ module ratid_decision (
   reg          push_set;
   reg  [2:0]   push_code;
   reg  [9:0]   push_score;
+  wire         push_clk;
 
   always @(posedge core_clk) begin
     if (core_rst)
@@ -205,18 +232,24 @@ module ratid_decision (
       push <= best_valid;
   end
 
-  always @(posedge core_clk) begin
+  ratid_clock_gate u_push_gate (
+    .clk         (core_clk),
+    .enable      (best_valid),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (push_clk)
+  );
+
+  always @(posedge push_clk) begin
     if (core_rst)
       push_set <= 1'b0;
-    else if (best_valid)
+    else
       push_set <= best_set;
   end
 
-  always @(posedge core_clk) begin
-    if (best_valid) begin
-      push_code <= accept ? best_code : 3'd0;
-      push_score <= accept ? best_score : 10'd0;
-    end
+  always @(posedge push_clk) begin
+    push_code <= accept ? best_code : 3'd0;
+    push_score <= accept ? best_score : 10'd0;
   end
 
   // Build the record from the held results of the pushed set

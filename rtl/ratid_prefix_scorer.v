@@ -66,6 +66,7 @@ module ratid_prefix_scorer #(
   reg [6:0]           enter_row;
   reg [FILE_BITS-1:0] leave_file;
   reg [6:0]           leave_row;
+  wire                step_clk;
 
   wire enter_valid  = running & ~(GAP == 1 && slot == WRAP_SLOT);
   wire leave_valid  = running & (slot >= LEAVE_FIRST) & (slot <= LEAVE_LAST);
@@ -73,7 +74,15 @@ module ratid_prefix_scorer #(
   wire enter_wrap   = (enter_file == BIN_FILE) & (enter_row == LAST_ROW);
 
   // Step the slot and both bin streams
-  always @(posedge core_clk) begin
+  ratid_clock_gate u_step_gate (
+    .clk         (core_clk),
+    .enable      (start | running),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (step_clk)
+  );
+
+  always @(posedge step_clk) begin
     if (core_rst) begin
       running    <= 1'b0;
       set        <= 1'b0;
@@ -90,7 +99,7 @@ module ratid_prefix_scorer #(
       enter_row  <= 0;
       leave_file <= 0;
       leave_row  <= 0;
-    end else if (running) begin
+    end else begin
       slot <= slot + 1'b1;
       if (slot == LAST_SLOT) begin
         running <= 1'b0;
@@ -426,22 +435,36 @@ module ratid_prefix_scorer #(
   end
 
   // Count windows and end the run
-  always @(posedge core_clk) begin
+  wire count_clk;
+
+  ratid_clock_gate u_count_gate (
+    .clk         (core_clk),
+    .enable      (start | score_valid),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (count_clk)
+  );
+
+  always @(posedge count_clk) begin
     if (core_rst) begin
       active       <= 1'b0;
-      done         <= 1'b0;
+      window_count <= 0;
+    end else if (start) begin
+      active       <= 1'b1;
       window_count <= 0;
     end else begin
-      done <= score_valid & last_window;
-      if (start) begin
-        active       <= 1'b1;
-        window_count <= 0;
-      end else if (score_valid) begin
-        window_count <= window_count + 1'b1;
-        if (last_window) begin
-          active <= 1'b0;
-        end
+      window_count <= window_count + 1'b1;
+      if (last_window) begin
+        active <= 1'b0;
       end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      done <= 1'b0;
+    end else begin
+      done <= score_valid & last_window;
     end
   end
 

@@ -2,6 +2,7 @@
 
 module ratid_result_queue (
   input         core_clk,
+  input         scan_en,
   input         core_rst,
   input         reserve,
   input         push,
@@ -21,6 +22,8 @@ module ratid_result_queue (
   reg [63:0] tail_record;
   reg [1:0]  reserved;
   reg [2:0]  sequence_count;
+  wire       head_clk;
+  wire       tail_clk;
 
   // Number the pushed record
   wire [63:0] record = {push_record[63:3], sequence_count};
@@ -36,7 +39,17 @@ module ratid_result_queue (
       head_valid <= tail_valid | push;
   end
 
-  always @(posedge core_clk) begin
+  // Leave res_ready out of the enable, because its input delay would leave
+  // little time for the gate's latch
+  ratid_clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (tail_valid | push),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (head_clk)
+  );
+
+  always @(posedge head_clk) begin
     if (head_free & tail_valid)
       head_record <= tail_record;
     else if (head_free & push)
@@ -53,8 +66,16 @@ module ratid_result_queue (
       tail_valid <= 1'b1;
   end
 
-  always @(posedge core_clk) begin
-    if (push & (tail_valid | ~head_free))
+  ratid_clock_gate u_tail_gate (
+    .clk         (core_clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (tail_clk)
+  );
+
+  always @(posedge tail_clk) begin
+    if (tail_valid | ~head_free)
       tail_record <= record;
   end
 
