@@ -4,6 +4,7 @@ module ratid_decimator #(
   parameter LANES = 2
 ) (
   input                  core_clk,
+  input                  scan_en,
   input                  core_rst,
   input                  in_valid,
   input  [11:0]          in_position,
@@ -18,10 +19,18 @@ module ratid_decimator #(
 
   // Shift the samples of each block of eight in
   reg [127:0] fill;
+  wire        fill_clk;
 
-  always @(posedge core_clk) begin
-    if (in_valid)
-      fill <= {in_samples, fill[127:16*LANES]};
+  ratid_clock_gate u_fill_gate (
+    .clk         (core_clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (fill_clk)
+  );
+
+  always @(posedge fill_clk) begin
+    fill <= {in_samples, fill[127:16*LANES]};
   end
 
   wire block_end = in_valid & (in_position[2:0] == BLOCK_LAST);
@@ -41,9 +50,28 @@ module ratid_decimator #(
       fold <= block_end;
   end
 
-  always @(posedge core_clk) begin
-    if (block_end)
-      fold_first <= block_first;
+  // Clock the block and fold registers
+  wire block_clk;
+  wire fold_clk;
+
+  ratid_clock_gate u_block_gate (
+    .clk         (core_clk),
+    .enable      (block_end),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (block_clk)
+  );
+
+  ratid_clock_gate u_fold_gate (
+    .clk         (core_clk),
+    .enable      (fold),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (fold_clk)
+  );
+
+  always @(posedge block_clk) begin
+    fold_first <= block_first;
   end
 
   wire [127:0] straight = {in_samples, fill[127:16*LANES]};
@@ -105,16 +133,13 @@ module ratid_decimator #(
 
       assign scaled[11*component +: 11] = near_sum[18:8];
 
-      always @(posedge core_clk) begin
-        if (block_end)
-          pending1 <= far_sum[18:0];
+      always @(posedge block_clk) begin
+        pending1 <= far_sum[18:0];
       end
 
-      always @(posedge core_clk) begin
-        if (fold) begin
-          pending2 <= far_sum[17:0];
-          pending3 <= near_sum[13:0];
-        end
+      always @(posedge fold_clk) begin
+        pending2 <= far_sum[17:0];
+        pending3 <= near_sum[13:0];
       end
     end
   endgenerate
@@ -122,12 +147,10 @@ module ratid_decimator #(
   // Scale by 1/256 and emit one output per block
   assign out_valid = fold;
 
-  always @(posedge core_clk) begin
-    if (block_end) begin
-      out_index <= in_position[11:3];
-      out_i <= scaled[10:0];
-      out_q <= scaled[21:11];
-    end
+  always @(posedge block_clk) begin
+    out_index <= in_position[11:3];
+    out_i <= scaled[10:0];
+    out_q <= scaled[21:11];
   end
 
 endmodule

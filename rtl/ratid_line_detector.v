@@ -22,6 +22,7 @@ module ratid_line_detector #(
   reg                    square_last;
   reg  [15*LANES-1:0]    square_i;
   reg  [15*LANES-1:0]    square_q;
+  wire                   square_clk;
 
   always @(posedge core_clk) begin
     if (core_rst)
@@ -29,6 +30,14 @@ module ratid_line_detector #(
     else
       square_valid <= in_valid;
   end
+
+  ratid_clock_gate u_square_gate (
+    .clk         (core_clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (square_clk)
+  );
 
   genvar lane;
 
@@ -39,20 +48,16 @@ module ratid_line_detector #(
       wire [14:0] product_i = sample_i * sample_i;
       wire [14:0] product_q = sample_q * sample_q;
 
-      always @(posedge core_clk) begin
-        if (in_valid) begin
-          square_i[15*lane +: 15] <= product_i;
-          square_q[15*lane +: 15] <= product_q;
-        end
+      always @(posedge square_clk) begin
+        square_i[15*lane +: 15] <= product_i;
+        square_q[15*lane +: 15] <= product_q;
       end
     end
   endgenerate
 
-  always @(posedge core_clk) begin
-    if (in_valid) begin
-      square_first <= (in_position == 12'd0);
-      square_last <= (in_position == LAST_POSITION);
-    end
+  always @(posedge square_clk) begin
+    square_first <= (in_position == 12'd0);
+    square_last <= (in_position == LAST_POSITION);
   end
 
   // Accumulate Pw, Lre and Lim. A negative energy enters as the complement
@@ -61,6 +66,15 @@ module ratid_line_detector #(
   reg [26:0] real_sum;
   reg [26:0] imag_sum;
   reg        sums_done;
+  wire       sum_clk;
+
+  ratid_clock_gate u_sum_gate (
+    .clk         (core_clk),
+    .enable      (square_valid),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (sum_clk)
+  );
 
   wire [27:0] power_base = square_first ? 28'd0 : power_sum;
   wire [26:0] real_base = square_first ? 27'd0 : real_sum;
@@ -71,44 +85,39 @@ module ratid_line_detector #(
       reg square_half;
 
       // Track whether lane 0 sits at n mod 4 = 2
-      always @(posedge core_clk) begin
-        if (in_valid)
-          square_half <= in_position[1];
+      always @(posedge square_clk) begin
+        square_half <= in_position[1];
       end
 
       wire [26:0] real_flip = {27{square_half}};
       wire [26:0] imag_flip = {27{~square_half}};
 
-      always @(posedge core_clk) begin
-        if (square_valid) begin
-          power_sum <= power_base
-                     + {13'd0, square_i[14:0]} + {13'd0, square_q[14:0]}
-                     + {13'd0, square_i[29:15]} + {13'd0, square_q[29:15]};
-          real_sum <= real_base
-                    + ({12'd0, square_i[14:0]} ^ real_flip) + ({12'd0, square_q[14:0]} ^ real_flip)
-                    + {25'd0, square_half, 1'b0};
-          imag_sum <= imag_base
-                    + ({12'd0, square_i[29:15]} ^ imag_flip) + ({12'd0, square_q[29:15]} ^ imag_flip)
-                    + {25'd0, ~square_half, 1'b0};
-        end
+      always @(posedge sum_clk) begin
+        power_sum <= power_base
+                   + {13'd0, square_i[14:0]} + {13'd0, square_q[14:0]}
+                   + {13'd0, square_i[29:15]} + {13'd0, square_q[29:15]};
+        real_sum <= real_base
+                  + ({12'd0, square_i[14:0]} ^ real_flip) + ({12'd0, square_q[14:0]} ^ real_flip)
+                  + {25'd0, square_half, 1'b0};
+        imag_sum <= imag_base
+                  + ({12'd0, square_i[29:15]} ^ imag_flip) + ({12'd0, square_q[29:15]} ^ imag_flip)
+                  + {25'd0, ~square_half, 1'b0};
       end
     end else begin : four_lanes
-      always @(posedge core_clk) begin
-        if (square_valid) begin
-          power_sum <= power_base
-                     + {13'd0, square_i[14:0]} + {13'd0, square_q[14:0]}
-                     + {13'd0, square_i[29:15]} + {13'd0, square_q[29:15]}
-                     + {13'd0, square_i[44:30]} + {13'd0, square_q[44:30]}
-                     + {13'd0, square_i[59:45]} + {13'd0, square_q[59:45]};
-          real_sum <= real_base
-                    + {12'd0, square_i[14:0]} + {12'd0, square_q[14:0]}
-                    + ~{12'd0, square_i[44:30]} + ~{12'd0, square_q[44:30]}
-                    + 27'd2;
-          imag_sum <= imag_base
-                    + {12'd0, square_i[59:45]} + {12'd0, square_q[59:45]}
-                    + ~{12'd0, square_i[29:15]} + ~{12'd0, square_q[29:15]}
-                    + 27'd2;
-        end
+      always @(posedge sum_clk) begin
+        power_sum <= power_base
+                   + {13'd0, square_i[14:0]} + {13'd0, square_q[14:0]}
+                   + {13'd0, square_i[29:15]} + {13'd0, square_q[29:15]}
+                   + {13'd0, square_i[44:30]} + {13'd0, square_q[44:30]}
+                   + {13'd0, square_i[59:45]} + {13'd0, square_q[59:45]};
+        real_sum <= real_base
+                  + {12'd0, square_i[14:0]} + {12'd0, square_q[14:0]}
+                  + ~{12'd0, square_i[44:30]} + ~{12'd0, square_q[44:30]}
+                  + 27'd2;
+        imag_sum <= imag_base
+                  + {12'd0, square_i[59:45]} + {12'd0, square_q[59:45]}
+                  + ~{12'd0, square_i[29:15]} + ~{12'd0, square_q[29:15]}
+                  + 27'd2;
       end
     end
   endgenerate
@@ -180,6 +189,7 @@ module ratid_line_detector #(
   reg        reference_copy;
   reg [1:0]  reference_digit;
   reg        compare;
+  wire       control_clk;
 
   always @(posedge core_clk) begin
     if (core_rst) begin
@@ -195,23 +205,39 @@ module ratid_line_detector #(
     end
   end
 
-  always @(posedge core_clk) begin
-    if (running) begin
-      sum_restart <= (step == 4'd0);
-      real_digit <= real_digits[15 - 2*step[2:0] -: 2];
-      imag_digit <= imag_digits[15 - 2*step[2:0] -: 2];
-      reference_restart <= (step == 4'd0) | (step == 4'd6);
-      reference_first <= (step < 4'd4);
-      reference_digit <= (step < 4'd4) ? thr_digit : es_digit;
-    end
+  ratid_clock_gate u_control_gate (
+    .clk         (core_clk),
+    .enable      (running),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (control_clk)
+  );
+
+  always @(posedge control_clk) begin
+    sum_restart <= (step == 4'd0);
+    real_digit <= real_digits[15 - 2*step[2:0] -: 2];
+    imag_digit <= imag_digits[15 - 2*step[2:0] -: 2];
+    reference_restart <= (step == 4'd0) | (step == 4'd6);
+    reference_first <= (step < 4'd4);
+    reference_digit <= (step < 4'd4) ? thr_digit : es_digit;
   end
 
-  // Form the partial products of each digit
+  // Form the partial products of each digit. They are loaded only in the
+  // cycle before an add, and hold stale values otherwise.
   reg [16:0] line_partial;
   reg        line_add;
   reg        line_clear;
+  wire       line_partial_clk;
 
-  always @(posedge core_clk) begin
+  ratid_clock_gate u_line_partial_gate (
+    .clk         (core_clk),
+    .enable      (sum_update),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (line_partial_clk)
+  );
+
+  always @(posedge line_partial_clk) begin
     line_partial <= (real_digit[1] ? {2'd0, real_magnitude, 1'b0} : 17'd0)
                   + (real_digit[0] ? {3'd0, real_magnitude} : 17'd0)
                   + (imag_digit[1] ? {2'd0, imag_magnitude, 1'b0} : 17'd0)
@@ -230,10 +256,18 @@ module ratid_line_detector #(
 
   // Form lr*lr + li*li two bits of each magnitude at a time
   reg [28:0] line_power;
+  wire       line_power_clk;
 
-  always @(posedge core_clk) begin
-    if (line_add)
-      line_power <= (line_clear ? 29'd0 : line_power << 2) + {12'd0, line_partial};
+  ratid_clock_gate u_line_power_gate (
+    .clk         (core_clk),
+    .enable      (line_add),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (line_power_clk)
+  );
+
+  always @(posedge line_power_clk) begin
+    line_power <= (line_clear ? 29'd0 : line_power << 2) + {12'd0, line_partial};
   end
 
   // Form thr_w*es, then multiply by es again
@@ -242,9 +276,20 @@ module ratid_line_detector #(
   reg  [25:0] reference_partial;
   reg         reference_add;
   reg         reference_clear;
+  wire        reference_partial_clk;
+  wire        reference_clk;
+  wire        scaled_es_clk;
   wire [23:0] reference_operand = reference_first ? {8'd0, es} : scaled_es;
 
-  always @(posedge core_clk) begin
+  ratid_clock_gate u_reference_partial_gate (
+    .clk         (core_clk),
+    .enable      (reference_update),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (reference_partial_clk)
+  );
+
+  always @(posedge reference_partial_clk) begin
     reference_partial <= (reference_digit[1] ? {1'b0, reference_operand, 1'b0} : 26'd0)
                        + (reference_digit[0] ? {2'd0, reference_operand} : 26'd0);
   end
@@ -259,14 +304,28 @@ module ratid_line_detector #(
     end
   end
 
-  always @(posedge core_clk) begin
-    if (reference_add)
-      reference <= (reference_clear ? 40'd0 : reference << 2) + {14'd0, reference_partial};
+  ratid_clock_gate u_reference_gate (
+    .clk         (core_clk),
+    .enable      (reference_add),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (reference_clk)
+  );
+
+  always @(posedge reference_clk) begin
+    reference <= (reference_clear ? 40'd0 : reference << 2) + {14'd0, reference_partial};
   end
 
-  always @(posedge core_clk) begin
-    if (reference_copy)
-      scaled_es <= reference[23:0];
+  ratid_clock_gate u_scaled_es_gate (
+    .clk         (core_clk),
+    .enable      (reference_copy),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (scaled_es_clk)
+  );
+
+  always @(posedge scaled_es_clk) begin
+    scaled_es <= reference[23:0];
   end
 
   // Compare the line with thr_w * es^2

@@ -42,12 +42,20 @@ module ratid_narrowband #(
       in_valid <= rep_valid;
   end
 
-  always @(posedge core_clk) begin
-    if (rep_valid) begin
-      in_index <= rep_index[11:LANE_BITS];
-      in_samples <= rep_s0;
-      in_set <= rep_set;
-    end
+  wire stream_clk;
+
+  ratid_clock_gate u_stream_gate (
+    .clk         (core_clk),
+    .enable      (rep_valid),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (stream_clk)
+  );
+
+  always @(posedge stream_clk) begin
+    in_index <= rep_index[11:LANE_BITS];
+    in_samples <= rep_s0;
+    in_set <= rep_set;
   end
 
   wire [11:0] in_position = {in_index, {LANE_BITS{1'b0}}};
@@ -75,6 +83,7 @@ module ratid_narrowband #(
     .LANES (LANES)
   ) u_decimator (
     .core_clk    (core_clk),
+    .scan_en     (scan_en),
     .core_rst    (core_rst),
     .in_valid    (in_valid),
     .in_position (in_position),

@@ -37,6 +37,53 @@ module ratid_narrowband_tests (
     end
   end
 
+  // Clock the registers of each stage
+  wire valid1_clk;
+  wire product_clk;
+  wire combined_clk;
+  wire valid2_clk;
+  wire valid3_clk;
+
+  ratid_clock_gate u_valid1_gate (
+    .clk         (core_clk),
+    .enable      (valid1),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (valid1_clk)
+  );
+
+  ratid_clock_gate u_product_gate (
+    .clk         (core_clk),
+    .enable      (in_valid | valid1),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (product_clk)
+  );
+
+  ratid_clock_gate u_combined_gate (
+    .clk         (core_clk),
+    .enable      (valid1 | valid2),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (combined_clk)
+  );
+
+  ratid_clock_gate u_valid2_gate (
+    .clk         (core_clk),
+    .enable      (valid2),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (valid2_clk)
+  );
+
+  ratid_clock_gate u_valid3_gate (
+    .clk         (core_clk),
+    .enable      (valid3),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (valid3_clk)
+  );
+
   // Mark window and capture boundaries
   reg first_output;
   reg window_start;
@@ -44,25 +91,21 @@ module ratid_narrowband_tests (
   reg first_window;
   reg last_output;
 
-  always @(posedge core_clk) begin
-    if (valid1) begin
-      first_output <= (in_index == 9'd0);
-      window_start <= (in_index[4:0] == 5'd0);
-      window_end <= (in_index[4:0] == 5'd31);
-      first_window <= (in_index[8:5] == 4'd0);
-      last_output <= (in_index == 9'd511);
-    end
+  always @(posedge valid1_clk) begin
+    first_output <= (in_index == 9'd0);
+    window_start <= (in_index[4:0] == 5'd0);
+    window_end <= (in_index[4:0] == 5'd31);
+    first_window <= (in_index[8:5] == 4'd0);
+    last_output <= (in_index == 9'd511);
   end
 
   // Keep dI[m-1] and -dQ[m-1] for the lag products
   reg signed [10:0] previous_i;
   reg signed [10:0] previous_q_negated;
 
-  always @(posedge core_clk) begin
-    if (valid1) begin
-      previous_i <= in_i;
-      previous_q_negated <= 11'sd0 - in_q;
-    end
+  always @(posedge valid1_clk) begin
+    previous_i <= in_i;
+    previous_q_negated <= 11'sd0 - in_q;
   end
 
   // Split each 11 x 11 product at bit 5 of its right operand
@@ -76,13 +119,11 @@ module ratid_narrowband_tests (
   reg signed [15:0] high_b;
   reg signed [15:0] low_b;
 
-  always @(posedge core_clk) begin
-    if (in_valid | valid1) begin
-      high_a <= left_a * $signed(right_a[10:5]);
-      low_a <= left_a * $signed({1'b0, right_a[4:0]});
-      high_b <= left_b * $signed(right_b[10:5]);
-      low_b <= left_b * $signed({1'b0, right_b[4:0]});
-    end
+  always @(posedge product_clk) begin
+    high_a <= left_a * $signed(right_a[10:5]);
+    low_a <= left_a * $signed({1'b0, right_a[4:0]});
+    high_b <= left_b * $signed(right_b[10:5]);
+    low_b <= left_b * $signed({1'b0, right_b[4:0]});
   end
 
   // Add the partial products: dI^2 + dQ^2, then the AQ term
@@ -90,9 +131,8 @@ module ratid_narrowband_tests (
   wire [20:0] product_b = {high_b, 5'd0} + {{5{low_b[15]}}, low_b};
   reg  [20:0] combined;
 
-  always @(posedge core_clk) begin
-    if (valid1 | valid2)
-      combined <= product_a + product_b;
+  always @(posedge combined_clk) begin
+    combined <= product_a + product_b;
   end
 
   // Accumulate U2, W[k] and AQ, and split u*u into bytes
@@ -104,43 +144,46 @@ module ratid_narrowband_tests (
   reg  [15:0] cross_product;
   reg  [15:0] low_square;
 
-  always @(posedge core_clk) begin
-    if (valid2) begin
-      u2_sum <= (first_output ? 26'd0 : u2_sum) + {10'd0, u};
-      w_sum <= (window_start ? 21'd0 : w_sum) + {5'd0, u};
-      high_square <= u[15:8] * u[15:8];
-      cross_product <= u[15:8] * u[7:0];
-      low_square <= u[7:0] * u[7:0];
-    end
+  always @(posedge valid2_clk) begin
+    u2_sum <= (first_output ? 26'd0 : u2_sum) + {10'd0, u};
+    w_sum <= (window_start ? 21'd0 : w_sum) + {5'd0, u};
+    high_square <= u[15:8] * u[15:8];
+    cross_product <= u[15:8] * u[7:0];
+    low_square <= u[7:0] * u[7:0];
   end
 
-  always @(posedge core_clk) begin
-    if (valid3)
-      aq_sum <= first_output ? 30'd0 : aq_sum + {{9{combined[20]}}, combined};
+  always @(posedge valid3_clk) begin
+    aq_sum <= first_output ? 30'd0 : aq_sum + {{9{combined[20]}}, combined};
   end
 
   // Accumulate U4
   reg [40:0] u4_sum;
 
-  always @(posedge core_clk) begin
-    if (valid3)
-      u4_sum <= (first_output ? 41'd0 : u4_sum)
-              + {9'd0, high_square, 16'd0}
-              + {16'd0, cross_product, 9'd0}
-              + {25'd0, low_square};
+  always @(posedge valid3_clk) begin
+    u4_sum <= (first_output ? 41'd0 : u4_sum)
+            + {9'd0, high_square, 16'd0}
+            + {16'd0, cross_product, 9'd0}
+            + {25'd0, low_square};
   end
 
   // Track Wmax and Wmin at each window end
   reg [20:0] w_max;
   reg [20:0] w_min;
+  wire       window_clk;
 
-  always @(posedge core_clk) begin
-    if (valid3 & window_end) begin
-      if (first_window | (w_sum > w_max))
-        w_max <= w_sum;
-      if (first_window | (w_sum < w_min))
-        w_min <= w_sum;
-    end
+  ratid_clock_gate u_window_gate (
+    .clk         (core_clk),
+    .enable      (valid3 & window_end),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (window_clk)
+  );
+
+  always @(posedge window_clk) begin
+    if (first_window | (w_sum > w_max))
+      w_max <= w_sum;
+    if (first_window | (w_sum < w_min))
+      w_min <= w_sum;
   end
 
   // Keep the sums of the finished capture, since the next capture's
@@ -215,6 +258,7 @@ module ratid_narrowband_tests (
   reg [1:0]  modulus_digit;
   reg        scale_load;
   reg        fcm_compare;
+  wire       control_clk;
 
   always @(posedge core_clk) begin
     if (core_rst) begin
@@ -236,24 +280,40 @@ module ratid_narrowband_tests (
     end
   end
 
-  always @(posedge core_clk) begin
-    if (running) begin
-      test_restart <= (step[1:0] == 2'd0);
-      test_select <= test;
-      test_digit <= test_threshold[7 - 2*step[1:0] -: 2];
-      modulus_restart <= (step == 5'd0) | (step == 5'd6);
-      modulus_first <= (step < 5'd4);
-      modulus_digit <= (step < 5'd4) ? cm_digit : a_digit;
-    end
+  ratid_clock_gate u_control_gate (
+    .clk         (core_clk),
+    .enable      (running),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (control_clk)
+  );
+
+  always @(posedge control_clk) begin
+    test_restart <= (step[1:0] == 2'd0);
+    test_select <= test;
+    test_digit <= test_threshold[7 - 2*step[1:0] -: 2];
+    modulus_restart <= (step == 5'd0) | (step == 5'd6);
+    modulus_first <= (step < 5'd4);
+    modulus_digit <= (step < 5'd4) ? cm_digit : a_digit;
   end
 
-  // Form each digit's partial product
+  // Form each digit's partial product. It is loaded only in the cycle
+  // before an add, and holds a stale value otherwise.
   wire [27:0] test_operand = (test_select == 2'd0) ? power : (test_select == 2'd1) ? {2'd0, u2_kept} : {7'd0, w_min};
   reg  [29:0] test_partial;
   reg         test_add;
   reg         test_clear;
+  wire        test_partial_clk;
 
-  always @(posedge core_clk) begin
+  ratid_clock_gate u_test_partial_gate (
+    .clk         (core_clk),
+    .enable      (test_update),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (test_partial_clk)
+  );
+
+  always @(posedge test_partial_clk) begin
     test_partial <= (test_digit[1] ? {1'b0, test_operand, 1'b0} : 30'd0)
                   + (test_digit[0] ? {2'd0, test_operand} : 30'd0);
   end
@@ -270,10 +330,18 @@ module ratid_narrowband_tests (
 
   // Multiply thr_nb * Pw, thr_fc * U2 and thr_be * Wmin in turn
   reg  [35:0] test_product;
+  wire        test_product_clk;
 
-  always @(posedge core_clk) begin
-    if (test_add)
-      test_product <= (test_clear ? 36'd0 : test_product << 2) + {6'd0, test_partial};
+  ratid_clock_gate u_test_product_gate (
+    .clk         (core_clk),
+    .enable      (test_add),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (test_product_clk)
+  );
+
+  always @(posedge test_product_clk) begin
+    test_product <= (test_clear ? 36'd0 : test_product << 2) + {6'd0, test_partial};
   end
 
   // Compare each finished product with its left-hand side
@@ -302,9 +370,20 @@ module ratid_narrowband_tests (
   reg  [26:0] modulus_partial;
   reg         modulus_add;
   reg         modulus_clear;
+  wire        modulus_partial_clk;
+  wire        modulus_product_clk;
+  wire        scaled_a_clk;
   wire [24:0] modulus_operand = modulus_first ? {8'd0, a} : scaled_a;
 
-  always @(posedge core_clk) begin
+  ratid_clock_gate u_modulus_partial_gate (
+    .clk         (core_clk),
+    .enable      (modulus_update),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (modulus_partial_clk)
+  );
+
+  always @(posedge modulus_partial_clk) begin
     modulus_partial <= (modulus_digit[1] ? {1'b0, modulus_operand, 1'b0} : 27'd0)
                      + (modulus_digit[0] ? {2'd0, modulus_operand} : 27'd0);
   end
@@ -319,15 +398,29 @@ module ratid_narrowband_tests (
     end
   end
 
-  always @(posedge core_clk) begin
-    if (modulus_add)
-      modulus_product <= (modulus_clear ? 42'd0 : modulus_product << 2) + {15'd0, modulus_partial};
+  ratid_clock_gate u_modulus_product_gate (
+    .clk         (core_clk),
+    .enable      (modulus_add),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (modulus_product_clk)
+  );
+
+  always @(posedge modulus_product_clk) begin
+    modulus_product <= (modulus_clear ? 42'd0 : modulus_product << 2) + {15'd0, modulus_partial};
   end
 
   // Keep thr_cm * a for the second product
-  always @(posedge core_clk) begin
-    if (scale_load)
-      scaled_a <= modulus_product[24:0];
+  ratid_clock_gate u_scaled_a_gate (
+    .clk         (core_clk),
+    .enable      (scale_load),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (scaled_a_clk)
+  );
+
+  always @(posedge scaled_a_clk) begin
+    scaled_a <= modulus_product[24:0];
   end
 
   // Compare b with thr_cm * a^2 and finish
