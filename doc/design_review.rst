@@ -443,3 +443,114 @@ behaviour, the resynthesized netlist has the same gates on the same nets,
 exactly the 11 listed nets differ from 2.0 in the DEF, and hold at the
 fast corner on the changed pins is 33.2 to 40.5 ps (2.0: 33.6 to 39.8 ps).
 The reviewer did not run sign-off, scan simulation or the DRC deck.
+
+Review of the power plan (release 2.1)
+--------------------------------------
+
+The power section of :doc:`plan` (clock gating, hold buffers and
+threshold-voltage recovery) and the new ring-field rule of the spare plan
+in :doc:`layout` were given to a reviewer who had not written them, with
+the requirements alone. The reviewer worked the gating rule, the gated
+groups and their enables, the enable timing, scan and reset, the trim and
+recovery rules, the saving against the 20% goal and the spare rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 38
+     - On the plan's own figure of 1.3 uW per register, the listed groups
+       (1,684 bits, 1,013 bit-equivalents of idle clock) save 1.3 mW, and
+       with the hold and recovery measures 1.7 mW, 13.5% against the 20%
+       goal. The plan's 3.2 mW was not derived.
+     - serious
+     - The estimate now counts the leaf net's share of each gated clock
+       pin (about 0.3 uW beside the register's own 1.3 uW) and the
+       narrowband unit's groups, which the first draft did not list. The
+       measured figure of the release comes from sign-off's power check.
+     - runs/power-02.rst (breakdown of 2.1 against 2.0.1)
+   * - 39
+     - The plan's sizing section said all 1,392 memory inputs need a hold
+       buffer, which leaves at most 1,700 buffers to trim; and 3,069
+       buffers judged one at a time overstate what a trim of chains can
+       take.
+     - minor
+     - The sizing text now says the memory pins are clocked ahead of the
+       registers (three buffers drive a memory pin in 2.0.1). The count is
+       the trim's own, from each chain's driver down with the delay already
+       taken counted: 2,152 of 3,091 on 2.0.1's routed layout.
+     - runs/power-01.rst (trial of the trim on 2.0.1)
+   * - 40
+     - The head record must load on a pop, whose ``res_ready`` arrives
+       400 ps into the cycle, too late for a gate latch clocked ahead of the
+       registers.
+     - minor
+     - None needed: the head record's gate enable is ``tail_valid | push``,
+       both registers. ``res_ready`` stays in the condition inside the
+       gated block, and a pop without a waiting tail leaves the head record
+       unread.
+     - ``test=backpressure``, ``test=stalls``; setup of the gate's enable in
+       sign-off's timing
+   * - 41
+     - A bin address gated by ``rep_valid`` keeps its last value over the
+       idle gap, so the next candidate could fold from a rotated bin.
+     - minor
+     - None needed: the address returns to bin 0 on the candidate's final
+       index, inside the last ``rep_valid`` cycle, and the gate is open
+       during reset.
+     - ``test=workload`` (candidates back to back), ``test=stalls``
+       (idle gaps)
+   * - 42
+     - Threshold-voltage changes judged one at a time can add up: six cells
+       that each lose 8 ps on a path with 40 ps leave -8 ps. The plan's
+       hold clause named FF alone, and its 0.39 mW could not be leakage.
+     - minor
+     - The changes are chosen in one session with the earlier ones in
+       place, then all six sessions time the whole set. The 0.39 mW is
+       mostly internal power, measured by swapping the cells in sign-off's
+       power session of 2.0.1; the text says so.
+     - ``scripts/eco.sh`` recovery and last timing round (runs/power-02.rst)
+   * - 43
+     - With the typical corner out of the repair and no margin, nothing is
+       said to hold TT on the final layout, and a path repaired to 0 ps
+       without on-chip variation would read -13 ps at sign-off.
+     - minor
+     - The ECO's six sessions include TT in both modes, and sign-off times
+       TT too. The flow's timer reads the SDC's 5% derates, as sign-off
+       does.
+     - sign-off timing items hold/func/TT and hold/shift/TT
+   * - 44
+     - A trimmed buffer hands its wire to the driver, which could slow a
+       setup path from the same driver; the trim looks at hold only.
+     - minor
+     - The stage's last round times setup in all six sessions after the
+       recovery and fails below zero; sign-off times it again.
+     - ``scripts/eco.sh`` last timing round
+   * - 45
+     - The field rule asks for n NAND2 and n NOR2, twice what one new value
+       needs (a bit only swaps to the other kind); bit 0 is an AND2; and
+       the spare totals in the text were those of the old ring mix.
+     - minor
+     - The rule stays as the release asks, since a second fix of the same
+       field may need the other kind again. Bit 0 keeps the exception of
+       row 37. The totals in :doc:`layout` are those of the 2.1 layout.
+     - floorplan check ``spare-fields`` and its damaged copy
+   * - 46
+     - The breakdown's three named parts add up to 12.39 mW against the
+       12.85 mW total.
+     - minor
+     - The text now lists hold buffers (0.29 mW), spares (0.15 mW) and the
+       clock gates and port buffers (0.02 mW) too.
+     - runs/power-01.rst
+
+The reviewer found the rest sound: the gating rule's arithmetic (a group
+pays when n f is at least 2), the enable shares, the correlator pipeline's
+loads under ``rep_valid`` and ``write_pending_1`` with first folds loading
+their zero, candidates back to back in the other bin set, the reset and
+scan behaviour of the gates, the enable budget of about 680 ps into a
+latch, the trim from each chain's driver, and swaps on the same footprint.

@@ -346,12 +346,12 @@ limit leaves free of charge.
      - 4
      - 4.724
    * - ring
-     - 2 ``INVx2``, 4 ``NAND2x1``, 4 ``NOR2x1``, 1 ``AOI21x1``,
+     - 2 ``INVx2``, 8 ``NAND2x1``, 8 ``NOR2x1``, 1 ``AOI21x1``,
        1 ``OAI21x1``, 2 ``AO22x1``, 1 ``TIEHIx1``, 1 ``TIELOx1``,
        2 ``SDFHx1``
-     - 19
+     - 27
      - 2
-     - 2.172
+     - 2.872
    * - logic
      - 2 ``INVx2``, 1 ``BUFx2``, 2 ``NAND2x1``, 2 ``NOR2x1``, 1 ``AOI21x1``,
        1 ``OAI21x1``, 1 ``AOI22x1``, 1 ``OAI22x1``, 1 ``AO22x1``,
@@ -405,6 +405,21 @@ region's own mix and clock.
    * - capture port: crossing FIFO (``u_capture.u_fifo.*``)
      - logic
      - 2
+
+A new reset value of one ring field takes a NAND2 for each bit that goes
+from 0 to 1 and a NOR2 for each bit that goes from 1 to 0, each within
+reach of its own bit's update register. From release 2.1 every field of
+n bits (:doc:`interface`) can therefore be paired, bit by bit, with n free
+NAND2 and n free NOR2 of the ring clusters within 16 um of its registers,
+so that any one field can take any new value. Release 2.0.1 took three
+NAND2 of ringn3 for ``thr_w`` and left ``thr30`` one, and on the 2.0
+layout ``thr15``, ``thr30``, ``thr_w``, ``thr_be``, ``w_gsm`` and
+``w_burst`` fell short of this rule even before that fix. The ring mix
+now holds eight of each gate (four up to 2.0), and after the region's
+clusters are placed, ``flow/spares.tcl`` adds ring clusters at the
+centre of a field's unpaired registers until every field pairs in full,
+counting from each cluster's centre with half the block's diagonal less
+reach.
 
 Clusters are placed one at a time: each new cluster goes to the register
 (for fill, the row point) that lies farthest from all clusters so far,

@@ -508,12 +508,225 @@ outline from the netlist of each run, and the figures of each run are in
      - one core period between aligned edges
 
 The hold-buffer limit is 10% of the standard-cell area, about 500 um2 for
-this block. The 1,392 clocked memory inputs need one buffer each (about
-0.09 um2), or about 120 um2, because the memories' 50 ps hold does not shrink
-at FF while the clock advance of their pins does. The scan links and the
-crossing between ``cap_clk`` and ``core_clk`` take most of the rest.
+this block. The memories' 50 ps hold at FF is met by clocking their pins
+ahead of the registers rather than by buffers on their 1,392 clocked
+inputs: on the routed 2.0.1 layout three hold buffers drive a memory pin.
+The
+scan links and the crossing between ``cap_clk`` and ``core_clk`` take most
+of the hold buffers.
 
 The static drop limit is 2% per rail. The memories draw 8 x 4 + 10 x 3 =
 62 mW, and the logic's share comes from the workload run. Sign-off judges the
 drop at a higher memory power, about 92 mW, because it can only add to the
 memory views' own power (``doc/layout.rst``).
+
+Power
+-----
+
+Release 2.1 recovers standard-cell power and area at their causes. The
+figure is the standard-cell power on the bench's workload at TT, which is
+sign-off's ``power_mw`` less ``macro_power_mw``. The memories' power is the
+specification's and stays as it is, because their clocks run free.
+
+Release 2.0.1 spends 12.85 mW in its standard cells
+(``runs/power-01.rst``). Registers take 5.22 mW, the clock trees 2.97 mW,
+the other logic 4.20 mW, hold buffers 0.29 mW, spares 0.15 mW and clock
+gates and port buffers 0.02 mW. A register on ``core_clk`` costs about
+1.3 uW of its own internal power from its clock alone, even when its data
+stands still. The clock pin's share of its leaf net, about 0.3 uW more, is
+counted with the clock tree's switching power. Before 2.1, ten gates
+held 1,144 registers (the ring, the configuration copies, the headers, the
+crossing FIFO and the keep and scorer registers), and every other register
+took every edge of the 1,105.92 MHz clock, although ``rep_valid`` is high
+for 1,024 of each candidate's 2,048 cycles and the narrowband tests run at
+the decimated rate. Leakage is 0.056 mW at TT and 0.29 mW at SS, 77% of it
+in the 11.4% of cells that are SLVT.
+
+.. list-table:: Measures of release 2.1, estimated on the 2.0.1 breakdown
+   :header-rows: 1
+   :widths: 22 26 16 36
+
+   * - measure
+     - groups it acts on
+     - expected saving
+     - cost
+   * - clock gates on registers that load on an enable, or whose value is
+       used only under their pipeline's valid (2,838 bits behind 42 new
+       gates)
+     - registers (5.22 mW) and the clock-tree leaves behind the new gates
+       (part of 2.97 mW)
+     - about 1.65 f uW for each gated bit whose enable is low in a share f
+       of the cycles: 1.7 mW on the groups below without the narrowband
+       unit, about 1.4 mW more with it; area about the same, since each
+       enable-loaded register loses its feedback mux
+     - one ``ICGx1`` (0.70 um2) for each enable; the enable must reach the
+       gate's latch, which is clocked earlier than its registers; the tree
+       must balance the gated branches within the 80 ps skew target
+   * - hold buffers judged by the sign-off timer
+     - hold buffers (0.29 mW, 240.2 um2)
+     - about 0.27 mW and 200 um2
+     - a trim and a second routing of the changed nets on the routed
+       layout
+   * - threshold-voltage recovery by slack after the last repair
+     - LVT and SLVT cells outside the clock trees (12,276 cells)
+     - 0.39 mW if every one became RVT (0.28 mW internal, 0.06 mW
+       switching, 0.05 mW leakage, measured by swapping them in sign-off's
+       power session of 2.0.1); about half of that where the slack allows it
+     - no area or wire; setup slack falls on the changed paths
+   * - spare flops gated or removed
+     - spares (0.15 mW)
+     - left out
+     - a spare flop must hang on an ungated clock root to serve a fix
+       (:doc:`layout`)
+
+A measure worth less than 1% of the standard-cell power (0.13 mW) is left
+out. The three measures taken are expected to save about 3.5 mW, or 27%,
+of which the narrowband unit's gates give 1.4 mW. The estimate counts the
+gated bits' own clock power and their share of the leaf nets; the run
+records give the measured figure.
+
+Clock gating
+~~~~~~~~~~~~
+
+Registers are gated in the RTL, through ``ratid_clock_gate``, with the same
+test enable (``scan_en``) and reset as the existing gates. A group of
+registers gets a gate of its own when:
+
+* its registers are on one clock and load on one enable, taken from the
+  pipeline's own valid or from the unit's strobe;
+* it has at least 8 bits;
+* its enable is low in at least a quarter of the cycles of the steady
+  workload;
+* its enable comes from a register or from at most two or three gates after
+  one, since the gate's latch closes at the clock edge that reaches the gate
+  ahead of its registers.
+
+A gate takes 0.70 um2 and about the clock power of two registers. A
+register whose enable is low in a fraction f of the cycles saves about
+1.3 f uW, so a group of n bits pays for its gate when n f is at least 2,
+which the rule's smallest group (8 bits, f = 1/4) just meets. Its
+feedback muxes, one per bit of about 0.09 um2, also go, which makes up the
+gate's area at 8 bits.
+
+A register that loads on every edge today may take its pipeline's valid as
+an enable only when no consumer reads it on a cycle that the valid does not
+mark. These are the replay's samples, ``near_square``, the correlators'
+pipelines and the narrowband tests' and line detector's partial products:
+
+* The replayed samples and their set are loaded on the edge that raises
+  ``rep_valid``. The narrowband unit reads them only under ``rep_valid``,
+  the correlators and ``near_square`` only through loads gated by it, and
+  the set reaches a memory read only together with ``fetch``.
+* The lane products and ``near_square`` reach the four-sample sums only on
+  an edge with ``write_pending_1`` high, which follows an ``advance``, and
+  so ``rep_valid``, on the edge that loaded them.
+* The four-sample sums, the old word and the second address stage are read
+  only through the write port, whose enable needs ``write_pending_2``, the
+  next cycle's ``write_pending_1``. ``write_pending_1`` is high after every
+  ``advance``, first folds included, so the old word still loads its zero
+  there.
+* Each partial product of the line detector and the narrowband tests is
+  read only by its product register, in the cycle after its own strobe
+  (``line_add`` follows ``sum_update``, ``reference_add`` follows
+  ``reference_update``, and so on), so it is loaded only on that strobe.
+
+Groups under the rule's limits, the
+pipelines' own valids, synchronizers, the memories' clocks and the spare
+flops keep a free clock.
+
+.. list-table:: Gated groups of release 2.1
+   :header-rows: 1
+
+   * - unit
+     - groups
+     - bits
+     - enable, and its share of cycles on the workload
+   * - replay
+     - replayed samples and set; read count; index count
+     - 193, 10, 10
+     - ``data_valid``, ``read_active``, ``rep_valid``: 50%
+   * - prefix top
+     - ``near_square``
+     - 112
+     - ``rep_valid``: 50%
+   * - each correlator
+     - lane products and far squares, bin address and its first stage;
+       four-sample sums, old word and the second address stage
+     - 386 and 387; 140 and 139
+     - ``rep_valid``: 50%; ``write_pending_1``: 38% (15 kHz) and 44%
+       (30 kHz)
+   * - each scorer
+     - window step state; window count
+     - 29 or 27; 10
+     - ``start | running``: 14% or 7%; ``start | score_valid``: 13% or 7%
+   * - decision
+     - narrowband flags; held result; best result; pushed result
+     - 10, 64, 15, 14
+     - one cycle of each candidate's 2,048
+   * - result queue
+     - head record; tail record
+     - 64, 64
+     - one cycle of each candidate's 2,048
+   * - narrowband top
+     - input index, samples and set
+     - 75
+     - ``rep_valid``: 50%
+   * - decimator
+     - filter fill; fold and first stage of the block; later fold stages
+     - 128, 70, 64
+     - ``in_valid``: 50%; block end: 25%; ``fold``: 25%
+   * - line detector
+     - squares; power and line sums; step control; line and reference
+       partial products, line power, reference, scaled ``Es``
+     - 122, 82, 9, 17, 29, 26, 40, 24
+     - ``in_valid`` and ``square_valid``: 50%; the step controls and
+       product strobes: 1 to 16 cycles of each candidate's 2,048
+   * - narrowband tests
+     - window state; products; combined term; sums of stage 2 and 3;
+       window extremes; step control; test and modulus partial products
+       and products; scaled ``a``
+     - 27, 64, 21, 95, 71, 42, 9, 30, 36, 27, 42, 25
+     - ``valid1``: 25%; ``in_valid | valid1`` and ``valid1 | valid2``:
+       50%; ``valid2``, ``valid3``: 25%; the window end and the step
+       strobes: 1 to 18 cycles of each candidate's 2,048
+
+Hold buffers
+~~~~~~~~~~~~
+
+In 2.0.1, 1,721 of the 3,092 hold buffers sit on scan links. Judged from
+each chain's driver down, with the delay of the buffers already taken
+counted against the later ones, 2,152 of them can go and keep at least
+8 ps of hold slack in both modes at SS, TT and FF, as the sign-off timer
+reads the routed layout one corner a session (``runs/power-01.rst``). They come from the
+repair after the clock tree and after global routing, whose timer reads the
+scan clock muxes slower than sign-off's and times three corners in one
+session. Release 2.1 therefore:
+
+* repairs at the slow and fast corners only, because no buffer of 2.0.1
+  has its worst path at TT, and with no margin beyond the SDC's 8 ps of
+  uncertainty;
+* trims, on the routed layout and before the hold ECO, every hold buffer
+  whose paths keep 8 ps of hold slack without it in all six sessions. A
+  chain of buffers is trimmed from its driver, and each buffer is judged
+  with the delay of the buffers already taken from its paths;
+* leaves the hold ECO, timed in the same six sessions, to mend whatever
+  the trim leaves short. A last round of the six sessions after the
+  recovery fails the stage on any setup or hold slack under zero.
+
+The flow's timer carries the SDC's 5% derates, as sign-off does, so a
+repair margin of zero already includes the on-chip variation.
+
+Threshold-voltage recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the last repair, cells outside the clock trees move to a slower
+flavour of the same footprint (SLVT to LVT or RVT, LVT to RVT), so the
+wires stay and only the GDS changes. The changes are chosen in ``func`` at
+SS, one cell at a time from the most setup slack down and with the earlier
+changes in place, and a change stays when every path through the cell keeps
+10 ps of setup slack. All six sessions then time the changed layout, and a
+changed cell on a path with less than 10 ps of setup slack at SS or less
+than 8 ps of hold slack at any corner goes back. A slower data cell adds
+hold slack, except where it is a register whose own hold time grows, so the
+hold bound mostly keeps cells off paths that were already close. Downsizing on the same footprint is not possible in this library,
+because each drive strength has a width of its own.
