@@ -354,9 +354,12 @@ weaknesses.
        of ``fw``, and spoil only a value that has been read. The next
        candidate clears the reference in its own cycle 3, before its copy
        and its compare, and this holds also when a new ``sums_done`` or a
-       core reset cuts a run short. ``fw`` and ``power`` are therefore
-       the same in every cycle, and the decision, which takes ``fw`` with
-       ``nb_done`` (cycle 22 in the ``edges`` run), sees no change.
+       core reset cuts a run short. A core reset opens the clock gates and
+       may load ``scaled_es`` from a spoiled reference, but every candidate
+       copies it again in cycle 7, before the partial product of step 6 is
+       formed from it. ``fw`` and ``power`` are therefore the same in every
+       cycle, and the decision, which takes ``fw`` with ``nb_done`` (cycle
+       22 in the ``edges`` run), sees no change.
 
 The last row was checked in three ways. All twelve runs pass on the
 mutated RTL, including ``edges``, in which ``wcdma_weak`` is compared at
@@ -364,19 +367,31 @@ mutated RTL, including ``edges``, in which ``wcdma_weak`` is compared at
 that run shows the same reference at every compare as in the design and a
 reference 16 times larger two cycles later. A formal proof shows that
 ``fw`` never differs. Its miter (``tests/formal/line_detector_miter.v``)
-contains the line detector's RTL at the chip's four lanes, with the clock
-gate of the kept sums modelled as an enable that opens on ``sums_done``, a
-core reset or ``scan_en``. Beside it is a copy of the mutant's reference
-path, from ``reference_update`` to ``fw``, which shares every other
-register with the design. Both copies start from any state that they
-share, and every input is free. Because ``power`` is not part of the
-reference path, it is the same register in both copies.
+contains the line detector's RTL at the chip's four lanes, with each of
+its nine clock gates modelled as an enable that opens on the gate's enable,
+a core reset or ``scan_en``. Beside it is a copy of the mutant's reference
+path, from ``reference_update`` to ``fw``, on the same enables, which
+shares every other register with the design. Both copies start from any
+state that they share. Because ``power`` is not part of the reference
+path, it is the same register in both copies.
+
+Every input is free except ``scan_en``, which the proof holds at 0, as
+functional mode requires (see ``doc/interface.rst``). A high ``scan_en``
+opens every clock gate of the line detector at once, so pulses of it in
+functional mode would make the mutant visible. One pulse after the extra
+additions copies the spoiled reference into ``scaled_es``, and pulses in
+cycles 6 to 8 of the next candidate carry it through the reference into
+the ``scaled_es`` that steps 7 to 13 multiply. A cover run with
+``scan_en`` free reaches a differing ``fw`` in this way.
 
 You run the proof with ``make proof``, or on its own with
-``make -f tests/formal/formal.mk proof``. The target first compares the
-miter's design copy with ``rtl/ratid_line_detector.v`` and stops if the
-RTL has changed. It then runs the tasks of ``tests/formal/mutant97.sby``
-in ``build/formal/``:
+``make -f tests/formal/formal.mk proof``. The target first turns the
+clock gates of ``rtl/ratid_line_detector.v`` into enables, from the list of
+instances and enables in ``FORMAL_GATES`` of ``tests/formal/formal.mk``.
+It compares the result with the miter's design copy and stops if the RTL
+has changed (seen on a copy whose ``scaled_es`` gate opened on
+``reference_update``). It then runs the tasks of
+``tests/formal/mutant97.sby`` in ``build/formal/``:
 
 .. list-table::
    :header-rows: 1
@@ -387,14 +402,15 @@ in ``build/formal/``:
      - Result
    * - ``control``
      - PDR (``abc pdr``)
-     - The mutant adds writes to ``reference`` but no clearing ones, and
+     - The mutant adds writes to ``reference`` but no clearing ones,
        nothing reads ``reference`` between an extra write and the next
-       clearing write
+       clearing write, and no added partial product is formed from a
+       ``scaled_es`` that a reset loaded from such a ``reference``
      - proved
    * - ``data``
      - k-induction at depth 4 (``smtbmc`` with Yices)
-     - ``reference`` is equal wherever it is not stale, and ``scaled_es``,
-       the partial product and ``fw`` are equal always
+     - ``reference`` and ``scaled_es`` are equal wherever they are not
+       stale, the partial product in every add cycle, and ``fw`` always
      - proved
    * - ``cover``
      - bounded (``smtbmc`` with Yices)
@@ -404,11 +420,11 @@ in ``build/formal/``:
 The negative variant (``NEGATIVE`` defined) drops the update of step 13
 in place of the mutation. The target passes only if both tasks fail on it
 and a cover trace shows ``fw`` differing. In the recorded run, both tasks
-fail on the first control assertion at step 2, ``fw`` differs at step 4,
-and the whole target takes about 9 s. A missing tool, a time-out (600 s
-for each task) or an undecided result fails the target. Note that the
-proof covers the RTL with the gate as an enable, not the gate's latch or
-the netlist.
+fail on the first control assertion at step 2 (the data task on the
+partial product as well), ``fw`` differs at step 4, and the whole target
+takes about 15 s. A missing tool, a time-out (600 s for each task) or an
+undecided result fails the target. Note that the proof covers the RTL
+with the gates as enables, not their latches or the netlist.
 
 The clock gate of a crossing FIFO entry stuck open shows only while the
 FIFO holds unread beats. At 1:4 this does not happen: the ingest holds

@@ -1,4 +1,6 @@
 # Formal proof of mutant 97
+# Seen to fail: on a copy of the RTL whose scaled_es gate opened on reference_update, and on one
+# with the gated clocks of the square and sum gates swapped, the copy check stopped the target.
 
 RATID_ROOT ?= $(CURDIR)
 FORMAL_SOURCE = $(RATID_ROOT)/tests/formal
@@ -9,11 +11,26 @@ FORMAL_GATE = $(RATID_ROOT)/rtl/ratid_clock_gate.v
 FORMAL_TIMEOUT ?= 900
 FORMAL_COMMANDS = sby yosys yosys-abc yices-smt2 timeout
 
-# Turn the RTL into the design copy of the miter. Only the known lines of the
-# keep gate are dropped, so a changed connection shows up in the comparison.
-FORMAL_GATE_EDIT = -e '/^  wire *keep_clk;$$/d' \
-  -e '/^  ratid_clock_gate u_keep_gate ($$/,/^  );$$/{/u_keep_gate (\|\.clk *(core_clk),\|\.enable *(sums_done),\|\.test_enable *(scan_en),\|\.reset *(core_rst),\|\.gated_clk *(keep_clk)$$\|^  );$$/d}' \
-  -e 's/^  always @(posedge keep_clk) begin$$/  always @(posedge core_clk) if (sums_done | core_rst | scan_en) begin/'
+# Clock gates of the line detector, each as instance:enable
+FORMAL_GATES = square:in_valid sum:square_valid keep:sums_done control:running \
+  line_partial:sum_update line_power:line_add reference_partial:reference_update \
+  reference:reference_add scaled_es:reference_copy
+
+# Turn the RTL into the design copy of the miter. Only the known lines of each
+# gate are dropped, so a changed connection shows up in the comparison, and
+# the blocks on its clock load on its enable instead.
+formal_gate_edit = -e '/^  wire *$(1)_clk;$$/d' \
+  -e '/^  ratid_clock_gate u_$(1)_gate ($$/,/^  );$$/{' \
+  -e '/^  ratid_clock_gate u_$(1)_gate ($$/d' \
+  -e '/^    \.clk *(core_clk),$$/d' \
+  -e '/^    \.enable *($(2)),$$/d' \
+  -e '/^    \.test_enable *(scan_en),$$/d' \
+  -e '/^    \.reset *(core_rst),$$/d' \
+  -e '/^    \.gated_clk *($(1)_clk)$$/d' \
+  -e '/^  );$$/d' \
+  -e '}' \
+  -e 's/^\( *\)always @(posedge $(1)_clk) begin$$/\1always @(posedge core_clk) if ($(2) | core_rst | scan_en) begin/'
+FORMAL_GATE_EDIT = $(foreach gate,$(FORMAL_GATES),$(call formal_gate_edit,$(firstword $(subst :, ,$(gate))),$(lastword $(subst :, ,$(gate)))))
 
 # Run one task of mutant97.sby and require its exit code (0 passed, 2 failed)
 define formal_task

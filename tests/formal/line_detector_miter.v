@@ -14,6 +14,9 @@ module line_detector_miter #(
   output reg             fw
 );
 
+  // Every clock gate of the RTL stands here as an enable that opens on the
+  // gate's enable, a core reset or scan_en
+
   localparam [11:0] LAST_POSITION = (LANES == 4) ? 12'd4092 : 12'd4094;
 
   // Square both components of every lane
@@ -39,20 +42,16 @@ module line_detector_miter #(
       wire [14:0] product_i = sample_i * sample_i;
       wire [14:0] product_q = sample_q * sample_q;
 
-      always @(posedge core_clk) begin
-        if (in_valid) begin
-          square_i[15*lane +: 15] <= product_i;
-          square_q[15*lane +: 15] <= product_q;
-        end
+      always @(posedge core_clk) if (in_valid | core_rst | scan_en) begin
+        square_i[15*lane +: 15] <= product_i;
+        square_q[15*lane +: 15] <= product_q;
       end
     end
   endgenerate
 
-  always @(posedge core_clk) begin
-    if (in_valid) begin
-      square_first <= (in_position == 12'd0);
-      square_last <= (in_position == LAST_POSITION);
-    end
+  always @(posedge core_clk) if (in_valid | core_rst | scan_en) begin
+    square_first <= (in_position == 12'd0);
+    square_last <= (in_position == LAST_POSITION);
   end
 
   // Accumulate Pw, Lre and Lim. A negative energy enters as the complement
@@ -71,44 +70,39 @@ module line_detector_miter #(
       reg square_half;
 
       // Track whether lane 0 sits at n mod 4 = 2
-      always @(posedge core_clk) begin
-        if (in_valid)
-          square_half <= in_position[1];
+      always @(posedge core_clk) if (in_valid | core_rst | scan_en) begin
+        square_half <= in_position[1];
       end
 
       wire [26:0] real_flip = {27{square_half}};
       wire [26:0] imag_flip = {27{~square_half}};
 
-      always @(posedge core_clk) begin
-        if (square_valid) begin
-          power_sum <= power_base
-                     + {13'd0, square_i[14:0]} + {13'd0, square_q[14:0]}
-                     + {13'd0, square_i[29:15]} + {13'd0, square_q[29:15]};
-          real_sum <= real_base
-                    + ({12'd0, square_i[14:0]} ^ real_flip) + ({12'd0, square_q[14:0]} ^ real_flip)
-                    + {25'd0, square_half, 1'b0};
-          imag_sum <= imag_base
-                    + ({12'd0, square_i[29:15]} ^ imag_flip) + ({12'd0, square_q[29:15]} ^ imag_flip)
-                    + {25'd0, ~square_half, 1'b0};
-        end
+      always @(posedge core_clk) if (square_valid | core_rst | scan_en) begin
+        power_sum <= power_base
+                   + {13'd0, square_i[14:0]} + {13'd0, square_q[14:0]}
+                   + {13'd0, square_i[29:15]} + {13'd0, square_q[29:15]};
+        real_sum <= real_base
+                  + ({12'd0, square_i[14:0]} ^ real_flip) + ({12'd0, square_q[14:0]} ^ real_flip)
+                  + {25'd0, square_half, 1'b0};
+        imag_sum <= imag_base
+                  + ({12'd0, square_i[29:15]} ^ imag_flip) + ({12'd0, square_q[29:15]} ^ imag_flip)
+                  + {25'd0, ~square_half, 1'b0};
       end
     end else begin : four_lanes
-      always @(posedge core_clk) begin
-        if (square_valid) begin
-          power_sum <= power_base
-                     + {13'd0, square_i[14:0]} + {13'd0, square_q[14:0]}
-                     + {13'd0, square_i[29:15]} + {13'd0, square_q[29:15]}
-                     + {13'd0, square_i[44:30]} + {13'd0, square_q[44:30]}
-                     + {13'd0, square_i[59:45]} + {13'd0, square_q[59:45]};
-          real_sum <= real_base
-                    + {12'd0, square_i[14:0]} + {12'd0, square_q[14:0]}
-                    + ~{12'd0, square_i[44:30]} + ~{12'd0, square_q[44:30]}
-                    + 27'd2;
-          imag_sum <= imag_base
-                    + {12'd0, square_i[59:45]} + {12'd0, square_q[59:45]}
-                    + ~{12'd0, square_i[29:15]} + ~{12'd0, square_q[29:15]}
-                    + 27'd2;
-        end
+      always @(posedge core_clk) if (square_valid | core_rst | scan_en) begin
+        power_sum <= power_base
+                   + {13'd0, square_i[14:0]} + {13'd0, square_q[14:0]}
+                   + {13'd0, square_i[29:15]} + {13'd0, square_q[29:15]}
+                   + {13'd0, square_i[44:30]} + {13'd0, square_q[44:30]}
+                   + {13'd0, square_i[59:45]} + {13'd0, square_q[59:45]};
+        real_sum <= real_base
+                  + {12'd0, square_i[14:0]} + {12'd0, square_q[14:0]}
+                  + ~{12'd0, square_i[44:30]} + ~{12'd0, square_q[44:30]}
+                  + 27'd2;
+        imag_sum <= imag_base
+                  + {12'd0, square_i[59:45]} + {12'd0, square_q[59:45]}
+                  + ~{12'd0, square_i[29:15]} + ~{12'd0, square_q[29:15]}
+                  + 27'd2;
       end
     end
   endgenerate
@@ -127,7 +121,6 @@ module line_detector_miter #(
   reg  [13:0]       real_magnitude;
   reg  [13:0]       imag_magnitude;
 
-  // Load on the enable of the clock gate in place of the gated clock
   always @(posedge core_clk) if (sums_done | core_rst | scan_en) begin
     power <= power_sum;
     real_magnitude <= line_real[14] ? 14'd0 - line_real[13:0] : line_real[13:0];
@@ -187,23 +180,22 @@ module line_detector_miter #(
     end
   end
 
-  always @(posedge core_clk) begin
-    if (running) begin
-      sum_restart <= (step == 4'd0);
-      real_digit <= real_digits[15 - 2*step[2:0] -: 2];
-      imag_digit <= imag_digits[15 - 2*step[2:0] -: 2];
-      reference_restart <= (step == 4'd0) | (step == 4'd6);
-      reference_first <= (step < 4'd4);
-      reference_digit <= (step < 4'd4) ? thr_digit : es_digit;
-    end
+  always @(posedge core_clk) if (running | core_rst | scan_en) begin
+    sum_restart <= (step == 4'd0);
+    real_digit <= real_digits[15 - 2*step[2:0] -: 2];
+    imag_digit <= imag_digits[15 - 2*step[2:0] -: 2];
+    reference_restart <= (step == 4'd0) | (step == 4'd6);
+    reference_first <= (step < 4'd4);
+    reference_digit <= (step < 4'd4) ? thr_digit : es_digit;
   end
 
-  // Form the partial products of each digit
+  // Form the partial products of each digit. They are loaded only in the
+  // cycle before an add, and hold stale values otherwise.
   reg [16:0] line_partial;
   reg        line_add;
   reg        line_clear;
 
-  always @(posedge core_clk) begin
+  always @(posedge core_clk) if (sum_update | core_rst | scan_en) begin
     line_partial <= (real_digit[1] ? {2'd0, real_magnitude, 1'b0} : 17'd0)
                   + (real_digit[0] ? {3'd0, real_magnitude} : 17'd0)
                   + (imag_digit[1] ? {2'd0, imag_magnitude, 1'b0} : 17'd0)
@@ -223,9 +215,8 @@ module line_detector_miter #(
   // Form lr*lr + li*li two bits of each magnitude at a time
   reg [28:0] line_power;
 
-  always @(posedge core_clk) begin
-    if (line_add)
-      line_power <= (line_clear ? 29'd0 : line_power << 2) + {12'd0, line_partial};
+  always @(posedge core_clk) if (line_add | core_rst | scan_en) begin
+    line_power <= (line_clear ? 29'd0 : line_power << 2) + {12'd0, line_partial};
   end
 
   // Form thr_w*es, then multiply by es again
@@ -236,7 +227,7 @@ module line_detector_miter #(
   reg         reference_clear;
   wire [23:0] reference_operand = reference_first ? {8'd0, es} : scaled_es;
 
-  always @(posedge core_clk) begin
+  always @(posedge core_clk) if (reference_update | core_rst | scan_en) begin
     reference_partial <= (reference_digit[1] ? {1'b0, reference_operand, 1'b0} : 26'd0)
                        + (reference_digit[0] ? {2'd0, reference_operand} : 26'd0);
   end
@@ -251,14 +242,12 @@ module line_detector_miter #(
     end
   end
 
-  always @(posedge core_clk) begin
-    if (reference_add)
-      reference <= (reference_clear ? 40'd0 : reference << 2) + {14'd0, reference_partial};
+  always @(posedge core_clk) if (reference_add | core_rst | scan_en) begin
+    reference <= (reference_clear ? 40'd0 : reference << 2) + {14'd0, reference_partial};
   end
 
-  always @(posedge core_clk) begin
-    if (reference_copy)
-      scaled_es <= reference[23:0];
+  always @(posedge core_clk) if (reference_copy | core_rst | scan_en) begin
+    scaled_es <= reference[23:0];
   end
 
   // Compare the line with thr_w * es^2
@@ -306,10 +295,12 @@ module line_detector_miter #(
       mutant_reference_update_reg <= running & ((step < 4'd4) | mutant_window);
   end
 
-  // Form, add and copy as in the design
+  // Form, add and copy as in the design, on the enables of its clock gates
   always @(posedge core_clk)
-    mutant_reference_partial_reg <= (reference_digit[1] ? {1'b0, mutant_operand, 1'b0} : 26'd0)
-                                  + (reference_digit[0] ? {2'd0, mutant_operand} : 26'd0);
+    mutant_reference_partial_reg <= (mutant_reference_update | core_rst | scan_en)
+                                  ? (reference_digit[1] ? {1'b0, mutant_operand, 1'b0} : 26'd0)
+                                    + (reference_digit[0] ? {2'd0, mutant_operand} : 26'd0)
+                                  : mutant_reference_partial;
 
   always @(posedge core_clk) begin
     if (core_rst) begin
@@ -322,17 +313,25 @@ module line_detector_miter #(
   end
 
   always @(posedge core_clk)
-    mutant_reference_reg <= mutant_reference_add
+    mutant_reference_reg <= (mutant_reference_add | core_rst | scan_en)
                           ? (mutant_reference_clear ? 40'd0 : mutant_reference << 2) + {14'd0, mutant_reference_partial}
                           : mutant_reference;
 
   always @(posedge core_clk)
-    mutant_scaled_es_reg <= reference_copy ? mutant_reference[23:0] : mutant_scaled_es;
+    mutant_scaled_es_reg <= (reference_copy | core_rst | scan_en) ? mutant_reference[23:0] : mutant_scaled_es;
 
   always @(posedge core_clk)
     mutant_fw_reg <= compare ? ({line_power, 12'd0} > {1'b0, mutant_reference}) : mutant_fw;
 
-  // Mark the reference stale from an extra write to the next clearing write
+  // Hold scan_en low as in functional mode. Its pulses open every gate at
+  // once and can carry a spoiled reference through scaled_es into the next
+  // compare.
+  always @(*)
+    assume (~scan_en);
+
+  // Mark the reference stale from an extra write to the next clearing write.
+  // The load that a reset forces on both copies counts as extra when their
+  // partial products differ.
   reg stale = 1'b0;
 
   always @(posedge core_clk) begin
@@ -340,22 +339,35 @@ module line_detector_miter #(
       stale <= 1'b0;
     else if (mutant_reference_add & ~reference_add)
       stale <= 1'b1;
+    else if ((core_rst | scan_en) & (mutant_reference_partial != reference_partial))
+      stale <= 1'b1;
   end
 
-  // Check the control: the mutant adds writes but no clearing ones, and
-  // nothing reads the reference while it is stale
+  // Mark scaled_es stale when a reset loads it from a stale reference
+  reg scaled_stale = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (reference_copy | core_rst | scan_en)
+      scaled_stale <= (mutant_reference[23:0] != reference[23:0]);
+  end
+
+  // Check the control: the mutant adds writes but no clearing ones, nothing
+  // reads the reference while it is stale, and no added partial product is
+  // formed from a stale scaled_es
   always @(*) begin
     assert (~reference_add | mutant_reference_add);
     assert (mutant_reference_clear == reference_clear);
     assert (~stale | ~(compare | reference_copy | (reference_add & ~reference_clear)));
+    assert (~scaled_stale | ~(reference_update & ~reference_first));
   end
 
 `ifdef DATA
-  // Check the data wherever the reference is not stale, and fw always
+  // Check the data wherever it is not stale, the partial product in every
+  // add cycle, and fw always
   always @(*) begin
     assert (stale | (mutant_reference == reference));
-    assert (mutant_scaled_es == scaled_es);
-    assert (mutant_reference_partial == reference_partial);
+    assert (scaled_stale | (mutant_scaled_es == scaled_es));
+    assert (~reference_add | (mutant_reference_partial == reference_partial));
     assert (mutant_fw == fw);
   end
 `endif
