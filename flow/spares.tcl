@@ -204,6 +204,58 @@ foreach region $spare_regions {
     lappend clusters [list "${name}n[incr k]" $kind {*}$centre $root]
   }
 }
+
+# Field clusters: more ring clusters until each ring field pairs every register with a NAND2 and a
+# NOR2 of the ring clusters within reach
+# A cell may lie up to half the block's diagonal from its cluster's centre, so the pairing here counts
+# from the centre with that much less reach.
+lassign [spare_block_size ring] ring_rows ring_width ring_height
+set field_reach [expr {$spare_distance - hypot($ring_width / 2, $ring_height / 2)}]
+set ring_root [lindex [lsearch -inline -index 0 -regexp $clusters {^ringn\d+$}] 4]
+set field_points {}
+foreach inst [$block getInsts] {
+  set bit [spare_field_bit [$inst getName]]
+  if {$bit < 0} continue
+  set box [$inst getBBox]
+  dict set field_points $bit [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+set field_added 0
+foreach {field low high} $spare_fields {
+  set field_registers {}
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    if {![dict exists $field_points $bit]} { error "spares: no update register of bit $bit" }
+    lappend field_registers [dict get $field_points $bit]
+  }
+  foreach gate $spare_field_gates {
+    while 1 {
+      set slots {}
+      foreach cluster $clusters {
+        lassign $cluster name kind cx cy
+        if {$kind ne "ring"} continue
+        set count [expr {[dict exists $spare_mix(ring) $gate] ? [dict get $spare_mix(ring) $gate] : 0}]
+        for {set n 0} {$n < $count} {incr n} { lappend slots [list ${name}_$n $cx $cy] }
+      }
+      set pairs [spare_field_pairs $field_registers $slots $field_reach]
+      if {[dict size $pairs] == [llength $field_registers]} break
+      if {$field_added >= 12} { error "spares: field $field still short of $gate after $field_added added clusters" }
+      set sum_x 0.0
+      set sum_y 0.0
+      set short 0
+      foreach register $field_registers {
+        if {[dict exists $pairs [lindex $register 0]]} continue
+        set sum_x [expr {$sum_x + [lindex $register 1]}]
+        set sum_y [expr {$sum_y + [lindex $register 2]}]
+        incr short
+      }
+      lassign [spare_free_point [expr {$sum_x / $short}] [expr {$sum_y / $short}] ring] x y
+      set k [expr {[llength [lsearch -all -index 0 -regexp $clusters {^ringn\d+$}]] + 1}]
+      lappend clusters [list "ringn$k" ring $x $y $ring_root]
+      incr field_added
+      puts [format "spares: field %s short of %d %s, ringn%d added at (%.1f, %.1f)" $field $short $gate $k $x $y]
+    }
+  }
+}
 set region_count [llength $clusters]
 
 # Fill clusters where the rows are farthest from any cluster

@@ -3,11 +3,12 @@
 # Sourced by scripts/check_floorplan.tcl and scripts/spare_map.tcl after the layout is read; each
 # result goes through the caller's proc check. The plan is flow/spare_plan.tcl.
 #
-# Seen to fail: on a copy of the placed DEF with cluster scorer30n2 removed and input B of
+# Seen to fail: on a copy of the placed DEF with clusters scorer30n2 and ringn1 removed and input B of
 # spare_fill03_NAND2x1_0 left open (make floorplan-check-fault, scripts/damage_spares.tcl), it printed
-# "spare-clusters FAILED: scorer30n2 missing", "spare-reach FAILED: farthest row point (96.5, 1.2)
-# lies 22.6 um from a cluster", "spare-regions FAILED: 41 far: ...", "spare-inputs FAILED:
-# spare_fill03_NAND2x1_0/B open", and exited with 1.
+# "spare-clusters FAILED: scorer30n2 missing, ringn1 missing", "spare-regions FAILED: 60 far: ...",
+# "spare-inputs FAILED: spare_fill03_NAND2x1_0/B open", "spare-fields FAILED: thr15 pairs 3 of 8 bits
+# with a NAND2x1, ...", and exited with 1. On the routed 2.0.1 DEF with the fix's spares listed as
+# used it printed "spare-fields FAILED: thr15 pairs 4 of 8 bits with a NAND2x1, ...".
 
 source flow/spare_plan.tcl
 
@@ -330,6 +331,48 @@ proc spare_checks {} {
     }
   }
   check spare-outputs [expr {![llength $driven]}] [expr {[llength $driven] ? [join [lrange $driven 0 9] ", "] : "no spare gate output connected, spare flops drive only scan inputs"}]
+
+  # Ring fields: each field's registers paired one to one with free NAND2 and with free NOR2 spares of
+  # the ring clusters within reach
+  set field_points {}
+  set free {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set bit [spare_field_bit $name]
+    if {$bit >= 0} { dict set field_points $bit [list $name {*}[spare_centre [$inst getBBox]]] }
+    if {[spare_kind_of [spare_cluster_of $name]] ne "ring" || [lsearch -exact $::spare_used $name] >= 0} continue
+    set master [spare_base_master $inst]
+    if {$master in $::spare_field_gates} { dict lappend free $master [list $name {*}[spare_centre [$inst getBBox]]] }
+  }
+  set short {}
+  set tightest ""
+  set tightest_spare 1e9
+  foreach {field low high} $::spare_fields {
+    set registers {}
+    for {set bit $low} {$bit <= $high} {incr bit} {
+      if {![dict exists $field_points $bit]} { lappend short "$field has no register of bit $bit"; continue }
+      lappend registers [dict get $field_points $bit]
+    }
+    foreach gate $::spare_field_gates {
+      set gates [expr {[dict exists $free $gate] ? [dict get $free $gate] : {}}]
+      set pairs [spare_field_pairs $registers $gates $::spare_distance]
+      if {[dict size $pairs] < [llength $registers]} {
+        lappend short "$field pairs [dict size $pairs] of [llength $registers] bits with a $gate"
+      }
+      set within 0
+      foreach spare $gates {
+        foreach register $registers {
+          if {hypot([lindex $spare 1] - [lindex $register 1], [lindex $spare 2] - [lindex $register 2]) <= $::spare_distance} { incr within; break }
+        }
+      }
+      if {$within - [llength $registers] < $tightest_spare} {
+        set tightest_spare [expr {$within - [llength $registers]}]
+        set tightest "$field with $within ${gate}s within reach of its [llength $registers] bits"
+      }
+    }
+  }
+  check spare-fields [expr {![llength $short]}] [expr {[llength $short] ? [join [lrange $short 0 9] ", "] : \
+    "every ring field pairs each bit with a free NAND2 and a free NOR2 of the ring clusters within [format %.1f $::spare_distance] um; tightest: $tightest"}]
 
   # Spares that a fix took: every input off the tie and driven, the output loaded
   if {[llength $::spare_used]} {
