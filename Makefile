@@ -27,7 +27,7 @@ FINAL_SCRIPTS = flow/final_pre.tcl flow/final_post.tcl
 # Keep the synthesized netlist and its SDC from being made again by the flow
 KEEP_SYNTH = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth place floorplan-check equiv early picture cts route final gds routed-picture spares-picture eco views signoff spares clean
+.PHONY: synth place floorplan-check equiv early picture cts route final gds routed-picture spares-picture gates-picture eco views signoff spares clean
 
 # Synthesis
 synth: $(BUILD)/synth/ratid.v
@@ -53,8 +53,8 @@ $(BUILD)/placed.def: $(BUILD)/synth/ratid.v $(PLACE_SCRIPTS) flow/config.mk $(FU
 
 # Floorplan and scan targets on the placed layout
 floorplan-check: $(BUILD)/placed.def
-	CHECK_SDC=constraints/ratid_func.sdc openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
-	CHECK_SDC=constraints/ratid_shift.sdc openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+	CHECK_DEF=$(BUILD)/placed.def CHECK_SDC=constraints/ratid_func.sdc openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+	CHECK_DEF=$(BUILD)/placed.def CHECK_SDC=constraints/ratid_shift.sdc openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
 # Equivalence of the synthesized netlist with the RTL
 equiv: $(BUILD)/synth/ratid.v
@@ -94,12 +94,13 @@ $(RESULTS)/5_route_before_eco.odb: $(RESULTS)/4_cts.odb
 	  grep "^hold_cells:" $(BUILD)/hold_cells_$$stage.log; done
 	grep -E "overflow|Total wire length|violations" $(LOGS)/5_1_grt.log $(LOGS)/5_2_route.log | tail -8
 
-# Hold ECO on the routed layout: timed in the sign-off timer, mended only where a pin fails
+# Hold trim, hold ECO and threshold-voltage recovery on the routed layout, timed in the sign-off timer
 ECO_TIMING = openroad -exit -no_init -threads 2
 
 eco: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_route_before_eco.odb flow/eco.tcl flow/eco_check.tcl flow/open_gates.tcl flow/write_def.tcl \
+$(RESULTS)/5_route.odb: $(RESULTS)/5_route_before_eco.odb flow/eco.tcl flow/eco_check.tcl flow/eco_session.tcl flow/open_gates.tcl \
+  flow/write_def.tcl flow/hold_trim.tcl flow/recover.tcl flow/recover_apply.tcl \
   scripts/eco.sh $(FUNC_SDC) $(SHIFT_SDC) constraints/ratid_common.sdc
 	RESULTS_DIR=$(RESULTS) ECO_DIR=$(BUILD)/eco RATID_ROOT=$(RATID_ROOT) LAYOUT_CMD="$(call layout_script,)" \
 	  TIMING_CMD="$(ECO_TIMING)" scripts/eco.sh > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
@@ -130,6 +131,12 @@ spares-picture: $(RESULTS)/6_final.def flow/spare_picture.tcl
 	PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(BUILD)/spares.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/spare_picture.tcl
 	pngquant --force --quality 30-60 --output $(BUILD)/spares_small.png $(BUILD)/spares.png
 	@echo "picture: $(BUILD)/spares_small.png"
+
+# Picture of the clock gates of release 2.1 and their registers on the routed layout
+gates-picture: $(RESULTS)/6_final.def flow/gates_picture.tcl
+	PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(BUILD)/gates.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/gates_picture.tcl
+	pngquant --force --quality 30-60 --output $(BUILD)/gates_small.png $(BUILD)/gates.png
+	@echo "picture: $(BUILD)/gates_small.png"
 
 # Hand-off views: GDS, LEF, Liberty for each mode and corner, netlist, SPEF and SDC
 # Each timing view is written in a session of its own, with one corner loaded, by OpenSTA from the

@@ -40,14 +40,22 @@ on a miss or on anything that it cannot read.
        corner, both modes' SDC
    * - ``make spares``
      - count, mix, spread, reach and keep-outs of the spare clusters; each
-       region's registers near its own clusters; spare flops on their
-       region's ungated clock; inputs tied, outputs open; writes the map
+       region's registers near its own clusters; each ring field's bits
+       paired with free NAND2 and NOR2 spares of the ring clusters within
+       reach; spare flops on their region's ungated clock; inputs tied,
+       outputs open; writes the map
      - the routed DEF, ``flow/spare_plan.tcl``
    * - ``make floorplan-check``
      - the same spare rules on the placed layout, with the floorplan and
        scan targets (CI); ``make floorplan-check-fault`` must fail on a
-       copy with a cluster removed and an input open
+       copy with a scorer cluster and a ring cluster removed and an input
+       open
      - ``build/ratid/placed.def``
+   * - ``make power-breakdown``
+     - the standard-cell power of a sign-off run by kind of cell, clock
+       domain and unit, and leakage by flavour at TT and SS
+     - a sign-off run's ``power/instances.tsv`` (``POWER_RUN``), the final
+       netlist, the cell LEFs and Liberty
    * - ``make floor-mutants``
      - 31 RTL mutants of the prefix floor through all twelve bench runs;
        a survivor must be argued in ``tests/mutants/floor/survivors.txt``;
@@ -255,6 +263,19 @@ Seen to fail
    * - targets
      - the placed DEF with every second RVT cell changed to SLVT
      - SLVT share 40.9%, FAIL
+   * - floorplan and spares
+     - the placed DEF with clusters scorer30n2 and ringn1 removed and one
+       spare input left open (``make floorplan-check-fault``)
+     - ``spare-clusters``, ``spare-regions``, ``spare-inputs`` and
+       ``spare-fields FAILED: thr15 pairs 3 of 8 bits with a NAND2x1``,
+       FAIL
+   * - spare fields
+     - the routed 2.0.1 DEF with the fix's four spares listed as used
+     - ``spare-fields FAILED: thr15 pairs 4 of 8 bits with a NAND2x1``
+       and nine more field and gate pairs, FAIL
+   * - power breakdown
+     - 2.0.1's ``power/instances.tsv`` with one column cut from one line
+     - ``power-breakdown: FAIL unparsed line``, exit 1
    * - chain trace
      - the placed netlist with the SI pin of chain 5's last flop tied low
      - chain 5 broken after 327 flops

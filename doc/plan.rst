@@ -708,7 +708,11 @@ session. Release 2.1 therefore:
 * trims, on the routed layout and before the hold ECO, every hold buffer
   whose paths keep 8 ps of hold slack without it in all six sessions. A
   chain of buffers is trimmed from its driver, and each buffer is judged
-  with the delay of the buffers already taken from its paths;
+  with the delay of the buffers already taken from its paths. A buffer
+  that drives a memory pin, or whose setup slack at SS is under 60 ps,
+  stays, because its driver takes over its wire and loads: in a trial, a
+  full adder's sum output that took over a buffer's wire to two bin
+  memories lost 227 ps;
 * leaves the hold ECO, timed in the same six sessions, to mend whatever
   the trim leaves short. A last round of the six sessions after the
   recovery fails the stage on any setup or hold slack under zero.
@@ -721,7 +725,9 @@ Threshold-voltage recovery
 
 After the last repair, cells outside the clock trees move to a slower
 flavour of the same footprint (SLVT to LVT or RVT, LVT to RVT), so the
-wires stay and only the GDS changes. The changes are chosen in ``func`` at
+wires stay and only the GDS changes. Cells of the clock networks stay as
+they are, the enable logic of the clock gates too, since a slower clock
+mux moves every arrival behind it. The changes are chosen in ``func`` at
 SS, one cell at a time from the most setup slack down and with the earlier
 changes in place, and a change stays when every path through the cell keeps
 10 ps of setup slack. All six sessions then time the changed layout, and a

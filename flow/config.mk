@@ -23,11 +23,10 @@ export RATID_FUNC_SDC = $(RATID_ROOT)/constraints/ratid_func.sdc
 export RATID_SHIFT_SDC = $(RATID_ROOT)/constraints/ratid_shift.sdc
 
 # Timing corners for repair
-# TT is repaired too: shift hold from the functional inputs came out worst at TT, 31 ps short, with
-# SS and FF clean.
-export CORNERS = slow typical fast
+# None of release 2.0.1's 3,092 hold buffers had its worst path at TT in the sign-off timer, so the
+# repair times SS and FF. The routed layout's hold ECO times all three corners as sign-off does.
+export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
@@ -64,7 +63,9 @@ export POST_CTS_TCL = $(RATID_ROOT)/flow/cts_post.tcl
 # Timing repair, in ps
 # The slew margin keeps the scan_en tree under the ICG's 320 ps limit once it is routed.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 8
+# No hold margin beyond the SDC's uncertainty: in 2.0.1, 3,069 of 3,092 hold buffers proved unneeded in
+# the sign-off timer, whose reading the routed layout's trim and ECO hold to.
+export HOLD_SLACK_MARGIN = 0
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 

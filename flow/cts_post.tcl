@@ -289,7 +289,7 @@ set corner_libs {}
 foreach lib [get_libs *] {
   set name [get_name $lib]
   set tags [lmap {tag corner} {_SS_ slow _TT_ typical _FF_ fast} { expr {[string match *${tag}* $name] ? $corner : [continue]} }]
-  if {![llength $tags]} { set tags {slow typical fast} }
+  if {![llength $tags]} { set tags $::env(CORNERS) }
   foreach corner $tags { dict lappend corner_libs $corner $name }
 }
 read_sdc -mode shift $::env(RATID_SHIFT_SDC)

@@ -46,6 +46,7 @@ foreach report $reports {
   set worst 0
   while {[gets $channel line] >= 0} {
     set fields [split $line \t]
+    if {[lindex $fields 0] eq "buffer" && [llength $fields] == 7} continue
     if {[llength $fields] != 5} { stop "unread line in $report: $line" }
     lassign $fields kind mode corner name slack
     switch -- $kind {

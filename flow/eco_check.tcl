@@ -12,6 +12,8 @@
 #   port   MODE CORNER PORT SLACK  every output port whose hold slack is under the margin
 #   setup  MODE CORNER PIN SLACK   every register data pin whose setup slack is inside the window
 #   worst  MODE CORNER SETUP HOLD  the session's worst slack of each kind
+#   buffer MODE CORNER CELL HOLD DELAY SETUP  every hold buffer: the worst hold slack through it, its
+#                                            delay, and the worst setup slack through it
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(ECO_CORNER)
@@ -29,47 +31,10 @@ foreach path [list $::env(ECO_DEF) $::env(RATID_ROOT)/constraints/ratid_$mode.sd
   if {![file exists $path]} { stop "missing $path" }
 }
 
-# Views of one corner
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
-read_lef $platform/lef/fakeram_256x64.lef
-read_lef $platform/lef/fakeregfile_128x64.lef
-foreach flavour {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
-  foreach group {SIMPLE AO OA} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_211120.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
-}
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
-read_def $::env(ECO_DEF)
-
-# Extract the routed wires
-# Via resistances in ohms a cut, the platform's values; the technology LEF gives none.
-set tech [ord::get_db_tech]
-foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [$tech findLayer $via] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Routed layout of one corner and mode, extracted
+source $::env(RATID_ROOT)/flow/eco_session.tcl
+eco_session $::env(ECO_DEF) $corner $mode [file rootname $::env(ECO_REPORT)].spef
 set spef [file rootname $::env(ECO_REPORT)].spef
-write_spef $spef
-read_spef $spef
-
-# Keep the clock gates open in shift mode
-source $::env(RATID_ROOT)/flow/open_gates.tcl
-if {$mode eq "shift"} { puts "eco_check: SE held at 0 on [open_clock_gates] clock gates" }
-
-# Constraints of the mode, with the tree built
-set ::clock_tree_built 1
-cd $::env(RATID_ROOT)
-read_sdc constraints/ratid_$mode.sdc
-set_propagated_clock [all_clocks]
-set_operating_conditions -analysis_type on_chip_variation
-
-set held [held_clock_gates]
-if {$held} { stop "$held clock-gate enables held at 1, which leaves their registers untimed" }
 
 # Collect the ends
 set out [open $::env(ECO_REPORT) w]
@@ -92,9 +57,32 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
   row setup $mode $corner [get_full_name $pin] [format %.2f [get_property $path slack]]
   incr setups
 }
+# Worst hold slack through each hold buffer, and the buffer's own delay with the wire that it drives
+# A pin that no hold path reaches in this mode reads a slack of 1e6 and a delay of 0.
+set buffers 0
+foreach cell [get_cells -quiet {hold* eco*_hold_*}] {
+  set name [get_full_name $cell]
+  if {![regexp {^(hold[0-9]+|eco[0-9]+_hold_[0-9]+)$} $name]} continue
+  set output [get_pins $name/Y]
+  set slack [get_property $output slack_min]
+  if {![string is double -strict $slack] || $slack > 1e6} { set slack 1e6 }
+  set delay 0.0
+  foreach edge {rise fall} {
+    set from [get_property [get_pins $name/A] arrival_min_$edge]
+    set to [get_property $output arrival_min_$edge]
+    if {[string is double -strict $from] && [string is double -strict $to] && abs($from) < 1e6 && abs($to) < 1e6} {
+      set delay [expr {max($delay, $to - $from)}]
+    }
+  }
+  set setup [get_property $output slack_max]
+  if {![string is double -strict $setup] || $setup > 1e6} { set setup 1e6 }
+  row buffer $mode $corner $name [format %.2f $slack] [format %.2f $delay] [format %.2f $setup]
+  incr buffers
+}
+
 set worst_setup [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 set worst_hold [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 row worst $mode $corner $worst_setup $worst_hold
 close $out
 file delete $spef
-puts "eco_check: $mode $corner worst setup $worst_setup ps, worst hold $worst_hold ps, $holds ends under the $margin ps hold margin, $setups ends within $window ps of setup"
+puts "eco_check: $mode $corner worst setup $worst_setup ps, worst hold $worst_hold ps, $holds ends under the $margin ps hold margin, $setups ends within $window ps of setup, $buffers hold buffers"

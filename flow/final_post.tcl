@@ -2,12 +2,12 @@
 
 # Read the extracted parasitics for each corner
 # The report above reads them once, which leaves the fast corner's hold a few ps off.
-foreach corner {slow typical fast} {
+foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
 # Report slack by corner
-foreach corner {slow typical fast} {
+foreach corner $::env(CORNERS) {
   puts "final: corner $corner"
   report_checks -path_delay max -corner $corner -group_path_count 3 -format end
   report_checks -path_delay min -corner $corner -group_path_count 3 -format end

@@ -6,7 +6,7 @@ PLACED_NETLIST = $(CHECKS)/placed.v
 XCHECK_RTL ?= $(RTL_FILES)
 XCHECK_SEED ?= 1
 
-.PHONY: targets scan-sim scan-sim-placed xcheck views-check views-check-fault floorplan-check-fault
+.PHONY: targets scan-sim scan-sim-placed xcheck views-check views-check-fault floorplan-check-fault power-breakdown
 
 # Layout targets on the routed design
 targets:
@@ -60,7 +60,7 @@ views-check-fault:
 	done; \
 	echo "views-check-fault: PASS the check failed on the damaged copy and named the moved pin, the raised setup and the raised early arc"
 
-# The floorplan check on a copy with a spare cluster removed and a spare input open, which it must fail
+# The floorplan check on a copy with a scorer and a ring cluster removed and a spare input open, which it must fail
 SPARES_FAULT ?= $(CHECKS)/spares-fault
 
 floorplan-check-fault: $(BUILD)/placed.def
@@ -72,7 +72,24 @@ floorplan-check-fault: $(BUILD)/placed.def
 	  scripts/check_floorplan.tcl > $(SPARES_FAULT)/check.log 2>&1 || status=$$?; \
 	grep "FAILED" $(SPARES_FAULT)/check.log | cut -c1-200; \
 	if [ $$status -eq 0 ]; then echo "floorplan-check-fault: FAIL the check passed the damaged copy"; exit 1; fi; \
-	for fault in "spare-clusters FAILED: scorer30n2 missing" "spare-inputs FAILED: spare_fill03_NAND2x1_0/B open"; do \
+	for fault in "spare-clusters FAILED: scorer30n2 missing, ringn1 missing" "spare-inputs FAILED: spare_fill03_NAND2x1_0/B open" \
+	  "spare-fields FAILED:"; do \
 	  grep -qF "$$fault" $(SPARES_FAULT)/check.log || { echo "floorplan-check-fault: FAIL no line '$$fault'"; exit 1; }; \
 	done; \
-	echo "floorplan-check-fault: PASS the check failed on the damaged copy and named the missing cluster and the open input"
+	echo "floorplan-check-fault: PASS the check failed on the damaged copy and named the missing clusters, the short ring fields and the open input"
+
+# Standard-cell power of a sign-off run by kind of cell, clock domain and unit, and leakage by flavour
+POWER_RUN ?= $(RATID_ROOT)/build/signoff/release
+POWER_NETLIST ?= $(RESULTS)/6_final.v
+POWER_HOLD_LISTS ?= $(wildcard $(RESULTS)/hold_cells_*.txt)
+POWER_OUT ?= $(CHECKS)/power
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+power-breakdown:
+	@mkdir -p $(POWER_OUT)
+	$(PYTHON) scripts/power_breakdown.py --instances $(POWER_RUN)/power/instances.tsv --netlist $(POWER_NETLIST) \
+	  --lef "$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef" "$(PLATFORM_DIR)/lef/fakeram_256x64.lef" \
+	    "$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" \
+	  --slow-libs "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2[12]*.lib*" \
+	  --typical-libs "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_TT_nldm_2[12]*.lib*" \
+	  --hold-lists $(POWER_HOLD_LISTS) --out $(POWER_OUT)/breakdown.txt --tsv $(POWER_OUT)/instances.tsv

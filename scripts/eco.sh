@@ -1,20 +1,25 @@
 #!/usr/bin/env bash
-# Hold ECO rounds on the routed ratid
+# Hold trim, hold ECO rounds and threshold-voltage recovery on the routed ratid
 #
-# Each round writes the layout as DEF, times it in six sessions (two modes, three corners, one each;
-# flow/eco_check.tcl) and, while a register data pin lies under the hold margin, puts delay cells
-# before the pins that fail (flow/eco.tcl). It ends when no pin lies under the margin, and fails when
-# one still lies under zero after the last round or an output port fails hold.
+# Each timing round writes the layout as DEF and times it in six sessions (two modes, three corners, one
+# each; flow/eco_check.tcl). Round 0 is followed by the trim of the hold buffers that the sign-off timer
+# shows unneeded (flow/hold_trim.tcl). Each later round, while a register data pin lies under the hold
+# margin, puts delay cells before the pins that fail (flow/eco.tcl). The mends end when no pin lies
+# under the margin, and fail when one still lies under zero after the last round or an output port fails
+# hold. The recovery then moves cells to slower flavours where the slack allows (flow/recover.tcl), and
+# a last round times the result.
 #
 # Environment: RESULTS_DIR, ECO_DIR (work folder), LAYOUT_CMD (runs a layout script on the router),
 # TIMING_CMD (runs a script in the sign-off timer), ECO_ROUNDS, ECO_HOLD_MARGIN, ECO_HOLD_TARGET,
-# ECO_SETUP_GUARD, ECO_SETUP_WINDOW (ps).
+# ECO_SETUP_GUARD, ECO_SETUP_WINDOW, ECO_TRIM_KEEP, ECO_TRIM_SETUP, ECO_RECOVER_SETUP, ECO_RECOVER_HOLD (ps).
 set -euo pipefail
 
 : "${RESULTS_DIR:?}" "${ECO_DIR:?}" "${LAYOUT_CMD:?}" "${TIMING_CMD:?}"
 rounds=${ECO_ROUNDS:-3}
 export ECO_HOLD_MARGIN=${ECO_HOLD_MARGIN:-3} ECO_HOLD_TARGET=${ECO_HOLD_TARGET:-6}
 export ECO_SETUP_GUARD=${ECO_SETUP_GUARD:-15} ECO_SETUP_WINDOW=${ECO_SETUP_WINDOW:-150}
+export ECO_TRIM_KEEP=${ECO_TRIM_KEEP:-8} ECO_TRIM_SETUP=${ECO_TRIM_SETUP:-60}
+export ECO_RECOVER_SETUP=${ECO_RECOVER_SETUP:-10} ECO_RECOVER_HOLD=${ECO_RECOVER_HOLD:-8}
 
 rm -rf "$ECO_DIR"
 mkdir -p "$ECO_DIR"
@@ -46,6 +51,13 @@ count_under() {
   awk -F'\t' -v bound="$2" '$1 == "hold" && $5 < bound { print $4 }' "$ECO_DIR/round$1"/*.tsv | sort -u | wc -l
 }
 
+# Trim the hold buffers that the sign-off timer shows unneeded
+time_layout 0 "$current"
+ECO_IN="$current" ECO_OUT="$ECO_DIR/trim.odb" ECO_REPORTS="$ECO_DIR/round0" ECO_TRIM_LIST="$ECO_DIR/trimmed.txt" \
+  $LAYOUT_CMD flow/hold_trim.tcl > "$ECO_DIR/trim.log" 2>&1 || { tail -20 "$ECO_DIR/trim.log"; echo "eco: FAIL hold trim"; exit 1; }
+grep "^trim:" "$ECO_DIR/trim.log"
+current="$ECO_DIR/trim.odb"
+
 round=1
 while :; do
   time_layout $round "$current"
@@ -71,5 +83,50 @@ while :; do
   current="$next"
   round=$((round + 1))
 done
+
+# Choose the flavour changes in func at SS, make them, and undo those that any session shows on a short
+# path of the changed layout
+recover="$ECO_DIR/recover"
+mkdir -p "$recover"
+DEF_SOURCE="$current" PLACED_DEF="$recover/layout.def" $LAYOUT_CMD flow/write_def.tcl > "$recover/def.log" 2>&1 \
+  || { tail "$recover/def.log"; echo "eco: FAIL writing DEF of $current"; exit 1; }
+ECO_DEF="$recover/layout.def" ECO_MODE=func ECO_CORNER=SS ECO_RECOVER_STEP=choose ECO_RECOVER_OUT="$recover/chosen.tsv" \
+  $TIMING_CMD flow/recover.tcl > "$recover/choose.log" 2>&1 || { tail "$recover/choose.log"; echo "eco: FAIL recovery choice"; exit 1; }
+grep "^recover:" "$recover/choose.log"
+ECO_IN="$current" ECO_OUT="$recover/chosen.odb" ECO_RECOVER_LIST="$recover/chosen.tsv" \
+  $LAYOUT_CMD flow/recover_apply.tcl > "$recover/apply_chosen.log" 2>&1 || { tail "$recover/apply_chosen.log"; echo "eco: FAIL recovery"; exit 1; }
+DEF_SOURCE="$recover/chosen.odb" PLACED_DEF="$recover/chosen.def" $LAYOUT_CMD flow/write_def.tcl > "$recover/chosen_def.log" 2>&1 \
+  || { tail "$recover/chosen_def.log"; echo "eco: FAIL writing DEF of the chosen changes"; exit 1; }
+pids=()
+for mode in func shift; do
+  for corner in SS TT FF; do
+    ECO_DEF="$recover/chosen.def" ECO_MODE=$mode ECO_CORNER=$corner ECO_RECOVER_STEP=verify ECO_RECOVER_LIST="$recover/chosen.tsv" \
+      ECO_RECOVER_OUT="$recover/refused_${mode}_$corner.tsv" $TIMING_CMD flow/recover.tcl > "$recover/verify_${mode}_$corner.log" 2>&1 &
+    pids+=($!)
+  done
+done
+status=0
+for pid in "${pids[@]}"; do wait "$pid" || status=1; done
+grep -h "^recover:" "$recover"/verify_*.log || true
+if [ $status -ne 0 ]; then echo "eco: FAIL a recovery session stopped"; exit 1; fi
+cut -f1 "$recover"/refused_*.tsv | sort -u > "$recover/refused.txt"
+awk -F'\t' 'FILENAME == ARGV[1] { refused[$1] = 1; next } !($1 in refused)' "$recover/refused.txt" "$recover/chosen.tsv" > "$recover/changes.tsv"
+echo "eco: recovery keeps $(wc -l < "$recover/changes.tsv") of $(wc -l < "$recover/chosen.tsv") chosen changes, $(wc -l < "$recover/refused.txt") refused"
+ECO_IN="$current" ECO_OUT="$ECO_DIR/recovered.odb" ECO_RECOVER_LIST="$recover/changes.tsv" \
+  $LAYOUT_CMD flow/recover_apply.tcl > "$recover/apply.log" 2>&1 || { tail "$recover/apply.log"; echo "eco: FAIL recovery"; exit 1; }
+grep "^recover:" "$recover/apply.log"
+current="$ECO_DIR/recovered.odb"
+
+# Time the result once more
+final=$((round + 1))
+time_layout $final "$current"
+folder="$ECO_DIR/round$final"
+negative=$(count_under $final 0)
+setup=$(awk -F'\t' '$1 == "worst" { print $4 }' "$folder"/*.tsv | sort -g | head -1)
+hold=$(awk -F'\t' '$1 == "worst" { print $5 }' "$folder"/*.tsv | sort -g | head -1)
+printf '%s\t%s\t%s\t%s\t%s\t%s\n' $final "$(count_under $final "$ECO_HOLD_MARGIN")" "$negative" "-" "$setup" "$hold" >> "$summary"
+echo "eco: after recovery worst setup $setup ps, worst hold $hold ps, $negative pins under zero"
+if [ "$negative" -ne 0 ]; then echo "eco: FAIL $negative pins under zero after the recovery"; exit 1; fi
+if awk -v slack="$setup" 'BEGIN { exit !(slack < 0) }'; then echo "eco: FAIL setup $setup ps after the recovery"; exit 1; fi
 cp "$current" "$RESULTS_DIR/5_route.odb"
-echo "eco: wrote $RESULTS_DIR/5_route.odb after $((round - 1)) rounds of mends"
+echo "eco: wrote $RESULTS_DIR/5_route.odb after $((round - 1)) rounds of mends and the recovery"
