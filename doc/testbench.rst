@@ -336,12 +336,18 @@ weaknesses.
    * - Reset value of the 15 kHz scorer's ``byte_valid`` inverted
      - The spurious strobe after a reset only advances ``window_count``,
        which every start clears, while the gated datapath clock is closed.
+   * - Reset term of the narrowband tests' ``step`` stuck inactive
+     - ``step`` is read only while ``running`` is high. The reset clears
+       ``running``, and ``running`` rises only with ``sums_done``, which
+       clears ``step`` in the same edge, so the reset value of ``step`` is
+       never used.
    * - Threshold product updated in steps 4 and 5 as well
      - ``scaled_a`` takes ``thr_cm * a`` at the edge at which the first
        extra update acts, so it still gets the finished product, and step 6
        restarts the product.
    * - Line detector's reference update enabled in steps 14 and 15 as
-       well (``step < 4'd14`` stuck true, number 97 of sign-off's draw)
+       well (``step < 4'd14`` stuck true, number 97 of sign-off's draw on
+       the 2.0 RTL and 94 on the 2.1 RTL)
      - Counted from the cycle in which ``sums_done`` is high (cycle 0),
        steps 0 to 15 run in cycles 1 to 16, and the product of each step
        is added into ``reference`` at the end of the cycle two steps
@@ -802,11 +808,14 @@ The bench cannot see which context set a candidate uses. The walk relies on
 the sets taking turns, and the extra capture in every other step covers
 either order.
 
-On the 2.0 RTL, sign-off's draw leaves six survivors (numbers 7, 18, 90,
-97, 100 and 108; runs/signoff-10.rst). Number 102 is now set aside by
-sign-off's own rule (a change of scan mode only) and redrawn. The six are
-faults of the table of faults that cannot be seen at the ports, and none
-of them lies in the floor logic.
+On the 2.0 RTL, sign-off's draw left six survivors (numbers 7, 18, 90,
+97, 100 and 108; runs/signoff-10.rst), with number 102 set aside by
+sign-off's own rule (a change of scan mode only). The gated RTL of 2.1
+changes the draw. It leaves eight survivors (numbers 7, 16, 90, 94, 96,
+98, 103 and 109; runs/power-02.rst): the six faults of 2.0, the threshold
+product updated in steps 4 and 5 as well (98), and the reset term of the
+narrowband tests' ``step`` (109). All eight are faults of the table of
+faults that cannot be seen at the ports, and none lies in the floor logic.
 ``make floor-mutants`` covers that logic apart from the draw.
 
 ``make bench`` runs the bench, coverage and sign-off's mutants on
