@@ -42,6 +42,13 @@ set die_width [expr {[$die xMax] / $dbu}]
 set die_height [expr {[$die yMax] / $dbu}]
 
 # Constraints: nothing unmatched, nothing unconstrained
+# In shift mode the gates' SE is held at 0 first, since OpenSTA passes no clock edge through a gate
+# whose SE is held at 1, and the registers behind the gates, with every path that starts there, would
+# read as unclocked although they shift on scan_clk.
+if {[string match *shift* $sdc]} {
+  source flow/open_gates.tcl
+  puts "floorplan-check: SE held at 0 on [open_clock_gates] clock gates"
+}
 with_output_to_variable sdc_messages [list read_sdc $sdc]
 set unmatched [regexp -all -inline -line {^.*(not found|matches nothing|no match|rror).*$} $sdc_messages]
 check constraints-match [expr {![llength $unmatched] && [llength [all_clocks]]}] \
@@ -75,7 +82,10 @@ set left {}
 set behind_gates 0
 foreach line [split $setup_messages "\n"] {
   if {![regexp {^\s+(\S+)$} $line -> name]} {
-    if {[string trim $line] ne "" && ![string match "Warning: There * unconstrained endpoint*" $line]} { lappend left $line }
+    if {[string trim $line] eq "" || [string match "Warning: There * unconstrained endpoint*" $line]} continue
+    # The gates' SE held at 0 against scan_en's 1, as set above
+    if {[regexp {STA-1521\] propagated logic value 1 differs from constraint value of 0 on pin \S+/SE\.$} $line]} continue
+    lappend left $line
     continue
   }
   set net "NULL"
@@ -96,9 +106,11 @@ foreach line [split $setup_messages "\n"] {
   if {$net ne "NULL"} {
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { lappend registers [$iterm getInst] } }
   }
-  # An output's own buffer stands between the port and its register
-  foreach driver $registers {
-    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
+  # An output's own buffer, repair buffers and the inverter after a register's QN stand between the
+  # port and its register
+  for {set index 0} {$index < [llength $registers] && $index < 16} {incr index} {
+    set driver [lindex $registers $index]
+    if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} continue
     set input [[$driver findITerm A] getNet]
     if {$input eq "NULL"} continue
     foreach iterm [$input getITerms] { if {[$iterm isOutputSignal]} { lappend registers [$iterm getInst] } }
