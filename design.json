@@ -93,7 +93,7 @@
       "+test=core_reset",
       "+test=cap_reset",
       "+test=ring_reset",
-      "+test=all_resets +seed=60",
+      "+test=all_resets +seed=5",
       "+test=backpressure",
       "+test=phases",
       "+test=edges",

@@ -193,7 +193,7 @@ Runs
        two loads while captures continue, and during a shift at bit 100.
        Candidates that start during a reset use the configuration loaded
        before it, and later ones configuration 0.
-   * - ``+test=all_resets +seed=60``
+   * - ``+test=all_resets +seed=5``
      - Random inputs on every port from the unknown start for a random time,
        then all three resets together at their minimum lengths, then four
        captures with gaps, stalls and one load.
@@ -798,11 +798,18 @@ of their records depends on the floor test. A record depends on it when the
 reference model gives another record with the floor test left out, under
 the configuration that the run's log names for that record. 84 of the
 seeds 1 to 100 draw such a capture, and the ``floor_left_out`` mutant fails
-exactly those seeds. The run now uses seed 60. It draws ``lte10_a`` (0) and
-``lte_tone_m4db`` (35) under the reset value of the ring, before its load,
-and ``tone_0m4_3db`` (27) and ``tone_1m5_30db`` (29) under configuration 15
-after it. Seed 60 is the smallest seed that sends capture 35 under the reset
-value and also sends a capture with a prefix flag set.
+exactly those seeds. From release 2.0 the run used seed 60, which drew
+``lte10_a`` (0) and ``lte_tone_m4db`` (35) under the reset value of the
+ring. With the cases of release 2.0.1 seed 60 draws captures 33 and 11
+under the reset value and 26 and 35 under configuration 15, and the floor
+mutant ``ring_default_depth_2`` survived every run, on the 2.0.1 RTL as on
+the gated one. The run now uses seed 5. It draws ``lte_tone_m4db`` (35) and
+capture 30 under the reset value, before its load, and captures 24 and 36
+under configuration 18 after it, with a prefix flag set in capture 24's
+record. Seed 5 is the smallest seed that sends capture 35 under the reset
+value, and its run fails on ``ring_default_depth_2`` (capture 35 is
+reported as OFDM at offset 110); seeds 2, 17 and 33, which send capture 34
+there, do not.
 
 The bench cannot see which context set a candidate uses. The walk relies on
 the sets taking turns, and the extra capture in every other step covers
@@ -811,11 +818,14 @@ either order.
 On the 2.0 RTL, sign-off's draw left six survivors (numbers 7, 18, 90,
 97, 100 and 108; runs/signoff-10.rst), with number 102 set aside by
 sign-off's own rule (a change of scan mode only). The gated RTL of 2.1
-changes the draw. It leaves eight survivors (numbers 7, 16, 90, 94, 96,
-98, 103 and 109; runs/power-02.rst): the six faults of 2.0, the threshold
-product updated in steps 4 and 5 as well (98), and the reset term of the
-narrowband tests' ``step`` (109). All eight are faults of the table of
-faults that cannot be seen at the ports, and none lies in the floor logic.
+changes the draw. In the sign-off runs of release 2.1 it leaves seven
+survivors (numbers 7, 16, 90, 94, 96, 103 and 109; runs/signoff-14.rst):
+the six faults of 2.0 and the reset term of the narrowband tests'
+``step`` (109). Number 98, the threshold product updated in steps 4 and 5
+as well, is set aside there by sign-off's rule and redrawn; in the
+``make bench`` run of CI it survived, as an eighth. All of them are faults
+of the table of faults that cannot be seen at the ports, and none lies in
+the floor logic.
 ``make floor-mutants`` covers that logic apart from the draw.
 
 ``make bench`` runs the bench, coverage and sign-off's mutants on
