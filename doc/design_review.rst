@@ -483,7 +483,7 @@ recovery rules, the saving against the 20% goal and the spare rule.
      - The sizing text now says the memory pins are clocked ahead of the
        registers (three buffers drive a memory pin in 2.0.1). The count is
        the trim's own, from each chain's driver down with the delay already
-       taken counted: 2,152 of 3,091 on 2.0.1's routed layout.
+       taken counted: 2,155 of 3,091 on 2.0.1's routed layout.
      - runs/power-01.rst (trial of the trim on 2.0.1)
    * - 40
      - The head record must load on a pop, whose ``res_ready`` arrives

@@ -6,7 +6,22 @@ place it with its L-shaped outline so that the digital front end fills the
 upper-right notch, next to the capture port and the clock pins on the
 notch's inner edges. The figures below come from the signed-off layout of
 release 2.0 (``runs/signoff-10.rst``); release 2.0.1 gave the same
-figures (``runs/signoff-12.rst``).
+figures (``runs/signoff-12.rst``). Release 2.1 changes those listed next.
+
+Release 2.1 has 2.0.1's function and the same outline, pins, pin order,
+memory placement and LEF abstract, byte for byte. What the top level sees
+change:
+
+* the timing views in ``views/``: the block's clocks arrive later, since
+  42 new clock gates stand in the trees (``core_clk`` at its registers
+  282 ps at SS on sign-off's mean, 2.0.1: 262 ps; ``ring_clk`` 254 ps
+  against 238 ps; ``cap_clk`` unchanged at 279 ps), and the port arcs
+  move with them;
+* power on the workload at TT of 103.4 mW (2.0.1: 107.0 mW, estimates),
+  9.3 mW of it in the standard cells, which lowers the block's static drop
+  to 1.06% on VDD and 1.50% on VSS;
+* 68 clusters of spare cells (1,328 cells), whose ring clusters give every
+  configuration field a NAND2 and a NOR2 per bit (below).
 
 Release 2.0.1 is release 2.0 with the reset value of ``thr_w`` lowered
 from 16 to 13 by a change of metal alone (below, Spare cells and
@@ -365,13 +380,16 @@ for a read-back. :doc:`interface` lists the fields and their defaults.
 Spare cells and metal-only fixes
 --------------------------------
 
-From release 2.0 the block carries 66 clusters of spare cells
-(:doc:`layout`, Spare cells). ``make spares`` writes the map of the routed
+From release 2.0 the block carries clusters of spare cells, 68 in
+release 2.1 (:doc:`layout`, Spare cells). ``make spares`` writes the map of the routed
 layout, one line per cluster with its mix, centre, cells and the clock of
 its flops, and holds it to the plan. Every spare is named
 ``spare_<cluster>_<master>_<n>``, its inputs are on the cluster's tie net
 ``spare_<cluster>_lo`` and its outputs are open, except the flops' QN,
-which feeds the next scan input.
+which feeds the next scan input. From release 2.1 each configuration
+field of n bits has n free NAND2 and n free NOR2 of the ring clusters
+within 16 um of its update registers, paired one to one, so that a fix
+can give any one field any new reset value.
 
 Release 2.0.1 is the first such fix: it lowers the reset value of
 ``thr_w`` from 16 to 13 with four spare gates of cluster ringn3, and
@@ -449,11 +467,12 @@ Known limitations
   still missed in 1 of 40 (``runs/eco-201-rates.rst``).
 * With WCDMA and LTE in one capture, 2.0.1 names WCDMA where 2.0 named
   OFDM in 1 of 40 seeds: at equal weights a tie goes to WCDMA.
-* The fix of 2.0.1 took 3 of the 4 NAND2 spares of cluster ringn3, the
-  only ring cluster within 16 um of ring bits 10 to 14 (``thr30``). A
-  later change there that sets more than one of those bits finds no
-  second NAND2 within the plan's reach, and must take one farther away or
-  reuse a gate that this fix left idle.
+* In release 2.0.1 the fix took 3 of the 4 NAND2 spares of cluster
+  ringn3, the only ring cluster within 16 um of ring bits 10 to 14
+  (``thr30``). From release 2.1 every field pairs each bit with its own
+  free NAND2 and NOR2 of the ring clusters within 16 um.
+* Release 2.1's worst setup slack at SS is +10.3 ps, the bound of its
+  threshold-voltage recovery (2.0.1: +25.8 ps).
 * In release 1.0.1 a DC or in-band tone sets both prefix flags and is
   reported as OFDM 15 kHz or NR 30 kHz wherever it lies outside the
   decimator's passband. Release 1.1 sets a prefix flag only where the

@@ -443,9 +443,13 @@ away, in the channel between the bank columns. A fix at the capture port
 acts on its first registers, the ingest's and the FIFO's, which their
 regions cover.
 
-On the 2.0 layout this gives 31 region clusters and 35 fill clusters,
+On the 2.0 layout this gave 31 region clusters and 35 fill clusters,
 1,256 cells and 162.5 um2, 2.8% of the 5,893 um2 of standard cells, with 131
-spare flops (``runs/spares-01.rst``).
+spare flops (``runs/spares-01.rst``). On the 2.1 layout, with the ring mix
+of eight NAND2 and eight NOR2, the five ring clusters that the region rule
+places already pair every field, so no field cluster is added: 32 region
+clusters and 36 fill clusters, 1,328 cells and 170.0 um2, 3.0% of the
+5,621 um2 of standard cells.
 
 Connections
 ~~~~~~~~~~~

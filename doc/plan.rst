@@ -652,7 +652,7 @@ flops keep a free clock.
    * - each correlator
      - lane products and far squares, bin address and its first stage;
        four-sample sums, old word and the second address stage
-     - 386 and 387; 140 and 139
+     - 387 and 385; 130 and 129
      - ``rep_valid``: 50%; ``write_pending_1``: 38% (15 kHz) and 44%
        (30 kHz)
    * - each scorer
@@ -695,7 +695,7 @@ Hold buffers
 
 In 2.0.1, 1,721 of the 3,092 hold buffers sit on scan links. Judged from
 each chain's driver down, with the delay of the buffers already taken
-counted against the later ones, 2,152 of them can go and keep at least
+counted against the later ones, 2,155 of them can go and keep at least
 8 ps of hold slack in both modes at SS, TT and FF, as the sign-off timer
 reads the routed layout one corner a session (``runs/power-01.rst``). They come from the
 repair after the clock tree and after global routing, whose timer reads the
@@ -714,7 +714,12 @@ session. Release 2.1 therefore:
   full adder's sum output that took over a buffer's wire to two bin
   memories lost 227 ps;
 * leaves the hold ECO, timed in the same six sessions, to mend whatever
-  the trim leaves short. A last round of the six sessions after the
+  the trim leaves short.
+
+The scan stitch stays as 2.0 made it. Its short links between neighbours
+are where most buffers arose, but the sign-off timer shows that nearly
+all of them need none, so they are mended where they arise, in the repair
+and the trim, and not by a longer chain. A last round of the six sessions after the
   recovery fails the stage on any setup or hold slack under zero.
 
 The flow's timer carries the SDC's 5% derates, as sign-off does, so a

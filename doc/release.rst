@@ -1,3 +1,115 @@
+Release 2.1
+===========
+
+Release 2.1 of ``ratid`` is the next base-layer revision: release 2.0.1's
+function in the RTL, with the standard cells' power and area recovered at
+their causes, from commit 6642d5d. Outline, pins, pin order, memory
+placement, power grid and clock structure are 2.0's, and the LEF abstract
+is byte for byte 2.0's, so the top level drops 2.1 in where 2.0.1 was.
+``make signoff`` ran as one command on a clean checkout of that commit:
+the whole sign-off with ``--record`` and with ``--release``, the floor
+mutants, the views check and the own checks (``runs/signoff-15.rst``). The
+first such run, on commit d233aed, passed both sign-off runs but failed a
+floor mutant that the locked cases no longer reached; commit 6642d5d gives
+the ``all_resets`` run a seed that reaches it (``runs/signoff-14.rst``).
+
+What changed since 2.0.1
+------------------------
+
+* The RTL holds 2.0.1's function (``thr_w`` resets to 13), and the
+  testbench and cases are 2.0.1's, now locked.
+* 42 new clock gates hold 2,838 registers that load on an enable or whose
+  value is read only under their pipeline's valid (:doc:`plan`, Power).
+  No port, record or cycle at the ports changes.
+* The repair times SS and FF with no hold margin beyond the SDC's, and a
+  trim on the routed layout took out 1,891 of 3,169 hold buffers, each on
+  paths that keep 8 ps of hold slack without it in both modes at every
+  corner.
+* A recovery on the routed layout moved 4,181 cells to RVT or LVT where
+  every path through them keeps 10 ps of setup slack at SS and 8 ps of hold
+  slack.
+* Every ring field can take any new reset value from spares of the ring
+  clusters within reach (:doc:`layout`).
+
+Sign-off figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.1
+     - 2.0.1
+     - limit or goal
+   * - standard-cell power on the workload at TT (estimate)
+     - 9.288 mW
+     - 12.850 mW
+     - at most 10.280 mW
+   * - power on the workload at TT (estimate)
+     - 103.39 mW
+     - 106.95 mW
+     - at most 104.38 mW
+   * - setup, worst (func SS)
+     - +10.3 ps
+     - +25.8 ps
+     - no violation
+   * - hold, worst (shift FF)
+     - +6.4 ps
+     - +5.9 ps
+     - no violation
+   * - static drop, VDD and VSS (estimate)
+     - 1.06% and 1.50%
+     - 1.10% and 1.52%
+     - at most 2%
+   * - SLVT share of cells
+     - 5.9%
+     - 11.4%
+     - at most 11.4% (limit 28%)
+   * - skew at SS (core, cap, ring)
+     - 45.2, 37.0, 8.9 ps
+     - 42.6, 10.8, 10.6 ps
+     - at most 80 ps
+   * - insertion at SS (core, cap, ring)
+     - 259.3, 254.1, 181.3 ps
+     - 225.3, 258.4, 173.9 ps
+     - at most 350 ps
+   * - hold buffers
+     - 1.87% of the standard-cell area
+     - 4.08%
+     - at most 3.0% (limit 10%)
+   * - cell area
+     - 5,621.1 um2
+     - 5,892.7 um2
+     - not above 2.0.1's
+   * - latency after the last beat, workload
+     - 1,078 cycles, 540,000 candidates/s
+     - the same
+     - at most 2,400, at least 540,000
+
+Views
+-----
+
+The LEF abstract is byte for byte 2.0's (``views/ratid.lef``). The twelve
+Liberty views in ``views/`` are the 2.1 layout's; sign-off's ``rebuilt``
+check proved them equal to those of the signing build. The top level sees
+the block's clock arrivals later (``core_clk`` 282 ps at SS against
+262 ps, as sign-off reads the mean register arrival), with the port arcs
+moving with them, and about 3.6 mW less power to feed (:doc:`integration`).
+
+Known limitations
+-----------------
+
+* The threshold-voltage recovery saved 0.087 mW, under the 1% bar that the
+  plan sets for a measure, against its estimate of about 0.2 mW. It stays
+  for its leakage at SS and its SLVT share, and it takes the worst setup
+  slack at SS to its own bound of 10 ps.
+* The locked testbench reads its cases from the folder where 2.0.1's
+  patched sources stood (``build/ratid-2.0.1/src/tests/cases``); ``make``
+  copies ``tests/cases`` there before each bench run.
+* The gated registers hold stale values between candidates. Only the
+  bench and the arguments in :doc:`plan` show that no output reads them.
+* The limitations of 2.0.1 below stand, but for the ring spares.
+
 Release 2.0.1
 =============
 
@@ -193,7 +305,11 @@ The testbench of these commits is 2.0's, or older. Their RTL, layout and
 timing rebuild as signed, but sign-off's ``lock`` item, run now, fails
 against the current lock, which holds release 2.0.1's testbench and
 cases. ``main`` holds 2.0.1's function in ``rtl/``, ``model/``, ``tb/``
-and ``tests/cases/``, and ``eco/`` is no longer part of it.
+and ``tests/cases/``, and ``eco/`` is no longer part of it. Release 2.0.1
+was rebuilt so from commit 37d3a16 with ``make eco-signoff``: its record
+run passed 29 checks and failed ``lock`` alone, its release run passed 30
+and failed ``lock`` alone, and every recorded figure equalled the signing
+run's (``runs/power-01.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -202,6 +318,10 @@ and ``tests/cases/``, and ``eco/`` is no longer part of it.
    * - release
      - commit
      - commands
+   * - 2.1
+     - 6642d5d
+     - ``make signoff`` (GDS, views, sign-off with ``--record`` and
+       ``--release``, floor mutants, own checks)
    * - 2.0.1
      - 37d3a16
      - ``make signoff`` (2.0, then the ECO and 2.0.1, each with

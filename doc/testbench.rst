@@ -818,14 +818,14 @@ either order.
 On the 2.0 RTL, sign-off's draw left six survivors (numbers 7, 18, 90,
 97, 100 and 108; runs/signoff-10.rst), with number 102 set aside by
 sign-off's own rule (a change of scan mode only). The gated RTL of 2.1
-changes the draw. In the sign-off runs of release 2.1 it leaves seven
-survivors (numbers 7, 16, 90, 94, 96, 103 and 109; runs/signoff-14.rst):
-the six faults of 2.0 and the reset term of the narrowband tests'
-``step`` (109). Number 98, the threshold product updated in steps 4 and 5
-as well, is set aside there by sign-off's rule and redrawn; in the
-``make bench`` run of CI it survived, as an eighth. All of them are faults
-of the table of faults that cannot be seen at the ports, and none lies in
-the floor logic.
+changes the draw. It leaves seven or eight survivors (numbers 7, 16, 90,
+94, 96, 103 and 109, and in some runs 98; runs/signoff-15.rst): the six
+faults of 2.0, the reset term of the narrowband tests' ``step`` (109),
+and the threshold product updated in steps 4 and 5 as well (98). Sign-off
+sets number 98 aside by its own rule and redraws it in some runs (the
+release run and CI) and counts it as a survivor in others (the record run
+of the same commit). All of them are faults of the table of faults that
+cannot be seen at the ports, and none lies in the floor logic.
 ``make floor-mutants`` covers that logic apart from the draw.
 
 ``make bench`` runs the bench, coverage and sign-off's mutants on

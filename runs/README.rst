@@ -207,6 +207,47 @@ of macros.
      - 0
      - 5,893
 
+   * - :doc:`power-01` (trim on a copy of 2.0.1's routed database)
+     - hold trim and ECO, six timing sessions
+     - +25.0
+     - 0
+     - +5.7 (shift, FF)
+     - not recorded
+     - not routed again in full
+     - 5,730
+   * - :doc:`power-02` (release 2.1, first trim: a memory pin's buffer)
+     - hold trim, six timing sessions
+     - -201.4
+     - -462.8
+     - +0.9 (shift, FF)
+     - 9 tracks over the adjusted capacity, none short
+     - not judged
+     - not measured
+   * - :doc:`power-02` (release 2.1, first recovery: clock cells moved)
+     - recovery, six timing sessions
+     - -5.5
+     - not measured
+     - -14.2 (shift, SS)
+     - 9 tracks over the adjusted capacity, none short
+     - not judged
+     - not measured
+   * - :doc:`power-02` (release 2.1, recovery timed in the session only)
+     - recovery, six timing sessions
+     - -4.5
+     - -8.5
+     - +6.4 (shift, FF)
+     - 9 tracks over the adjusted capacity, none short
+     - not judged
+     - 5,621
+   * - :doc:`signoff-15` (release 2.1: gated RTL, trim, recovery)
+     - GDS, whole sign-off
+     - +10.3
+     - 0
+     - +6.4 (shift, FF)
+     - 9 tracks over the adjusted capacity, none short
+     - 0
+     - 5,621
+
 ``runs/placed.png`` shows the placed layout of the second row and
 ``runs/routed.png`` the routed layout of the last one. :doc:`ir-01` and
 :doc:`eco-01` record the closure of the drop and of the routed-layout hold
@@ -225,3 +266,9 @@ run and the choice of the new ``thr_w`` in the model, :doc:`eco-201` the
 metal-only ECO with its picture ``runs/eco-201.png``, and
 :doc:`signoff-12` and :doc:`signoff-13` the recording and release runs of
 both releases, made by one ``make signoff`` from a clean checkout.
+:doc:`power-01` breaks down the standard-cell power of release 2.0.1,
+rebuilt from its commit, and :doc:`power-02` that of release 2.1 with the
+runs that failed on the way, its picture of the new clock gates
+``runs/gates-21.png``. :doc:`signoff-14` is the first release run of 2.1,
+whose floor mutants failed, and :doc:`signoff-15` the recording and
+release runs of 2.1, made by one ``make signoff`` from a clean checkout.
