@@ -10,8 +10,13 @@ RESULTS = $(LAYOUT_HOME)/results/asap7/ratid/base
 REPORTS = $(LAYOUT_HOME)/reports/asap7/ratid/base
 LOGS = $(LAYOUT_HOME)/logs/asap7/ratid/base
 RTL_FILES ?= $(filter-out %_model.v,$(wildcard rtl/*.v))
-FUNC_SDC = constraints/ratid_func.sdc
-SHIFT_SDC = constraints/ratid_shift.sdc
+# The layout is built to the faster speed grade's constraints (1,228.8 MHz); sign-off judges it at both.
+FUNC_SDC = constraints/ratid_func_1228.sdc
+SHIFT_SDC = constraints/ratid_shift_1228.sdc
+GRADE_SDC = $(FUNC_SDC) $(SHIFT_SDC) constraints/ratid_func.sdc constraints/ratid_shift.sdc \
+  constraints/ratid_func_mode.sdc constraints/ratid_shift_mode.sdc constraints/ratid_common.sdc
+export RATID_FUNC_SDC = $(RATID_ROOT)/$(FUNC_SDC)
+export RATID_SHIFT_SDC = $(RATID_ROOT)/$(SHIFT_SDC)
 VIEWS = $(BUILD)/views
 
 # Flow cell set: the platform's, less the scan flops (the swap places them), plus flops without a scan twin
@@ -32,7 +37,7 @@ KEEP_SYNTH = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 # Synthesis
 synth: $(BUILD)/synth/ratid.v
 
-$(BUILD)/synth/ratid.v: $(RTL_FILES) $(FUNC_SDC) constraints/ratid_common.sdc tools/synth.tcl
+$(BUILD)/synth/ratid.v: $(RTL_FILES) $(GRADE_SDC) tools/synth.tcl
 	@echo "synth: $(words $(RTL_FILES)) source files"
 	mkdir -p $(BUILD)/synth
 	$(call synth_command,$(BUILD)/synth,$(FUNC_SDC),$(RTL_FILES)) > $(BUILD)/synth/synth.log 2>&1 || (tail -30 $(BUILD)/synth/synth.log; exit 1)
@@ -41,7 +46,7 @@ $(BUILD)/synth/ratid.v: $(RTL_FILES) $(FUNC_SDC) constraints/ratid_common.sdc to
 # Layout through global placement
 place: $(BUILD)/placed.def
 
-$(BUILD)/placed.def: $(BUILD)/synth/ratid.v $(PLACE_SCRIPTS) flow/config.mk $(FUNC_SDC)
+$(BUILD)/placed.def: $(BUILD)/synth/ratid.v $(PLACE_SCRIPTS) flow/config.mk $(GRADE_SDC)
 	mkdir -p $(RESULTS)
 	cp $(BUILD)/synth/ratid.v $(RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
@@ -53,8 +58,8 @@ $(BUILD)/placed.def: $(BUILD)/synth/ratid.v $(PLACE_SCRIPTS) flow/config.mk $(FU
 
 # Floorplan and scan targets on the placed layout
 floorplan-check: $(BUILD)/placed.def
-	CHECK_DEF=$(BUILD)/placed.def CHECK_SDC=constraints/ratid_func.sdc openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
-	CHECK_DEF=$(BUILD)/placed.def CHECK_SDC=constraints/ratid_shift.sdc openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+	CHECK_DEF=$(BUILD)/placed.def CHECK_SDC=$(FUNC_SDC) openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+	CHECK_DEF=$(BUILD)/placed.def CHECK_SDC=$(SHIFT_SDC) openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
 # Equivalence of the synthesized netlist with the RTL
 equiv: $(BUILD)/synth/ratid.v
@@ -73,7 +78,7 @@ picture: $(BUILD)/placed.def
 # Detailed placement, clock trees and timing repair
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(BUILD)/placed.def $(CTS_SCRIPTS) $(FUNC_SDC)
+$(RESULTS)/4_cts.odb: $(BUILD)/placed.def $(CTS_SCRIPTS) $(GRADE_SDC)
 	rm -f $(RESULTS)/[456]_* $(RESULTS)/route.guide
 	$(layout_command) $(KEEP_SYNTH) $(RESULTS)/4_cts.odb
 	grep -E "^cts: .*(hung|mean)|^worst slack|^tns" $(LOGS)/4_1_cts.log
@@ -101,7 +106,7 @@ eco: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_route_before_eco.odb flow/eco.tcl flow/eco_check.tcl flow/eco_session.tcl flow/open_gates.tcl \
   flow/write_def.tcl flow/hold_trim.tcl flow/recover.tcl flow/recover_apply.tcl \
-  scripts/eco.sh $(FUNC_SDC) $(SHIFT_SDC) constraints/ratid_common.sdc
+  scripts/eco.sh $(GRADE_SDC)
 	RESULTS_DIR=$(RESULTS) ECO_DIR=$(BUILD)/eco RATID_ROOT=$(RATID_ROOT) LAYOUT_CMD="$(call layout_script,)" \
 	  TIMING_CMD="$(ECO_TIMING)" scripts/eco.sh > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
 	grep "^eco:" $(BUILD)/eco.log
@@ -144,7 +149,7 @@ gates-picture: $(RESULTS)/6_final.def flow/gates_picture.tcl
 VIEW_TIMING = openroad -exit -no_init -threads 2
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
-VIEW_SOURCES = flow/views.tcl flow/early_view.tcl flow/abstract.tcl flow/open_gates.tcl $(FUNC_SDC) $(SHIFT_SDC) constraints/ratid_common.sdc
+VIEW_SOURCES = flow/views.tcl flow/early_view.tcl flow/abstract.tcl flow/open_gates.tcl $(GRADE_SDC)
 
 views: $(VIEWS)/views.done
 
@@ -153,7 +158,7 @@ $(VIEWS)/views.done: $(RESULTS)/6_final.gds $(VIEW_SOURCES)
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/ratid.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/ratid.v
-	cp $(FUNC_SDC) $(SHIFT_SDC) constraints/ratid_common.sdc $(VIEWS)/
+	cp $(GRADE_SDC) $(VIEWS)/
 	for corner in $(VIEW_CORNERS); do cp $(RESULTS)/6_final.spef $(VIEWS)/ratid_$$corner.spef; done
 	RESULTS_DIR=$(RESULTS) VIEW_LEF=$(VIEWS)/ratid.lef $(call router_script,flow/abstract.tcl) > $(VIEWS)/lef.log 2>&1 || (tail $(VIEWS)/lef.log; exit 1)
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \

@@ -32,5 +32,5 @@ set reset_ports [get_ports {core_rst_n cap_rst_n ring_rst_n}]
 
 # The resets are asserted without a clock and released through two-stage synchronizers, so only the
 # wire to the first stages is bounded (one core_clk period) and no hold check applies.
-set_max_delay 904.2 -ignore_clock_latency -from $reset_ports
+set_max_delay $::ratid_core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

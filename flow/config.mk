@@ -14,13 +14,15 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_
 export GDS_ALLOW_EMPTY = fake.*
 
 # Netlist and constraints
+# One layout serves both speed grades, so it is built to the faster one's constraints (1,228.8 MHz);
+# sign-off judges it at both.
 RATID_BUILD ?= $(RATID_ROOT)/build/ratid
 export SYNTH_NETLIST_FILES = $(RATID_BUILD)/synth/ratid.v
-export SDC_FILE = $(RATID_ROOT)/constraints/ratid_func.sdc
+export SDC_FILE = $(RATID_ROOT)/constraints/ratid_func_1228.sdc
 
 # The flow drops SDC_FILE after the floorplan, so the hooks find the mode files under names of their own.
-export RATID_FUNC_SDC = $(RATID_ROOT)/constraints/ratid_func.sdc
-export RATID_SHIFT_SDC = $(RATID_ROOT)/constraints/ratid_shift.sdc
+export RATID_FUNC_SDC = $(RATID_ROOT)/constraints/ratid_func_1228.sdc
+export RATID_SHIFT_SDC = $(RATID_ROOT)/constraints/ratid_shift_1228.sdc
 
 # Timing corners for repair
 # None of release 2.0.1's 3,092 hold buffers had its worst path at TT in the sign-off timer, so the

@@ -27,7 +27,7 @@ proc stop {message} {
   exit 1
 }
 
-foreach path [list $::env(ECO_DEF) $::env(RATID_ROOT)/constraints/ratid_$mode.sdc] {
+foreach path [list $::env(ECO_DEF) $::env(RATID_[string toupper $mode]_SDC)] {
   if {![file exists $path]} { stop "missing $path" }
 }
 

@@ -5,7 +5,7 @@
 proc eco_session {def corner mode spef} {
   set platform $::env(FLOW_HOME)/platforms/asap7
   set lib_dir $platform/lib/NLDM
-  foreach path [list $def $::env(RATID_ROOT)/constraints/ratid_$mode.sdc] {
+  foreach path [list $def $::env(RATID_[string toupper $mode]_SDC)] {
     if {![file exists $path]} { error "missing $path" }
   }
 
@@ -44,7 +44,7 @@ proc eco_session {def corner mode spef} {
   set ::clock_tree_built 1
   set here [pwd]
   cd $::env(RATID_ROOT)
-  uplevel #0 [list read_sdc constraints/ratid_$mode.sdc]
+  uplevel #0 [list read_sdc $::env(RATID_[string toupper $mode]_SDC)]
   cd $here
   set_propagated_clock [all_clocks]
   set_operating_conditions -analysis_type on_chip_variation

@@ -13,7 +13,7 @@ foreach flavour {LVT RVT SLVT} {
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 read_db $results/3_3_place_gp.odb
-read_sdc constraints/ratid_func.sdc
+read_sdc $::env(RATID_FUNC_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 

@@ -53,7 +53,7 @@ if {[info exists ::env(VIEWS_SESSION)]} {
   if {$mode eq "shift"} { open_clock_gates }
   set ::clock_tree_built 1
   set ::timing_view 1
-  read_sdc constraints/ratid_$mode.sdc
+  read_sdc $::env(RATID_[string toupper $mode]_SDC)
   set_propagated_clock [all_clocks]
   puts "views: $mode $corner: block timed with [llength [all_clocks]] clocks"
 
@@ -186,7 +186,8 @@ set func_sessions [start_sessions func]
 set shift_sessions [start_sessions shift]
 
 # Check that every view is there
-set view_files [list ratid.lef ratid.gds ratid.v ratid_func.sdc ratid_shift.sdc ratid_common.sdc]
+set view_files [list ratid.lef ratid.gds ratid.v ratid_func.sdc ratid_shift.sdc ratid_func_1228.sdc ratid_shift_1228.sdc \
+  ratid_func_mode.sdc ratid_shift_mode.sdc ratid_common.sdc]
 foreach corner $corners {
   lappend view_files ratid_$corner.spef
   foreach mode $modes { lappend view_files ratid_${mode}_$corner.lib ratid_${mode}_${corner}_early.lib }

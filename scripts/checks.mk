@@ -68,7 +68,7 @@ floorplan-check-fault: $(BUILD)/placed.def
 	DAMAGE_DEF=$(BUILD)/placed.def DAMAGE_OUT=$(SPARES_FAULT)/placed.def openroad -exit -no_init -threads 1 scripts/damage_spares.tcl \
 	  > $(SPARES_FAULT)/damage.log 2>&1 || (tail $(SPARES_FAULT)/damage.log; exit 1)
 	@grep "^damage:" $(SPARES_FAULT)/damage.log
-	@status=0; CHECK_DEF=$(SPARES_FAULT)/placed.def CHECK_SDC=constraints/ratid_func.sdc openroad -exit -no_init -threads 1 \
+	@status=0; CHECK_DEF=$(SPARES_FAULT)/placed.def CHECK_SDC=$(FUNC_SDC) openroad -exit -no_init -threads 1 \
 	  scripts/check_floorplan.tcl > $(SPARES_FAULT)/check.log 2>&1 || status=$$?; \
 	grep "FAILED" $(SPARES_FAULT)/check.log | cut -c1-200; \
 	if [ $$status -eq 0 ]; then echo "floorplan-check-fault: FAIL the check passed the damaged copy"; exit 1; fi; \

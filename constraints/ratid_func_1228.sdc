@@ -1,0 +1,7 @@
+# Functional mode of ratid at the speed grade of 1,228.8 MHz: core_clk 1,228.8 MHz, cap_clk 307.2 MHz
+# Only the two periods differ from ratid_func.sdc, with what follows from them: cap_clk's setup
+# uncertainty and the bounds of one core_clk period on the crossings and the resets' wires.
+
+set ::ratid_core_period 813.8
+set ::ratid_cap_period 3255.2
+source constraints/ratid_func_mode.sdc
