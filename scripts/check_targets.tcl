@@ -2,7 +2,7 @@
 # Seen to fail on the placed DEF with every second RVT cell made SLVT (SLVT share 40.9% against 28%).
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set results build/ratid/results/asap7/ratid/base
+set results [expr {[info exists ::env(TARGETS_RESULTS)] ? $::env(TARGETS_RESULTS) : "build/ratid/results/asap7/ratid/base"}]
 set def [expr {[info exists ::env(TARGETS_DEF)] ? $::env(TARGETS_DEF) : "$results/6_final.def"}]
 set sdc [expr {[info exists ::env(TARGETS_SDC)] ? $::env(TARGETS_SDC) : "constraints/ratid_func.sdc"}]
 set synth_netlist [expr {[info exists ::env(TARGETS_SYNTH)] ? $::env(TARGETS_SYNTH) : "build/ratid/synth/ratid.v"}]
