@@ -741,3 +741,146 @@ than 8 ps of hold slack at any corner goes back. A slower data cell adds
 hold slack, except where it is a register whose own hold time grows, so the
 hold bound mostly keeps cells off paths that were already close. Downsizing on the same footprint is not possible in this library,
 because each drive strength has a width of its own.
+
+Speed grade of 1,228.8 MHz
+--------------------------
+
+Release 3.0 adds a faster grade: ``core_clk`` at 1,228.8 MHz (813.8 ps) and
+``cap_clk`` at 307.2 MHz, still 1:4 with aligned edges, on the same
+outline, pins and memories. One layout serves both grades. It is built to
+the faster grade's constraints, which differ from the specification's only
+in the two periods and in what follows from them (``cap_clk``'s setup
+uncertainty of 2.8% and the bounds of one ``core_clk`` period on the
+crossings and the resets' wires). Sign-off judges it at both grades.
+
+Release 2.1's RTL, synthesized and placed at 813.8 ps, misses by 195.9 ps
+before sizing (``runs/grade-01.rst``). Ten groups miss. The flow's repair
+closes them after the clock tree with 16 to 28 ps to spare, and the routed
+layout keeps 10.4 ps after the recovery, but only with 11.7% of the cells
+SLVT and 1.6% more area. The deepest sums and compares are taken out of
+single cycles in the RTL, so that the margin rests on the logic rather than
+on the cells' flavour.
+
+.. list-table:: Fixes of release 3.0 at their causes
+   :header-rows: 1
+   :widths: 18 30 12 12 28
+
+   * - group (placed slack)
+     - fix
+     - expected gain
+     - latency
+     - cost
+   * - decision (-195.9 ps)
+     - register the GSM and NB-IoT sums and the WCDMA against 15 kHz rank
+       (``rank_*``), then rank 30 kHz and select in the next cycle
+     - 100 ps (the compare and the muxes leave the sum's cycle)
+     - +1 cycle
+     - 42 registers behind their own gate, 15 um2, open once a candidate
+   * - 30 and 15 kHz scorers' power (-176.6 ps)
+     - register the upper and lower parts of P and E2, then add them
+     - 150 ps (a four-term 32-bit sum becomes two two-term sums)
+     - +1 cycle
+     - 98 registers a scorer
+   * - scorers' threshold product (+19.6 ps after repair, the next worst)
+     - register the four 8 x 8 byte products of the threshold and E2, with
+       P beside them, and add them in the next stage
+     - 120 ps (the 8 x 16 multiply becomes 8 x 8)
+     - +1 cycle
+     - 97 registers a scorer; both stages run only while a scorer runs
+       (about 300 of 2,048 cycles)
+   * - correlators (-100.2 and -92.2 ps)
+     - register the adder tree of the squares and products, then form the
+       four-sample sums; the bin's read and write-back move with them, so
+       a bin's read-modify-write distance stays as it is
+     - 150 ps
+     - +1 cycle
+     - about 60 registers a correlator, clocked with the samples
+   * - narrowband tests (-101.7 ps)
+     - split the 30-bit ``aq_sum`` accumulator, or register its addend,
+       so that the loop holds one short add
+     - 80 ps
+     - +1 cycle at most
+     - about 20 registers at the decimated rate
+   * - decimator (-47.7 ps)
+     - shorten the ``pending1`` sum by a register where the polyphase
+       sum allows it, else sizing
+     - 40 ps
+     - +1 cycle at most
+     - about 40 registers at the decimated rate
+   * - 15 kHz scorer's window loop (-139.9 ps), line detector (-22.9 ps)
+     - sizing and flavour: the loop closes after repair with 21 ps, and the
+       line detector is under a formal proof that a change would reopen
+     - none
+     - none
+     - SLVT cells on the loop
+   * - scan link into the capture FIFO, scan outputs (-99.3, -89.3 ps)
+     - sizing: both miss only because their drivers are not yet sized, and
+       close after repair
+     - none
+     - none
+     - none
+
+The latency grows by about five cycles, from 1,078 to about 1,085, far
+inside the 2,400 allowed, and the rate stays one candidate every 2,048
+cycles. The stages add about 600 registers, 220 um2 with their gates, and
+the new registers of the scorers and the decision stand behind the gates of
+their pipelines.
+
+No multicycle path and no useful skew is used. The memories' access time is
+untouched: the bin reads keep their register after the read mux, and the
+write data keeps 48 ps before any change.
+
+Timing after the changes must come within 5% of the period (40.7 ps) on the
+global placement before any detailed route, and without a miss after the
+clock tree. The flow then sizes and picks flavours on what is left, with
+the repair's margin at zero as before. The planned SLVT share is at most
+10%, against 11.7% on 2.1's RTL at the grade and 28% allowed.
+
+Clock trees, hold and recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built as in 2.1, with the 50 ps skew bound of the tree
+builder. The crossing between ``core_clk`` and ``cap_clk`` is timed in one
+``core_clk`` cycle, so the difference between the two trees' arrivals at
+its registers goes straight into its setup and hold; ``runs/clock-01.rst``
+gives the cause of 2.1's ``cap_clk`` skew and ``flow/report_clock_arrivals.tcl``
+reports that difference on each layout.
+
+The hold repair, trim and ECO keep their bounds in ps (8 ps of hold at every
+corner, 60 ps of setup for a trimmed buffer) and now time the grade's
+constraints, which only tighten setup. The recovery keeps its 10 ps floor
+and stays only if it saves at least 1% of the standard-cell power at the
+grade; in 2.1 it saved 0.7%.
+
+Goals of 3.0
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - goal
+   * - cell area
+     - 5,709 um2 (2.1's RTL at the grade) + 220 um2 of stages, less some
+       of the sizing they make unneeded
+     - at most 6,050 um2
+   * - standard-cell power on the workload at TT, 1,228.8 MHz
+     - 10.67 mW (2.1's RTL at the grade, sign-off's power check on that
+       build) + 0.25 mW for the new registers, which are gated with their
+       pipelines
+     - at most 11.2 mW
+   * - standard-cell power on the workload at TT, 1,105.92 MHz
+     - the same less the dynamic part's 10%: 9.84 mW
+     - at most 10.1 mW
+   * - SLVT share of cells
+     - below 2.1's RTL at the grade (11.7%)
+     - at most 10%
+   * - hold-buffer area
+     - 1.5% (2.1's RTL at the grade)
+     - at most 3.0%
+
+The whole block's power follows, with the memories' power of each grade
+(94.10 mW at 1,105.92 MHz and 104.22 mW at 1,228.8 MHz): at most
+104.2 mW and 115.4 mW. The goals stand in the two sign-off configurations
+and the targets script, and are not relaxed.

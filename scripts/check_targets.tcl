@@ -17,10 +17,10 @@ set skew_limit 80.0
 set insertion_limit 350.0
 set hold_limit 10.0
 
-# Goals of release 2.1 against release 2.0.1's signing run: hold buffers at most 3.0% of the cell area
-# (2.0.1: 4.08%), and no more SLVT cells than 2.0.1's share (11.4%)
+# Goals of release 3.0 (doc/plan.rst): hold buffers at most 3.0% of the cell area, and at most the
+# plan's SLVT share of 10%, against 11.7% on 2.1's RTL at the faster grade
 set hold_goal 3.0
-set slvt_goal 11.4
+set slvt_goal 10.0
 
 proc stop {message} {
   puts "targets: FAIL $message"
@@ -282,7 +282,7 @@ proc row {name value limit verdict} {
 proc judge {ok} { expr {$ok ? "pass" : "FAIL"} }
 
 row "SLVT share of standard cells" [format "%.1f%% (%d)" $slvt_share $slvt_cells] "<= 28%" [judge [expr {$slvt_share <= $slvt_limit}]]
-row "SLVT share of cells, release goal" [format "%.1f%%" $slvt_share] "<= 11.4%" [judge [expr {[format %.1f $slvt_share] <= $slvt_goal}]]
+row "SLVT share of cells, release goal" [format "%.1f%%" $slvt_share] "<= [format %.1f $slvt_goal]%" [judge [expr {[format %.1f $slvt_share] <= $slvt_goal}]]
 row "SLVT share of standard-cell area" [format "%.1f%%" [expr {100.0 * $slvt_area / $cell_area}]] "" "reported"
 foreach name $corners {
   foreach clock $domains {
@@ -304,7 +304,7 @@ foreach stage {cts route eco} {
     [format "%.1f um2, %.2f%%" [dict get $stage_area $stage] [expr {100.0 * [dict get $stage_area $stage] / $cell_area}]] "" "reported"
 }
 row "hold buffers ($hold_cells cells)" [format "%.1f um2, %.2f%%" $hold_area $hold_share] "< 10%" [judge [expr {$hold_share < $hold_limit}]]
-row "hold buffers, release goal" [format "%.2f%%" $hold_share] "<= 3.0%" [judge [expr {$hold_share <= $hold_goal}]]
+row "hold buffers, release goal" [format "%.2f%%" $hold_share] "<= [format %.1f $hold_goal]%" [judge [expr {$hold_share <= $hold_goal}]]
 row "utilization over the L" [format "%.1f%%" $utilization] "" "reported"
 row "utilization at the start (synthesized)" [format "%.1f%%" $start_utilization] "" "reported"
 

@@ -9,3 +9,17 @@ sdc = ["constraints/ratid_func_1228.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ratid_shift_1228.sdc"]
+
+# Goals of release 3.0 at 1,228.8 MHz, from the plan's estimates (doc/plan.rst, Goals of 3.0)
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 11.2
+
+[[goal]]
+figure = "power_mw"
+max = 115.4
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6050
