@@ -177,14 +177,58 @@ module ratid_decision (
   wire [9:0]   gsm_score = {2'd0, w_gsm} + (ffc ? {2'd0, w_fcch} : 10'd0) + (fbe ? {2'd0, w_burst} : 10'd0);
   wire [9:0]   nbiot_score = {2'd0, w_nbiot} + (f15 ? {2'd0, w15} : 10'd0);
 
-  // Rank WCDMA, 15 kHz and 30 kHz, keeping the lower code on a tie
+  // Rank WCDMA against 15 kHz, keeping the lower code on a tie
   wire         take15 = f15 & (~fw | (w15 > w_wcdma));
-  wire [2:0]   wide_code_first = take15 ? 3'd3 : 3'd2;
   wire [7:0]   wide_score_first = take15 ? w15 : w_wcdma;
   wire         wide_any_first = fw | f15;
-  wire         take30 = f30 & (~wide_any_first | (w30 > wide_score_first));
-  wire [2:0]   wide_code = take30 ? 3'd4 : wide_code_first;
-  wire [7:0]   wide_score = take30 ? w30 : wide_score_first;
+
+  // Register the sums and the first rank
+  // The two sums and the 30 kHz compare do not fit one cycle at 1,228.8 MHz.
+  reg          rank_valid;
+  reg          rank_set;
+  reg  [9:0]   rank_gsm;
+  reg  [9:0]   rank_nbiot;
+  reg          rank_take15;
+  reg  [7:0]   rank_first;
+  reg          rank_any_first;
+  reg          rank_f30;
+  reg  [7:0]   rank_w30;
+  reg          rank_fnb;
+  reg          rank_fcm;
+  wire         rank_clk;
+
+  always @(posedge core_clk) begin
+    if (core_rst)
+      rank_valid <= 1'b0;
+    else
+      rank_valid <= held_valid;
+  end
+
+  ratid_clock_gate u_rank_gate (
+    .clk         (core_clk),
+    .enable      (held_valid),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (rank_clk)
+  );
+
+  always @(posedge rank_clk) begin
+    rank_set <= held_set;
+    rank_gsm <= gsm_score;
+    rank_nbiot <= nbiot_score;
+    rank_take15 <= take15;
+    rank_first <= wide_score_first;
+    rank_any_first <= wide_any_first;
+    rank_f30 <= f30;
+    rank_w30 <= w30;
+    rank_fnb <= fnb;
+    rank_fcm <= fcm;
+  end
+
+  // Rank 30 kHz against the first choice
+  wire         take30 = rank_f30 & (~rank_any_first | (rank_w30 > rank_first));
+  wire [2:0]   wide_code = take30 ? 3'd4 : (rank_take15 ? 3'd3 : 3'd2);
+  wire [7:0]   wide_score = take30 ? rank_w30 : rank_first;
 
   reg          best_valid;
   reg          best_any;
@@ -197,22 +241,22 @@ module ratid_decision (
     if (core_rst)
       best_valid <= 1'b0;
     else
-      best_valid <= held_valid;
+      best_valid <= rank_valid;
   end
 
   ratid_clock_gate u_best_gate (
     .clk         (core_clk),
-    .enable      (held_valid),
+    .enable      (rank_valid),
     .test_enable (scan_en),
     .reset       (core_rst),
     .gated_clk   (best_clk)
   );
 
   always @(posedge best_clk) begin
-    best_set <= held_set;
-    best_any <= fnb | wide_any_first | f30;
-    best_code <= fnb ? (fcm ? 3'd1 : 3'd5) : wide_code;
-    best_score <= fnb ? (fcm ? gsm_score : nbiot_score) : {2'd0, wide_score};
+    best_set <= rank_set;
+    best_any <= rank_fnb | rank_any_first | rank_f30;
+    best_code <= rank_fnb ? (rank_fcm ? 3'd1 : 3'd5) : wide_code;
+    best_score <= rank_fnb ? (rank_fcm ? rank_gsm : rank_nbiot) : {2'd0, wide_score};
   end
 
   // Apply min_score
