@@ -321,19 +321,33 @@ module ratid_prefix_scorer #(
     energy_ll <= pack16(energy_low * energy_low);
   end
 
-  // Sum the byte products into P and E2
+  // Sum the byte products into upper and lower parts of P and E2
+  // One 32-bit sum of four products does not fit a cycle at 1,228.8 MHz, so the parts are registered
+  // and added in the next stage.
   wire [15:0] square_high = {1'b0, real_hh[13:1], 1'b0, real_hh[0]} + {1'b0, imag_hh[13:1], 1'b0, imag_hh[0]};
   wire [22:0] cross_sum   = {{7{real_hl[15]}}, real_hl} + {{7{imag_hl[15]}}, imag_hl};
-  wire [31:0] power_next  = {square_high, 16'd0} + {cross_sum, 9'd0}
-                            + {16'd0, real_ll[14:1], 1'b0, real_ll[0]} + {16'd0, imag_ll[14:1], 1'b0, imag_ll[0]};
-  wire [31:0] energy_next = {energy_hh[14:1], 1'b0, energy_hh[0], 16'd0} + {7'd0, energy_hl, 9'd0}
-                            + {16'd0, energy_ll[14:1], 1'b0, energy_ll[0]};
 
-  reg [31:0] power;
+  reg [31:0] power_upper;
+  reg [16:0] power_lower;
+  reg [31:0] energy_upper;
+  reg [15:0] energy_lower;
+
+  always @(posedge gated_clk) begin
+    power_upper  <= {square_high, 16'd0} + {cross_sum, 9'd0};
+    power_lower  <= {1'b0, real_ll[14:1], 1'b0, real_ll[0]} + {1'b0, imag_ll[14:1], 1'b0, imag_ll[0]};
+    energy_upper <= {energy_hh[14:1], 1'b0, energy_hh[0], 16'd0} + {7'd0, energy_hl, 9'd0};
+    energy_lower <= {energy_ll[14:1], 1'b0, energy_ll[0]};
+  end
+
+  // Add the parts
+  wire [31:0] power_next  = power_upper + {15'd0, power_lower};
+  wire [31:0] energy_next = energy_upper + {16'd0, energy_lower};
+
+  reg [31:0] power_sum;
   reg [30:0] energy_packed;
 
   always @(posedge gated_clk) begin
-    power         <= power_next;
+    power_sum     <= power_next;
     energy_packed <= pack32(energy_next);
   end
 
@@ -350,11 +364,28 @@ module ratid_prefix_scorer #(
     end
   end
 
+  // Multiply E2 by the threshold a byte at a time
+  // An 8 x 16 product and its sum do not fit a cycle at 1,228.8 MHz, so the byte products are
+  // registered, and P waits beside them.
+  reg [15:0] product_0;
+  reg [15:0] product_1;
+  reg [15:0] product_2;
+  reg [15:0] product_3;
+  reg [31:0] power;
+
+  always @(posedge gated_clk) begin
+    product_0 <= threshold * energy_square[7:0];
+    product_1 <= threshold * energy_square[15:8];
+    product_2 <= threshold * energy_square[23:16];
+    product_3 <= threshold * energy_square[31:24];
+    power     <= power_sum;
+  end
+
   // Scale E2 by the threshold in two halves
   wire [13:0] scaled_low_next;
   wire [9:0]  unused_scaled_low;
 
-  assign {scaled_low_next, unused_scaled_low} = threshold * energy_square[15:0];
+  assign {scaled_low_next, unused_scaled_low} = {product_1, 8'd0} + {8'd0, product_0};
 
   reg [23:0] scaled_high;
   reg [13:0] scaled_low;
@@ -362,7 +393,7 @@ module ratid_prefix_scorer #(
   reg [38:0] power_shifted;
 
   always @(posedge gated_clk) begin
-    scaled_high   <= threshold * energy_square[31:16];
+    scaled_high   <= {product_3, 8'd0} + {8'd0, product_2};
     scaled_low    <= scaled_low_next;
     power_delayed <= power;
     power_shifted <= {7'd0, power} << depth;
@@ -385,23 +416,29 @@ module ratid_prefix_scorer #(
   // Pipe the window strobe
   reg narrow_valid;
   reg byte_valid;
+  reg part_valid;
   reg sum_valid;
+  reg product_valid;
   reg scaled_valid;
   reg score_valid;
 
   always @(posedge core_clk) begin
     if (core_rst) begin
-      narrow_valid <= 1'b0;
-      byte_valid   <= 1'b0;
-      sum_valid    <= 1'b0;
-      scaled_valid <= 1'b0;
-      score_valid  <= 1'b0;
+      narrow_valid  <= 1'b0;
+      byte_valid    <= 1'b0;
+      part_valid    <= 1'b0;
+      sum_valid     <= 1'b0;
+      product_valid <= 1'b0;
+      scaled_valid  <= 1'b0;
+      score_valid   <= 1'b0;
     end else begin
-      narrow_valid <= word_window;
-      byte_valid   <= narrow_valid;
-      sum_valid    <= byte_valid;
-      scaled_valid <= sum_valid;
-      score_valid  <= scaled_valid;
+      narrow_valid  <= word_window;
+      byte_valid    <= narrow_valid;
+      part_valid    <= byte_valid;
+      sum_valid     <= part_valid;
+      product_valid <= sum_valid;
+      scaled_valid  <= product_valid;
+      score_valid   <= scaled_valid;
     end
   end
 
