@@ -39,6 +39,11 @@ xcheck_sim_command = $(SIMULATOR) sim --threads $(CHECK_THREADS) -f $(1) --top $
 # Netlist simulation without timing, top $(1), with the file list appended by the caller
 netlist_sim_command = $(SIMULATOR) sim --threads $(CHECK_THREADS) -nospecify --top $(1) -f
 
+# Simulation of the locked bench with the stale-value module: file list $(1), tops $(2), with the seed
+# and plusargs appended by the caller
+# A build thread of zero keeps each run on one thread, so that four runs side by side stay on four cores.
+stale_sim_command = $(SIMULATOR) sim --threads 1 --build-threads 0 -f $(1) $(addprefix --top ,$(2)) --seed
+
 # Presence of the tool set, for the CI install step
 tools_present = @for tool in gatesyn laypnr poppy eqcheck; do \
   command -v $$tool > /dev/null || { echo "ci-install: $$tool is missing" >&2; exit 1; }; \
