@@ -65,9 +65,9 @@ floorplan-check: $(BUILD)/placed.def
 equiv: $(BUILD)/synth/ratid.v
 	$(call equiv_command,$(BUILD)/equiv,$(BUILD)/synth,$(RTL_FILES))
 
-# Early sign-off on the placed layout
+# Early sign-off on the placed layout, at the faster grade
 early: $(BUILD)/placed.def
-	signoff run signoff/ratid.toml --early $(BUILD)/placed.def --out build/signoff/early
+	signoff run signoff/ratid_1228.toml --early $(BUILD)/placed.def --out build/signoff/early
 
 # Picture of the placed layout, reduced to a palette to stay small
 picture: $(BUILD)/placed.def
@@ -175,28 +175,30 @@ spares: $(RESULTS)/6_final.def
 	SPARE_DEF=$(RESULTS)/6_final.def SPARE_MAP=$(BUILD)/spares.txt openroad -exit -no_init -threads 1 scripts/spare_map.tcl
 
 # Whole release chain: every stage to GDS and the views, the whole sign-off with --record and then with
-# --release, the views check and the own checks. Each sign-off run has a folder of its own, and the floor
-# mutants run beside the sign-off on four cores.
+# --release under each grade's configuration, the views check and the own checks. Each sign-off run has a
+# folder of its own, and the floor mutants run beside the first sign-off on four cores.
 SIGNOFF_OUT = $(RATID_ROOT)/build/signoff
+SIGNOFF_CONFIGS = ratid ratid_1228
 
 signoff: $(RESULTS)/6_final.gds $(VIEWS)/views.done bench-cases
 	@status=0; \
 	$(MAKE) floor-mutants > $(BUILD)/floor-mutants.log 2>&1 & mutants=$$!; \
-	signoff run signoff/ratid.toml --record -j $(LAYOUT_THREADS) --out $(SIGNOFF_OUT)/record > $(BUILD)/signoff-record.log 2>&1 || status=1; \
-	tail -3 $(BUILD)/signoff-record.log; \
-	signoff run signoff/ratid.toml --release -j $(LAYOUT_THREADS) --out $(SIGNOFF_OUT)/release > $(BUILD)/signoff-release.log 2>&1 || status=1; \
-	tail -3 $(BUILD)/signoff-release.log; \
-	for verdict in record release; do \
-	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff-$$verdict.log || { echo "signoff: $$verdict run is not SIGNOFF PASS"; status=1; }; \
-	done; \
+	for config in $(SIGNOFF_CONFIGS); do for verdict in record release; do \
+	  echo "signoff: $$config --$$verdict"; \
+	  signoff run signoff/$$config.toml --$$verdict -j $(LAYOUT_THREADS) --out $(SIGNOFF_OUT)/$$config-$$verdict \
+	    > $(BUILD)/signoff-$$config-$$verdict.log 2>&1 || status=1; \
+	  tail -3 $(BUILD)/signoff-$$config-$$verdict.log; \
+	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff-$$config-$$verdict.log || { echo "signoff: $$config --$$verdict is not SIGNOFF PASS"; status=1; }; \
+	done; done; \
 	wait $$mutants || { echo "signoff: floor-mutants failed"; status=1; }; \
 	tail -2 $(BUILD)/floor-mutants.log; \
-	$(MAKE) views-check targets scan-sim xcheck spares || status=1; \
+	$(MAKE) views-check targets scan-sim xcheck spares floorplan-check stale proof || status=1; \
 	echo "signoff: exit $$status"; exit $$status
 
 include scripts/checks.mk
 include tests/formal/formal.mk
 include tests/mutants/floor.mk
+include tests/stale/stale.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -8,9 +8,10 @@ XCHECK_SEED ?= 1
 
 .PHONY: targets scan-sim scan-sim-placed xcheck views-check views-check-fault floorplan-check-fault power-breakdown
 
-# Layout targets on the routed design
+# Layout targets on the routed design at each grade
 targets:
-	openroad -exit -no_init -threads 1 scripts/check_targets.tcl
+	TARGETS_SDC=constraints/ratid_func.sdc TARGETS_OUT=$(BUILD)/targets openroad -exit -no_init -threads 1 scripts/check_targets.tcl
+	TARGETS_SDC=constraints/ratid_func_1228.sdc TARGETS_OUT=$(BUILD)/targets-1228 openroad -exit -no_init -threads 1 scripts/check_targets.tcl
 
 # Scan shift through every chain of the final netlist
 scan-sim:
