@@ -554,3 +554,113 @@ loads under ``rep_valid`` and ``write_pending_1`` with first folds loading
 their zero, candidates back to back in the other bin set, the reset and
 scan behaviour of the gates, the enable budget of about 680 ps into a
 latch, the trim from each chain's driver, and swaps on the same footprint.
+
+Review of the speed grade
+-------------------------
+
+The plan of release 3.0 (:doc:`plan`, Speed grade of 1,228.8 MHz) went to
+one reviewer with the requirements, the limits of both grades and the
+measurement of 2.1's RTL at the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 47
+     - The 5% gate (-40.7 ps) on the global placement cannot be met: the
+       decision would still read -95.9 ps, the 15 kHz window loop
+       -139.9 ps and the scan link -99.3 ps, since that database drives
+       every first register's load unbuffered and moves by tens of ps
+       between runs.
+     - serious
+     - The gate is judged on the detailed placement after the placement's
+       buffering and sizing (``GROUPS_STAGE=resized``). There 2.1's RTL
+       misses by 99.3 ps and the decision and scorer stages alone by
+       12.2 ps; the decision keeps +32.6 ps and the window loop +8.7 ps.
+     - ``flow/report_groups.tcl`` on each trial, runs/grade-02.rst
+   * - 48
+     - If the valids, the window index and the gate enables did not move
+       with the new stages, the scorers would drop their last two windows,
+       ``done`` would come early and the decision would load the previous
+       candidate's rank.
+     - serious
+     - Each stage carries its valid (``part_valid``, ``product_valid``,
+       ``rank_valid``); ``active``, the window count and ``done`` follow
+       the last stage, and the best stage's gate opens on ``rank_valid``.
+       The plan now says so.
+     - the locked bench's 12 runs, floor mutant ``floor_last_window``, the
+       stale-value run
+   * - 49
+     - The 10% SLVT goal is not derived: it needs about 580 fewer SLVT
+       cells than 2.1's RTL at the grade, no fix is credited with any, and
+       the 11.7% was measured after a recovery that the plan may drop.
+     - serious
+     - The goal stays, as the release asks goals written before the runs;
+       the share is measured on the routed trial with every stage and the
+       recovery's decision in, and a miss is listed with its figure.
+     - targets script (``SLVT share of cells, release goal``) on the
+       release build
+   * - 50
+     - The stale-value simulation that the release asks for is not in the
+       plan, and the new registers have no enable or dead window listed.
+     - serious
+     - ``make stale`` finds every gated register in the RTL at each run and
+       needs a row with a dead condition and reason for each gate, so the
+       new stages are covered as they appear; ``make stale-fault`` shows it
+       failing on a read outside the valid.
+     - ``make stale``, ``make stale-fault`` (CI and ``make signoff``)
+   * - 51
+     - The budget table was not restated at 813.8 ps and leaves out the
+       ``core_clk`` to ``cap_clk`` direction, which has 722.7 ps, and the
+       scan link's half period (315.8 ps); the trees' arrival difference
+       comes off both.
+     - minor
+     - The table gives both grades and both directions and the scan link.
+       The arrival difference is reported on each layout.
+     - ``flow/report_clock_arrivals.tcl``, runs/clock-01.rst
+   * - 52
+     - ``res_ready`` falls from 479 to 388.8 ps and the result outputs from
+       429 to 338.8 ps against fixed port budgets, and no fix is planned.
+     - minor
+     - None in the RTL: the handshake must reach the head register in the
+       same cycle to keep the protocol at the ports. The flow sizes the
+       path, and its slack is reported with the groups.
+     - sign-off timing (port budgets) at both grades
+   * - 53
+     - "About five cycles, from 1,078 to about 1,085" does not add up; the
+       critical path gains four cycles.
+     - minor
+     - The text gives four cycles on the critical path, and
+       :doc:`interface` the bench's measured figure.
+     - sign-off ``bench_latency_cycles``
+   * - 54
+     - "No useful skew" contradicts the memories' early clock arrival
+       for their hold at FF.
+     - minor
+     - The plan names that advance, which 2.0 set, as the one kept.
+     - targets script (memory pins' arrival and advance)
+   * - 55
+     - The LEF check, each grade's SDC among the views and the static drop
+       at the grade are not planned.
+     - minor
+     - The plan lists all three.
+     - sign-off ``rebuilt`` (views), sign-off ``ir`` at both grades
+   * - 56
+     - The power goal at 1,105.92 MHz started from 2.1's layout, which is
+       sized for 904.2 ps, not from one sized for the grade.
+     - minor
+     - The estimate starts from 2.1's RTL laid out at the grade (10.67 mW
+       at 1,228.8 MHz, measured), giving 9.84 mW at 1,105.92 MHz and the
+       goal of 10.1 mW.
+     - sign-off goals ``standard_cell_power_mw`` at both grades
+
+The reviewer found the rest sound: the rate (600,001 candidates per second
+at the grade), the area estimate, the power estimate at the grade, the
+bins' read-modify-write distance (a bin returns after 137 or 274 cycles),
+hold, which does not depend on the period, the ring and reset bounds, and
+the reuse of the contexts and bin sets.

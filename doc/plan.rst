@@ -481,31 +481,55 @@ outline from the netlist of each run, and the figures of each run are in
    :header-rows: 1
 
    * - path
-     - budget
+     - budget at 1,105.92 MHz
+     - at 1,228.8 MHz
      - content
    * - bin read to register
      - 904.2 - 25 - 240 = 639 ps
+     - 813.8 - 25 - 240 = 549 ps
      - memory clock-to-output 218 ps with its 10% derate, then wire and
        the read mux into a register
    * - bin read-modify-write
      - 904.2 - 25 - 55 = 824 ps
+     - 734 ps
      - register, 21-bit add, write mux and wire to the memory's 50 ps
        setup (derated)
    * - capture inputs
-     - 3,616.8 - 101 - 1,630 = 1,886 ps
+     - 3,616.8 - 101.3 - 1,630 = 1,886 ps
+     - 3,255.2 - 91.1 - 1,630 = 1,534 ps
      - port buffer and wire to the first register
    * - ``cap_ready``
-     - 3,616.8 - 101 - 1,450 = 2,066 ps
+     - 3,616.8 - 101.3 - 1,450 = 2,066 ps
+     - 1,714 ps
      - register and output buffer
    * - result outputs
      - 904.2 - 25 - 450 = 429 ps
+     - 339 ps
      - register and output buffer, from the mean clock arrival
    * - ``res_ready``
      - 904.2 - 25 - 400 = 479 ps
+     - 389 ps
      - input buffer and the queue's handshake logic
    * - ``cap_clk`` to ``core_clk``
-     - 904.2 - 25 ps
+     - 904.2 - 25 = 879 ps
+     - 789 ps
      - one core period between aligned edges
+   * - ``core_clk`` to ``cap_clk``
+     - 904.2 - 101.3 = 803 ps
+     - 813.8 - 91.1 = 723 ps
+     - one core period, less ``cap_clk``'s setup uncertainty
+   * - scan link from a ``core_clk`` lockup latch to a ``cap_clk`` flop
+     - 452.1 - 101.3 = 351 ps
+     - 406.9 - 91.1 = 316 ps
+     - half a core period: the latch opens on the falling edge
+
+The difference between the two trees' arrivals at the crossing's registers
+comes off both crossing budgets, and ``flow/report_clock_arrivals.tcl``
+reports it on each layout. The port budgets are the neighbours' and the
+wires' delays and stay in ps, so the result port and ``res_ready`` lose the
+whole 90.4 ps. They stay as they are: the handshake must reach the queue's
+head register in the same cycle to keep the protocol at the ports, and the
+flow sizes that path.
 
 The hold-buffer limit is 10% of the standard-cell area, about 500 um2 for
 this block. The memories' 50 ps hold at FF is met by clocking their pins
@@ -820,21 +844,40 @@ on the cells' flavour.
      - none
      - none
 
-The latency grows by about five cycles, from 1,078 to about 1,085, far
-inside the 2,400 allowed, and the rate stays one candidate every 2,048
-cycles. The stages add about 600 registers, 220 um2 with their gates, and
-the new registers of the scorers and the decision stand behind the gates of
-their pipelines.
+On the critical path of a candidate the stages add one cycle in the
+correlator, two in the 15 kHz scorer and one in the decision, so the
+latency grows from 1,078 to about 1,082 cycles, far inside the 2,400
+allowed. The narrowband stages end inside the scorers' run and add none.
+The rate stays one candidate every 2,048 cycles. The stages add about 600
+registers, 220 um2 with their gates. Each new register moves with its
+pipeline's valid (the scorers' ``part_valid`` and ``product_valid``, the
+decision's ``rank_valid``), the gates that clock it stay open until the
+last valid has passed, and ``done`` and the record follow the last stage.
+The stale-value run (:doc:`verification`) writes random values into every
+gated register while it is dead, the new ones included, and the locked
+bench must still pass.
 
-No multicycle path and no useful skew is used. The memories' access time is
-untouched: the bin reads keep their register after the read mux, and the
-write data keeps 48 ps before any change.
+No multicycle path is used and no new useful skew. The memories' clock
+pins keep the early arrival that 2.0 gave them for their 50 ps hold at FF
+(Sizes and margins). The memories' access time is untouched: the bin reads
+keep their register after the read mux.
 
-Timing after the changes must come within 5% of the period (40.7 ps) on the
-global placement before any detailed route, and without a miss after the
-clock tree. The flow then sizes and picks flavours on what is left, with
-the repair's margin at zero as before. The planned SLVT share is at most
-10%, against 11.7% on 2.1's RTL at the grade and 28% allowed.
+Timing after the changes must come within 5% of the period (40.7 ps) on
+the detailed placement, after the placement's buffering and sizing and
+before the clock tree (``flow/report_groups.tcl`` with
+``GROUPS_STAGE=resized``). The global placement before sizing is no gauge,
+since its first registers drive their loads unbuffered. On that database
+2.1's RTL misses by 99.3 ps, and with the decision's and the scorers'
+stages alone by 12.2 ps. After the clock tree no path may miss. The flow
+then sizes and picks flavours on what is left, with the repair's margin at
+zero as before. The planned SLVT share is at most 10%, against 11.7% on
+2.1's RTL at the grade and 28% allowed. It is measured on the routed trial
+with every stage in, the recovery included.
+
+Outline, pins, pin order and memory placement stay 2.0's, so the LEF
+abstract must stay byte for byte 2.0's. The views carry the SDC of both
+grades. Sign-off judges the static drop at each grade's memory power; 2.1's
+RTL at the grade dropped 1.67% on the worse rail.
 
 Clock trees, hold and recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -850,7 +893,7 @@ The hold repair, trim and ECO keep their bounds in ps (8 ps of hold at every
 corner, 60 ps of setup for a trimmed buffer) and now time the grade's
 constraints, which only tighten setup. The recovery keeps its 10 ps floor
 and stays only if it saves at least 1% of the standard-cell power at the
-grade; in 2.1 it saved 0.7%.
+grade (0.11 mW); in 2.1 it saved 0.7%.
 
 Goals of 3.0
 ~~~~~~~~~~~~

@@ -1,8 +1,9 @@
 # Setup slack by path group on the placed layout, at SS in functional mode
 # For each group of endpoints: worst slack, how many endpoints miss, and the worst path's logic depth,
 # cell flavours and whether it starts or ends at a memory pin. Input: RESULTS_DIR (the placed database)
-# and RATID_FUNC_SDC; GROUPS_STAGE=cts reads the database after the clock tree and repair, with propagated
-# clocks, in place of the placed one. Groups follow runs/signoff-04.rst, with a group for each further unit that misses.
+# and RATID_FUNC_SDC. GROUPS_STAGE=resized reads the detailed placement after the placement's buffering
+# and sizing (ideal clocks), and GROUPS_STAGE=cts the database after the clock tree and repair (propagated
+# clocks), in place of the global placement. Groups follow runs/signoff-04.rst, with a group for each further unit that misses.
 
 set results $::env(RESULTS_DIR)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -18,6 +19,8 @@ set stage [expr {[info exists ::env(GROUPS_STAGE)] ? $::env(GROUPS_STAGE) : "pla
 if {$stage eq "cts"} {
   read_db $results/4_cts.odb
   set ::clock_tree_built 1
+} elseif {$stage eq "resized"} {
+  read_db $results/3_place.odb
 } else {
   read_db $results/3_3_place_gp.odb
 }
