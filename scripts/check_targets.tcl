@@ -75,9 +75,12 @@ if {$corner ne ""} {
     read_spef $spef
     set parasitics "SPEF $spef"
   } elseif {$routed} {
+    # Write the extraction out and read it back, because the timer does not use it in place
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set parasitics "extracted from the routes"
+    write_spef $out_dir/$corner.spef
+    read_spef $out_dir/$corner.spef
+    set parasitics "extracted from the routes ($out_dir/$corner.spef)"
   } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement

@@ -8,10 +8,14 @@ XCHECK_SEED ?= 1
 
 .PHONY: targets scan-sim scan-sim-placed xcheck views-check views-check-fault floorplan-check-fault power-breakdown
 
-# Layout targets on the routed design at each grade
+# Layout targets on the routed design at each grade, with the parasitics of sign-off's record run
+TARGETS_PARASITICS ?= $(RATID_ROOT)/build/signoff/ratid_1228-record/parasitics
+
 targets:
-	TARGETS_SDC=constraints/ratid_func.sdc TARGETS_OUT=$(BUILD)/targets openroad -exit -no_init -threads 1 scripts/check_targets.tcl
-	TARGETS_SDC=constraints/ratid_func_1228.sdc TARGETS_OUT=$(BUILD)/targets-1228 openroad -exit -no_init -threads 1 scripts/check_targets.tcl
+	TARGETS_SDC=constraints/ratid_func.sdc TARGETS_OUT=$(BUILD)/targets TARGETS_SPEF_DIR=$(TARGETS_PARASITICS) \
+	  openroad -exit -no_init -threads 1 scripts/check_targets.tcl
+	TARGETS_SDC=constraints/ratid_func_1228.sdc TARGETS_OUT=$(BUILD)/targets-1228 TARGETS_SPEF_DIR=$(TARGETS_PARASITICS) \
+	  openroad -exit -no_init -threads 1 scripts/check_targets.tcl
 
 # Scan shift through every chain of the final netlist
 scan-sim:
