@@ -39,20 +39,27 @@ module ratid_decimator #(
   // Output m takes part p of block m-p, with h[8p+7-k] on sample k. Parts 3
   // and 2 are parts 0 and 1 of the reversed block, so each block runs
   // through the same two sums twice, straight as it completes and reversed
-  // from the full shift register one cycle later.
+  // from the full shift register one cycle later. The pending sums are
+  // added one cycle after each pass.
   reg fold;
+  reg fold_add;
   reg fold_first;
 
   always @(posedge core_clk) begin
-    if (core_rst)
+    if (core_rst) begin
       fold <= 1'b0;
-    else
+      fold_add <= 1'b0;
+    end else begin
       fold <= block_end;
+      fold_add <= fold;
+    end
   end
 
-  // Clock the block and fold registers
+  // Clock the block, tap and fold registers
   wire block_clk;
+  wire tap_clk;
   wire fold_clk;
+  wire fold_add_clk;
 
   ratid_clock_gate u_block_gate (
     .clk         (core_clk),
@@ -62,12 +69,28 @@ module ratid_decimator #(
     .gated_clk   (block_clk)
   );
 
+  ratid_clock_gate u_tap_gate (
+    .clk         (core_clk),
+    .enable      (block_end | fold),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (tap_clk)
+  );
+
   ratid_clock_gate u_fold_gate (
     .clk         (core_clk),
     .enable      (fold),
     .test_enable (scan_en),
     .reset       (core_rst),
     .gated_clk   (fold_clk)
+  );
+
+  ratid_clock_gate u_fold_add_gate (
+    .clk         (core_clk),
+    .enable      (fold_add),
+    .test_enable (scan_en),
+    .reset       (core_rst),
+    .gated_clk   (fold_add_clk)
   );
 
   always @(posedge block_clk) begin
@@ -113,6 +136,15 @@ module ratid_decimator #(
         + (x[7] <<< 2) + x[7];
       // verilator lint_on UNUSEDSIGNAL
 
+      // Register the tap sums of each pass
+      reg signed [13:0] near_tap;
+      reg signed [17:0] far_tap;
+
+      always @(posedge tap_clk) begin
+        near_tap <= near_taps[13:0];
+        far_tap <= far_taps[17:0];
+      end
+
       // Hold the sums of later outputs
       reg signed [18:0] pending1;
       reg signed [17:0] pending2;
@@ -120,35 +152,36 @@ module ratid_decimator #(
 
       // Add the pending sums, which restart at every capture because samples
       // before the first one count as zero
-      wire        restart = fold ? fold_first : block_first;
-      wire signed [19:0] near_carry = (fold | restart) ? 20'sd0 : {pending1[18], pending1};
-      wire signed [19:0] far_carry = restart ? 20'sd0
-                                   : fold ? {{6{pending3[13]}}, pending3}
+      wire signed [19:0] near_carry = fold_first ? 20'sd0 : {pending1[18], pending1};
+      wire signed [19:0] far_carry = fold_first ? 20'sd0
+                                   : fold_add ? {{6{pending3[13]}}, pending3}
                                    : {{2{pending2[17]}}, pending2};
 
       // verilator lint_off UNUSEDSIGNAL
-      wire signed [19:0] near_sum = near_taps + near_carry;
-      wire signed [19:0] far_sum = far_taps + far_carry;
+      wire signed [19:0] near_sum = {{6{near_tap[13]}}, near_tap} + near_carry;
+      wire signed [19:0] far_sum = {{2{far_tap[17]}}, far_tap} + far_carry;
       // verilator lint_on UNUSEDSIGNAL
 
       assign scaled[11*component +: 11] = near_sum[18:8];
 
-      always @(posedge block_clk) begin
+      always @(posedge fold_clk) begin
         pending1 <= far_sum[18:0];
       end
 
-      always @(posedge fold_clk) begin
+      always @(posedge fold_add_clk) begin
         pending2 <= far_sum[17:0];
-        pending3 <= near_sum[13:0];
+        pending3 <= near_tap;
       end
     end
   endgenerate
 
   // Scale by 1/256 and emit one output per block
-  assign out_valid = fold;
+  // Blocks follow in order from the first of each capture, so the output
+  // index is counted rather than carried down the pipeline.
+  assign out_valid = fold_add;
 
-  always @(posedge block_clk) begin
-    out_index <= in_position[11:3];
+  always @(posedge fold_clk) begin
+    out_index <= fold_first ? 9'd0 : out_index + 9'd1;
     out_i <= scaled[10:0];
     out_q <= scaled[21:11];
   end

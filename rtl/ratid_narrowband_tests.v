@@ -139,21 +139,25 @@ module ratid_narrowband_tests (
   wire [15:0] u = combined[19:4];
   reg  [25:0] u2_sum;
   reg  [20:0] w_sum;
-  reg  [29:0] aq_sum;
   reg  [15:0] high_square;
   reg  [15:0] cross_product;
   reg  [15:0] low_square;
 
   always @(posedge valid2_clk) begin
     u2_sum <= (first_output ? 26'd0 : u2_sum) + {10'd0, u};
-    w_sum <= (window_start ? 21'd0 : w_sum) + {5'd0, u};
+    w_sum <= window_start ? {5'd0, u} : w_sum + {5'd0, u};
     high_square <= u[15:8] * u[15:8];
     cross_product <= u[15:8] * u[7:0];
     low_square <= u[7:0] * u[7:0];
   end
 
+  // Carry between the halves of AQ one output later, and resolve the last carry when the sums are kept
+  reg [15:0] aq_low;
+  reg [14:0] aq_high;
+
   always @(posedge valid3_clk) begin
-    aq_sum <= first_output ? 30'd0 : aq_sum + {{9{combined[20]}}, combined};
+    aq_low <= first_output ? 16'd0 : {1'b0, aq_low[14:0]} + {1'b0, combined[14:0]};
+    aq_high <= first_output ? 15'd0 : aq_high + {{9{combined[20]}}, combined[20:15]} + {14'd0, aq_low[15]};
   end
 
   // Accumulate U4
@@ -212,7 +216,7 @@ module ratid_narrowband_tests (
 
   always @(posedge keep_clk) begin
     u2_kept <= u2_sum;
-    aq_kept <= aq_sum[29:4];
+    aq_kept <= {aq_high + {14'd0, aq_low[15]}, aq_low[14:4]};
     b_kept <= u4_sum[40:9];
   end
 
