@@ -9,7 +9,8 @@
 # The driver then carries the buffer's wire and loads, which slows the setup paths through it. A full
 # adder's sum output that took over a buffer's wire to two memory pins lost 227 ps at SS in a trial, so
 # a buffer that drives a memory pin stays, and so does one whose setup slack at SS is under
-# ECO_TRIM_SETUP.
+# ECO_TRIM_SETUP. A buffer on a path that already misses setup may go, because its own delay is part of
+# the miss: on 3.0's first trial two hold buffers put 128 ps on res_ready's path, which missed by 29 ps.
 #
 # Input: ECO_IN (routed database), ECO_OUT (database written), ECO_REPORTS (folder of the six tables),
 # ECO_TRIM_KEEP and ECO_TRIM_SETUP (ps), ECO_TRIM_LIST (the names taken out, written).
@@ -82,7 +83,7 @@ proc judge {name spent} {
   }
   dict for {session values} [dict get $::timing $name] {
     lassign $values slack delay setup
-    if {[lindex $session 1] eq "SS" && $setup < $::setup_guard} { set fits 0 }
+    if {[lindex $session 1] eq "SS" && $setup < $::setup_guard && $setup >= 0} { set fits 0 }
     set before [expr {[dict exists $spent $session] ? [dict get $spent $session] : 0.0}]
     if {$slack - $before - $delay < $::keep} { set fits 0 }
   }

@@ -74,9 +74,10 @@ module ratid_result_queue (
     .gated_clk   (tail_clk)
   );
 
+  // Take every pushed record, so that res_ready reaches only the head register
+  // A record that goes straight to the head leaves the tail invalid, and its copy here is never read.
   always @(posedge tail_clk) begin
-    if (tail_valid | ~head_free)
-      tail_record <= record;
+    tail_record <= record;
   end
 
   // Reserve at start, release at push
