@@ -185,7 +185,10 @@ stops the capture port after at most two records and two buffered captures.
 The first record's latency is the time from the acceptance of the
 capture's beat 511 to the edge at which ``res_valid`` rises with that record.
 It is at most 2,400 ``core_clk`` cycles while ``res_ready`` is high and the
-capture port runs at most at full rate.
+capture port runs at most at full rate. Release 3.0 takes 1,080 cycles on
+the testbench's workload (release 2.1: 1,078), because the 15 kHz scorer and
+the decision each gained a pipeline stage for the 1,228.8 MHz grade. That is
+977 ns at 1,105.92 MHz and 879 ns at 1,228.8 MHz.
 
 Configuration ring
 ------------------

@@ -321,27 +321,13 @@ module ratid_prefix_scorer #(
     energy_ll <= pack16(energy_low * energy_low);
   end
 
-  // Sum the byte products into upper and lower parts of P and E2
-  // One 32-bit sum of four products does not fit a cycle at 1,228.8 MHz, so the parts are registered
-  // and added in the next stage.
+  // Sum the byte products into P and E2
   wire [15:0] square_high = {1'b0, real_hh[13:1], 1'b0, real_hh[0]} + {1'b0, imag_hh[13:1], 1'b0, imag_hh[0]};
   wire [22:0] cross_sum   = {{7{real_hl[15]}}, real_hl} + {{7{imag_hl[15]}}, imag_hl};
-
-  reg [31:0] power_upper;
-  reg [16:0] power_lower;
-  reg [31:0] energy_upper;
-  reg [15:0] energy_lower;
-
-  always @(posedge gated_clk) begin
-    power_upper  <= {square_high, 16'd0} + {cross_sum, 9'd0};
-    power_lower  <= {1'b0, real_ll[14:1], 1'b0, real_ll[0]} + {1'b0, imag_ll[14:1], 1'b0, imag_ll[0]};
-    energy_upper <= {energy_hh[14:1], 1'b0, energy_hh[0], 16'd0} + {7'd0, energy_hl, 9'd0};
-    energy_lower <= {energy_ll[14:1], 1'b0, energy_ll[0]};
-  end
-
-  // Add the parts
-  wire [31:0] power_next  = power_upper + {15'd0, power_lower};
-  wire [31:0] energy_next = energy_upper + {16'd0, energy_lower};
+  wire [31:0] power_next  = {square_high, 16'd0} + {cross_sum, 9'd0}
+                            + {16'd0, real_ll[14:1], 1'b0, real_ll[0]} + {16'd0, imag_ll[14:1], 1'b0, imag_ll[0]};
+  wire [31:0] energy_next = {energy_hh[14:1], 1'b0, energy_hh[0], 16'd0} + {7'd0, energy_hl, 9'd0}
+                            + {16'd0, energy_ll[14:1], 1'b0, energy_ll[0]};
 
   reg [31:0] power_sum;
   reg [30:0] energy_packed;
@@ -416,7 +402,6 @@ module ratid_prefix_scorer #(
   // Pipe the window strobe
   reg narrow_valid;
   reg byte_valid;
-  reg part_valid;
   reg sum_valid;
   reg product_valid;
   reg scaled_valid;
@@ -426,7 +411,6 @@ module ratid_prefix_scorer #(
     if (core_rst) begin
       narrow_valid  <= 1'b0;
       byte_valid    <= 1'b0;
-      part_valid    <= 1'b0;
       sum_valid     <= 1'b0;
       product_valid <= 1'b0;
       scaled_valid  <= 1'b0;
@@ -434,8 +418,7 @@ module ratid_prefix_scorer #(
     end else begin
       narrow_valid  <= word_window;
       byte_valid    <= narrow_valid;
-      part_valid    <= byte_valid;
-      sum_valid     <= part_valid;
+      sum_valid     <= byte_valid;
       product_valid <= sum_valid;
       scaled_valid  <= product_valid;
       score_valid   <= scaled_valid;
