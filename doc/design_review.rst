@@ -589,7 +589,7 @@ measurement of 2.1's RTL at the grade.
        ``done`` would come early and the decision would load the previous
        candidate's rank.
      - serious
-     - Each stage carries its valid (``part_valid``, ``product_valid``,
+     - Each stage carries its valid (``product_valid``,
        ``rank_valid``); ``active``, the window count and ``done`` follow
        the last stage, and the best stage's gate opens on ``rank_valid``.
        The plan now says so.

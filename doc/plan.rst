@@ -844,14 +844,21 @@ on the cells' flavour.
      - none
      - none
 
-On the critical path of a candidate the stages add one cycle in the
-correlator, two in the 15 kHz scorer and one in the decision, so the
-latency grows from 1,078 to about 1,082 cycles, far inside the 2,400
-allowed. The narrowband stages end inside the scorers' run and add none.
-The rate stays one candidate every 2,048 cycles. The stages add about 600
-registers, 220 um2 with their gates. Each new register moves with its
-pipeline's valid (the scorers' ``part_valid`` and ``product_valid``, the
-decision's ``rank_valid``), the gates that clock it stay open until the
+Release 3.0 keeps only part of this table, because the trials with every
+stage in missed the area goal (``runs/grade-02.rst``): 737 new flops took
+286 um2 against the 220 um2 estimated for all the stages. It keeps the
+decision's rank stage, the scorers' threshold products, the decimator's tap
+sums and the split AQ sum, and drops the correlators' pair sums and the
+scorers' sum parts, whose groups close after the clock tree without them.
+The result queue's tail takes every pushed record, so that ``res_ready``
+reaches only the head register; the first trial missed by 28 ps there.
+
+On the critical path of a candidate the kept stages add one cycle in the
+15 kHz scorer and one in the decision, so the latency grows from 1,078 to
+1,080 cycles, far inside the 2,400 allowed. The narrowband stages end inside the scorers' run and add none.
+The rate stays one candidate every 2,048 cycles. Each new register moves with its
+pipeline's valid (the scorers' ``product_valid``, the decision's
+``rank_valid``), the gates that clock it stay open until the
 last valid has passed, and ``done`` and the record follow the last stage.
 The stale-value run (:doc:`verification`) writes random values into every
 gated register while it is dead, the new ones included, and the locked
@@ -893,7 +900,8 @@ The hold repair, trim and ECO keep their bounds in ps (8 ps of hold at every
 corner, 60 ps of setup for a trimmed buffer) and now time the grade's
 constraints, which only tighten setup. The recovery keeps its 10 ps floor
 and stays only if it saves at least 1% of the standard-cell power at the
-grade (0.11 mW); in 2.1 it saved 0.7%.
+grade (0.11 mW); in 2.1 it saved 0.7%. At the grade it saved 0.25 mW
+(2.2%) on the trial with every stage, so it stays.
 
 Goals of 3.0
 ~~~~~~~~~~~~
