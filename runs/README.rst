@@ -247,6 +247,46 @@ of macros.
      - 9 tracks over the adjusted capacity, none short
      - 0
      - 5,621
+   * - :doc:`grade-01` (2.1's RTL at 1,228.8 MHz)
+     - routed, recovery
+     - +10.4
+     - 0
+     - +1.5
+     - not read
+     - not judged
+     - 5,709
+   * - :doc:`grade-02` (p2, decision and scorer stages)
+     - ECO (failed)
+     - -25.1
+     - not read
+     - +4.7
+     - not read
+     - not judged
+     - not reached
+   * - :doc:`grade-02` (p3, every stage; sign-off at the grade)
+     - sign-off
+     - +10.1
+     - 0
+     - +4.9
+     - not read
+     - 0
+     - 6,217
+   * - :doc:`grade-02` (p4, without pair sums and threshold products)
+     - routed, recovery
+     - +7.3
+     - 0
+     - +3.4
+     - not read
+     - not judged
+     - 5,900
+   * - :doc:`grade-02` (p5, without pair sums and sum parts)
+     - routed, recovery
+     - +10.0
+     - 0
+     - +3.2
+     - not read
+     - not judged
+     - 5,858
 
 ``runs/placed.png`` shows the placed layout of the second row and
 ``runs/routed.png`` the routed layout of the last one. :doc:`ir-01` and
@@ -272,3 +312,7 @@ runs that failed on the way, its picture of the new clock gates
 ``runs/gates-21.png``. :doc:`signoff-14` is the first release run of 2.1,
 whose floor mutants failed, and :doc:`signoff-15` the recording and
 release runs of 2.1, made by one ``make signoff`` from a clean checkout.
+:doc:`grade-01` measures release 2.1's RTL at the 1,228.8 MHz grade, and
+:doc:`grade-02` the four trials of release 3.0 from which its stages were
+taken. :doc:`clock-01` finds the cause of 2.1's ``cap_clk`` skew in the
+targets script, which timed the trees without wires.
