@@ -1,3 +1,15 @@
+Release 3.0 (in progress)
+=========================
+
+Release 3.0 adds the speed grade of 1,228.8 MHz to 2.1's function, on the
+same outline, pins, memories and LEF abstract. One layout serves both
+grades. It is built to the faster grade's constraints
+(``constraints/ratid_func_1228.sdc`` and ``ratid_shift_1228.sdc``), which
+differ from the specification's only in the two periods and what follows
+from them, and the views carry the SDC of both grades. The record comes
+after 1,080 cycles (2.1: 1,078). The release run has not been made, so 3.0
+is not signed off; the README gives what ran.
+
 Release 2.1
 ===========
 
@@ -299,7 +311,10 @@ Rebuilding the releases
 
 Each release is rebuilt from its own commit in a clean clone, with
 ``build`` empty; the thread counts are those that ``tools/tools.mk``
-pins.
+pins. Release 2.1 is rebuilt from commit 6642d5d with ``make signoff``.
+Its RTL, layout and timing rebuild as signed, but sign-off's ``lock``
+item, run now, fails there, because the lock also holds the faster grade's
+limits, which that commit does not have.
 
 The testbench of these commits is 2.0's, or older. Their RTL, layout and
 timing rebuild as signed, but sign-off's ``lock`` item, run now, fails
