@@ -273,7 +273,11 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![string match BUF* [$master getName]]} { set bare 1 }
   }
   if {[$bterm getIoType] eq "OUTPUT" && [llength [$net getITerms]] > 1} { set bare 1 }
-  if {!$bare} continue
+  # Keep a port's own buffer from the repair, which took core_rst_n's and left the port on logic
+  if {!$bare} {
+    foreach iterm [$net getITerms] { set_dont_touch [get_cells [[$iterm getInst] getName]] }
+    continue
+  }
   port_buffer $bterm $index
   incr index
 }
