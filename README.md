@@ -36,29 +36,33 @@ needs has not run: the session's time ran out after the trials. What ran:
   against 6,050, `power_mw` 115.42 against 115.4), `rebuilt` (no views
   built) and `record` (no row yet); setup +10.1 ps, hold +4.9 ps,
   standard-cell power 11.194 mW at 1,228.8 MHz ([runs/grade-02.rst](runs/grade-02.rst)).
-- The trial that became 3.0 (commit 54ebec2 less nothing but documents)
-  through the flow's ECO timer and the targets script: setup +10.0 ps,
-  hold +3.2 ps at the grade, 5,857.8 um2 of cells, 9.2% SLVT, hold buffers
-  1.89%, skew within 33 ps and insertion within 304 ps at SS.
-- Its views, built by `make views` on a clean clone of 54ebec2 and
-  committed in 88f04a8; the LEF is byte-equal to 2.0's.
-- Whole sign-off runs of that build under both configurations were started
-  at the end of the session; their results are not recorded here.
+- The build of commit 54ebec2 (the RTL and flow of 3.0 before the port
+  buffer fix below), made by `make views` on a clean clone: its views are
+  committed in 88f04a8, and the LEF is byte-equal to 2.0's. A whole
+  sign-off of it at 1,228.8 MHz passed 27 checks, timing, power, drop,
+  DRC, LVS, equivalence, the bench on RTL and netlists, coverage, mutants
+  and every goal among them: setup +10.0 ps, hold +3.2 ps, 5,857.8 um2 of
+  cells, 10.657 mW of standard cells (goal 11.2 mW), `power_mw` 114.88
+  (goal 115.4), drop 1.66% ([runs/signoff-16.rst](runs/signoff-16.rst)).
+  It failed `electrical`, because the repair had taken `core_rst_n`'s input
+  buffer, `rebuilt` (the clone held 2.1's views) and `record` (no row yet).
+- Commit 8d8e58a keeps every port's own buffer from the repair. Its layout
+  was being built when the session ended, and has not been judged.
 
 The 2.1 figures below are the last signed-off ones (commit 6642d5d,
 [runs/signoff-15.rst](runs/signoff-15.rst)); release 2.1 stays buildable
 from its commit ([doc/release.rst](doc/release.rst)).
 
-| target | limit | 2.1 at 1,105.92 MHz (signed off) | 3.0 at 1,228.8 MHz (trial, not signed off) |
+| target | limit | 2.1 at 1,105.92 MHz (signed off) | 3.0 at 1,228.8 MHz (build of 54ebec2, not signed off) |
 |---|---|---|---|
-| setup at SS, func and shift | no violation | +10.3 ps | +10.0 ps (ECO timer); +10.1 ps in sign-off on the trial with every stage |
-| hold at SS, TT, FF, both modes | no violation | +6.4 ps | +3.2 ps (ECO timer) |
+| setup at SS, func and shift | no violation | +10.3 ps | +10.0 ps (sign-off at the grade) |
+| hold at SS, TT, FF, both modes | no violation | +6.4 ps | +3.2 ps (sign-off at the grade) |
 | SLVT share of cells | at most 28%, goal 10% | 5.9% | 9.2% |
 | skew / insertion at SS | at most 80 / 350 ps | core 45.2/259.3, cap 37.0/254.1, ring 8.9/181.3 ps (timed without wires, see below) | core 32.3/303.8, cap 16.2/294.0, ring 6.5/238.4 ps |
 | hold-buffer area | at most 3.0% | 1.87% | 1.89% |
-| standard-cell power on the workload at TT | goals 10.1 mW at 1,105.92 MHz, 11.2 mW at 1,228.8 MHz | 9.288 mW | not measured on this layout; 11.194 mW on the larger trial |
+| standard-cell power on the workload at TT | goals 10.1 mW at 1,105.92 MHz, 11.2 mW at 1,228.8 MHz | 9.288 mW | 10.657 mW at 1,228.8 MHz |
 | cell area | goal 6,050 um2 | 5,621.1 um2 | 5,857.8 um2 |
-| static drop per rail | at most 2% | 1.06% / 1.50% | not measured; 1.67% on 2.1's RTL at the grade |
+| static drop per rail | at most 2% | 1.06% / 1.50% | 1.66% on the worse rail |
 | rate / latency | 600,000 per second at the grade / at most 2,400 cycles | 540,000 / 1,078 cycles | 600,000 / 1,080 cycles (bench) |
 | outline, pins, LEF | unchanged | 2.0's | LEF byte-equal to 2.0's |
 
