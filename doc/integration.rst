@@ -8,6 +8,42 @@ notch's inner edges. The figures below come from the signed-off layout of
 release 2.0 (``runs/signoff-10.rst``); release 2.0.1 gave the same
 figures (``runs/signoff-12.rst``). Release 2.1 changes those listed next.
 
+Release 3.0 serves two speed grades with one layout and one LEF abstract,
+byte for byte 2.0's. What the top level needs for each grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1,105.92 MHz (specification)
+     - 1,228.8 MHz (faster grade)
+   * - ``core_clk`` / ``cap_clk``
+     - 904.2 / 3,616.8 ps, 1:4 with aligned edges
+     - 813.8 / 3,255.2 ps, 1:4 with aligned edges
+   * - ``cap_clk`` setup uncertainty
+     - 101.3 ps
+     - 91.1 ps
+   * - port budgets
+     - as below, in ps
+     - the same ps, so the result port keeps 339 ps and ``res_ready`` 389 ps
+       inside the block
+   * - SDC
+     - ``views/ratid_func.sdc``, ``ratid_shift.sdc``
+     - ``views/ratid_func_1228.sdc``, ``ratid_shift_1228.sdc``
+   * - power on the workload at TT (estimate)
+     - memories 94.10 mW plus the standard cells (not yet measured on the
+       3.0 layout; goal 10.1 mW)
+     - 114.88 mW, 10.66 mW of it in the standard cells; drop 1.66%
+   * - rate and latency
+     - 540,000 candidates per second, 1,080 cycles (977 ns)
+     - 600,000 candidates per second, 1,080 cycles (879 ns)
+
+The Liberty views in ``views/`` hold arcs and clock insertion, which do not
+depend on the period; time them with the SDC of your grade. The 3.0 layout
+is not yet signed off (``README.md``). The insertion delays below are 2.0's;
+with wires, as sign-off times them, 3.0's ``core_clk`` insertion at SS is
+303.8 ps on its latest register.
+
 Release 2.1 has 2.0.1's function and the same outline, pins, pin order,
 memory placement and LEF abstract, byte for byte. What the top level sees
 change:
