@@ -31,8 +31,7 @@ byte for byte 2.0's. What the top level needs for each grade:
      - ``views/ratid_func.sdc``, ``ratid_shift.sdc``
      - ``views/ratid_func_1228.sdc``, ``ratid_shift_1228.sdc``
    * - power on the workload at TT (estimate)
-     - memories 94.10 mW plus the standard cells (not yet measured on the
-       3.0 layout; goal 10.1 mW)
+     - 103.71 mW, 9.60 mW of it in the standard cells; drop 1.50%
      - 114.88 mW, 10.66 mW of it in the standard cells; drop 1.66%
    * - rate and latency
      - 540,000 candidates per second, 1,080 cycles (977 ns)

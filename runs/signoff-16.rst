@@ -39,3 +39,22 @@ not been judged by sign-off.
 Mutant survivors of the draw at the grade: 0 (``square_q[42]`` stuck at 0
 in the line detector, new with this draw), 7, 16, 90, 94, 96, 99
 (``product_valid``'s reset, new), 100 and 105 (2.1's 98 and 103, renumbered).
+
+At 1,105.92 MHz, on the same build:
+
+.. code-block:: text
+
+   FAIL  electrical   (port_buffers: core_rst_n, as above)
+   PASS  goals        ...
+   FAIL  record       13 of 18 items passed
+           fail cell_area_um2: 5857.8, recorded as 5621.1 (within 112)
+           fail setup_slack_ns: 0.049006, recorded as 0.010323 (within 0.0181)
+           fail standard_cell_power_mw: 9.6037, recorded as 9.2881 (within 0.186)
+   figures: bench_latency_cycles=1080 cell_area_um2=5857.8 power_mw=103.71 period_ns=0.9042
+     setup_slack_ns=0.049006 hold_slack_ns=0.00322 standard_cell_power_mw=9.6037
+   SIGNOFF FAIL ratid (not signed off): 27 passed; failed: electrical, rebuilt, record
+
+Setup keeps +49.0 ps at the specification's clock, and the standard cells
+draw 9.604 mW against the goal of 10.1 mW (``power_mw`` 103.71 against
+104.2); the drop is 1.50%. ``record`` compares with 2.1's recorded row,
+which 3.0 replaces with its own ``--record`` run.
