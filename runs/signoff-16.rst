@@ -58,3 +58,11 @@ Setup keeps +49.0 ps at the specification's clock, and the standard cells
 draw 9.604 mW against the goal of 10.1 mW (``power_mw`` 103.71 against
 104.2); the drop is 1.50%. ``record`` compares with 2.1's recorded row,
 which 3.0 replaces with its own ``--record`` run.
+
+The build of commit 8d8e58a, with the port buffers kept, passes
+``electrical`` at the grade (``signoff run signoff/ratid_1228.toml --only
+electrical``):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 189 s

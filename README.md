@@ -38,7 +38,7 @@ needs has not run: the session's time ran out after the trials. What ran:
   standard-cell power 11.194 mW at 1,228.8 MHz ([runs/grade-02.rst](runs/grade-02.rst)).
 - The build of commit 54ebec2 (the RTL and flow of 3.0 before the port
   buffer fix below), made by `make views` on a clean clone: its views are
-  committed in 88f04a8, and the LEF is byte-equal to 2.0's. A whole
+  were committed in 88f04a8, and the LEF is byte-equal to 2.0's. A whole
   sign-off of it at 1,228.8 MHz passed 27 checks, timing, power, drop,
   DRC, LVS, equivalence, the bench on RTL and netlists, coverage, mutants
   and every goal among them: setup +10.0 ps, hold +3.2 ps, 5,857.8 um2 of
@@ -49,8 +49,12 @@ needs has not run: the session's time ran out after the trials. What ran:
   At 1,105.92 MHz the same build passed the same 27 checks and its goals:
   setup +49.0 ps, 9.604 mW of standard cells (goal 10.1 mW), `power_mw`
   103.71 (goal 104.2), drop 1.50%.
-- Commit 8d8e58a keeps every port's own buffer from the repair. Its layout
-  was being built when the session ended, and has not been judged.
+- Commit 8d8e58a keeps every port's own buffer from the repair. Its build
+  (clean clone, `make views`) ends with +10.1 ps of setup and +1.8 ps of
+  hold in the ECO's timer, `core_rst_n` drives a BUFx8, and sign-off's
+  `electrical` check at the grade passes 13 of 13 on it; its views are
+  committed in 2a2f7d9. No whole sign-off has judged that build, and the
+  routed picture is of 54ebec2's.
 
 The 2.1 figures below are the last signed-off ones (commit 6642d5d,
 [runs/signoff-15.rst](runs/signoff-15.rst)); release 2.1 stays buildable
