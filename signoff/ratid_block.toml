@@ -115,3 +115,8 @@ built = "build/$build/views/ratid.lef"
 [[rebuilt]]
 committed = "views/*.lib"
 built = "build/$build/views/*.lib"
+
+# Each grade's constraints travel with the views; the copies must be the committed files
+[[rebuilt]]
+committed = "constraints/*.sdc"
+built = "build/$build/views/*.sdc"
