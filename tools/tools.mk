@@ -30,6 +30,9 @@ equiv_command = THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(3)
 # Simulation: file list $(1), top $(2), seed $(3)
 simulate_command = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
 
+# Unit test: file list $(1), top $(2), seed $(3), lane count $(4)
+unit_sim_command = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) -G LANES=$(4)
+
 # Sign-off checks (scripts/checks.mk)
 CHECK_THREADS ?= 3
 
