@@ -199,6 +199,7 @@ include scripts/checks.mk
 include tests/formal/formal.mk
 include tests/mutants/floor.mk
 include tests/stale/stale.mk
+include tests/unit/unit.mk
 
 clean:
 	rm -rf $(BUILD)
