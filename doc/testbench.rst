@@ -336,6 +336,18 @@ weaknesses.
    * - Reset value of the 15 kHz scorer's ``byte_valid`` inverted
      - The spurious strobe after a reset only advances ``window_count``,
        which every start clears, while the gated datapath clock is closed.
+   * - Reset term of the 15 kHz scorer's ``product_valid`` stuck inactive
+     - ``core_rst`` is the reset synchronizer's retiming register, which
+       is high at two or more core_clk edges in a row whenever it is high
+       at all: after the pin is released the synchronizer still holds
+       ``release_n[1]`` low for two edges. At the first of them
+       ``product_valid`` takes ``sum_valid`` instead of 0, but
+       ``scaled_valid`` is held at 0 by the same reset at both edges, so
+       the value goes no further; at the second ``product_valid`` takes
+       the cleared ``sum_valid``. From the end of every reset on it is 0,
+       as in the design. A reset of one edge arises only where
+       ``scan_mode`` falls in the last cycle of a reset, which no
+       functional run does.
    * - Reset term of the narrowband tests' ``step`` stuck inactive
      - ``step`` is read only while ``running`` is high. The reset clears
        ``running``, and ``running`` rises only with ``sums_done``, which
@@ -827,6 +839,49 @@ release run and CI) and counts it as a survivor in others (the record run
 of the same commit). All of them are faults of the table of faults that
 cannot be seen at the ports, and none lies in the floor logic.
 ``make floor-mutants`` covers that logic apart from the draw.
+
+The RTL of 3.0 changes the draw again. Sign-off's run at 1,228.8 MHz on
+the build of commit 54ebec2, whose RTL is that of 3.0 (runs/signoff-16.rst),
+left nine survivors. Seven are the faults of 2.1 under new numbers: 7, 16,
+90, 94 and 96 as before, 100 (the threshold product updated in steps 4 and
+5 as well) and 105 (the bin-set term of ``start_soon``). Two are new:
+
+* 99, the reset term of the 15 kHz scorer's ``product_valid`` stuck
+  inactive, which cannot be seen at the ports (table above);
+* 0, bit 12 of lane 2's Q square in the line detector stuck at 0
+  (``square_q[42]``). This fault can be seen at the ports: it takes 4,096
+  from the power and adds it to the real line sum for each lane-2 Q
+  sample of magnitude 64 to 90 or 111 to 127. It survives all twelve runs
+  because no record of the locked cases changes with it. The bench is
+  locked, so the unit test below is the better test that catches it.
+
+Unit test of the line detector
+------------------------------
+
+``tests/unit/line_detector_tb.sv`` drives ``ratid_line_detector`` alone,
+at four lanes (the engine's) and at two, and compares its outputs with a
+reference that the test computes from the samples it sends:
+
+* ``power`` against the sum of all squares, modulo 2^28;
+* ``fw`` against ``line_power * 4096 > thr_w * es * es``, where
+  ``line_power`` is the sum of the squared magnitudes of the narrowed real
+  and imaginary line sums and ``es`` is ``power[27:12]``.
+
+Each of the 40 captures streams 4,096 samples with random gaps in
+``in_valid``. Half of them draw samples from the whole 8-bit range, so that
+every bit of every square that can be 1 is set (the test checks this);
+the other half put a chip-rate line into the energy of noise. ``thr_w`` is
+set with each capture's last beat, within two steps of that capture's flip
+point where it lies inside the field, and the test fails unless ``fw``
+takes both values. Half the captures follow the one before without a gap,
+so that a result is checked while the next capture streams.
+
+``make unit`` runs it at four and two lanes with seed 1; ``make
+unit-fault`` runs it on a copy with mutant 0's fault
+(``tests/unit/square_bit_stuck.patch``), and passes only if the test fails
+there with a power mismatch. Both run in CI. The test holds ``scan_en`` at
+0 and resets only at its start; sign-off's draw, which is sign-off's own,
+still counts mutant 0 as a survivor.
 
 ``make bench`` runs the bench, coverage and sign-off's mutants on
 ``rtl/``, and CI runs it.
