@@ -3,7 +3,9 @@
 # cell flavours and whether it starts or ends at a memory pin. Input: RESULTS_DIR (the placed database)
 # and RATID_FUNC_SDC. GROUPS_STAGE=resized reads the detailed placement after the placement's buffering
 # and sizing (ideal clocks), and GROUPS_STAGE=cts the database after the clock tree and repair (propagated
-# clocks), in place of the global placement. Groups follow runs/signoff-04.rst, with a group for each further unit that misses.
+# clocks), in place of the global placement. GROUPS_STAGE=routed reads the final database with the SPEF named
+# by GROUPS_SPEF (sign-off's SS extraction), which it requires. Groups follow runs/signoff-04.rst, with a group
+# for each further unit that misses.
 
 set results $::env(RESULTS_DIR)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -16,7 +18,13 @@ foreach flavour {LVT RVT SLVT} {
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 set stage [expr {[info exists ::env(GROUPS_STAGE)] ? $::env(GROUPS_STAGE) : "placed"}]
-if {$stage eq "cts"} {
+if {$stage eq "routed"} {
+  if {![info exists ::env(GROUPS_SPEF)] || ![file exists $::env(GROUPS_SPEF)]} {
+    error "groups: the routed stage needs GROUPS_SPEF, an existing SPEF"
+  }
+  read_db $results/6_final.odb
+  set ::clock_tree_built 1
+} elseif {$stage eq "cts"} {
   read_db $results/4_cts.odb
   set ::clock_tree_built 1
 } elseif {$stage eq "resized"} {
@@ -26,10 +34,14 @@ if {$stage eq "cts"} {
 }
 read_sdc $::env(RATID_FUNC_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-if {$stage eq "cts"} {
+if {$stage eq "cts" || $stage eq "routed"} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$stage eq "routed"} {
+  read_spef $::env(GROUPS_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 puts "groups: $stage database of $results"
 
 # Groups by endpoint name, first match wins
