@@ -61,6 +61,11 @@ on a miss or on anything that it cannot read.
        a survivor must be argued in ``tests/mutants/floor/survivors.txt``;
        ``make floor-mutants-selftest`` must fail on a no-op patch
      - ``rtl/``, ``tb/``, ``tests/cases``, ``design.json``
+   * - ``make unit``
+     - the line detector's ``power`` and ``fw`` against the test's own
+       reference at four and two lanes (CI); ``make unit-fault`` must fail
+       on a copy without bit 12 of lane 2's Q square
+     - ``rtl/ratid_line_detector.v``, ``tests/unit/``
 
 The targets are in ``scripts/checks.mk``, which the Makefile includes. The
 simulator commands that they use are in ``tools/tools.mk``.

@@ -76,9 +76,10 @@ proc is_macro_pin {pin} {
   return [[$inst getMaster] isBlock]
 }
 
-# Every endpoint's worst path, down to 50 ps of slack
-set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max 50]
-puts "groups: [llength $paths] endpoints within 50 ps or missing"
+# Every endpoint's worst path, down to 50 ps of slack (GROUPS_SLACK_MAX, in ps, widens it)
+set slack_max [expr {[info exists ::env(GROUPS_SLACK_MAX)] ? $::env(GROUPS_SLACK_MAX) : 50}]
+set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max $slack_max]
+puts "groups: [llength $paths] endpoints within $slack_max ps or missing"
 array set worst {}
 array set misses {}
 array set near {}
@@ -88,7 +89,7 @@ foreach p $paths {
   set g [group_of $end]
   set slack [get_property $p slack]
   if {![info exists misses($g)]} { set misses($g) 0; set near($g) 0 }
-  if {$slack < 0} { incr misses($g) } else { incr near($g) }
+  if {$slack < 0} { incr misses($g) } elseif {$slack <= 50} { incr near($g) }
   if {![info exists worst($g)] || $slack < $worst($g)} { set worst($g) $slack; set worst_path($g) $p }
 }
 
@@ -120,7 +121,7 @@ proc describe {p} {
 puts "groups: group | worst slack (ps) | endpoints missing | within 50 ps | depth | flavours L/R/SL | memory pin | start | end"
 foreach g $groups {
   set label [lindex $g 0]
-  if {![info exists worst($label)]} { puts "groups: $label | none within 50 ps"; continue }
+  if {![info exists worst($label)]} { puts "groups: $label | none within $slack_max ps"; continue }
   lassign [describe $worst_path($label)] depth flavours mem start end
   puts [format "groups: %s | %.1f | %d | %d | %d | %s | %s | %s | %s" $label $worst($label) $misses($label) $near($label) \
     $depth $flavours $mem $start $end]
