@@ -48,8 +48,9 @@ on a miss or on anything that it cannot read.
    * - ``make floorplan-check``
      - the same spare rules on the placed layout, with the floorplan and
        scan targets (CI); ``make floorplan-check-fault`` must fail on a
-       copy with a scorer cluster and a ring cluster removed and an input
-       open
+       copy with a scorer cluster and a ring cluster removed, an input
+       open, and a spare flop's scan link led through two inverters that
+       also drive a logic input
      - ``build/ratid/placed.def``
    * - ``make power-breakdown``
      - the standard-cell power of a sign-off run by kind of cell, clock

@@ -78,10 +78,10 @@ floorplan-check-fault: $(BUILD)/placed.def
 	grep "FAILED" $(SPARES_FAULT)/check.log | cut -c1-200; \
 	if [ $$status -eq 0 ]; then echo "floorplan-check-fault: FAIL the check passed the damaged copy"; exit 1; fi; \
 	for fault in "spare-clusters FAILED: scorer30n2 missing, ringn1 missing" "spare-inputs FAILED: spare_fill03_NAND2x1_0/B open" \
-	  "spare-fields FAILED:"; do \
+	  "spare-fields FAILED:" "spare_fill05_SDFHx1_0 drives"; do \
 	  grep -qF "$$fault" $(SPARES_FAULT)/check.log || { echo "floorplan-check-fault: FAIL no line '$$fault'"; exit 1; }; \
 	done; \
-	echo "floorplan-check-fault: PASS the check failed on the damaged copy and named the missing clusters, the short ring fields and the open input"
+	echo "floorplan-check-fault: PASS the check failed on the damaged copy and named the missing clusters, the short ring fields, the open input and the spare flop that drives logic through two inverters"
 
 # Standard-cell power of a sign-off run by kind of cell, clock domain and unit, and leakage by flavour
 POWER_RUN ?= $(RATID_ROOT)/build/signoff/release

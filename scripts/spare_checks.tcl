@@ -31,14 +31,14 @@ proc spare_net_driver {net} {
   return ""
 }
 
-# Loads of a net seen through buffers, as instance/pin names and ports
+# Loads of a net seen through buffers and inverters that the repair added, as instance/pin names and ports
 proc spare_loads {net} {
   set loads {}
   foreach bterm [$net getBTerms] { lappend loads "port [$bterm getName]" }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       set output [$inst findITerm Y]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend loads {*}[spare_loads [$output getNet]] }
       continue
