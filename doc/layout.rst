@@ -463,11 +463,19 @@ and net name starts with ``spare_``, then the cluster (``scorer30n2``,
 ``fill17``), then the planned master and a number; a flop that the
 resizer sized keeps its planned name.
 
-The spare flops are not ``dont_touch``: the tree builder must buffer their
-clock nets, and a ``dont_touch`` flop stops it. The resizer may size or
-swap them like any register (on a first 2.0 layout it made all of them
-RVT and sized 19 up), so the check counts every scan flop of a cluster as
-one of its ``SDFHx1``. Each region cluster's flops hang on the ungated
+The spare flops are not ``dont_touch`` while the tree is built: the tree
+builder must buffer their clock nets, and a ``dont_touch`` flop stops it.
+Once the tree stands, ``flow/cts_post.tcl`` makes them ``dont_touch``
+before the repair. Until release 3.0 the resizer could size or swap them
+like any register (on a first 2.0 layout it made all of them RVT and sized
+19 up); in 3.0's first release build it sized two for a 50 um scan link
+between fill clusters, and legalizing the wider cell moved one 12.3 um
+from its cluster's centre, past the 8 um spread of the plan
+(runs/signoff-17.rst). The check still counts every scan flop of a cluster
+as one of its ``SDFHx1``. Their scan links stay free: a hold buffer, or an
+inverter pair that the repair puts on a link, is part of the scan path, and
+the check follows buffers and inverters to the loads behind them, which
+must be scan inputs. Each region cluster's flops hang on the ungated
 root of the clock that most of the region's registers use, the net behind
 the scan mux (``ring_clk`` in the ring, ``cap_clk`` at the ingest and the
 FIFO, ``core_clk`` elsewhere); a fill cluster takes the root of the

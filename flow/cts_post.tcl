@@ -377,6 +377,18 @@ read_sdc $::env(RATID_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Hold the spare flops as they are
+# The tree builder has buffered their clock nets by now. Left free, the repair sized two spare flops for
+# the long scan links between fill clusters (SDFHx1 to SDFHx2), and legalizing the wider cell moved one
+# 12.3 um from its cluster's centre, against the plan's 8 um. Their scan links stay free, and take hold
+# buffers or an inverter pair where the repair needs them; holding those nets too left hold misses that
+# the repair could not mend.
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_SDFHx1_* [$inst getName]]} { $inst setDoNotTouch 1; incr held }
+}
+puts "cts: $held spare flops held"
+
 # Repair setup and hold in both modes
 report_worst_slack -max
 report_worst_slack -min
