@@ -840,9 +840,12 @@ of the same commit). All of them are faults of the table of faults that
 cannot be seen at the ports, and none lies in the floor logic.
 ``make floor-mutants`` covers that logic apart from the draw.
 
-The RTL of 3.0 changes the draw again. Sign-off's run at 1,228.8 MHz on
+The RTL of 3.0 changes the draw again. Sign-off's runs at 1,228.8 MHz on
 the build of commit 54ebec2, whose RTL is that of 3.0 (runs/signoff-16.rst),
-left nine survivors. Seven are the faults of 2.1 under new numbers: 7, 16,
+and in the first release run of 3.0 (runs/signoff-17.rst) left nine
+survivors. At 1,105.92 MHz the same draw leaves eight: the bench takes its
+period from the design description, and there the ``stalls`` run with
+seed 2 catches mutant 0. Seven are the faults of 2.1 under new numbers: 7, 16,
 90, 94 and 96 as before, 100 (the threshold product updated in steps 4 and
 5 as well) and 105 (the bin-set term of ``start_soon``). Two are new:
 
