@@ -1,14 +1,111 @@
-Release 3.0 (in progress)
-=========================
+Release 3.0 (not signed off)
+============================
 
-Release 3.0 adds the speed grade of 1,228.8 MHz to 2.1's function, on the
-same outline, pins, memories and LEF abstract. One layout serves both
-grades. It is built to the faster grade's constraints
+Release 3.0 adds the speed grade of 1,228.8 MHz (``core_clk``; ``cap_clk``
+307.2 MHz; 600,000 candidates per second) to 2.1's function, on the same
+outline, pins, memories and LEF abstract, byte for byte 2.0's. One layout
+serves both grades. It is built to the faster grade's constraints
 (``constraints/ratid_func_1228.sdc`` and ``ratid_shift_1228.sdc``), which
 differ from the specification's only in the two periods and what follows
-from them, and the views carry the SDC of both grades. The record comes
-after 1,080 cycles (2.1: 1,078). The release run has not been made, so 3.0
-is not signed off; the README gives what ran.
+from them, and the views carry the SDC of both grades, which sign-off's
+``rebuilt`` proves equal to ``constraints/``.
+
+It is not signed off. The second release run, on commit ca08b63, passed
+every own check and 28 sign-off checks of each configuration, and failed
+``electrical`` on one scan-enable pin, 323.6 ps of transition at SS
+against 320 ps (``runs/signoff-18.rst``). The first, on commit 835d2a5,
+gave SIGNOFF PASS four times but failed the spare check
+(``runs/signoff-17.rst``); its fix changed the layout.
+
+What changed since 2.1
+----------------------
+
+* RTL (``doc/plan.rst``, Speed grade of 1,228.8 MHz): a rank stage in the
+  decision, a stage of threshold products in each scorer, a stage of tap
+  sums in the decimator, a split AQ accumulator in the narrowband tests,
+  and a result queue that loads its tail on every push, so that
+  ``res_ready`` reaches only the head. The record comes after 1,080 cycles
+  (2.1: 1,078); the function at the ports, the testbench and the cases are
+  2.1's.
+* Constraints: one set of mode files, with an entry file for each grade.
+* Flow: built to 1,228.8 MHz; hold repair, trim and the threshold-voltage
+  recovery run with their bounds at the grade (the recovery saves 0.25 mW,
+  2.2%, and stays); every port keeps its own buffer; the spare flops are
+  held from the repair once the tree stands.
+* Checks: the targets script reads sign-off's SPEF; the stale-value run
+  (``make stale``) and a unit test of the line detector (``make unit``)
+  are new, with their failing copies.
+
+Figures
+-------
+
+From the second release run (estimates where they rest on the memories'
+typical-only views). ``runs/release-30.rst`` has the comparison by path
+group, clock tree, power kind and unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.1 at 1,105.92 MHz
+     - 3.0 at 1,105.92 MHz
+     - 3.0 at 1,228.8 MHz
+     - limit or goal
+   * - setup, worst (func SS)
+     - +10.3 ps
+     - +68.7 ps
+     - +10.1 ps
+     - no violation
+   * - hold, worst (shift FF)
+     - +6.4 ps
+     - +2.9 ps
+     - +2.9 ps
+     - no violation
+   * - transition at SS
+     - met
+     - 323.6 ps on one pin
+     - 323.6 ps on one pin
+     - the library's 320 ps
+   * - standard-cell power (estimate)
+     - 9.288 mW
+     - 9.569 mW
+     - 10.619 mW
+     - 10.1 / 11.2 mW
+   * - ``power_mw`` (estimate)
+     - 103.39 mW
+     - 103.67 mW
+     - 114.84 mW
+     - 104.2 / 115.4 mW
+   * - cell area
+     - 5,621.1 um2
+     - 5,869.0 um2
+     - the same
+     - 6,050 um2
+   * - SLVT share / hold buffers
+     - 5.9% / 1.87%
+     - 9.0% / 1.97%
+     - the same
+     - 10% / 3.0%
+   * - static drop VDD / VSS (estimate)
+     - 1.06% / 1.50%
+     - 1.66% / 1.50%
+     - 1.84% / 1.66%
+     - 2%
+   * - rate / latency
+     - 540,000 / 1,078 cycles
+     - 540,000 / 1,080 cycles
+     - 600,002 / 1,080 cycles
+     - 600,000 at the grade / 2,400 cycles
+
+Known limitations
+-----------------
+
+* ``electrical`` fails at both grades on ``u_prefix.u_scorer15.threshold[3]``/SE.
+* The sized placement misses the 5% gate by 4.7 ps; the layout after the
+  clock tree meets it.
+* Hold keeps +2.9 ps in shift at FF.
+* Mutant 0 of sign-off's draw survives the locked bench at 1,228.8 MHz;
+  the unit test of the line detector catches it.
 
 Release 2.1
 ===========
@@ -312,9 +409,10 @@ Rebuilding the releases
 Each release is rebuilt from its own commit in a clean clone, with
 ``build`` empty; the thread counts are those that ``tools/tools.mk``
 pins. Release 2.1 is rebuilt from commit 6642d5d with ``make signoff``.
-Its RTL, layout and timing rebuild as signed, but sign-off's ``lock``
-item, run now, fails there, because the lock also holds the faster grade's
-limits, which that commit does not have.
+That rebuild was not run in release 3.0. Sign-off's ``lock`` item
+compares the project with the current lock, which now also holds the
+faster grade's limits that the commit does not have, so it is expected to
+fail there.
 
 The testbench of these commits is 2.0's, or older. Their RTL, layout and
 timing rebuild as signed, but sign-off's ``lock`` item, run now, fails

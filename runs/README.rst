@@ -287,9 +287,25 @@ of macros.
      - not read
      - not judged
      - 5,858
+   * - :doc:`signoff-17` (release run of 835d2a5)
+     - routed, recovery, sign-off
+     - +10.1
+     - 0
+     - +1.8
+     - not read
+     - 0
+     - 5,866
+   * - :doc:`signoff-18` (release run of ca08b63)
+     - routed, recovery, sign-off
+     - +10.1
+     - 0
+     - +2.9
+     - not read
+     - 0
+     - 5,869
 
 ``runs/placed.png`` shows the placed layout of the second row and
-``runs/routed.png`` the routed layout of the last one. :doc:`ir-01` and
+``runs/routed.png`` the routed layout of the last one (commit ca08b63). :doc:`ir-01` and
 :doc:`eco-01` record the closure of the drop and of the routed-layout hold
 ECO, :doc:`views-01` that of the timing views' clock-to-output.
 :doc:`eco-11-tones` is the run of the 1.1 bench on the 1.0.1 RTL that gave
@@ -315,4 +331,7 @@ release runs of 2.1, made by one ``make signoff`` from a clean checkout.
 :doc:`grade-01` measures release 2.1's RTL at the 1,228.8 MHz grade, and
 :doc:`grade-02` the four trials of release 3.0 from which its stages were
 taken. :doc:`clock-01` finds the cause of 2.1's ``cap_clk`` skew in the
-targets script, which timed the trees without wires.
+targets script, which timed the trees without wires. :doc:`signoff-17` and
+:doc:`signoff-18` are the two release runs of 3.0 (the first failed the
+spare check, the second sign-off's ``electrical`` check on one pin), and
+:doc:`release-30` compares 2.1 with 3.0 at both clocks.

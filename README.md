@@ -14,7 +14,7 @@ macros and an L-shaped outline whose notch holds the digital front end.
 
 ## Targets and results
 
-Release 3.0 (in progress, not signed off): one layout for two speed grades,
+Release 3.0 (not signed off): one layout for two speed grades,
 the specification's `core_clk` of 1,105.92 MHz and a faster grade of
 1,228.8 MHz (`cap_clk` 307.2 MHz, 600,000 candidates per second), on 2.0's
 outline, pins and memories. The layout is built to the faster grade's
@@ -28,72 +28,68 @@ result queue keeps `res_ready` off its tail
 measures 2.1 at the grade and [runs/grade-02.rst](runs/grade-02.rst) the
 trials).
 
-**Status.** The one `make signoff` from a clean checkout that the release
-needs has not run: the session's time ran out after the trials. What ran:
+**Status: not signed off.** Two release runs (`make signoff` on a clean
+checkout with `build/` empty) were made in this release:
 
-- A whole sign-off at the grade of the trial with every stage in (commit
-  8dc7cdc): every check passed but the goals (cell area 6,216.8 um2
-  against 6,050, `power_mw` 115.42 against 115.4), `rebuilt` (no views
-  built) and `record` (no row yet); setup +10.1 ps, hold +4.9 ps,
-  standard-cell power 11.194 mW at 1,228.8 MHz ([runs/grade-02.rst](runs/grade-02.rst)).
-- The build of commit 54ebec2 (the RTL and flow of 3.0 before the port
-  buffer fix below), made by `make views` on a clean clone: its views are
-  were committed in 88f04a8, and the LEF is byte-equal to 2.0's. A whole
-  sign-off of it at 1,228.8 MHz passed 27 checks, timing, power, drop,
-  DRC, LVS, equivalence, the bench on RTL and netlists, coverage, mutants
-  and every goal among them: setup +10.0 ps, hold +3.2 ps, 5,857.8 um2 of
-  cells, 10.657 mW of standard cells (goal 11.2 mW), `power_mw` 114.88
-  (goal 115.4), drop 1.66% ([runs/signoff-16.rst](runs/signoff-16.rst)).
-  It failed `electrical`, because the repair had taken `core_rst_n`'s input
-  buffer, `rebuilt` (the clone held 2.1's views) and `record` (no row yet).
-  At 1,105.92 MHz the same build passed the same 27 checks and its goals:
-  setup +49.0 ps, 9.604 mW of standard cells (goal 10.1 mW), `power_mw`
-  103.71 (goal 104.2), drop 1.50%.
-- Commit 8d8e58a keeps every port's own buffer from the repair. Its build
-  (clean clone, `make views`) ends with +10.1 ps of setup and +1.8 ps of
-  hold in the ECO's timer, `core_rst_n` drives a BUFx8, and sign-off's
-  `electrical` check at the grade passes 13 of 13 on it; its views are
-  committed in 2a2f7d9. No whole sign-off has judged that build, and the
-  routed picture is of 54ebec2's.
+- Commit 835d2a5 ([runs/signoff-17.rst](runs/signoff-17.rst)): all four
+  sign-off runs gave SIGNOFF PASS (`--record` and `--release` under both
+  configurations), the views rebuilt byte for byte, and the floor mutants,
+  views check, targets, scan simulation and reset check passed; the spare
+  check failed (a spare flop sized by the repair and moved 12.3 um from its
+  cluster). Commit d40d471 holds the spare flops once the tree stands.
+- Commit ca08b63 ([runs/signoff-18.rst](runs/signoff-18.rst)), the current
+  layout: every own check passes (floor mutants, views, targets at both
+  grades, scan shift of 16 chains, reset check, spares, floorplan, the
+  stale-value run, the proof), and sign-off passes 28 checks of each
+  configuration but fails `electrical`: one scan-enable pin,
+  `u_prefix.u_scorer15.threshold[3]/SE`, reads 323.6 ps of transition at
+  SS against the library's 320 ps, at both grades. The fix, a slew stage in
+  the routed-layout ECO, is not done.
 
-The 2.1 figures below are the last signed-off ones (commit 6642d5d,
-[runs/signoff-15.rst](runs/signoff-15.rst)); release 2.1 stays buildable
-from its commit ([doc/release.rst](doc/release.rst)).
+Figures below are from that run on commit ca08b63, with 2.1's from its
+release run (commit 6642d5d, [runs/signoff-15.rst](runs/signoff-15.rst)).
+[runs/release-30.rst](runs/release-30.rst) compares the two at both clocks
+by path group, clock tree, power by kind and unit.
 
-| target | limit | 2.1 at 1,105.92 MHz (signed off) | 3.0 at 1,228.8 MHz (build of 54ebec2, not signed off) |
-|---|---|---|---|
-| setup at SS, func and shift | no violation | +10.3 ps | +10.0 ps (sign-off at the grade) |
-| hold at SS, TT, FF, both modes | no violation | +6.4 ps | +3.2 ps (sign-off at the grade) |
-| SLVT share of cells | at most 28%, goal 10% | 5.9% | 9.2% |
-| skew / insertion at SS | at most 80 / 350 ps | core 45.2/259.3, cap 37.0/254.1, ring 8.9/181.3 ps (timed without wires, see below) | core 32.3/303.8, cap 16.2/294.0, ring 6.5/238.4 ps |
-| hold-buffer area | at most 3.0% | 1.87% | 1.89% |
-| standard-cell power on the workload at TT | goals 10.1 mW at 1,105.92 MHz, 11.2 mW at 1,228.8 MHz | 9.288 mW | 9.604 mW at 1,105.92 MHz, 10.657 mW at 1,228.8 MHz |
-| cell area | goal 6,050 um2 | 5,621.1 um2 | 5,857.8 um2 |
-| static drop per rail | at most 2% | 1.06% / 1.50% | 1.66% on the worse rail |
-| rate / latency | 600,000 per second at the grade / at most 2,400 cycles | 540,000 / 1,078 cycles | 600,000 / 1,080 cycles (bench) |
-| outline, pins, LEF | unchanged | 2.0's | LEF byte-equal to 2.0's |
+| target | limit or goal | 2.1 at 1,105.92 MHz (signed off) | 3.0 at 1,105.92 MHz | 3.0 at 1,228.8 MHz |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | FAIL (`electrical`) | FAIL (`electrical`) |
+| setup at SS, func / shift | no violation | +10.3 / +716.5 ps | +68.7 / +741.5 ps | +10.1 / +651.1 ps |
+| hold at SS, TT, FF, both modes | no violation | +6.4 ps | +2.9 ps (shift FF) | +2.9 ps (shift FF) |
+| transition at SS | at most the library's 320 ps | met | 323.6 ps on one pin | 323.6 ps on one pin |
+| SLVT share of cells | at most 28%, goal 10% | 5.9% | 9.0% | same layout |
+| skew / insertion at SS (sign-off SPEF) | at most 80 / 350 ps | core 36.6/318.3, cap 13.5/297.1, ring 11.4/270.6 ps | core 35.0/313.3, cap 19.1/302.3, ring 6.3/242.8 ps | same layout |
+| hold-buffer area | at most 3.0% | 1.87% | 1.97% | same layout |
+| standard-cell power on the workload at TT (estimate) | goals 10.1 mW at 1,105.92 MHz, 11.2 mW at 1,228.8 MHz | 9.288 mW | 9.569 mW | 10.619 mW |
+| `power_mw` (estimate) | goals 104.2 / 115.4 mW | 103.39 mW | 103.67 mW | 114.84 mW |
+| cell area | goal 6,050 um2 | 5,621.1 um2 | 5,869.0 um2 | same layout |
+| static drop VDD / VSS (estimate) | at most 2% | 1.06% / 1.50% | 1.66% / 1.50% | 1.84% / 1.66% |
+| rate / latency | 600,000 per second at the grade / at most 2,400 cycles | 540,000 / 1,078 cycles | 540,000 / 1,080 cycles | 600,002 / 1,080 cycles |
+| outline, pins, LEF | unchanged | 2.0's | LEF byte-equal to 2.0's | same |
+
+Power and drop figures rest on the memories' typical-only views and are
+estimates. The skew and insertion figures of releases before 3.0 came from
+a targets script that timed the trees without wires
+([runs/clock-01.rst](runs/clock-01.rst)); 2.1's are given here with wires.
 
 ### Open
 
-- The release run (`make signoff` with `--record` and `--release` under
-  both configurations, the floor mutants, the stale-value run and the own
-  checks) has not run on 3.0, so nothing of 3.0 is signed off.
-  [signoff/pending](signoff/pending) lists nothing, because no run has
-  failed an item on the release build.
-- The 5% gate before the detailed route: the sized placement of the chosen
-  trial misses it by 4.7 ps (-45.4 ps against -40.7 ps, at the capture
-  FIFO's scan link); after the clock tree no path misses.
-- The skew and insertion figures of every earlier release came from a
-  targets script that timed the clock trees without wires
-  ([runs/clock-01.rst](runs/clock-01.rst)); with sign-off's SPEF, 2.1's
-  `cap_clk` skew is 13.5 ps and `core_clk` insertion 318.3 ps. The script
-  now reads sign-off's SPEF.
-- The stale-value run ([doc/verification.rst](doc/verification.rst))
-  passes on 3.0's RTL; 12 registers have no dead window and are listed.
-- Mutant survivors of sign-off's draw on the trial with every stage: 0, 7,
-  16, 90, 94, 96, 99, 100 and 105; 0 (`square_q[42]` stuck at 0) and 99
-  (`product_valid`'s reset) are new and not yet argued in
-  [doc/testbench.rst](doc/testbench.rst).
+- `electrical` at both grades (above): the release needs a slew stage in
+  the routed-layout ECO that holds each pin to its own limit less a margin,
+  then a third release run. [signoff/pending](signoff/pending) lists
+  nothing: the miss is the layout's, not the sign-off command's.
+- The 5% gate before the detailed route: on the sized placement of the
+  release build the worst path misses it by 4.7 ps (-45.4 ps against
+  -40.7 ps, the capture FIFO's scan link) and the 30 kHz correlator by
+  2.9 ps; after the clock tree and its repair no path misses.
+- Hold keeps +2.9 ps in shift at FF. A top that times the block flat may
+  read hold inside it a few ps worse than the block does alone.
+- Mutant 0 of sign-off's draw (`square_q[42]` stuck at 0) survives the
+  locked bench at 1,228.8 MHz and is caught at 1,105.92 MHz; the unit test
+  of the line detector (`make unit`, in CI) catches it.
+  [doc/testbench.rst](doc/testbench.rst) argues the other survivors.
+- Release 2.1 was not rebuilt from its commit in this release;
+  [doc/release.rst](doc/release.rst) gives the commands.
 - The limitations of 2.1 in [doc/integration.rst](doc/integration.rst)
   stand.
 
@@ -142,6 +138,7 @@ and the `signoff` command, which is the project's sign-off: only its verdict SIG
 | `make equiv` | proves the synthesized netlist equal to the RTL |
 | `make early` | constraints and taps of the placed design |
 | `make signoff` | every stage to GDS and the views, the whole sign-off with `--record` and `--release` under both grades' configurations, the floor mutants, the views check and the own checks |
+| `make unit`, `make unit-fault` | the line detector against its own reference, and its failing copy |
 | `make stale`, `make stale-fault` | the locked bench with random values in every dead register behind a closed clock gate, and its failing copy |
 | `make power-breakdown` | the standard-cell power of a sign-off run by kind of cell, clock domain and unit (`POWER_RUN` names the run) |
 | `make gates-picture` | the clock gates of 2.1 and their registers on the routed layout |
