@@ -409,7 +409,11 @@ Rebuilding the releases
 Each release is rebuilt from its own commit in a clean clone, with
 ``build`` empty; the thread counts are those that ``tools/tools.mk``
 pins. Release 2.1 is rebuilt from commit 6642d5d with ``make signoff``.
-That rebuild was not run in release 3.0. Sign-off's ``lock`` item
+During release 3.0, ``make views`` on a clean clone of that commit with
+``build`` empty built the 2.1 layout in 21 minutes, and its LEF and all
+twelve Liberty views were byte-equal to the ones committed at 6642d5d, so
+the layout rebuilds as signed; the sign-off runs of that rebuild were not
+made. Sign-off's ``lock`` item
 compares the project with the current lock, which now also holds the
 faster grade's limits that the commit does not have, so it is expected to
 fail there.

@@ -88,8 +88,10 @@ a targets script that timed the trees without wires
   locked bench at 1,228.8 MHz and is caught at 1,105.92 MHz; the unit test
   of the line detector (`make unit`, in CI) catches it.
   [doc/testbench.rst](doc/testbench.rst) argues the other survivors.
-- Release 2.1 was not rebuilt from its commit in this release;
-  [doc/release.rst](doc/release.rst) gives the commands.
+- Release 2.1 rebuilds from its commit: `make views` on a clean clone of
+  6642d5d gave a LEF and twelve Liberty views byte-equal to those committed
+  there; its sign-off runs were not repeated
+  ([doc/release.rst](doc/release.rst) gives the commands).
 - The limitations of 2.1 in [doc/integration.rst](doc/integration.rst)
   stand.
 
