@@ -105,7 +105,7 @@ ECO_TIMING = openroad -exit -no_init -threads 2
 eco: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_route_before_eco.odb flow/eco.tcl flow/eco_check.tcl flow/eco_session.tcl flow/open_gates.tcl \
-  flow/write_def.tcl flow/hold_trim.tcl flow/recover.tcl flow/recover_apply.tcl \
+  flow/write_def.tcl flow/hold_trim.tcl flow/recover.tcl flow/recover_apply.tcl flow/slew_check.tcl flow/slew_eco.tcl \
   scripts/eco.sh $(GRADE_SDC)
 	RESULTS_DIR=$(RESULTS) ECO_DIR=$(BUILD)/eco RATID_ROOT=$(RATID_ROOT) LAYOUT_CMD="$(call layout_script,)" \
 	  TIMING_CMD="$(ECO_TIMING)" scripts/eco.sh > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)

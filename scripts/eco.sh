@@ -6,12 +6,14 @@
 # shows unneeded (flow/hold_trim.tcl). Each later round, while a register data pin lies under the hold
 # margin, puts delay cells before the pins that fail (flow/eco.tcl). The mends end when no pin lies
 # under the margin, and fail when one still lies under zero after the last round or an output port fails
-# hold. The recovery then moves cells to slower flavours where the slack allows (flow/recover.tcl), and
-# a last round times the result.
+# hold. The recovery then moves cells to slower flavours where the slack allows (flow/recover.tcl), a
+# slew stage gives the drivers of pins near their transition limit a larger size (flow/slew_eco.tcl), and
+# a last round times the result and fails on any pin over its transition limit.
 #
 # Environment: RESULTS_DIR, ECO_DIR (work folder), LAYOUT_CMD (runs a layout script on the router),
 # TIMING_CMD (runs a script in the sign-off timer), ECO_ROUNDS, ECO_HOLD_MARGIN, ECO_HOLD_TARGET,
-# ECO_SETUP_GUARD, ECO_SETUP_WINDOW, ECO_TRIM_KEEP, ECO_TRIM_SETUP, ECO_RECOVER_SETUP, ECO_RECOVER_HOLD (ps).
+# ECO_SETUP_GUARD, ECO_SETUP_WINDOW, ECO_TRIM_KEEP, ECO_TRIM_SETUP, ECO_RECOVER_SETUP, ECO_RECOVER_HOLD,
+# ECO_SLEW_MARGIN (ps).
 set -euo pipefail
 
 : "${RESULTS_DIR:?}" "${ECO_DIR:?}" "${LAYOUT_CMD:?}" "${TIMING_CMD:?}"
@@ -20,6 +22,7 @@ export ECO_HOLD_MARGIN=${ECO_HOLD_MARGIN:-3} ECO_HOLD_TARGET=${ECO_HOLD_TARGET:-
 export ECO_SETUP_GUARD=${ECO_SETUP_GUARD:-15} ECO_SETUP_WINDOW=${ECO_SETUP_WINDOW:-150}
 export ECO_TRIM_KEEP=${ECO_TRIM_KEEP:-8} ECO_TRIM_SETUP=${ECO_TRIM_SETUP:-60}
 export ECO_RECOVER_SETUP=${ECO_RECOVER_SETUP:-10} ECO_RECOVER_HOLD=${ECO_RECOVER_HOLD:-8}
+export ECO_SLEW_MARGIN=${ECO_SLEW_MARGIN:-15}
 
 rm -rf "$ECO_DIR"
 mkdir -p "$ECO_DIR"
@@ -117,6 +120,22 @@ ECO_IN="$current" ECO_OUT="$ECO_DIR/recovered.odb" ECO_RECOVER_LIST="$recover/ch
 grep "^recover:" "$recover/apply.log"
 current="$ECO_DIR/recovered.odb"
 
+# Give the drivers of pins within ECO_SLEW_MARGIN ps of their transition limit at SS the next drive
+# strength (flow/slew_check.tcl, flow/slew_eco.tcl)
+slew="$ECO_DIR/slew"
+mkdir -p "$slew"
+DEF_SOURCE="$current" PLACED_DEF="$slew/layout.def" $LAYOUT_CMD flow/write_def.tcl > "$slew/def.log" 2>&1 \
+  || { tail "$slew/def.log"; echo "eco: FAIL writing DEF of $current"; exit 1; }
+ECO_DEF="$slew/layout.def" ECO_REPORT="$slew/pins.tsv" $TIMING_CMD flow/slew_check.tcl > "$slew/check.log" 2>&1 \
+  || { tail "$slew/check.log"; echo "eco: FAIL slew check"; exit 1; }
+grep "^slew_check:" "$slew/check.log"
+if [ -s "$slew/pins.tsv" ]; then
+  ECO_IN="$current" ECO_OUT="$ECO_DIR/slew.odb" ECO_SLEW_LIST="$slew/pins.tsv" \
+    $LAYOUT_CMD flow/slew_eco.tcl > "$slew/eco.log" 2>&1 || { tail -20 "$slew/eco.log"; echo "eco: FAIL slew ECO"; exit 1; }
+  grep "^slew_eco:" "$slew/eco.log"
+  current="$ECO_DIR/slew.odb"
+fi
+
 # Time the result once more
 final=$((round + 1))
 time_layout $final "$current"
@@ -127,6 +146,10 @@ hold=$(awk -F'\t' '$1 == "worst" { print $5 }' "$folder"/*.tsv | sort -g | head 
 printf '%s\t%s\t%s\t%s\t%s\t%s\n' $final "$(count_under $final "$ECO_HOLD_MARGIN")" "$negative" "-" "$setup" "$hold" >> "$summary"
 echo "eco: after recovery worst setup $setup ps, worst hold $hold ps, $negative pins under zero"
 if [ "$negative" -ne 0 ]; then echo "eco: FAIL $negative pins under zero after the recovery"; exit 1; fi
+ECO_DEF="$folder/layout.def" ECO_REPORT="$folder/slew.tsv" ECO_SLEW_MARGIN=0 $TIMING_CMD flow/slew_check.tcl \
+  > "$folder/slew.log" 2>&1 || { tail "$folder/slew.log"; echo "eco: FAIL slew check of the result"; exit 1; }
+grep "^slew_check:" "$folder/slew.log"
+if [ -s "$folder/slew.tsv" ]; then echo "eco: FAIL $(wc -l < "$folder/slew.tsv") pins over their transition limit at SS"; exit 1; fi
 if awk -v slack="$setup" 'BEGIN { exit !(slack < 0) }'; then echo "eco: FAIL setup $setup ps after the recovery"; exit 1; fi
 cp "$current" "$RESULTS_DIR/5_route.odb"
 echo "eco: wrote $RESULTS_DIR/5_route.odb after $((round - 1)) rounds of mends and the recovery"
