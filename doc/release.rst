@@ -100,7 +100,10 @@ group, clock tree, power kind and unit.
 Known limitations
 -----------------
 
-* ``electrical`` fails at both grades on ``u_prefix.u_scorer15.threshold[3]``/SE.
+* ``electrical`` fails at both grades on ``u_prefix.u_scorer15.threshold[3]``/SE
+  in the second release run. The slew stage of the ECO (commit d91eeab)
+  mends it on a trial build, where ``electrical`` and ``slack`` pass at
+  both grades; the release run of that commit is still to be made.
 * The sized placement misses the 5% gate by 4.7 ps; the layout after the
   clock tree meets it.
 * Hold keeps +2.9 ps in shift at FF.

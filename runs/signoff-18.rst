@@ -63,10 +63,32 @@ wires, which read this net lower; the ECO sessions' extraction
 (``flow/eco_session.tcl``) reads the same 323.6 ps as sign-off, but the ECO
 mends only hold.
 
-The fix that follows is a scripted slew stage in the ECO on the routed
-database: list every pin over a bound in that extraction and give its
-driver the next drive strength, routing the changed nets again. A first
-version of the list, with one bound of 320 ps for the whole design,
-flagged 37 pins that sign-off does not, output pins among them, so it must
-hold each pin to its own limit as sign-off does, less a margin. It was not finished in this session
-and is not part of the flow.
+The fix is a scripted slew stage in the ECO on the routed database
+(commit d91eeab). ``flow/slew_check.tcl`` lists every pin whose transition
+at SS lies within 15 ps of its own limit in that extraction, with its
+driver; ``flow/slew_eco.tcl`` gives each driver the next drive strength of
+its function and flavour (hold buffers, registers, spares and
+``dont_touch`` cells keep theirs) and routes the changed nets again; after
+the last timing round the ECO fails on any pin over its limit. On this
+layout's routed database it listed 19 pins and sized one driver:
+
+.. code-block:: text
+
+   slew_check: 100000 pins read, 1 over their limit, 19 within 15 ps of it, worst slack -3.6 ps
+   slew_eco: rebuffer1248 BUFx2_ASAP7_75t_R -> BUFx3_ASAP7_75t_R
+   slew_eco: kept hold5476 (BUFx2_ASAP7_75t_R)
+   slew_eco: 1 drivers resized, 1 kept, 2 nets to route again
+   eco: after recovery worst setup 10.08 ps, worst hold 2.20 ps, 0 pins under zero
+   slew_check: 100000 pins read, 0 over their limit, 0 within 0 ps of it, worst slack 13.5 ps
+
+On that trial build (``make views`` restarted at the ECO in the trial
+clone), sign-off's ``electrical`` and ``slack`` checks pass under both
+configurations (``signoff run ... --only electrical,slack``):
+
+.. code-block:: text
+
+   ratid_1228: PASS electrical 13 of 13, PASS slack 42 of 42; setup +10.1 ps, hold +2.2 ps (shift FF)
+   ratid:      PASS electrical 13 of 13, PASS slack 42 of 42; setup +68.7 ps, hold +2.2 ps (shift FF)
+
+Its views are committed (6c94617). No whole sign-off and no release run
+has judged that layout yet.

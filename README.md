@@ -74,10 +74,13 @@ a targets script that timed the trees without wires
 
 ### Open
 
-- `electrical` at both grades (above): the release needs a slew stage in
-  the routed-layout ECO that holds each pin to its own limit less a margin,
-  then a third release run. [signoff/pending](signoff/pending) lists
-  nothing: the miss is the layout's, not the sign-off command's.
+- `electrical` at both grades (above). Commit d91eeab adds a slew stage
+  to the routed-layout ECO, which sizes up the one driver; on its trial
+  build sign-off's `electrical` and `slack` checks pass at both grades
+  (setup +10.1 / +68.7 ps, hold +2.2 ps), and its views are committed
+  (6c94617). A third release run on that commit, which 3.0 still needs, was
+  not made. [signoff/pending](signoff/pending) lists nothing: the miss was
+  the layout's, not the sign-off command's.
 - The 5% gate before the detailed route: on the sized placement of the
   release build the worst path misses it by 4.7 ps (-45.4 ps against
   -40.7 ps, the capture FIFO's scan link) and the 30 kHz correlator by
