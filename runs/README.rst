@@ -303,6 +303,14 @@ of macros.
      - not read
      - 0
      - 5,869
+   * - :doc:`signoff-19` (release run of bc7bfc7, signed off)
+     - routed, recovery, slew stage, sign-off
+     - +10.1
+     - 0
+     - +2.2
+     - not read
+     - 0
+     - 5,869
 
 ``runs/placed.png`` shows the placed layout of the second row and
 ``runs/routed.png`` the routed layout of the last one (commit ca08b63). :doc:`ir-01` and
@@ -332,6 +340,8 @@ release runs of 2.1, made by one ``make signoff`` from a clean checkout.
 :doc:`grade-02` the four trials of release 3.0 from which its stages were
 taken. :doc:`clock-01` finds the cause of 2.1's ``cap_clk`` skew in the
 targets script, which timed the trees without wires. :doc:`signoff-17` and
-:doc:`signoff-18` are the two release runs of 3.0 (the first failed the
-spare check, the second sign-off's ``electrical`` check on one pin), and
-:doc:`release-30` compares 2.1 with 3.0 at both clocks.
+:doc:`signoff-18` are the first two release runs of 3.0 (the first failed the
+spare check, the second sign-off's ``electrical`` check on one pin),
+:doc:`signoff-19` the third, which gave SIGNOFF PASS under both
+configurations, and :doc:`release-30` compares 2.1 with 3.0 at both
+clocks.

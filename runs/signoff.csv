@@ -1,17 +1,34 @@
 name,figure,value
 ratid,bench_candidates_per_second,540000
-ratid,bench_latency_cycles,1078
-ratid,cell_area_um2,5621.1
+ratid,bench_latency_cycles,1080
+ratid,cell_area_um2,5869
 ratid,core_area_um2,30288.9
 ratid,die_area_um2,31061.2
 ratid,excepted_endpoints,316
 ratid,exceptions,12
-ratid,hold_slack_ns,0.006352
+ratid,hold_slack_ns,0.002197
 ratid,max_delays_ns,0.9042
 ratid,period_ns,0.9042
-ratid,power_mw,103.39
-ratid,setup_slack_ns,0.010323
-ratid,standard_cell_power_mw,9.28807
-ratid,synth_cells,31084
-ratid,timed_endpoints,27111
-ratid,wire_length_um,320195
+ratid,power_mw,103.674
+ratid,setup_slack_ns,0.068662
+ratid,standard_cell_power_mw,9.56908
+ratid,synth_cells,32382
+ratid,timed_endpoints,28343
+ratid,wire_length_um,325708
+ratid_1228,bench_candidates_per_second,540000
+ratid_1228,bench_latency_cycles,1080
+ratid_1228,candidates_per_second_at_grade,600002
+ratid_1228,cell_area_um2,5869
+ratid_1228,core_area_um2,30288.9
+ratid_1228,die_area_um2,31061.2
+ratid_1228,excepted_endpoints,316
+ratid_1228,exceptions,12
+ratid_1228,hold_slack_ns,0.002197
+ratid_1228,max_delays_ns,0.8138
+ratid_1228,period_ns,0.8138
+ratid_1228,power_mw,114.841
+ratid_1228,setup_slack_ns,0.010079
+ratid_1228,standard_cell_power_mw,10.6191
+ratid_1228,synth_cells,32382
+ratid_1228,timed_endpoints,28343
+ratid_1228,wire_length_um,325708
