@@ -36,20 +36,21 @@ byte for byte 2.0's. What the top level needs for each grade:
      - 114.84 mW, 10.62 mW of it in the standard cells; drop 1.84% on
        VDD, 1.66% on VSS
    * - setup and hold inside the block (sign-off, SS / shift FF)
-     - +68.7 ps / +2.9 ps
-     - +10.1 ps / +2.9 ps
+     - +68.7 ps / +2.2 ps
+     - +10.1 ps / +2.2 ps
    * - rate and latency
      - 540,000 candidates per second, 1,080 cycles (977 ns)
      - 600,000 candidates per second, 1,080 cycles (879 ns)
 
 The Liberty views in ``views/`` hold arcs and clock insertion, which do not
 depend on the period; time them with the SDC of your grade. The 3.0 layout
-is not signed off: one scan-enable pin inside the block reads 323.6 ps of
-transition at SS against 320 ps (``README.md``, ``runs/signoff-18.rst``).
-Figures are from the release run of commit ca08b63. The insertion delays
+is signed off at both grades: SIGNOFF PASS with ``--record`` and
+``--release`` under each grade's configuration, in the release run of
+commit bc7bfc7 (``runs/signoff-19.rst``), from which the figures come.
+The insertion delays
 below are 2.0's; with wires, as sign-off times them, 3.0's ``core_clk``
 insertion at SS is 313.3 ps on its latest register, ``cap_clk`` 302.3 ps
-and ``ring_clk`` 242.8 ps. Hold inside the block keeps only +2.9 ps in
+and ``ring_clk`` 242.8 ps. Hold inside the block keeps only +2.2 ps in
 shift at FF: if the top times the block flat, leave a few ps for hold read
 worse there than in the block alone.
 

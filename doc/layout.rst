@@ -279,6 +279,22 @@ the trees, the buffer at each signal port is therefore kept as it is
 (``dont_touch`` in the database). The clock ports are left out: their first
 cells belong to the trees.
 
+The routed layout then passes through a scripted ECO (``scripts/eco.sh``),
+timed in the sign-off timer on the router's extraction, one session for
+each mode and corner: a trim of hold buffers that the timer shows unneeded,
+rounds of hold mends, the threshold-voltage recovery and a slew stage. The
+router's repair keeps a 20% slew margin on its own wire estimate, which
+can read a long net lower than the extraction does: in the release run of
+commit ca08b63 one scan-enable net of 17 loads reached 323.6 ps at SS
+against the library's 320 ps (``runs/signoff-18.rst``). The slew stage
+(``flow/slew_check.tcl``, ``flow/slew_eco.tcl``) lists every pin within
+``ECO_SLEW_MARGIN`` (15 ps) of its transition limit and gives its driver
+the next drive strength of the same function and flavour; hold buffers,
+registers, spares and ``dont_touch`` cells keep theirs, and the changed
+nets are routed again. The last timing round fails the ECO on any pin over
+its limit. In the signed-off build it sized one buffer and left the worst
+pin 13.5 ps under the limit (``runs/signoff-19.rst``).
+
 Output ports
 ------------
 

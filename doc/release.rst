@@ -1,5 +1,5 @@
-Release 3.0 (not signed off)
-============================
+Release 3.0
+===========
 
 Release 3.0 adds the speed grade of 1,228.8 MHz (``core_clk``; ``cap_clk``
 307.2 MHz; 600,000 candidates per second) to 2.1's function, on the same
@@ -10,12 +10,17 @@ differ from the specification's only in the two periods and what follows
 from them, and the views carry the SDC of both grades, which sign-off's
 ``rebuilt`` proves equal to ``constraints/``.
 
-It is not signed off. The second release run, on commit ca08b63, passed
-every own check and 28 sign-off checks of each configuration, and failed
-``electrical`` on one scan-enable pin, 323.6 ps of transition at SS
-against 320 ps (``runs/signoff-18.rst``). The first, on commit 835d2a5,
-gave SIGNOFF PASS four times but failed the spare check
-(``runs/signoff-17.rst``); its fix changed the layout.
+It is signed off at both grades. ``make signoff`` ran as one command on a
+clean checkout of commit bc7bfc7 with ``build`` empty, in 98 minutes: the
+whole sign-off with ``--record`` and ``--release`` under
+``signoff/ratid.toml`` and ``signoff/ratid_1228.toml`` gave SIGNOFF PASS
+four times, the views rebuilt equal to the committed ones, and the floor
+mutants, views check and own checks passed (``runs/signoff-19.rst``). Two
+earlier release runs failed: on commit 835d2a5 the spare check (a spare
+flop moved by the repair, ``runs/signoff-17.rst``), and on commit ca08b63
+sign-off's ``electrical`` check, one scan-enable pin with 323.6 ps of
+transition at SS against 320 ps (``runs/signoff-18.rst``). Each fix
+changed the layout, and each was followed by a whole release run.
 
 What changed since 2.1
 ----------------------
@@ -32,6 +37,9 @@ What changed since 2.1
   recovery run with their bounds at the grade (the recovery saves 0.25 mW,
   2.2%, and stays); every port keeps its own buffer; the spare flops are
   held from the repair once the tree stands.
+* ECO: a slew stage after the recovery sizes up each driver whose load
+  pin comes within 15 ps of its transition limit at SS, and the ECO fails
+  on any pin over its limit.
 * Checks: the targets script reads sign-off's SPEF; the stale-value run
   (``make stale``) and a unit test of the line detector (``make unit``)
   are new, with their failing copies.
@@ -39,8 +47,8 @@ What changed since 2.1
 Figures
 -------
 
-From the second release run (estimates where they rest on the memories'
-typical-only views). ``runs/release-30.rst`` has the comparison by path
+From the third release run, on commit bc7bfc7 (estimates where they rest
+on the memories' typical-only views). ``runs/release-30.rst`` has the comparison by path
 group, clock tree, power kind and unit.
 
 .. list-table::
@@ -58,13 +66,13 @@ group, clock tree, power kind and unit.
      - no violation
    * - hold, worst (shift FF)
      - +6.4 ps
-     - +2.9 ps
-     - +2.9 ps
+     - +2.2 ps
+     - +2.2 ps
      - no violation
    * - transition at SS
      - met
-     - 323.6 ps on one pin
-     - 323.6 ps on one pin
+     - 306.5 ps at worst
+     - 306.5 ps at worst
      - the library's 320 ps
    * - standard-cell power (estimate)
      - 9.288 mW
@@ -100,13 +108,10 @@ group, clock tree, power kind and unit.
 Known limitations
 -----------------
 
-* ``electrical`` fails at both grades on ``u_prefix.u_scorer15.threshold[3]``/SE
-  in the second release run. The slew stage of the ECO (commit d91eeab)
-  mends it on a trial build, where ``electrical`` and ``slack`` pass at
-  both grades; the release run of that commit is still to be made.
-* The sized placement misses the 5% gate by 4.7 ps; the layout after the
+* The sized placement misses the 5% gate by 4.7 ps (the capture FIFO's
+  scan link) and 2.9 ps (the 30 kHz correlator); the layout after the
   clock tree meets it.
-* Hold keeps +2.9 ps in shift at FF.
+* Hold keeps +2.2 ps in shift at FF.
 * Mutant 0 of sign-off's draw survives the locked bench at 1,228.8 MHz;
   the unit test of the line detector catches it.
 

@@ -2,9 +2,10 @@ Release 2.1 against release 3.0, at both clocks
 ===============================================
 
 Release 3.0 is the build that ``make signoff`` made on a clean clone of
-commit ca08b63 with ``build`` empty (runs/signoff-18.rst). Its sign-off
-fails ``electrical`` on one pin (below), so these are the figures of a
-build that is not signed off. Release 2.1 is
+commit bc7bfc7 with ``build`` empty (runs/signoff-19.rst), signed off at
+both clocks. Its layout differs from that of the release run of commit
+ca08b63 (runs/signoff-18.rst) by one buffer that the slew stage of the ECO
+sized up (``rebuffer1248``, BUFx2 to BUFx3). Release 2.1 is
 the build of its own release run, from commit d233aed, whose layout is that
 of the release commit 6642d5d (only the bench's list of runs differs). Both
 are one layout each; 3.0's is judged at 1,105.92 MHz (``signoff/ratid.toml``)
@@ -31,8 +32,8 @@ Summary
      - 3.0 at 1,228.8 MHz
    * - verdict
      - SIGNOFF PASS
-     - SIGNOFF FAIL: ``electrical``
-     - SIGNOFF FAIL: ``electrical``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
    * - setup, worst (func SS)
      - +10.3 ps
      - +68.7 ps
@@ -43,15 +44,15 @@ Summary
      - +651.1 ps
    * - hold, worst (shift FF)
      - +6.4 ps
-     - +2.9 ps
-     - +2.9 ps
+     - +2.2 ps
+     - +2.2 ps
    * - hold func SS / TT / FF
      - +17.1 / +11.6 / +7.5 ps
      - +15.0 / +13.4 / +6.6 ps
      - the same
    * - largest transition at SS (limit 320 ps)
      - within the limit
-     - 323.6 ps at ``u_prefix.u_scorer15.threshold[3]``/SE
+     - 306.5 ps at ``hold5476``/Y
      - the same
    * - cells / cell area
      - 37,181 / 5,621.1 um2
@@ -103,7 +104,7 @@ Timing by path group
 
 Worst setup slack at SS by group, in ps, with the endpoints missing at the
 grade. The router's timer reads 3.0 at 1,228.8 MHz 7 ps more
-pessimistically than sign-off (+2.8 against +10.1 ps), and 2.1 at
+pessimistically than sign-off (+2.4 against +10.1 ps), and 2.1 at
 1,105.92 MHz 5.5 ps more (+4.8 against +10.3 ps); at 1,105.92 MHz 3.0's
 worst group (+69.8 ps) agrees with sign-off (+68.7 ps).
 
@@ -112,15 +113,15 @@ worst group (+69.8 ps) agrees with sign-off (+68.7 ps).
    group                     2.1 @ 1105.92   2.1 @ 1228.8 (missing)   3.0 @ 1105.92   3.0 @ 1228.8 (missing)
    bin memory inputs                  +8.8        -81.6 (96)               +101.6         +11.2 (0)
    capture memory inputs             +93.8         +3.4 (0)                +135.5         +45.1 (0)
-   30 kHz correlator                  +4.8        -85.6 (113)               +93.2          +2.8 (0)
-   15 kHz correlator                  +9.9        -80.5 (109)               +98.3          +7.9 (0)
+   30 kHz correlator                  +4.8        -85.6 (113)               +92.8          +2.4 (0)
+   15 kHz correlator                  +9.9        -80.5 (109)               +97.8          +7.4 (0)
    30 kHz scorer                     +10.9        -79.5 (173)              +100.3          +9.9 (0)
    15 kHz scorer                      +7.4        -83.0 (145)               +96.3          +5.9 (0)
    decision (best score)             +18.1        -72.3 (12)               +103.6         +13.2 (0)
    narrowband tests                  +10.1        -80.3 (154)               +99.6          +9.2 (0)
    decimator                         +10.4        -80.0 (69)                +98.4          +8.0 (0)
    line detector                     +10.8        -79.6 (86)                +97.1          +6.7 (0)
-   capture FIFO and ingest           +38.8        -51.6 (20)                +69.8         +31.0 (0)
+   capture FIFO and ingest           +38.8        -51.6 (20)                +69.8         +31.4 (0)
    scan outputs                   over 150       over 150                  +114.2         +23.8 (0)
    other                             +23.9        -66.5 (60)                +95.9          +5.5 (0)
 
@@ -136,18 +137,18 @@ the flow building to the shorter period.
 Worst paths at the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-* 30 kHz correlator, +2.8 ps in the router's timer:
+* 30 kHz correlator, +2.4 ps in the router's timer:
   ``u_capture.u_replay.rep_s1[28]`` to ``u_prefix.u_correlator30.imag_b[31]``,
   16 cells: a buffer and an inverter that fan the replay sample out, an
   OA332 of the product's terms, five full adders and a carry chain of six
-  MAJ gates and an AO21; 8 of the 16 cells are SLVT. Its launch clock arrives at 320.3 ps and
-  its capture clock at 274.1 ps, 46.2 ps of skew against the path, of
+  MAJ gates and an AO21; 8 of the 16 cells are SLVT. Its launch clock arrives at 320.7 ps and
+  its capture clock at 274.1 ps, 46.6 ps of skew against the path, of
   which the timer gives back 29.2 ps as reconvergence pessimism.
 * 15 kHz scorer, +5.9 ps: ``product_2[14]``, the threshold product stage
   added in 3.0, 20 cells.
 * Other, +5.5 ps: ``u_result_queue.head_record[46]``, 6 cells.
 * Line detector, +6.7 ps: ``reference_partial[24]``, 20 cells.
-* 15 kHz correlator, +7.9 ps: ``far_square[41]``, 16 cells.
+* 15 kHz correlator, +7.4 ps: ``far_square[41]``, 16 cells.
 * Decimator, +8.0 ps: ``part[1].far_tap[14]``, the tap sum added in 3.0, 20
   cells.
 
@@ -172,7 +173,7 @@ SPEF, derates removed, memories left out; skew is latest less earliest.
    cap_clk to core_clk  hold                                +15.6 to +62.8, mean +47.4
    core_clk to cap_clk  setup    3 endpoints,     6 pairs   -62.5 to -48.5, mean -58.9
 
-The mean ``core_clk`` arrival is 294.2 ps and the mean ``cap_clk``
+The mean ``core_clk`` arrival is 294.3 ps and the mean ``cap_clk``
 arrival 286.1 ps, so the two trees meet within 8 ps on average. Sign-off's
 clock checks pass at both clocks: port skew at most 17.3 ps against
 each port's bound, clock skew 39.2 ps.
@@ -195,12 +196,12 @@ Standard cells on the workload at TT, mW (estimates):
    standard cells          9.288           9.569         10.619
 
    unit                        2.1 @ 1105.92   3.0 @ 1105.92   3.0 @ 1228.8
-   u_prefix.u_correlator30             1.303           1.374          1.523
-   u_prefix.u_correlator15             1.230           1.279          1.421
+   u_prefix.u_correlator30             1.303           1.374          1.525
+   u_prefix.u_correlator15             1.230           1.279          1.420
    u_narrowband.u_decimator            0.646           0.711          0.789
    u_capture.u_buffer                  0.703           0.686          0.762
    u_narrowband.u_tests                0.530           0.530          0.588
-   u_capture.u_replay                  0.508           0.519          0.575
+   u_capture.u_replay                  0.508           0.519          0.576
    u_narrowband.u_line_detector        0.413           0.429          0.476
    u_prefix.u_bin_memory               0.393           0.365          0.405
    u_prefix.u_scorer15                 0.307           0.341          0.378

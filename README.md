@@ -14,7 +14,7 @@ macros and an L-shaped outline whose notch holds the digital front end.
 
 ## Targets and results
 
-Release 3.0 (not signed off): one layout for two speed grades,
+Release 3.0: one layout for two speed grades,
 the specification's `core_clk` of 1,105.92 MHz and a faster grade of
 1,228.8 MHz (`cap_clk` 307.2 MHz, 600,000 candidates per second), on 2.0's
 outline, pins and memories. The layout is built to the faster grade's
@@ -28,35 +28,31 @@ result queue keeps `res_ready` off its tail
 measures 2.1 at the grade and [runs/grade-02.rst](runs/grade-02.rst) the
 trials).
 
-**Status: not signed off.** Two release runs (`make signoff` on a clean
-checkout with `build/` empty) were made in this release:
+**Status: signed off at both grades.** `make signoff` on a clean clone of
+commit bc7bfc7 with `build/` empty ran for 98 minutes and gave SIGNOFF
+PASS four times, with `--record` and `--release` under both
+configurations; the views rebuilt equal to the committed ones, and every
+own check passed (floor mutants, views, targets at both grades, scan shift
+of 16 chains, reset check, spares, floorplan, the stale-value run, the
+proof) ([runs/signoff-19.rst](runs/signoff-19.rst)). Two earlier release
+runs failed: on commit 835d2a5 the spare check
+([runs/signoff-17.rst](runs/signoff-17.rst)), and on commit ca08b63
+sign-off's `electrical` check on one scan-enable pin, 323.6 ps of
+transition at SS against 320 ps
+([runs/signoff-18.rst](runs/signoff-18.rst)); the slew stage of the
+routed-layout ECO (commit d91eeab) sized its driver up.
 
-- Commit 835d2a5 ([runs/signoff-17.rst](runs/signoff-17.rst)): all four
-  sign-off runs gave SIGNOFF PASS (`--record` and `--release` under both
-  configurations), the views rebuilt byte for byte, and the floor mutants,
-  views check, targets, scan simulation and reset check passed; the spare
-  check failed (a spare flop sized by the repair and moved 12.3 um from its
-  cluster). Commit d40d471 holds the spare flops once the tree stands.
-- Commit ca08b63 ([runs/signoff-18.rst](runs/signoff-18.rst)), the current
-  layout: every own check passes (floor mutants, views, targets at both
-  grades, scan shift of 16 chains, reset check, spares, floorplan, the
-  stale-value run, the proof), and sign-off passes 28 checks of each
-  configuration but fails `electrical`: one scan-enable pin,
-  `u_prefix.u_scorer15.threshold[3]/SE`, reads 323.6 ps of transition at
-  SS against the library's 320 ps, at both grades. The fix, a slew stage in
-  the routed-layout ECO, is not done.
-
-Figures below are from that run on commit ca08b63, with 2.1's from its
+Figures below are from the run on commit bc7bfc7, with 2.1's from its
 release run (commit 6642d5d, [runs/signoff-15.rst](runs/signoff-15.rst)).
 [runs/release-30.rst](runs/release-30.rst) compares the two at both clocks
 by path group, clock tree, power by kind and unit.
 
 | target | limit or goal | 2.1 at 1,105.92 MHz (signed off) | 3.0 at 1,105.92 MHz | 3.0 at 1,228.8 MHz |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | FAIL (`electrical`) | FAIL (`electrical`) |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS |
 | setup at SS, func / shift | no violation | +10.3 / +716.5 ps | +68.7 / +741.5 ps | +10.1 / +651.1 ps |
-| hold at SS, TT, FF, both modes | no violation | +6.4 ps | +2.9 ps (shift FF) | +2.9 ps (shift FF) |
-| transition at SS | at most the library's 320 ps | met | 323.6 ps on one pin | 323.6 ps on one pin |
+| hold at SS, TT, FF, both modes | no violation | +6.4 ps | +2.2 ps (shift FF) | +2.2 ps (shift FF) |
+| transition at SS | at most the library's 320 ps | met | 306.5 ps at worst | 306.5 ps at worst |
 | SLVT share of cells | at most 28%, goal 10% | 5.9% | 9.0% | same layout |
 | skew / insertion at SS (sign-off SPEF) | at most 80 / 350 ps | core 36.6/318.3, cap 13.5/297.1, ring 11.4/270.6 ps | core 35.0/313.3, cap 19.1/302.3, ring 6.3/242.8 ps | same layout |
 | hold-buffer area | at most 3.0% | 1.87% | 1.97% | same layout |
@@ -74,19 +70,17 @@ a targets script that timed the trees without wires
 
 ### Open
 
-- `electrical` at both grades (above). Commit d91eeab adds a slew stage
-  to the routed-layout ECO, which sizes up the one driver; on its trial
-  build sign-off's `electrical` and `slack` checks pass at both grades
-  (setup +10.1 / +68.7 ps, hold +2.2 ps), and its views are committed
-  (6c94617). A third release run on that commit, which 3.0 still needs, was
-  not made. [signoff/pending](signoff/pending) lists nothing: the miss was
-  the layout's, not the sign-off command's.
-- The 5% gate before the detailed route: on the sized placement of the
-  release build the worst path misses it by 4.7 ps (-45.4 ps against
-  -40.7 ps, the capture FIFO's scan link) and the 30 kHz correlator by
-  2.9 ps; after the clock tree and its repair no path misses.
-- Hold keeps +2.9 ps in shift at FF. A top that times the block flat may
-  read hold inside it a few ps worse than the block does alone.
+- No target of 3.0 is open: each one in the table above is met in the
+  signed-off run, and [signoff/pending](signoff/pending) lists nothing.
+- The 5% gate before the detailed route (-40.7 ps at 0.8138 ns): on the
+  sized placement of the release build (ideal clocks) the capture FIFO's
+  scan link reads -45.4 ps and the 30 kHz correlator -43.6 ps, 4.7 and
+  2.9 ps beyond it; on the database after the clock tree and its repair no
+  group misses (worst +2.4 ps in the router's timer)
+  ([runs/signoff-19.rst](runs/signoff-19.rst)).
+- Hold keeps +2.2 ps in shift at FF, on a scan path. A top that times the
+  block flat may read hold inside it a few ps worse than the block does
+  alone.
 - Mutant 0 of sign-off's draw (`square_q[42]` stuck at 0) survives the
   locked bench at 1,228.8 MHz and is caught at 1,105.92 MHz; the unit test
   of the line detector (`make unit`, in CI) catches it.
