@@ -935,3 +935,219 @@ The whole block's power follows, with the memories' power of each grade
 (94.10 mW at 1,105.92 MHz and 104.22 mW at 1,228.8 MHz): at most
 104.2 mW and 115.4 mW. The goals stand in the two sign-off configurations
 and the targets script, and are not relaxed.
+
+Derivative with wide capture memories (release 3.1)
+---------------------------------------------------
+
+The modem's second chip takes its capture memories as ``fakeram_256x128``
+only. The derivative ``ratid_wide`` is 3.0 with the capture buffer built
+from four ``fakeram_256x128`` in place of eight ``fakeram_256x64``: one
+capture per pair, one 128-bit word (one beat of eight samples) per row. The
+ten bin memories, the ports, clocks, modes, port budgets, outline and pins
+are 3.0's, so that the top level can place either block in the same slot.
+Its sign-off configuration is ``signoff/ratid_wide.toml`` with the
+specification's limits in ``signoff/ratid_wide.limits.toml``, at
+1,105.92 MHz only; the layout is built to those clocks.
+
+The two blocks share every RTL file but two. The derivative's file list
+(``design_wide.json``) takes ``rtl/wide/ratid_capture_buffer.v`` and
+``rtl/wide/ratid_capture_bank.v`` in place of ``rtl/ratid_capture_buffer.v``
+and ``rtl/ratid_capture_bank.v``. The module names and ports are the same,
+so ``ratid_capture`` and everything above it are untouched, 3.0's sources
+are not edited, and 3.0's netlist and views stay as they are.
+
+Bank mapping
+~~~~~~~~~~~~
+
+A capture is 512 words of 128 bits, W = 0 to 511, word W holding samples
+8W to 8W+7; the low 64 bits are the 64-bit word 2W that the replay asks
+for, the high 64 bits word 2W+1. The replay asks for 64-bit word w in each
+cycle of a pass at four lanes (w = 0 to 1,023 in consecutive cycles,
+``read_issue`` high throughout), and the buffer returns three words: s0 at
+w, s1 at w + 128 (512 samples on) and s2 at w + 256 (1,024 samples on). In
+128-bit words the three streams are at p, p + 64 and p + 128, with
+p = w / 2.
+
+With a mapping by the low word bit (bank = W mod 2) all three streams sit
+in one bank, since 64 and 128 are even. The derivative maps word W to bank
+``W[0] xor W[6]`` of its set, row ``W[8:1]``. Adding 64 flips bit 6 and
+leaves bits 0 to 5, so s1 is always in the other bank from s0; adding 128
+leaves bits 0 to 6, so s2 is always in s0's bank. Call s0's bank X and the
+other Y. No mapping onto two banks can part all three streams, since two of
+any three bank numbers are equal; this one keeps the pairing fixed, which
+makes the schedule fixed too. Within a set the mapping is one-to-one: in
+bank b, row r holds W = 2r + (b xor r[5]).
+
+Read schedule
+~~~~~~~~~~~~~
+
+Each stream needs one 128-bit word every two cycles, three reads in every
+two cycles against four bank slots. The buffer acts on the even word of
+each pair (issue cycle t, w = 2p) and answers one cycle later than 3.0's
+buffer, three cycles after the issue in place of two:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - cycle
+     - banks (edge at the end of the cycle)
+     - data out
+   * - t
+     - issue of w = 2p; the pair's set, p and the stream enables are
+       registered (stage A)
+     -
+   * - t+1
+     - X reads s2 (row (p+128)[8:1]), if s2 still runs (p < 384); stage B
+     -
+   * - t+2
+     - X reads s0 (row p[8:1]), Y reads s1 (row (p+64)[8:1]) if s1 still
+       runs (p < 448); X's s2 word goes into register R2 (128 bits);
+       stage C
+     -
+   * - t+3
+     - the high halves of s0 (from X) and s1 (from Y) go into registers
+       H0 and H1 (64 bits each); stage D; the next pair's s2 read (its
+       t+1)
+     - word 2p: s0 and s1 from the memories' outputs, s2 from R2's low
+       half
+   * - t+4
+     - the next pair's s0 and s1 reads (its t+2)
+     - word 2p+1: s0 from H0, s1 from H1, s2 from R2's high half
+
+Even edges (the end of t+1, t+3, ...) carry one read, the s2 word on X;
+odd edges carry two, s0 on X and s1 on Y. No edge asks one bank twice,
+whatever the next pair's X is, so no stream ever waits and the correlators
+get three words every cycle, as from 3.0's buffer. The replay is unchanged:
+1,024 cycles a pass, and the sustained rate stays one candidate every
+2,048 cycles (the port's rate), 540,000 per second at 1,105.92 MHz.
+
+A memory output is used only in the cycle after its read, so a later write
+to the same bank (which also drives ``rd_out``) cannot spoil it. X is read
+again at t+3 when the next pair's X is the same bank (at p = 63, 127, ...,
+where bits 0 and 6 flip together), and Y is read at t+3 otherwise, which is
+why both high halves are registered. The registers R2, H0 and H1
+(256 bits) each load on one edge of two, behind a clock gate opened by the
+pass's stage registers. The output select for each stream is one 2:1 mux
+(memory or register); the set and bank select before it is a 4:1 mux of 128
+bits for X and for Y, against 3.0's 2:1 set mux of 256 bits and three 4:1
+bank muxes of 64. The write data needs no mux, since a beat is one row of
+one memory; 3.0 steered each half of a beat to one of four banks.
+
+The schedule rests on the replay's issue pattern at four lanes: the two
+words of a pair are issued in consecutive cycles, and every pass starts at
+an even word. The engine is built with four lanes only; the unit test
+checks the pattern with an assertion, and the two-lane replay (one issue
+every two cycles) is not served by the wide buffer.
+
+Writes, the capture reset and replay of a set still being written
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beat b of a capture is word W = b: bank ``b[0] xor b[6]``, row ``b[8:1]``,
+the whole beat as write data, one write per pop. As in 3.0, a set that is
+full takes no write unless it is the set being replayed, and then only
+words below the pair that s0 reads now (``beat_plan``, p of the last
+issue), and a read keeps its bank over a write in the same edge. The
+clash test uses the exact reads of the coming edge: the s2 read from stage
+A and the s0 and s1 reads from stage B, each with its set. At full port
+rate (one beat per four cycles) the free slots of a set being replayed
+are one an even edge, on bank Y, and Y alternates between the banks from
+pair to pair except at the seven pairs where bits 0 and 6 flip together;
+a write therefore waits at most about four cycles, where 3.0's waited
+until the later streams ended, and the four-beat crossing FIFO absorbs it.
+
+The last read of a pass (s0 of p = 511) comes one cycle after 3.0's, while
+``full`` still clears one cycle after the last issue, as in 3.0. A write
+of word 511 in the cycle between would need the same bank on the same edge,
+which the clash test refuses; every other word was read earlier. So a
+write never replaces a word before its last read.
+
+3.0 lets a capture's replay start only when its set is full
+(``full[next_set]``), so no replay starts while its set is still written;
+the derivative keeps that. The capture reset (``capture_rst_core``) clears
+the write beat alone, as in 3.0, and leaves ``full``, the write set and a
+replay in flight as they are. A reset in mid-traffic therefore restarts the
+capture in flight at beat 0 of the same set: the words written before it
+are written again, a replay of the other set goes on, and its pipeline
+registers (stages A to D, R2, H0, H1) are untouched, since they hold read
+data only. The unit test resets in mid-pass and in mid-capture.
+
+Floorplan
+~~~~~~~~~
+
+A ``fakeram_256x128`` is 16.72 x 84 um, with all 269 signal pins on its
+left edge on M4 (read data at the bottom, write data above, address and
+control at the top); 3.0's stack of two ``fakeram_256x64`` with its 2.16 um
+gap is 16.72 x 86.16 um. The derivative keeps 3.0's capture area against
+the top edge and the notch and puts each memory where a stack stood: two
+facing pairs (MY left, R0 right) around 14 um pin channels with the 1.08 um
+halos, one set per pair, set 0 on the left. The data flow is 3.0's: the
+ingest and crossing FIFO sit below the capture area, the write data fans
+out to all four memories, and the read data (4 x 128 bits, against
+8 x 64) runs into the channels and down to the correlators and the bin
+memories along the bottom edge. The read buses leave the same two channels
+at the same heights, so their wire length is expected within a few percent
+of 3.0's; the run record measures it. A channel now carries 2 x 269 pins
+over 84 um, against 4 x 141 over 86 um in 3.0, about the same pin density,
+and the M4 pin pitch (0.288 um for the read data) is the same. The lower
+stack's top pins, which had to keep a halo from the upper stack, are gone.
+
+The power grid over each wide memory is 3.0's memory grid: M5 straps
+every 1.62 um across its M4 supply pins inside 1.2 um margins (nine
+straps), with the core's M6 to M8 above. A wide memory draws 8 mW over
+84 um, the same power per area as two 4 mW narrow memories.
+
+The worst VDD point of 3.0 at the grade (1.84%) lay at the inner corner of
+the L, near (109, 95) um. The parent feeds the block where its M9 straps,
+one pair every 21.6 um, cross the block's M8 supply pins. Above the notch's
+bottom edge (y = 79 um) the block ends at x = 129.5 um, so the last VDD
+feed point of the upper rows is at x = 113.4 um (the next, 135.0 um, falls
+in the notch) and the last VSS point at 124.2 um. The rows between 113 and
+129.5 um above the corner are fed from the left and from below, and the
+capture memories, with the clock buffers beside them, sit right there. The
+derivative's grid is 3.0's and the feed points are the outline's, so the
+corner stays the weak spot; the wide memories draw the same power in the
+same place and the derivative runs at 1,105.92 MHz, where 3.0 read 1.66%.
+The drop is expected at about that figure.
+
+The scan chains are stitched by location after the first placement and
+the spares are spread by the plan's cluster centres, as in 3.0; the centres
+that fell inside a narrow memory move to the nearest free centre, which the
+floorplan and spare checks confirm on the derivative's layout.
+
+Goals of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - goal
+   * - cell area
+     - 3.0's 5,869 um2; + 75 um2 for R2, H0 and H1 (256 flops); + 10 um2
+       for the 4:1 read muxes over 3.0's; - 45 um2 for 3.0's write-data
+       steering (512 2:1 muxes) and four fewer address muxes; less the
+       sizing that 1,228.8 MHz asked of 3.0's layout: about 5,850 um2
+     - at most 6,050 um2
+   * - standard-cell power on the workload at TT, 1,105.92 MHz
+     - 3.0's 9.57 mW; + 0.15 mW for the new registers, clocked on one edge
+       of two while a pass runs; - 0.05 mW for the write steering
+     - at most 10.1 mW
+   * - whole block, with the memories' 94.1 mW (4 x 8 mW and the bin
+       memories' as in 3.0)
+     - 103.8 mW
+     - at most 104.2 mW
+   * - SLVT share of cells
+     - below 3.0's, whose layout was built to 1,228.8 MHz
+     - at most 10%
+   * - hold-buffer share of the cell area
+     - 3.0's 1.5%; the new registers are fed by memory outputs (218 ps
+       clock-to-output) and need none
+     - at most 3.0%
+   * - latency at the port
+     - 3.0's 1,080 cycles + 1 for the extra buffer stage
+     - at most 2,400 cycles
+   * - rate
+     - the port's, 540,000 per second at 1,105.92 MHz
+     - at least 540,000 per second
