@@ -16,7 +16,9 @@ for flavour in LVT RVT SLVT; do
     libs="$libs $lib_dir/asap7sc7p5t_$group"
   done
 done
-libs="$libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_128x64.lib"
+for macro in $RATID_MACROS; do
+  libs="$libs $lib_dir/$macro.lib"
+done
 
 # Lay out the inputs one folder below the real working folder
 mkdir -p "$out/inputs"

@@ -17,7 +17,7 @@ foreach vt {L R SL} {
   read_lef -library $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
-read_liberty $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_128x64.lib
+read_liberty {*}[lmap macro $::env(RATID_MACROS) { file join $lib_dir $macro.lib }]
 
 # Keep to the layout's cell set and to flops with a scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*}
