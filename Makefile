@@ -4,17 +4,45 @@ RATID_ROOT := $(CURDIR)
 include tools/tools.mk
 include scripts/project.mk
 
+# Block: 3.0 (VARIANT=base) or the wide-memory derivative (VARIANT=wide), each in a build folder of its own
+VARIANT ?= base
+MODE_SDC = constraints/ratid_func_mode.sdc constraints/ratid_shift_mode.sdc constraints/ratid_common.sdc
+
+ifeq ($(VARIANT),wide)
+BUILD ?= $(RATID_ROOT)/build/ratid_wide
+RTL_FILES ?= $(filter-out rtl/ratid_capture_buffer.v rtl/ratid_capture_bank.v %_model.v,$(wildcard rtl/*.v)) $(wildcard rtl/wide/*.v)
+# The derivative is built and signed at the specification's clocks only.
+FUNC_SDC = constraints/ratid_func.sdc
+SHIFT_SDC = constraints/ratid_shift.sdc
+GRADE_SDC = $(FUNC_SDC) $(SHIFT_SDC) $(MODE_SDC)
+MEMORIES = fakeram_256x128 4 fakeregfile_128x64 10
+SIGNOFF_CONFIGS = ratid_wide
+EARLY_CONFIG = ratid_wide
+TARGET_SDC = constraints/ratid_func.sdc
+CHECKS = $(RATID_ROOT)/build/checks-wide
+# Pinned so that a layout repeats, and low enough to run beside 3.0's on the machine
+LAYOUT_THREADS = 6
+else
 BUILD ?= $(RATID_ROOT)/build/ratid
-LAYOUT_HOME = $(BUILD)
-RESULTS = $(LAYOUT_HOME)/results/asap7/ratid/base
-REPORTS = $(LAYOUT_HOME)/reports/asap7/ratid/base
-LOGS = $(LAYOUT_HOME)/logs/asap7/ratid/base
 RTL_FILES ?= $(filter-out %_model.v,$(wildcard rtl/*.v))
 # The layout is built to the faster speed grade's constraints (1,228.8 MHz); sign-off judges it at both.
 FUNC_SDC = constraints/ratid_func_1228.sdc
 SHIFT_SDC = constraints/ratid_shift_1228.sdc
-GRADE_SDC = $(FUNC_SDC) $(SHIFT_SDC) constraints/ratid_func.sdc constraints/ratid_shift.sdc \
-  constraints/ratid_func_mode.sdc constraints/ratid_shift_mode.sdc constraints/ratid_common.sdc
+GRADE_SDC = $(FUNC_SDC) $(SHIFT_SDC) constraints/ratid_func.sdc constraints/ratid_shift.sdc $(MODE_SDC)
+MEMORIES = fakeram_256x64 8 fakeregfile_128x64 10
+SIGNOFF_CONFIGS = ratid ratid_1228
+EARLY_CONFIG = ratid_1228
+TARGET_SDC = constraints/ratid_func.sdc constraints/ratid_func_1228.sdc
+CHECKS = $(RATID_ROOT)/build/checks
+endif
+
+LAYOUT_HOME = $(BUILD)
+RESULTS = $(LAYOUT_HOME)/results/asap7/ratid/base
+REPORTS = $(LAYOUT_HOME)/reports/asap7/ratid/base
+LOGS = $(LAYOUT_HOME)/logs/asap7/ratid/base
+export RATID_VARIANT = $(VARIANT)
+export RATID_MACROS = $(filter-out 0 1 2 3 4 5 6 7 8 9 10,$(MEMORIES))
+export CHECK_MEMORIES = $(MEMORIES)
 export RATID_FUNC_SDC = $(RATID_ROOT)/$(FUNC_SDC)
 export RATID_SHIFT_SDC = $(RATID_ROOT)/$(SHIFT_SDC)
 VIEWS = $(BUILD)/views
@@ -32,7 +60,7 @@ FINAL_SCRIPTS = flow/final_pre.tcl flow/final_post.tcl
 # Keep the synthesized netlist and its SDC from being made again by the flow
 KEEP_SYNTH = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth place floorplan-check equiv early picture cts route final gds routed-picture spares-picture gates-picture eco views signoff spares clean
+.PHONY: synth place floorplan-check equiv early picture cts route final gds routed-picture spares-picture gates-picture eco views signoff signoff-block spares clean
 
 # Synthesis
 synth: $(BUILD)/synth/ratid.v
@@ -65,13 +93,13 @@ floorplan-check: $(BUILD)/placed.def
 equiv: $(BUILD)/synth/ratid.v
 	$(call equiv_command,$(BUILD)/equiv,$(BUILD)/synth,$(RTL_FILES))
 
-# Early sign-off on the placed layout, at the faster grade
+# Early sign-off on the placed layout, at the faster grade for 3.0
 early: $(BUILD)/placed.def
-	signoff run signoff/ratid_1228.toml --early $(BUILD)/placed.def --out build/signoff/early
+	signoff run signoff/$(EARLY_CONFIG).toml --early $(BUILD)/placed.def --out build/signoff/early-$(EARLY_CONFIG)
 
 # Picture of the placed layout, reduced to a palette to stay small
 picture: $(BUILD)/placed.def
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/picture.tcl
+	BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/picture.tcl
 	pngquant --force --quality 40-80 --output $(BUILD)/placed_small.png $(BUILD)/placed.png
 	@echo "picture: $(BUILD)/placed_small.png"
 
@@ -178,11 +206,30 @@ spares: $(RESULTS)/6_final.def
 # --release under each grade's configuration, the views check and the own checks. Each sign-off run has a
 # folder of its own, and the floor mutants run beside the first sign-off on four cores.
 SIGNOFF_OUT = $(RATID_ROOT)/build/signoff
-SIGNOFF_CONFIGS = ratid ratid_1228
 
-signoff: $(RESULTS)/6_final.gds $(VIEWS)/views.done bench-cases
+# Both blocks: the two layouts side by side (8 and 6 threads), then each block's sign-off runs and checks
+signoff: bench-cases
 	@status=0; \
-	$(MAKE) floor-mutants > $(BUILD)/floor-mutants.log 2>&1 & mutants=$$!; \
+	$(MAKE) VARIANT=base views > build/layout-base.log 2>&1 & base=$$!; \
+	$(MAKE) VARIANT=wide views > build/layout-wide.log 2>&1 & wide=$$!; \
+	wait $$base || { tail -20 build/layout-base.log; status=1; }; \
+	wait $$wide || { tail -20 build/layout-wide.log; status=1; }; \
+	[ $$status -eq 0 ] || { echo "signoff: a layout failed"; exit 1; }; \
+	$(MAKE) VARIANT=base signoff-block || status=1; \
+	$(MAKE) VARIANT=wide signoff-block || status=1; \
+	echo "signoff: both blocks, exit $$status"; exit $$status
+
+# One block's sign-off runs with --record and --release under each of its configurations, with the own checks
+# The floor mutants of 3.0's RTL run beside its first sign-off on four cores.
+ifeq ($(VARIANT),wide)
+BLOCK_CHECKS = views-check targets scan-sim xcheck spares floorplan-check stale
+else
+BLOCK_CHECKS = views-check targets scan-sim xcheck spares floorplan-check stale proof
+endif
+
+signoff-block: $(RESULTS)/6_final.gds $(VIEWS)/views.done bench-cases
+	@status=0; \
+	if [ $(VARIANT) = base ]; then $(MAKE) floor-mutants > $(BUILD)/floor-mutants.log 2>&1 & mutants=$$!; else mutants=; fi; \
 	for config in $(SIGNOFF_CONFIGS); do for verdict in record release; do \
 	  echo "signoff: $$config --$$verdict"; \
 	  signoff run signoff/$$config.toml --$$verdict -j $(LAYOUT_THREADS) --out $(SIGNOFF_OUT)/$$config-$$verdict \
@@ -190,10 +237,12 @@ signoff: $(RESULTS)/6_final.gds $(VIEWS)/views.done bench-cases
 	  tail -3 $(BUILD)/signoff-$$config-$$verdict.log; \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff-$$config-$$verdict.log || { echo "signoff: $$config --$$verdict is not SIGNOFF PASS"; status=1; }; \
 	done; done; \
-	wait $$mutants || { echo "signoff: floor-mutants failed"; status=1; }; \
-	tail -2 $(BUILD)/floor-mutants.log; \
-	$(MAKE) views-check targets scan-sim xcheck spares floorplan-check stale proof || status=1; \
-	echo "signoff: exit $$status"; exit $$status
+	if [ -n "$$mutants" ]; then \
+	  wait $$mutants || { echo "signoff: floor-mutants failed"; status=1; }; \
+	  tail -2 $(BUILD)/floor-mutants.log; \
+	fi; \
+	$(MAKE) $(BLOCK_CHECKS) || status=1; \
+	echo "signoff: $(VARIANT) exit $$status"; exit $$status
 
 include scripts/checks.mk
 include tests/formal/formal.mk

@@ -22,10 +22,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Wider derate on the memories, whose views are typical only
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+# 3.0 and the wide-memory derivative load different capture memories, so only those loaded are named.
+foreach memory {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} {
+  set memory_cells [get_lib_cells -quiet */$memory]
+  if {[llength $memory_cells]} {
+    set_timing_derate -early 0.90 -cell_delay $memory_cells
+    set_timing_derate -late 1.10 -cell_delay $memory_cells
+  }
+}
 
 # Asynchronous resets
 set reset_ports [get_ports {core_rst_n cap_rst_n ring_rst_n}]

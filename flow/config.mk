@@ -7,22 +7,30 @@ export PLATFORM = asap7
 # Libraries
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+# 3.0 has narrow capture memories, the derivative wide ones.
+ifeq ($(RATID_VARIANT),wide)
+CAPTURE_MEMORY = fakeram_256x128
+else
+CAPTURE_MEMORY = fakeram_256x64
+endif
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(CAPTURE_MEMORY).lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(CAPTURE_MEMORY).lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # The register files have no layout of their own, so the merge must accept empty cells.
 export GDS_ALLOW_EMPTY = fake.*
 
 # Netlist and constraints
-# One layout serves both speed grades, so it is built to the faster one's constraints (1,228.8 MHz);
-# sign-off judges it at both.
+# One layout of 3.0 serves both speed grades, so it is built to the faster one's constraints
+# (1,228.8 MHz); sign-off judges it at both. The derivative is built to the specification's clocks.
 RATID_BUILD ?= $(RATID_ROOT)/build/ratid
+RATID_FUNC_SDC ?= $(RATID_ROOT)/constraints/ratid_func_1228.sdc
+RATID_SHIFT_SDC ?= $(RATID_ROOT)/constraints/ratid_shift_1228.sdc
 export SYNTH_NETLIST_FILES = $(RATID_BUILD)/synth/ratid.v
-export SDC_FILE = $(RATID_ROOT)/constraints/ratid_func_1228.sdc
+export SDC_FILE = $(RATID_FUNC_SDC)
 
 # The flow drops SDC_FILE after the floorplan, so the hooks find the mode files under names of their own.
-export RATID_FUNC_SDC = $(RATID_ROOT)/constraints/ratid_func_1228.sdc
-export RATID_SHIFT_SDC = $(RATID_ROOT)/constraints/ratid_shift_1228.sdc
+export RATID_FUNC_SDC
+export RATID_SHIFT_SDC
 
 # Timing corners for repair
 # None of release 2.0.1's 3,092 hold buffers had its worst path at TT in the sign-off timer, so the

@@ -120,6 +120,7 @@ foreach flavour {LVT RVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
 }
 read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]

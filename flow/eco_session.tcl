@@ -13,6 +13,7 @@ proc eco_session {def corner mode spef} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach flavour {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
   read_lef $platform/lef/fakeram_256x64.lef
+  read_lef $platform/lef/fakeram_256x128.lef
   read_lef $platform/lef/fakeregfile_128x64.lef
   foreach flavour {LVT RVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
@@ -22,6 +23,7 @@ proc eco_session {def corner mode spef} {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
   }
   read_liberty $lib_dir/fakeram_256x64.lib
+  read_liberty $lib_dir/fakeram_256x128.lib
   read_liberty $lib_dir/fakeregfile_128x64.lib
   read_def $def
 

@@ -33,26 +33,34 @@ proc master_size {master_name} {
   list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
 
+# Eight narrow capture banks in 3.0, four wide ones in the derivative
+set capture_master fakeram_256x64
 set capture_banks [macros_of fakeram_256x64]
+if {![llength $capture_banks]} {
+  set capture_master fakeram_256x128
+  set capture_banks [macros_of fakeram_256x128]
+}
 set bin_memories [macros_of fakeregfile_128x64]
-lassign [master_size fakeram_256x64] bank_width bank_height
+lassign [master_size $capture_master] bank_width bank_height
 lassign [master_size fakeregfile_128x64] bin_width bin_height
-puts "macros: [llength $capture_banks] capture banks, [llength $bin_memories] bin memories"
+puts "macros: [llength $capture_banks] capture banks ($capture_master), [llength $bin_memories] bin memories"
 
 # Capture banks against the top edge and the notch
 # Two blocks of facing pairs, two macros high, with sets A and B (in name order) one block each.
 # Stacked banks keep two halos apart: abutted, the lower bank's top pins had no room for their wires.
+# A wide bank takes the place of a stack of two narrow ones, one set to each pair.
 set pair_width [expr {2 * $bank_width + $channel}]
 set stack_gap [expr {2 * $halo}]
+set stack_rows [expr {[llength $capture_banks] / 4}]
 set right_edge [snap_down [expr {$notch_x - $margin - $halo}] $x_grid]
 set top_edge [snap_down [expr {$die_height - $margin - $halo}] $y_grid]
-set bottom_row [snap_down [expr {$top_edge - 2 * $bank_height - $stack_gap}] $y_grid]
+set bottom_row [snap_down [expr {$top_edge - $stack_rows * $bank_height - ($stack_rows - 1) * $stack_gap}] $y_grid]
 set block_left [snap_down [expr {$right_edge - 2 * $pair_width - $back_gap}] $x_grid]
 set index 0
 foreach pair {0 1} {
   set left_x [expr {$block_left + $pair * ($pair_width + $back_gap)}]
   set right_x [snap_up [expr {$left_x + $bank_width + $channel}] $x_grid]
-  foreach row {0 1} {
+  foreach row [lrange {0 1} 0 [expr {$stack_rows - 1}]] {
     set y [expr {$bottom_row + $row * ($bank_height + $stack_gap)}]
     place_macro -macro_name [lindex $capture_banks $index] -location [list $left_x $y] -orientation MY -exact
     place_macro -macro_name [lindex $capture_banks [expr {$index + 1}]] -location [list $right_x $y] -orientation R0 -exact

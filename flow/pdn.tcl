@@ -37,7 +37,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 # The memory grids keep the core straps 0.54 um from each memory, half the rows' halo. At the rows' halo
 # the core M5 straps stopped one row short of the memory, so the VSS rail of the row beside each capture
 # bank had no via up for up to 43 um; a clock buffer that came to stand there dropped 16 mV.
-foreach {master straps} {fakeram_256x64 9 fakeregfile_128x64 4} {
+# A wide capture memory (fakeram_256x128) is as wide as a narrow one and gets the same straps.
+set placed_masters [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] getName }]]
+foreach {master straps} {fakeram_256x64 9 fakeram_256x128 9 fakeregfile_128x64 4} {
+  if {$master ni $placed_masters} continue
   define_pdn_grid -name memory_$master -macro -cells $master -halo 0.54
   add_pdn_stripe -grid memory_$master -layer M5 -width 0.12 -spacing 0.072 -pitch 1.62 -offset 1.2 \
     -number_of_straps $straps

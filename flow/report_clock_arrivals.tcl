@@ -27,6 +27,7 @@ set listed 10
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
 read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 foreach flavour {LVT RVT SLVT} {
   foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz
@@ -35,6 +36,7 @@ foreach flavour {LVT RVT SLVT} {
   }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
 # Read the layout and its parasitics

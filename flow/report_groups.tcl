@@ -16,6 +16,7 @@ foreach flavour {LVT RVT SLVT} {
   }
 }
 read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 set stage [expr {[info exists ::env(GROUPS_STAGE)] ? $::env(GROUPS_STAGE) : "placed"}]
 if {$stage eq "routed"} {

@@ -11,6 +11,7 @@ foreach flavour {LVT RVT SLVT} {
   }
 }
 read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 read_db $results/3_3_place_gp.odb
 read_sdc $::env(RATID_FUNC_SDC)

@@ -6,10 +6,12 @@
 # ECO_SLEW_MARGIN ps, and the driver of each pin inside the margin is listed. Hold buffers are listed
 # with the rest; flow/slew_eco.tcl keeps them.
 #
-# Input: ECO_DEF (routed DEF), ECO_REPORT (the table written), ECO_SLEW_MARGIN in ps.
+# Input: ECO_DEF (routed DEF), ECO_REPORT (the table written), ECO_SLEW_MARGIN in ps, and ECO_SLEW_ROWS, the
+# report's row cap (100,000 unless set).
 # Output rows, tab-separated: slew PIN SLEW SLACK DRIVER, one for each pin whose slack is under the margin.
 
 set margin $::env(ECO_SLEW_MARGIN)
+set row_cap [expr {[info exists ::env(ECO_SLEW_ROWS)] ? $::env(ECO_SLEW_ROWS) : 100000}]
 proc stop {message} {
   puts "slew_check: FAIL $message"
   exit 1
@@ -20,15 +22,19 @@ source $::env(RATID_ROOT)/flow/eco_session.tcl
 eco_session $::env(ECO_DEF) SS func [file rootname $::env(ECO_REPORT)].spef
 
 # The report lists pins by slack, worst first, each against its own limit
-with_output_to_variable text [list report_check_types -max_slew -max_count 100000]
+# It stops at the row cap, so a full report whose last row is still inside the margin may hide pins.
+with_output_to_variable text [list report_check_types -max_slew -max_count $row_cap]
 set out [open $::env(ECO_REPORT) w]
 set listed 0
 set read 0
 set over 0
 set worst 1e9
+set last -1e9
 foreach line [split $text \n] {
   if {![regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((VIOLATED|MET)\)} $line -> name limit slew slack]} continue
   incr read
+  if {$slack < $last} { stop "the report is not in order of slack at $name ($slack after $last ps)" }
+  set last $slack
   set worst [expr {min($worst, $slack)}]
   if {$slack < 0} { incr over }
   if {$slack >= $margin} continue
@@ -44,5 +50,8 @@ foreach line [split $text \n] {
 }
 close $out
 if {!$read} { stop "could not read the slew report" }
-puts [format "slew_check: %d pins read, %d over their limit, %d within %s ps of it, worst slack %.1f ps" \
-  $read $over $listed $margin $worst]
+puts [format "slew_check: %d rows read against a cap of %d, last row's slack %.1f ps" $read $row_cap $last]
+if {$read >= $row_cap && $last < $margin} {
+  stop [format "the report is full at %d rows and its last row (%.1f ps) is inside the %s ps margin" $read $last $margin]
+}
+puts [format "slew_check: %d over their limit, %d within %s ps of it, worst slack %.1f ps" $over $listed $margin $worst]

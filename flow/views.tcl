@@ -11,6 +11,7 @@ set results $::env(RESULTS_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
 read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 foreach flavour {LVT RVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
@@ -20,6 +21,7 @@ foreach flavour {LVT RVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
 }
 read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 read_def $results/6_final.def
 read_spef $results/6_final.spef
@@ -42,7 +44,7 @@ if {[held_clock_gates]} { error "views: clock-gate enables held at 1 leave regis
 foreach early_late {-early -late} {
   set_timing_derate $early_late 1.0 -cell_delay
   set_timing_derate $early_late 1.0 -net_delay
-  foreach macro {fakeram_256x64 fakeregfile_128x64} { set_timing_derate $early_late 1.0 -cell_delay [get_lib_cells */$macro] }
+  foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} { set_timing_derate $early_late 1.0 -cell_delay [get_lib_cells */$macro] }
 }
 
 # Take the port loads off

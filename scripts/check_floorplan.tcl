@@ -23,6 +23,7 @@ proc check {name ok detail} {
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 foreach flavour {LVT RVT SLVT} {
   foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz \
@@ -31,6 +32,7 @@ foreach flavour {LVT RVT SLVT} {
   }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_def $def
 puts "floorplan-check: $def with $sdc"
@@ -231,6 +233,17 @@ foreach inst [$block getInsts] {
   }
   if {[overlaps $box $notch]} { lappend problems "$name in the notch" }
 }
+# Memories by master, against the block's list
+set memory_problems {}
+foreach {master expected} $::env(CHECK_MEMORIES) {
+  set found [llength [lsearch -all [lmap inst $macros { [$inst getMaster] getName }] $master]]
+  if {$found != $expected} { lappend memory_problems "$found $master, $expected expected" }
+}
+set listed [llength [lmap {master expected} $::env(CHECK_MEMORIES) { set master }]]
+if {[llength [lsort -unique [lmap inst $macros { [$inst getMaster] getName }]]] != $listed} {
+  lappend memory_problems "masters other than [join [dict keys $::env(CHECK_MEMORIES)] {, }] are placed"
+}
+check memories [expr {![llength $memory_problems]}] [expr {[llength $memory_problems] ? [join $memory_problems ", "] : "[join $::env(CHECK_MEMORIES) { }] as listed"}]
 check orientation [expr {![llength $orientation_problems]}] [expr {[llength $orientation_problems] ? [join $orientation_problems ", "] : "[llength $macros] macros in R0, MY, MX or R180"}]
 foreach first $macros {
   foreach second $macros {

@@ -36,6 +36,7 @@ file mkdir $out_dir
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
 read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 
 # Clock tree of one corner
@@ -49,6 +50,7 @@ if {$corner ne ""} {
     }
   }
   read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty $platform/lib/NLDM/fakeram_256x128.lib
   read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
   read_def $def
   set ::clock_tree_built 1

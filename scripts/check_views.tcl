@@ -33,6 +33,7 @@ file mkdir $out_dir
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
 read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 
 # Time the block in one mode and corner
@@ -46,6 +47,7 @@ if {[info exists ::env(VIEWS_SESSION)]} {
     }
   }
   read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty $platform/lib/NLDM/fakeram_256x128.lib
   read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
   read_def $def
   read_spef $spef

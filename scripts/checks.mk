@@ -1,6 +1,6 @@
 # Sign-off checks of ratid
 
-CHECKS = $(RATID_ROOT)/build/checks
+CHECKS ?= $(RATID_ROOT)/build/checks
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 PLACED_NETLIST = $(CHECKS)/placed.v
 XCHECK_RTL ?= $(RTL_FILES)
@@ -9,13 +9,14 @@ XCHECK_SEED ?= 1
 .PHONY: targets scan-sim scan-sim-placed xcheck views-check views-check-fault floorplan-check-fault power-breakdown
 
 # Layout targets on the routed design at each grade, with the parasitics of sign-off's record run
-TARGETS_PARASITICS ?= $(RATID_ROOT)/build/signoff/ratid_1228-record/parasitics
+TARGETS_PARASITICS ?= $(RATID_ROOT)/build/signoff/$(lastword $(SIGNOFF_CONFIGS))-record/parasitics
 
 targets:
-	TARGETS_SDC=constraints/ratid_func.sdc TARGETS_OUT=$(BUILD)/targets TARGETS_SPEF_DIR=$(TARGETS_PARASITICS) \
-	  openroad -exit -no_init -threads 1 scripts/check_targets.tcl
-	TARGETS_SDC=constraints/ratid_func_1228.sdc TARGETS_OUT=$(BUILD)/targets-1228 TARGETS_SPEF_DIR=$(TARGETS_PARASITICS) \
-	  openroad -exit -no_init -threads 1 scripts/check_targets.tcl
+	@for sdc in $(TARGET_SDC); do \
+	  TARGETS_SDC=$$sdc TARGETS_OUT=$(BUILD)/targets$$(basename $$sdc .sdc | sed 's/^ratid_func//') \
+	    TARGETS_RESULTS=$(RESULTS) TARGETS_SYNTH=$(BUILD)/synth/ratid.v TARGETS_SPEF_DIR=$(TARGETS_PARASITICS) \
+	    openroad -exit -no_init -threads 1 scripts/check_targets.tcl || exit 1; \
+	done
 
 # Scan shift through every chain of the final netlist
 scan-sim:
@@ -94,7 +95,7 @@ power-breakdown:
 	@mkdir -p $(POWER_OUT)
 	$(PYTHON) scripts/power_breakdown.py --instances $(POWER_RUN)/power/instances.tsv --netlist $(POWER_NETLIST) \
 	  --lef "$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef" "$(PLATFORM_DIR)/lef/fakeram_256x64.lef" \
-	    "$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" \
+	    "$(PLATFORM_DIR)/lef/fakeram_256x128.lef" "$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef" \
 	  --slow-libs "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2[12]*.lib*" \
 	  --typical-libs "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_TT_nldm_2[12]*.lib*" \
 	  --hold-lists $(POWER_HOLD_LISTS) --out $(POWER_OUT)/breakdown.txt --tsv $(POWER_OUT)/instances.tsv

@@ -7,6 +7,7 @@ set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/ratid"}]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $build/placed.def
 

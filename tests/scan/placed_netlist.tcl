@@ -8,6 +8,7 @@ set netlist [expr {[info exists ::env(PLACED_NETLIST)] ? $::env(PLACED_NETLIST) 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
 read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $def
 

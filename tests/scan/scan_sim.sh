@@ -29,6 +29,7 @@ python3 "$here/cell_models.py" "$out/cells.v"
 {
   echo "$out/cells.v"
   echo "$root/rtl/macros/fakeram_256x64.v"
+  echo "$root/rtl/macros/fakeram_256x128.v"
   echo "$root/rtl/macros/fakeregfile_128x64.v"
   echo "$netlist"
   echo "$here/scan_shift_tb.v"

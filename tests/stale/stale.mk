@@ -1,9 +1,9 @@
 # Stale-value run of the gated registers
 
-STALE_DESIGN ?= design.json
+STALE_DESIGN ?= $(if $(filter wide,$(VARIANT)),design_wide.json,design.json)
 STALE_GROUPS ?= tests/stale/groups.txt
 STALE_RTL ?= $(RTL_FILES)
-STALE_OUT ?= $(RATID_ROOT)/build/checks/stale
+STALE_OUT ?= $(CHECKS)/stale
 STALE_JOBS = 4
 STALE_MACROS = $(wildcard rtl/macros/*.v)
 
