@@ -664,3 +664,134 @@ at the grade), the area estimate, the power estimate at the grade, the
 bins' read-modify-write distance (a bin returns after 137 or 274 cycles),
 hold, which does not depend on the period, the ring and reset bounds, and
 the reuse of the contexts and bin sets.
+
+Review of the wide-memory derivative (release 3.1)
+--------------------------------------------------
+
+The derivative's plan was reviewed with the requirements by working its
+schedule through a cycle model of the plan (not of the RTL) with the kit's
+memory behaviour: every edge was checked for two accesses to one bank,
+every output word against the capture, and every write against the last
+read of its word. The model ran p = 63 to 64, the last pair of a pass
+followed by word 0 of the other set, the first pass after a reset, late
+starts at four source phases, and a capture reset in each of 65 cycles
+around the pass start, p = 63 and the set switch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 57
+     - None found in the mapping and schedule. No edge reads a bank twice,
+       and the three streams get the right word in every cycle at
+       p = 63 to 64, at the set switch and after a reset.
+     - note
+     - none needed
+     - ``make unit`` (capture buffer against its reference, 100,017
+       cycles), the locked bench on ``ratid_wide``
+   * - 58
+     - None found in write admission. A write into the set being replayed
+       waited at most three cycles on a clash, and no capture reset let a
+       word be replaced before its last read.
+     - note
+     - none needed
+     - ``make unit`` (16,971 writes into a replayed set, 17,276 clashes);
+       ``test=stalls``, ``test=cap_reset`` and ``test=all_resets`` on
+       ``ratid_wide``
+   * - 59
+     - The plan put the last read of a pass one cycle after 3.0's, with a
+       cycle between it and the clearing of ``full``. The read is on 3.0's
+       edge and ``full`` is still set in the cycle before it.
+     - minor
+     - The paragraph now gives the edge and both reasons the beat-511 write
+       is refused then.
+     - ``make unit`` (back-to-back passes, 40 of 69)
+   * - 60
+     - The plan did not say that stage A is empty after the odd issue. A
+       stage that followed ``read_issue`` would read bank X twice on one
+       edge and make the clash test see a read that is not there.
+     - minor
+     - The plan says stage A is loaded by the even issue only, as the RTL
+       does.
+     - ``make unit-fault`` (a clash test without the s2 read fails);
+       ``make unit`` checks ``pop`` against the exact reads of each edge
+   * - 61
+     - The project's memory model holds its output while ``ce_in`` is low,
+       where the kit's model goes unknown. With the project's model a
+       buffer without H0 fails only at five pairs.
+     - minor
+     - None in the design. The buffer takes a memory output only in the
+       cycle after its read. The unit test caught the copy that read s0's
+       upper half from the memory (at word 127), but no run uses a model
+       whose output goes unknown, which stays a listed weakness.
+     - ``make unit`` (listed weakness in :doc:`testbench`)
+   * - 62
+     - The reset cases stop at a reset in mid-capture and in mid-pass. Resets
+       in each cycle of a pair, at the set switch and while a write waits
+       on a clash are not run.
+     - minor
+     - None. The bench's reset tests run on ``ratid_wide``, and the unit
+       test resets four times in a capture and four times in a pass; the
+       other cases stay a listed weakness.
+     - ``make unit``, ``test=core_reset``, ``test=cap_reset``,
+       ``test=all_resets``
+   * - 63
+     - The area estimate priced the 256 new registers as plain flops. Every
+       register is a scan flop (0.3645 um2), and stages A to D and the two
+       clock gates were left out.
+     - minor
+     - The estimate is now about 5,890 um2, under the goal of 6,050 um2.
+     - sign-off ``cell_area_um2`` on ``ratid_wide``
+   * - 64
+     - The hold estimate started from 1.5% where 3.0 measured 1.97%, and
+       the write data now reaches the memories with one mux less.
+     - minor
+     - The estimate names both. The goal of 3.0% stands.
+     - targets script (hold-buffer share) on ``ratid_wide``
+   * - 65
+     - 8 mW for each ``fakeram_256x128`` is the derivative's limit file's
+       figure, not a figure of the first specification, which named eight
+       256x64 memories.
+     - note
+     - The figure comes from the derivative's limits, with its reason, and
+       sign-off adds it to each memory's view.
+     - sign-off ``ir`` on ``ratid_wide``
+   * - 66
+     - Four fewer memories leak 0.52 mW less, so the memories draw about
+       93.6 mW and the 103.8 mW estimate is a little high.
+     - note
+     - none needed
+     - sign-off ``power_mw`` and ``macro_power_mw`` on ``ratid_wide``
+   * - 67
+     - The plan counted 269 signal pins and had the read pins at 3.0's
+       heights. A wide memory has 267 signal pins, its read pins are all in
+       its lower 37 um, and its address, control and clock pins sit at the
+       top.
+     - note
+     - The floorplan paragraph gives the pin heights and what they move.
+     - the derivative's run records (wire, drop map)
+   * - 68
+     - The first replay output comes at P0 + 4 and the latency is 1,081
+       cycles in the derivative, against P0 + 3 and 1,080 in 3.0.
+     - note
+     - :doc:`interface` gives both blocks' latency.
+     - sign-off ``bench_latency_cycles`` on ``ratid_wide``
+   * - 69
+     - The wide buffer cannot see ``LANES``, so a two-lane build of the
+       derivative would build and give wrong data.
+     - note
+     - None in the RTL: both blocks are built with four lanes. The unit
+       test's issue assertions fail at two lanes (seen at cycle 720 with
+       ``LANES=2``), and the limit stays a listed weakness.
+     - ``make unit`` (issue-pattern assertions)
+   * - 70
+     - One clock gate for all 256 new bits would clock them on every edge.
+     - note
+     - Two gates: R2 on stage B's valid, H0 and H1 on stage C's.
+     - the netlist (``u_s2_gate``, ``u_upper_gate``); sign-off
+       ``standard_cell_power_mw`` on ``ratid_wide``

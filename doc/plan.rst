@@ -1015,7 +1015,9 @@ buffer, three cycles after the issue in place of two:
      - the next pair's s0 and s1 reads (its t+2)
      - word 2p+1: s0 from H0, s1 from H1, s2 from R2's high half
 
-Even edges (the end of t+1, t+3, ...) carry one read, the s2 word on X;
+Stage A is loaded only by the even issue of a pair, so it is empty in the
+cycle after the odd issue. Even edges (the end of t+1, t+3, ...) carry one
+read, the s2 word on X;
 odd edges carry two, s0 on X and s1 on Y. No edge asks one bank twice,
 whatever the next pair's X is, so no stream ever waits and the correlators
 get three words every cycle, as from 3.0's buffer. The replay is unchanged:
@@ -1052,15 +1054,17 @@ clash test uses the exact reads of the coming edge: the s2 read from stage
 A and the s0 and s1 reads from stage B, each with its set. At full port
 rate (one beat per four cycles) the free slots of a set being replayed
 are one an even edge, on bank Y, and Y alternates between the banks from
-pair to pair except at the seven pairs where bits 0 and 6 flip together;
+pair to pair except at the five pairs below 384 where bits 0 and 6 flip
+together (p = 63, 127, 191, 255 and 319);
 a write therefore waits at most about four cycles, where 3.0's waited
 until the later streams ended, and the four-beat crossing FIFO absorbs it.
 
-The last read of a pass (s0 of p = 511) comes one cycle after 3.0's, while
-``full`` still clears one cycle after the last issue, as in 3.0. A write
-of word 511 in the cycle between would need the same bank on the same edge,
-which the clash test refuses; every other word was read earlier. So a
-write never replaces a word before its last read.
+The last read of a pass (s0 of p = 511) is made on the edge that ends the
+cycle after the last issue, the same edge as 3.0's last read, and ``full``
+clears one cycle after that issue, as in 3.0. In the cycle before that edge
+a write of beat 511 is refused twice, by the clash test (s0 holds the bank)
+and because 511 is not below the pair that s0 reads; every other word was
+read earlier. So a write never replaces a word before its last read.
 
 3.0 lets a capture's replay start only when its set is full
 (``full[next_set]``), so no replay starts while its set is still written;
@@ -1075,20 +1079,22 @@ data only. The unit test resets in mid-pass and in mid-capture.
 Floorplan
 ~~~~~~~~~
 
-A ``fakeram_256x128`` is 16.72 x 84 um, with all 269 signal pins on its
-left edge on M4 (read data at the bottom, write data above, address and
-control at the top); 3.0's stack of two ``fakeram_256x64`` with its 2.16 um
-gap is 16.72 x 86.16 um. The derivative keeps 3.0's capture area against
+A ``fakeram_256x128`` is 16.72 x 84 um, with all 267 signal pins on its
+left edge on M4: read data 0 to 37 um above its base, write data above,
+and address, control and clock 78 to 84 um up. 3.0's stack of two
+``fakeram_256x64`` with its 2.16 um gap is 16.72 x 86.16 um. The derivative keeps 3.0's capture area against
 the top edge and the notch and puts each memory where a stack stood: two
 facing pairs (MY left, R0 right) around 14 um pin channels with the 1.08 um
 halos, one set per pair, set 0 on the left. The data flow is 3.0's: the
 ingest and crossing FIFO sit below the capture area, the write data fans
 out to all four memories, and the read data (4 x 128 bits, against
 8 x 64) runs into the channels and down to the correlators and the bin
-memories along the bottom edge. The read buses leave the same two channels
-at the same heights, so their wire length is expected within a few percent
-of 3.0's; the run record measures it. A channel now carries 2 x 269 pins
-over 84 um, against 4 x 141 over 86 um in 3.0, about the same pin density,
+memories along the bottom edge. The read buses leave the same two channels,
+but all 128 read pins of a memory sit in its lower 37 um, where 3.0's upper
+bank had its read pins 44 to 62 um up. The read wires to the correlators
+below get shorter, while the write data and the memory clocks reach higher
+up; the run record measures the wire. A channel now carries 2 x 267 pins
+over 84 um, against 4 x 139 over 86 um in 3.0, about the same pin density,
 and the M4 pin pitch (0.288 um for the read data) is the same. The lower
 stack's top pins, which had to keep a halo from the upper stack, are gone.
 
@@ -1125,10 +1131,11 @@ Goals of the derivative
      - estimate
      - goal
    * - cell area
-     - 3.0's 5,869 um2; + 75 um2 for R2, H0 and H1 (256 flops); + 10 um2
+     - 3.0's 5,869 um2; + 93 um2 for R2, H0 and H1 (256 scan flops) and
+       15 um2 for stages A to D and two clock gates; + 10 um2
        for the 4:1 read muxes over 3.0's; - 45 um2 for 3.0's write-data
        steering (512 2:1 muxes) and four fewer address muxes; less the
-       sizing that 1,228.8 MHz asked of 3.0's layout: about 5,850 um2
+       sizing that 1,228.8 MHz asked of 3.0's layout: about 5,890 um2
      - at most 6,050 um2
    * - standard-cell power on the workload at TT, 1,105.92 MHz
      - 3.0's 9.57 mW; + 0.15 mW for the new registers, clocked on one edge
@@ -1142,8 +1149,9 @@ Goals of the derivative
      - below 3.0's, whose layout was built to 1,228.8 MHz
      - at most 10%
    * - hold-buffer share of the cell area
-     - 3.0's 1.5%; the new registers are fed by memory outputs (218 ps
-       clock-to-output) and need none
+     - 3.0's 1.97%; the new registers are fed by memory outputs (218 ps
+       clock-to-output) and need none, while the write data reaches the
+       memories with one mux less than in 3.0
      - at most 3.0%
    * - latency at the port
      - 3.0's 1,080 cycles + 1 for the extra buffer stage
