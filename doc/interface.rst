@@ -188,7 +188,11 @@ It is at most 2,400 ``core_clk`` cycles while ``res_ready`` is high and the
 capture port runs at most at full rate. Release 3.0 takes 1,080 cycles on
 the testbench's workload (release 2.1: 1,078), because the 15 kHz scorer and
 the decision each gained a pipeline stage for the 1,228.8 MHz grade. That is
-977 ns at 1,105.92 MHz and 879 ns at 1,228.8 MHz.
+977 ns at 1,105.92 MHz and 879 ns at 1,228.8 MHz. The wide-memory
+derivative (``ratid_wide``) answers one cycle later from its capture
+buffer and takes 1,081 cycles, 977 ns at 1,105.92 MHz. Both sustain the
+port's rate of 540,000 candidates per second at 1,105.92 MHz, and every
+other figure of this page holds for both blocks.
 
 Configuration ring
 ------------------
