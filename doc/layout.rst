@@ -50,6 +50,16 @@ beside them. Each target restarts from the stage whose scripts changed.
 ``BUILD=DIR`` moves the whole build elsewhere, which keeps a trial run apart
 from the one that sign-off reads.
 
+Every target above also builds the wide-memory derivative when you add
+``VARIANT=wide``. It then reads the derivative's file list (the two files
+in ``rtl/wide/`` in place of 3.0's capture buffer and bank), places four
+``fakeram_256x128`` in place of the eight ``fakeram_256x64``, builds to
+the constraints at 1,105.92 MHz (``constraints/ratid_func.sdc`` and
+``constraints/ratid_shift.sdc``) and writes to ``build/ratid_wide/``. Its
+layout runs on six threads, 3.0's on eight, and each count is fixed
+because a layout repeats exactly only at the same count. ``make signoff``
+builds both layouts side by side and then signs each block in turn.
+
 Outline
 -------
 
@@ -119,6 +129,13 @@ along the bottom edge.
    * - back to back between pairs
      - 2.16 to 2.33 um
      - two halos, no rows
+
+In the derivative each ``fakeram_256x128`` (16.72 x 84 um) stands where a
+stack of two narrow banks stood, at the top of the stack's place, so each
+block is one facing pair and holds one capture set, set 0 on the left. The
+channels, halos and back-to-back gaps are 3.0's, and the stacking gap is
+gone. The power grid gives a wide memory the same nine M5 straps as a
+narrow one, since both are 16.72 um wide.
 
 The router reaches the bin memories' 24 nm pins only from some offsets to
 the M5 tracks (pitch 0.048 um, offset 0.012 um). Bin pairs therefore start

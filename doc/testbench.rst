@@ -886,5 +886,56 @@ there with a power mismatch. Both run in CI. The test holds ``scan_en`` at
 0 and resets only at its start; sign-off's draw, which is sign-off's own,
 still counts mutant 0 as a survivor.
 
+Unit test of the derivative's capture buffer
+--------------------------------------------
+
+``tests/unit/capture_buffer_tb.sv`` drives the wide-memory derivative's
+``ratid_capture_buffer`` (``rtl/wide/``) alone, with the project's memory
+model, and keeps its own reference: two capture sets of 512 words of 128
+bits, the write beat and set (stepped by the buffer's ``pop``), the
+``full`` flags and the header of each set. Passes are issued as the replay
+issues them at four lanes (pairs in consecutive cycles, passes back to
+back or after gaps, each started only on ``full`` of its set).
+
+Every cycle it checks:
+
+* ``data_valid`` three cycles after each issue, ``data_set``, and s0, s1
+  and s2 against the pass's copy of its set taken at word 0 (s1 for
+  w < 896, s2 for w < 768), so that a word replaced before its last read
+  fails;
+* ``pop`` against the admission rule, both ways: a full set takes a write
+  only while it is replayed and only below the pair that s0 reads, and no
+  write may take a bank that a read of the coming edge holds (the s2 read
+  of the issue before, the s0 and s1 reads of the issue two before);
+* ``full``, ``write_set`` and ``replay_header``;
+* the issue pattern, with two assertions (pairs in consecutive cycles,
+  passes start at even words), which fail at two lanes.
+
+Five phases of 20,000 cycles send beats in bursts of one a cycle, one
+every four cycles (the port's full rate) and at random, with ``core_rst``
+at the start and four capture resets in a capture and four in a pass (into
+the set being replayed). With seed 1 it runs 100,017 cycles, 69 passes and
+16,971 writes into a replayed set, of which 448 met the s2 read's bank and
+16,828 the s0 or s1 read's. The run fails if any of these cases was never
+reached. ``make unit`` runs it; ``make unit-fault`` runs it on a copy whose
+clash test leaves out the s2 read (``tests/unit/clash_without_s2.patch``)
+and passes only if the test fails there on a write that takes that read's
+bank. Both run in CI.
+
+Its weaknesses:
+
+* The project's memory model holds its output while ``ce_in`` is low, and
+  the kit's goes unknown. No run uses a model whose output goes unknown,
+  so a buffer that took a memory output two cycles after its read would
+  fail only at the five pairs where X repeats (p = 63, 127, 191, 255 and
+  319).
+* Resets in each cycle of a pair, at the set switch and while a write
+  waits on a clash are not run.
+* Three changes pass because no behaviour at the ports changes with them:
+  ``<=`` in place of ``<`` in the below-the-pair rule (a write of the
+  current pair always meets a read of its bank on that edge), the gate of
+  the upper halves held open, and a replaying test without
+  ``active_plan`` (``read_word`` rests at 0 between passes).
+
 ``make bench`` runs the bench, coverage and sign-off's mutants on
 ``rtl/``, and CI runs it.
