@@ -222,7 +222,7 @@ signoff: bench-cases
 # One block's sign-off runs with --record and --release under each of its configurations, with the own checks
 # The floor mutants of 3.0's RTL run beside its first sign-off on four cores.
 ifeq ($(VARIANT),wide)
-BLOCK_CHECKS = views-check targets scan-sim xcheck spares floorplan-check stale
+BLOCK_CHECKS = views-check targets scan-sim xcheck spares floorplan-check stale lef-compare lef-compare-fault
 else
 BLOCK_CHECKS = views-check targets scan-sim xcheck spares floorplan-check stale proof
 endif

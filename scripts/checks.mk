@@ -99,3 +99,15 @@ power-breakdown:
 	  --slow-libs "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2[12]*.lib*" \
 	  --typical-libs "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_TT_nldm_2[12]*.lib*" \
 	  --hold-lists $(POWER_HOLD_LISTS) --out $(POWER_OUT)/breakdown.txt --tsv $(POWER_OUT)/instances.tsv
+
+# Outline and pins of a block's LEF against 3.0's committed one, obstructions aside, and the same
+# comparison with one pin moved, which must fail
+lef-compare:
+	$(PYTHON) scripts/lef_compare.py views/ratid.lef $(VIEWS)/ratid.lef
+
+lef-compare-fault:
+	@mkdir -p $(CHECKS)/lef-fault
+	@sed 's/RECT  129.292 95.904 129.492 95.928/RECT  129.292 96.336 129.492 96.360/' views/ratid.lef > $(CHECKS)/lef-fault/moved.lef
+	@if $(PYTHON) scripts/lef_compare.py views/ratid.lef $(CHECKS)/lef-fault/moved.lef; then \
+	  echo "lef-compare-fault: FAIL the comparison passed a LEF with cap_data[0] moved"; exit 1; fi
+	@echo "lef-compare-fault: PASS the comparison failed on a LEF with cap_data[0] moved"

@@ -1,7 +1,7 @@
 # Stale-value run of the gated registers
 
 STALE_DESIGN ?= $(if $(filter wide,$(VARIANT)),design_wide.json,design.json)
-STALE_GROUPS ?= tests/stale/groups.txt
+STALE_GROUPS ?= $(if $(filter wide,$(VARIANT)),tests/stale/groups_wide.txt,tests/stale/groups.txt)
 STALE_RTL ?= $(RTL_FILES)
 STALE_OUT ?= $(CHECKS)/stale
 STALE_JOBS = 4
