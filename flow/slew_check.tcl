@@ -6,6 +6,10 @@
 # ECO_SLEW_MARGIN ps, and the driver of each pin inside the margin is listed. Hold buffers are listed
 # with the rest; flow/slew_eco.tcl keeps them.
 #
+# Seen to fail: on 3.0's release layout with a cap of one row it printed "FAIL the report is full at 1
+# rows and its last row (13.5 ps) is inside the 15 ps margin" and exited with 1; with the cap of 100,000
+# it read 100,000 rows up to 288.0 ps of slack and passed.
+#
 # Input: ECO_DEF (routed DEF), ECO_REPORT (the table written), ECO_SLEW_MARGIN in ps, and ECO_SLEW_ROWS, the
 # report's row cap (100,000 unless set).
 # Output rows, tab-separated: slew PIN SLEW SLACK DRIVER, one for each pin whose slack is under the margin.
@@ -22,7 +26,10 @@ source $::env(RATID_ROOT)/flow/eco_session.tcl
 eco_session $::env(ECO_DEF) SS func [file rootname $::env(ECO_REPORT)].spef
 
 # The report lists pins by slack, worst first, each against its own limit
-# It stops at the row cap, so a full report whose last row is still inside the margin may hide pins.
+# It stops at the row cap, so a full report whose last row is still inside the margin may hide pins. The
+# order holds only to within the rounding of the printed slack (169.61 ps was seen after 169.62 ps), so
+# the check allows 0.1 ps of disorder and counts it against the margin.
+set tolerance 0.1
 with_output_to_variable text [list report_check_types -max_slew -max_count $row_cap]
 set out [open $::env(ECO_REPORT) w]
 set listed 0
@@ -33,8 +40,8 @@ set last -1e9
 foreach line [split $text \n] {
   if {![regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((VIOLATED|MET)\)} $line -> name limit slew slack]} continue
   incr read
-  if {$slack < $last} { stop "the report is not in order of slack at $name ($slack after $last ps)" }
-  set last $slack
+  if {$slack < $last - $tolerance} { stop "the report is not in order of slack at $name ($slack after $last ps)" }
+  set last [expr {max($last, $slack)}]
   set worst [expr {min($worst, $slack)}]
   if {$slack < 0} { incr over }
   if {$slack >= $margin} continue
@@ -50,8 +57,8 @@ foreach line [split $text \n] {
 }
 close $out
 if {!$read} { stop "could not read the slew report" }
-puts [format "slew_check: %d rows read against a cap of %d, last row's slack %.1f ps" $read $row_cap $last]
-if {$read >= $row_cap && $last < $margin} {
+puts [format "slew_check: %d rows read against a cap of %d, highest slack read %.1f ps" $read $row_cap $last]
+if {$read >= $row_cap && $last - $tolerance < $margin} {
   stop [format "the report is full at %d rows and its last row (%.1f ps) is inside the %s ps margin" $read $last $margin]
 }
 puts [format "slew_check: %d over their limit, %d within %s ps of it, worst slack %.1f ps" $over $listed $margin $worst]
