@@ -188,8 +188,8 @@ set func_sessions [start_sessions func]
 set shift_sessions [start_sessions shift]
 
 # Check that every view is there
-set view_files [list ratid.lef ratid.gds ratid.v ratid_func.sdc ratid_shift.sdc ratid_func_1228.sdc ratid_shift_1228.sdc \
-  ratid_func_mode.sdc ratid_shift_mode.sdc ratid_common.sdc]
+# The SDC files are the block's own: both grades' for 3.0, the specification's for the derivative.
+set view_files [concat ratid.lef ratid.gds ratid.v $::env(VIEWS_SDC)]
 foreach corner $corners {
   lappend view_files ratid_$corner.spef
   foreach mode $modes { lappend view_files ratid_${mode}_$corner.lib ratid_${mode}_${corner}_early.lib }

@@ -46,7 +46,7 @@ xcheck:
 VIEWS_CHECK_OUT ?= $(CHECKS)/views
 
 views-check:
-	VIEWS_DIR=$(VIEWS) VIEWS_RESULTS=$(RESULTS) VIEWS_OUT=$(VIEWS_CHECK_OUT) \
+	VIEWS_DIR=$(VIEWS) VIEWS_RESULTS=$(RESULTS) VIEWS_OUT=$(VIEWS_CHECK_OUT) VIEWS_SDC="$(notdir $(GRADE_SDC))" \
 	  openroad -exit -no_init -threads 1 scripts/check_views.tcl
 
 # The same check on a copy with one LEF pin moved, one setup table and one early clock-to-output table
@@ -56,7 +56,7 @@ VIEWS_FAULT ?= $(CHECKS)/views-fault
 views-check-fault:
 	tclsh scripts/damage_views.tcl $(VIEWS) $(VIEWS_FAULT)/views
 	@echo "views-check-fault: checking the damaged copy, log in $(VIEWS_FAULT)/check.log"
-	@status=0; VIEWS_DIR=$(VIEWS_FAULT)/views VIEWS_RESULTS=$(RESULTS) VIEWS_OUT=$(VIEWS_FAULT)/check \
+	@status=0; VIEWS_DIR=$(VIEWS_FAULT)/views VIEWS_RESULTS=$(RESULTS) VIEWS_OUT=$(VIEWS_FAULT)/check VIEWS_SDC="$(notdir $(GRADE_SDC))" \
 	  openroad -exit -no_init -threads 1 scripts/check_views.tcl > $(VIEWS_FAULT)/check.log 2>&1 || status=$$?; \
 	grep "^views:" $(VIEWS_FAULT)/check.log; \
 	if [ $$status -eq 0 ]; then echo "views-check-fault: FAIL the check passed the damaged copy"; exit 1; fi; \
