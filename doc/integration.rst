@@ -54,6 +54,59 @@ and ``ring_clk`` 242.8 ps. Hold inside the block keeps only +2.2 ps in
 shift at FF: if the top times the block flat, leave a few ps for hold read
 worse there than in the block alone.
 
+Release 3.1 adds the wide-memory derivative ``ratid_wide`` beside 3.0,
+for chips whose capture memories come as ``fakeram_256x128`` only. It has
+3.0's function at the ports, outline, pins and pin order, so it goes into
+the same slot: ``make VARIANT=wide lef-compare`` finds its LEF equal to
+3.0's in outline, class and every pin with its shapes, obstructions aside.
+What the top level needs for it, and what differs from 3.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 3.0
+     - derivative
+   * - memories
+     - 8 ``fakeram_256x64`` and 10 ``fakeregfile_128x64`` (18)
+     - 4 ``fakeram_256x128`` and 10 ``fakeregfile_128x64`` (14)
+   * - clocks
+     - 1,105.92 MHz and the 1,228.8 MHz grade
+     - 1,105.92 MHz only (``core_clk`` 904.2 ps, ``cap_clk`` 3,616.8 ps)
+   * - views
+     - ``views/``
+     - ``views/wide/``, with ``constraints/ratid_func.sdc`` and
+       ``ratid_shift.sdc`` and their mode files
+   * - memory power for the static drop
+     - 4 mW per 256x64, 3 mW per 128x64 (each view's own where higher)
+     - 8 mW per 256x128, the bin memories as in 3.0
+   * - power on the workload at TT (estimate)
+     - 103.67 mW, 9.57 mW of it in the standard cells
+     - 102.89 mW, 9.34 mW of it in the standard cells; four memories
+       fewer leak less
+   * - static drop VDD / VSS (estimate)
+     - 1.66% / 1.50%
+     - 1.06% / 1.50%
+   * - setup / hold inside the block (sign-off, func SS / shift FF)
+     - +68.7 ps / +2.2 ps
+     - +10.3 ps / +3.3 ps
+   * - clock insertion at SS on the latest register (sign-off SPEF)
+     - ``core_clk`` 313.3, ``cap_clk`` 302.3, ``ring_clk`` 242.8 ps
+     - ``core_clk`` 308.4, ``cap_clk`` 286.4, ``ring_clk`` 257.8 ps
+   * - scan
+     - 16 chains
+     - 16 chains of 415 and 416 flops (6,645 scan flops)
+   * - latency, rate
+     - 1,080 cycles, 540,000 per second
+     - 1,081 cycles, 540,000 per second
+
+The derivative's layout is built to 1,105.92 MHz, so it has less setup
+margin at that clock than 3.0's, which is built to the faster grade. Time
+it with its own Liberty views, whose port arcs differ from 3.0's by the
+clock insertion above and the port buffers' placement. The scan ports,
+resets, ring, spare cells and every other rule of this guide hold for both
+blocks.
+
 Release 2.1 has 2.0.1's function and the same outline, pins, pin order,
 memory placement and LEF abstract, byte for byte. What the top level sees
 change:
