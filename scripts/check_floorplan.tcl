@@ -2,7 +2,9 @@
 #
 # Seen to fail: on a copy of the placed DEF with u_capture_bank0 turned to R90 it printed
 # "orientation FAILED: u_capture_bank0 is R90", "macros FAILED: u_capture_bank0 overlaps
-# u_capture_bank1" and "halos FAILED", and exited with 1.
+# u_capture_bank1" and "halos FAILED", and exited with 1. On the derivative's placed DEF with 3.0's memory
+# list in CHECK_MEMORIES it printed "memories FAILED: 0 fakeram_256x64, 8 expected, fakeram_256x128 is
+# placed but not listed" and exited with 1.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/ratid/placed.def"}]
@@ -239,9 +241,8 @@ foreach {master expected} $::env(CHECK_MEMORIES) {
   set found [llength [lsearch -all [lmap inst $macros { [$inst getMaster] getName }] $master]]
   if {$found != $expected} { lappend memory_problems "$found $master, $expected expected" }
 }
-set listed [llength [lmap {master expected} $::env(CHECK_MEMORIES) { set master }]]
-if {[llength [lsort -unique [lmap inst $macros { [$inst getMaster] getName }]]] != $listed} {
-  lappend memory_problems "masters other than [join [dict keys $::env(CHECK_MEMORIES)] {, }] are placed"
+foreach master [lsort -unique [lmap inst $macros { [$inst getMaster] getName }]] {
+  if {![dict exists $::env(CHECK_MEMORIES) $master]} { lappend memory_problems "$master is placed but not listed" }
 }
 check memories [expr {![llength $memory_problems]}] [expr {[llength $memory_problems] ? [join $memory_problems ", "] : "[join $::env(CHECK_MEMORIES) { }] as listed"}]
 check orientation [expr {![llength $orientation_problems]}] [expr {[llength $orientation_problems] ? [join $orientation_problems ", "] : "[llength $macros] macros in R0, MY, MX or R180"}]
