@@ -68,6 +68,22 @@ on a miss or on anything that it cannot read.
        on a copy without bit 12 of lane 2's Q square
      - ``rtl/ratid_line_detector.v``, ``tests/unit/``
 
+   * - ``make VARIANT=wide lef-compare``
+     - the derivative's LEF against 3.0's committed one: outline, class and
+       every pin in order with its shapes, obstructions aside;
+       ``make VARIANT=wide lef-compare-fault`` must fail on a copy with
+       ``cap_data[0]`` moved
+     - ``views/ratid.lef``, ``build/ratid_wide/views/ratid.lef``
+
+Each command runs on the wide-memory derivative when you add
+``VARIANT=wide``: it then reads ``build/ratid_wide/``, writes to
+``build/checks-wide/``, and holds the floorplan to the derivative's memory
+list (``memories``: 4 ``fakeram_256x128`` and 10 ``fakeregfile_128x64``,
+against 3.0's 8 ``fakeram_256x64`` and 10). ``make signoff`` runs the
+views check, targets, scan shift, reset check, spares, floorplan check,
+stale-value run and LEF comparison on the derivative, and the same with the
+floor mutants and the proof on 3.0.
+
 The targets are in ``scripts/checks.mk``, which the Makefile includes. The
 simulator commands that they use are in ``tools/tools.mk``.
 
@@ -279,6 +295,26 @@ Seen to fail
      - the routed 2.0.1 DEF with the fix's four spares listed as used
      - ``spare-fields FAILED: thr15 pairs 4 of 8 bits with a NAND2x1``
        and nine more field and gate pairs, FAIL
+   * - memories (floorplan check)
+     - the derivative's placed DEF with 3.0's memory list
+     - ``memories FAILED: 0 fakeram_256x64, 8 expected, fakeram_256x128 is
+       placed but not listed``, FAIL
+   * - LEF comparison
+     - 3.0's LEF with ``cap_data[0]`` moved by 0.432 um
+       (``make VARIANT=wide lef-compare-fault``)
+     - ``pin cap_data[0]: shapes or direction differ``, FAIL
+   * - slew check of the ECO
+     - 3.0's release layout with the report capped at one row
+     - ``the report is full at 1 rows and its last row (13.5 ps) is inside
+       the 15 ps margin``, FAIL
+   * - congestion and drop maps
+     - a report with an unread line, a voltage file with a row that is no
+       number
+     - ``FAIL unread line``, ``FAIL unread row``, exit 1
+   * - capture-buffer unit test
+     - a copy whose clash test leaves out the s2 read
+       (``make unit-fault``)
+     - ``unit: FAIL cycle 1348 stream pop word 0 expected 0 got 1``
    * - power breakdown
      - 2.0.1's ``power/instances.tsv`` with one column cut from one line
      - ``power-breakdown: FAIL unparsed line``, exit 1
