@@ -1,3 +1,118 @@
+Release 3.1
+===========
+
+Release 3.1 adds the wide-memory derivative ``ratid_wide`` beside 3.0, for
+chips whose capture memories come as ``fakeram_256x128`` only. Its capture
+buffer is four ``fakeram_256x128`` (one capture per pair, one beat per
+row) in place of eight ``fakeram_256x64``, and everything else is 3.0's:
+function at the ports, the ten bin memories, clocks, modes, port budgets,
+outline, pins and pin order. It is built and signed off at the
+specification's clocks (1,105.92 MHz) under ``signoff/ratid_wide.toml``,
+whose limits take 8 mW for each wide memory in the static drop.
+
+3.0 stays as it was. Its synthesized netlist, rebuilt with the shared
+flow, is byte-equal to that of 3.0's release run, and so are its routed
+DEF, LEF and twelve Liberty views.
+
+What changed
+------------
+
+* RTL: ``rtl/wide/ratid_capture_buffer.v`` and ``rtl/wide/ratid_capture_bank.v``
+  replace 3.0's two files in the derivative's file list
+  (``design_wide.json``). Word W of a capture lies in bank ``W[0] xor W[6]``,
+  row ``W[8:1]``; the s2 word is read one cycle ahead, the upper halves of
+  s0 and s1 are held in registers, and the data comes three cycles after
+  the issue (``doc/plan.rst``, Derivative with wide capture memories).
+  The record comes one cycle later, after 1,081 cycles.
+* Make: ``VARIANT=wide`` builds the derivative in ``build/ratid_wide/``
+  on six threads, and ``make signoff`` builds both blocks side by side and
+  signs each in turn.
+* Flow and checks: the scripts read both capture memories' views, the
+  macro script puts each wide memory where a stack of narrow ones stood,
+  the grid straps whichever memories are placed, and the memory derate
+  names only loaded views. The floorplan check counts the memories by
+  master, the views check takes each block's SDC, and a LEF comparison
+  holds the derivative's abstract to 3.0's.
+* ECO: the slew check prints the rows it read against the report's cap and
+  fails when a full report's last row is still inside the margin.
+* Tests: a unit test of the wide capture buffer against its own reference
+  (``make unit``), with a failing copy (``make unit-fault``); the
+  stale-value run's groups of the derivative.
+
+Figures
+-------
+
+From the derivative's first build (``runs/release-31.rst``, which compares
+it with 3.0 at 1,105.92 MHz); estimates where they rest on the memories'
+typical-only views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3.0 at 1,105.92 MHz
+     - derivative at 1,105.92 MHz
+     - limit or goal
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup, worst (func SS)
+     - +68.7 ps
+     - +10.3 ps
+     - no violation
+   * - hold, worst (shift FF)
+     - +2.2 ps
+     - +3.3 ps
+     - no violation
+   * - transition at SS
+     - 306.5 ps at worst
+     - 265.6 ps at worst
+     - the library's 320 ps
+   * - standard-cell power (estimate)
+     - 9.569 mW
+     - 9.340 mW
+     - 10.1 mW
+   * - ``power_mw`` (estimate)
+     - 103.67 mW
+     - 102.89 mW
+     - 104.2 mW
+   * - cell area
+     - 5,869.0 um2
+     - 5,894.2 um2
+     - 6,050 um2
+   * - SLVT share / hold buffers
+     - 9.0% / 1.97%
+     - 5.8% / 2.10%
+     - 10% / 3.0%
+   * - skew / insertion at SS, ``core_clk``
+     - 35.0 / 313.3 ps
+     - 36.0 / 308.4 ps
+     - 80 / 350 ps
+   * - static drop VDD / VSS (estimate)
+     - 1.66% / 1.50%
+     - 1.06% / 1.50%
+     - 2%
+   * - rate / latency
+     - 540,000 / 1,080 cycles
+     - 540,000 / 1,081 cycles
+     - 540,000 / 2,400 cycles
+   * - memories
+     - 18
+     - 14
+     -
+
+Known limitations
+-----------------
+
+* The derivative is signed off at 1,105.92 MHz only.
+* Its sized placement with ideal clocks misses the 5% gate in the
+  decimator (-61.5 ps against -45.2 ps); after the clock trees every group
+  meets, the worst by +19.6 ps (``runs/wide-placed-01.rst``).
+* The wide buffer serves the four-lane replay only, and the unit test does
+  not run a memory model whose output goes unknown between reads
+  (``doc/testbench.rst``).
+
 Release 3.0
 ===========
 

@@ -203,6 +203,17 @@ them (291 bits) never dead, and every other row got deposits, 148.9 million
 in all. ``make stale-fault`` failed all 12 tests on the patched copy, on
 which the plain bench passes all 12.
 
+The wide-memory derivative runs with its own table
+(``tests/stale/groups_wide.txt``), which adds the two gates of its capture
+buffer: the s2 word is dead outside the two cycles after its load, and
+the upper halves outside the one cycle after theirs. ``make VARIANT=wide
+stale`` passed all 12 tests with 62 gates and 248 gated registers (5,991
+bits), 147.2 million deposits in all, 0.48 million of them into the s2
+word and 1.25 million into the upper halves. Both new rows get their
+deposits only after edges on which their gate is closed, so the run would
+miss a buffer that read them at the wrong time only when that time falls
+after such an edge.
+
 Each narrower condition was checked once by setting its row to ``closed``
 and running the table again. Every such row then failed the run, most of
 them in all 12 tests. The ingest header and the FIFO entries failed only in

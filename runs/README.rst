@@ -311,6 +311,22 @@ of macros.
      - not read
      - 0
      - 5,869
+   * - :doc:`wide-placed-01` (derivative, first placement, 1,105.92 MHz)
+     - clock tree, repaired
+     - +19.6
+     - 0
+     - +0.5
+     - 13 gcell edges after the global route
+     - not routed
+     - 5,894 after the ECO
+   * - :doc:`release-31` (derivative, first build, 1,105.92 MHz)
+     - routed, recovery, slew stage, sign-off
+     - +10.3
+     - 0
+     - +3.3
+     - 13 gcell edges, then none
+     - 0
+     - 5,894
 
 ``runs/placed.png`` shows the placed layout of the second row and
 ``runs/routed.png`` the routed layout of the last one (commit ca08b63). :doc:`ir-01` and
@@ -344,4 +360,9 @@ targets script, which timed the trees without wires. :doc:`signoff-17` and
 spare check, the second sign-off's ``electrical`` check on one pin),
 :doc:`signoff-19` the third, which gave SIGNOFF PASS under both
 configurations, and :doc:`release-30` compares 2.1 with 3.0 at both
-clocks.
+clocks. :doc:`wide-placed-01` measures the wide-memory derivative's first
+placement against 3.0, with its picture ``runs/wide-placed.png``;
+:doc:`release-31` compares the derivative's first build with 3.0 at
+1,105.92 MHz, with its routed picture ``runs/wide-routed.png``, and
+:doc:`signoff-20` is the release run of 3.1, which built and signed both
+blocks.
