@@ -26,13 +26,18 @@ ports, outline and pins, so that either goes into the same slot:
 
 ## Targets and results
 
-**Status: RELEASE_STATUS**
+**Status: 3.0 signed off at both grades (release run of bc7bfc7,
+[runs/signoff-19.rst](runs/signoff-19.rst)); the derivative gave SIGNOFF
+PASS with `--record` and `--release` on its first build, and the release
+run that builds and signs both blocks from a clean checkout is still to be
+recorded.**
 
 Sign-off is the machine's `signoff` command: only SIGNOFF PASS counts.
 3.0 is judged under [signoff/ratid.toml](signoff/ratid.toml) and
 [signoff/ratid_1228.toml](signoff/ratid_1228.toml), the derivative under
 [signoff/ratid_wide.toml](signoff/ratid_wide.toml).
-FIGURES_SOURCE
+The derivative's figures are from its first build
+([runs/release-31.rst](runs/release-31.rst)), 3.0's from its release run.
 [runs/release-31.rst](runs/release-31.rst) compares the two blocks at
 1,105.92 MHz by path group, clock tree, power by kind and unit and drop
 map, and [runs/release-30.rst](runs/release-30.rst) compares 2.1 with 3.0.
