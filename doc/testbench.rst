@@ -937,5 +937,17 @@ Its weaknesses:
   the upper halves held open, and a replaying test without
   ``active_plan`` (``read_word`` rests at 0 between passes).
 
+Sign-off's draw on the wide-memory derivative (``signoff/ratid_wide.toml``,
+release run of 3.1) leaves eight survivors, and each is a fault of 3.0's
+draw at 1,105.92 MHz under a new number: 7, 16, 90, 93 (3.0's 94), 95
+(96), 98 (99), 99 (100) and 104 (105), argued above. None lies in
+``rtl/wide/``. Six faults fell in the new files, and the bench caught
+five: the s0 read enable of a bank stuck at 1, ``b_set`` inverted in the
+s1 read enable, stage A's valid inverted at the load of stage B,
+``data_set`` stuck at 1, and the capture reset held on the write beat.
+Sign-off set the sixth aside by its own rule, an address bit inverted at
+the pin of one memory, which reads and writes the same rows and so cannot
+be seen.
+
 ``make bench`` runs the bench, coverage and sign-off's mutants on
 ``rtl/``, and CI runs it.

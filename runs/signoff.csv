@@ -32,3 +32,19 @@ ratid_1228,standard_cell_power_mw,10.6191
 ratid_1228,synth_cells,32382
 ratid_1228,timed_endpoints,28343
 ratid_1228,wire_length_um,325708
+ratid_wide,bench_candidates_per_second,540000
+ratid_wide,bench_latency_cycles,1081
+ratid_wide,cell_area_um2,5894.15
+ratid_wide,core_area_um2,30288.9
+ratid_wide,die_area_um2,31061.2
+ratid_wide,excepted_endpoints,316
+ratid_wide,exceptions,12
+ratid_wide,hold_slack_ns,0.003297
+ratid_wide,max_delays_ns,0.9042
+ratid_wide,period_ns,0.9042
+ratid_wide,power_mw,102.887
+ratid_wide,setup_slack_ns,0.010272
+ratid_wide,standard_cell_power_mw,9.33984
+ratid_wide,synth_cells,32433
+ratid_wide,timed_endpoints,29283
+ratid_wide,wire_length_um,322050
