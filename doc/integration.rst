@@ -100,7 +100,9 @@ What the top level needs for it, and what differs from 3.0:
      - 1,080 cycles, 540,000 per second
      - 1,081 cycles, 540,000 per second
 
-The derivative's layout is built to 1,105.92 MHz, so it has less setup
+The figures come from the release run of commit 742167e
+(``runs/signoff-20.rst``), which signed both blocks off. The derivative's
+layout is built to 1,105.92 MHz, so it has less setup
 margin at that clock than 3.0's, which is built to the faster grade. Time
 it with its own Liberty views, whose port arcs differ from 3.0's by the
 clock insertion above and the port buffers' placement. The scan ports,

@@ -10,6 +10,14 @@ outline, pins and pin order. It is built and signed off at the
 specification's clocks (1,105.92 MHz) under ``signoff/ratid_wide.toml``,
 whose limits take 8 mW for each wide memory in the static drop.
 
+Both blocks are signed off. ``make signoff`` ran as one command on a
+clean checkout of commit 742167e with ``build`` empty, in 135 minutes: it
+built both layouts side by side, and the whole sign-off with ``--record``
+and ``--release`` under ``signoff/ratid.toml``, ``signoff/ratid_1228.toml``
+and ``signoff/ratid_wide.toml`` gave SIGNOFF PASS six times; the views
+rebuilt equal to the committed ones and every own check of both blocks
+passed (``runs/signoff-20.rst``).
+
 3.0 stays as it was. Its synthesized netlist, rebuilt with the shared
 flow, is byte-equal to that of 3.0's release run, and so are its routed
 DEF, LEF and twelve Liberty views.
@@ -42,9 +50,10 @@ What changed
 Figures
 -------
 
-From the derivative's first build (``runs/release-31.rst``, which compares
-it with 3.0 at 1,105.92 MHz); estimates where they rest on the memories'
-typical-only views.
+From the release run (``runs/signoff-20.rst``), whose derivative layout is
+that of its first build (``runs/release-31.rst`` compares it with 3.0 at
+1,105.92 MHz); estimates where they rest on the memories' typical-only
+views.
 
 .. list-table::
    :header-rows: 1

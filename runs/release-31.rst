@@ -5,9 +5,8 @@ Both blocks at the specification's clocks, from sign-off's record runs:
 3.0 from the third release run of 3.0 (commit bc7bfc7,
 ``runs/signoff-19.rst``), whose layout is built to 1,228.8 MHz, and the
 derivative from its first build (layout inputs as in commit acab7ca),
-built to 1,105.92 MHz. The derivative's figures are those of the release
-run of 3.1 when its layout came out the same (``runs/signoff-20.rst``
-says whether it did). Power and drop rest on the memories' typical-only
+built to 1,105.92 MHz. The release run of 3.1 (``runs/signoff-20.rst``)
+rebuilt both layouts byte for byte and gave the same sign-off figures. Power and drop rest on the memories' typical-only
 views and are estimates.
 
 Summary

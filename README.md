@@ -26,18 +26,23 @@ ports, outline and pins, so that either goes into the same slot:
 
 ## Targets and results
 
-**Status: 3.0 signed off at both grades (release run of bc7bfc7,
-[runs/signoff-19.rst](runs/signoff-19.rst)); the derivative gave SIGNOFF
-PASS with `--record` and `--release` on its first build, and the release
-run that builds and signs both blocks from a clean checkout is still to be
-recorded.**
+**Status: both blocks signed off.** `make signoff` on a clean clone of
+commit 742167e with `build/` empty and an empty `HOME` built 3.0 and the
+derivative from synthesis to GDS and views in 135 minutes and gave SIGNOFF
+PASS six times, with `--record` and `--release` under each of the three
+configurations; the views rebuilt equal to the committed ones, and every
+own check of both blocks passed
+([runs/signoff-20.rst](runs/signoff-20.rst)). 3.0's layout and views came
+out byte-equal to those of its own release run
+([runs/signoff-19.rst](runs/signoff-19.rst)).
 
 Sign-off is the machine's `signoff` command: only SIGNOFF PASS counts.
 3.0 is judged under [signoff/ratid.toml](signoff/ratid.toml) and
 [signoff/ratid_1228.toml](signoff/ratid_1228.toml), the derivative under
 [signoff/ratid_wide.toml](signoff/ratid_wide.toml).
-The derivative's figures are from its first build
-([runs/release-31.rst](runs/release-31.rst)), 3.0's from its release run.
+The figures below are from that run (commit 742167e), whose layouts are
+those of [runs/signoff-19.rst](runs/signoff-19.rst) and
+[runs/release-31.rst](runs/release-31.rst).
 [runs/release-31.rst](runs/release-31.rst) compares the two blocks at
 1,105.92 MHz by path group, clock tree, power by kind and unit and drop
 map, and [runs/release-30.rst](runs/release-30.rst) compares 2.1 with 3.0.
