@@ -157,7 +157,10 @@ and the `signoff` command, which is the project's sign-off: only its verdict SIG
 | `make proof` | formal proof behind mutant 97's argument |
 
 `bash .ci/run` is what CI runs on every landing: the install, the model, the bench on
-the RTL, the stale-value run, the unit test and its failing copy, synthesis
-and placement, equivalence, the floorplan check and its failing copy, and
-sign-off's early run under `signoff/ratid_1228.toml`. On a clean clone of
-commit 6a07795 with an empty `HOME` it passed 11 of 11 steps in 6 min 33 s.
+the RTL, the stale-value run, the unit tests and their failing copies, and
+for 3.0 synthesis and placement, equivalence, the floorplan check and its
+failing copy and sign-off's early run under `signoff/ratid_1228.toml`,
+followed by the derivative's synthesis and placement, equivalence,
+floorplan check and early run under `signoff/ratid_wide.toml`. On a clean
+clone of commit 742167e with an empty `HOME` it passed 15 of 15 steps in
+7 min 43 s.
