@@ -1159,3 +1159,197 @@ Goals of the derivative
    * - rate
      - the port's, 540,000 per second at 1,105.92 MHz
      - at least 540,000 per second
+
+Derivative in a rectangular outline (release 3.2)
+-------------------------------------------------
+
+The modem's next chip places the digital front end above the engine across
+its whole width, so the engine gets a rectangular slot in place of the L,
+twice as wide as it is tall and of at most the L's area (25,466.0 um2).
+The derivative ``ratid_rect`` is 3.0's design in that slot: the same RTL,
+the same 18 memories, ports, clocks, modes and port budgets. Only the
+outline, the pins' places and what follows from them change: floorplan,
+macro places, grid, clock trees, scan order, spares and closure. Its
+sign-off configuration is ``signoff/ratid_rect.toml`` with the
+specification's limits in ``signoff/ratid_rect.limits.toml``, at
+1,105.92 MHz only, and you build it with ``make VARIANT=rect``. Its file
+list (``design_rect.json``) is 3.0's.
+
+Outline
+~~~~~~~
+
+The outline script takes the slot (``RATID_SLOT`` in ``flow/config.mk``) in
+place of the 53% rule and snaps it to the site and row grid with the four
+rows of core margin. A slot of 225.18 x 112.59 um is exactly 2:1 on that
+grid and gives 25,353.0 um2 of die. The next row up (112.86 um) would need
+225.72 um of width and 25,474.8 um2, over the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 225.180 x 112.590 um, 25,353.0 um2
+   * - core
+     - 223.020 x 110.430 um, 24,628.1 um2
+   * - memories
+     - 8,426.9 um2, as in 3.0
+   * - synthesized cells at 1,105.92 MHz (first run)
+     - 4,677.8 um2
+   * - utilization at the start
+     - 53.2%, against 3.0's 52.9% of the L
+
+Floorplan from the data flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Samples enter at the top edge and records leave at the bottom edge, so the
+data flow runs down the die. The 42 um capture banks and the 33.6 um bin
+memories take 76 of the 113 um of height, and the rest is shared out in
+three horizontal bands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - band
+     - y (um)
+     - content
+   * - capture row
+     - 66.96 to 108.96
+     - eight ``fakeram_256x64`` in one row, two blocks of two facing pairs
+       (MY, R0) with 14 um pin channels, set 0 from x = 2.16 um and set 1
+       to x = 223.0 um, and a corridor of 15.8 um of rows between the
+       blocks under the capture pins, which holds the ingest, the crossing
+       FIFO and the write steering
+   * - rows over the capture row
+     - 110.04 to 111.51
+     - five rows under the top edge for the capture pins' input buffers
+   * - logic band
+     - 36.84 to 65.88
+     - 29 um of full-width rows for the replay, both correlators, the
+       narrowband path, the line detector and the configuration copy
+   * - bin row
+     - 2.16 to 35.76
+     - ten ``fakeregfile_128x64`` in five facing pairs from the left
+       corner to x = 177 um, with 14 um pin channels; to their right
+       46 x 35 um of rows for the scorers, the decision, the result queue
+       and the ring, above the result and ring pins
+   * - margins and halos
+     - 1.08 um
+     - four rows of core margin, 1.08 um halos around every memory, 2.16
+       um between backs of pairs, as in 3.0
+
+The banks cannot stand in 3.0's stacks of two, since two stacked banks and
+a bin memory need 122 um. In one row the eight banks span 221 um where
+3.0's two blocks of stacks spanned 102 um. The capture pins stand on the
+top edge over the corridor, 164 pins at a pitch of 0.288 um (six M5
+tracks) from x = 89.1 to 136.1 um. They are handed out from the middle
+outwards, clocks first, then ``cap_valid``, ``cap_ready``, the header and
+the data, so that the ingest registers sit in the corridor right below.
+The result port takes 0.80 to 0.93 of the bottom edge (180.1 to 209.4 um)
+and the ring 0.94 of it to the core's right edge, both to the right of the
+bin memories. Resets and test pins are spread along the left edge as in
+3.0. Capture and result pins are on M5, the left edge's pins on M4.
+
+The memories' pins sit on one edge, on M4, and face their pair's channel
+as in 3.0. M5 to M7 pass over the memories, so wires from the top edge
+reach the corridor and the channels over the banks. The bin memories keep
+3.0's track grid (pairs every 35.424 um), and the capture banks keep 3.0's
+2.16 um vertical grid, the common multiple of the row height and the M4
+track pitch.
+
+The buses change as follows. The crossing FIFO in the corridor writes
+every bank of both sets, whose pins now lie up to 100 um to either side,
+where 3.0's eight banks stood within 102 um of one another next to the
+FIFO. The capture write data is therefore expected about 40% longer than
+3.0's (165 um of wire on the average path at the clock trees), at a cost of
+about 30 ps, against 112 ps of slack in 3.0 at 1,105.92 MHz. A pass reads
+one set, whose block is now 101 um wide and 42 um tall, so the read data to
+the replay's registers in the logic band is expected about 20% longer than
+3.0's 93 um. The bin memories stand as in 3.0 along the bottom edge from
+the left corner, with the correlators in the band above them, so the
+correlator-to-bin buses keep 3.0's length. The run record measures these
+with ``flow/report_buses.tcl``.
+
+Clock trees
+~~~~~~~~~~~
+
+``core_clk`` and ``cap_clk`` enter in the middle of the top edge. The
+farthest ``core_clk`` sinks, the bin memories and registers in the lower
+corners, lie about 112 um across and 110 um down, 222 um in all, where 3.0's
+farthest sink lay about 208 um from its pin at the inner corner of the L.
+3.0's tree had 313 ps of insertion at SS, so the derivative's is expected
+near 320 ps, under the 350 ps target, with the tree builder's 50 ps skew
+bound under the 80 ps target. The ``cap_clk`` registers (ingest and the
+FIFO's write side) sit in the corridor below the pin. Because the crossing
+is timed in one ``core_clk`` cycle, its tree is balanced to ``core_clk``'s
+mean arrival as in 3.0. The memories' clock pins are taken off the tree
+builder's macro tree and hung on the register tree after it, clocked ahead
+of the core registers at FF for their 50 ps hold, as in 3.0
+(``flow/cts_post.tcl``).
+
+Power grid
+~~~~~~~~~~
+
+The grid is 3.0's: M5 and M6 every 5.4 um, M7 every 10.8 um, M8 supply pins
+every 21.6 um, with the memories' own M5 straps and the register files' M7
+straps. Without the notch every M8 strap runs the whole width, five of each
+net. A parent's M9 straps, one pair every 21.6 um, then feed the block at
+55 VDD and 60 VSS points, against 58 and 58 on the L, and every row is fed
+from above and below. The inner corner of the L, which held 3.0's worst
+VDD point (1.66% at 1,105.92 MHz), is gone. The drop is expected to peak
+over the bin row, where ten register files draw 5.9 mW each in their own
+views along 175 um of the bottom edge and 3.0's worst VSS point (1.50%)
+also lay. The eight capture banks draw 8 x 4 mW spread over 221 um under
+two VDD and two VSS straps, less per area than in 3.0's stacks. Expected
+drop: about 1.5% on each rail, against the 2% limit.
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+The 16 chains start and end at the test pins along the left edge and are
+stitched by location after the first placement, as in 3.0. A DLLx1 lockup
+latch goes wherever a chain passes from one clock tree to another, and no
+chain ends on a synchronizer's first stage. Spare clusters follow 3.0's
+plan: a cluster beside each region where fixes are likeliest (scorers,
+decision, ring, configuration, ingest and FIFO), and fill clusters so that
+no row lies more than 16 um from one. The plan's centres come from the
+placed registers and rows, so they follow the new rows, and the floorplan
+and spare checks hold the derivative's layout to them.
+
+Goals of the rectangular derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - goal
+   * - cell area
+     - the wide derivative's 5,894 um2 at 1,105.92 MHz less its 73 um2 of
+       wider buffer, plus about 30 um2 of buffers on the longer capture
+       buses: about 5,850 um2
+     - at most 6,050 um2
+   * - standard-cell power on the workload at TT, 1,105.92 MHz
+     - 3.0's 9.57 mW less some of the sizing that 1,228.8 MHz asked of it,
+       plus about 0.1 mW for the longer write and read buses: about
+       9.5 mW
+     - at most 10.1 mW
+   * - whole block, with 3.0's memory power (94.1 mW)
+     - 103.6 mW
+     - at most 104.2 mW
+   * - SLVT share of cells
+     - near the wide derivative's 5.8%, also built to 1,105.92 MHz
+     - at most 10%
+   * - hold-buffer share of the cell area
+     - 3.0's 1.97%
+     - at most 3.0%
+   * - wire
+     - 3.0's 325,708 um, plus about 25 um on each of 512 write-data and
+       512 read-data paths: about 340,000 um
+     - none
+   * - latency at the port, rate
+     - 3.0's 1,080 cycles and 540,000 per second
+     - at most 2,400 cycles, at least 540,000 per second
