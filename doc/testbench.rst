@@ -827,6 +827,13 @@ The bench cannot see which context set a candidate uses. The walk relies on
 the sets taking turns, and the extra capture in every other step covers
 either order.
 
+With memories that go unknown on an idle edge, as the kit's do, both
+capture buffers drive s1 and s2 unknown in the last words of a pass (s1
+from w = 896, s2 from w = 768), though ``data_valid`` is high. The bench
+passes every test with such memories on both blocks, so no record depends
+on these words, but nothing at the buffer's ports marks them invalid. See
+the runs with unknown memory reads below.
+
 On the 2.0 RTL, sign-off's draw left six survivors (numbers 7, 18, 90,
 97, 100 and 108; runs/signoff-10.rst), with number 102 set aside by
 sign-off's own rule (a change of scan mode only). The gated RTL of 2.1
@@ -914,10 +921,12 @@ Every cycle it checks:
 Five phases of 20,000 cycles send beats in bursts of one a cycle, one
 every four cycles (the port's full rate) and at random, with ``core_rst``
 at the start and four capture resets in a capture and four in a pass (into
-the set being replayed). With seed 1 it runs 100,017 cycles, 69 passes and
-16,971 writes into a replayed set, of which 448 met the s2 read's bank and
-16,828 the s0 or s1 read's. The run fails if any of these cases was never
-reached. ``make unit`` runs it; ``make unit-fault`` runs it on a copy whose
+the set being replayed). A sixth phase places one-cycle capture resets in
+each cycle of a read pair (see below), and a last phase of 20,000 cycles
+at the port's rate follows it. With seed 1 it runs 141,701 cycles, 99
+passes and 21,048 writes into a replayed set, of which 494 met the s2
+read's bank and 20,885 the s0 or s1 read's. The run fails if any of these
+cases was never reached. ``make unit`` runs it; ``make unit-fault`` runs it on a copy whose
 clash test leaves out the s2 read (``tests/unit/clash_without_s2.patch``)
 and passes only if the test fails there on a write that takes that read's
 bank. Both run in CI.
@@ -925,12 +934,12 @@ bank. Both run in CI.
 Its weaknesses:
 
 * The project's memory model holds its output while ``ce_in`` is low, and
-  the kit's goes unknown. No run uses a model whose output goes unknown,
-  so a buffer that took a memory output two cycles after its read would
-  fail only at the five pairs where X repeats (p = 63, 127, 191, 255 and
-  319).
-* Resets in each cycle of a pair, at the set switch and while a write
-  waits on a clash are not run.
+  the kit's goes unknown. With the project's model a buffer that took a
+  memory output two cycles after its read fails only at the five pairs
+  where X repeats (p = 63, 127, 191, 255 and 319). The run with unknown
+  idle reads below fails it at the first pair.
+* Resets at the set switch and while a write waits on a clash are not
+  placed on purpose.
 * Three changes pass because no behaviour at the ports changes with them:
   ``<=`` in place of ``<`` in the below-the-pair rule (a write of the
   current pair always meets a read of its bank on that edge), the gate of
@@ -951,3 +960,179 @@ be seen.
 
 ``make bench`` runs the bench, coverage and sign-off's mutants on
 ``rtl/``, and CI runs it.
+
+Capture resets in each cycle of a pair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sixth phase takes a pair at its even issue t and raises
+``capture_rst_core`` for one cycle at t, t+1, t+2, t+3 or t+4, the five
+cycles of the derivative's read schedule. Each cycle is placed nine times,
+six times in mid-pass (w = 64 to 960) and three times at the last pair of
+a pass (w = 1,022), where the later cycles of the pair do not overlap the
+next pair's t and t+2 unless a pass follows at once. The test waits up to
+2,000 cycles for a capture into the replayed set and then takes any pair.
+A reset counts only when its pair was found, and the test fails if any
+cycle has no count in mid-pass or at the last pair.
+
+In every cycle with the reset high the test also counts the pairs whose
+even issue lies 0 to 4 cycles back, from its own issue history. Since pairs
+in a pass follow every two cycles, a reset at t of one pair is also at t+2
+and t+4 of the two before it. The test prints both counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle of the pair
+     - t
+     - t+1
+     - t+2
+     - t+3
+     - t+4
+   * - placed in mid-pass
+     - 6
+     - 6
+     - 6
+     - 6
+     - 6
+   * - placed at the last pair
+     - 3
+     - 3
+     - 3
+     - 3
+     - 3
+   * - reset cycles seen, all resets
+     - 32
+     - 21
+     - 34
+     - 24
+     - 36
+
+These are the derivative's counts with seed 1. The random resets of the
+other phases, which last one to three cycles, are in the last row too. 36
+of the 45 placed resets came while the replayed set was being written.
+3.0's run (below) places the same resets, and there its buffer has no pairs.
+
+Unit test of 3.0's capture buffer
+---------------------------------
+
+``tests/unit/capture_buffer_base_tb.sv`` runs the same test on 3.0's
+``ratid_capture_buffer`` (``rtl/``, eight ``fakeram_256x64``) by setting
+its parameter ``WIDE`` to 0. The reference, the traffic and the checks are
+the derivative's, with 3.0's rules in their place:
+
+* the data come two cycles after the issue, for every issue;
+* word w lies in bank (w + w/128) mod 4, and a beat in the banks of its
+  two words;
+* a write into the replayed set is refused while a read of the coming edge
+  (s0, s1 for w < 896, s2 for w < 768 of the issue before) takes either
+  bank of its beat. Since a beat takes two of the four banks and the three
+  reads take three, such a write waits until s2 has ended.
+
+With seed 1 it runs 149,931 cycles, 105 passes and 7,817 writes into a
+replayed set, with 10,183 clashes on the s2 read's bank and 23,045 on the
+s0 or s1 read's. The two-lane replay is not run, because the test expects
+``data_valid`` only with an issue and 3.0's buffer raises it through a
+pass.
+
+Runs with unknown memory reads
+------------------------------
+
+The kit's memory models drive their read data unknown after a clock edge
+without a read, where the project's models in ``rtl/macros/`` hold it. The
+file ``tests/xmem/memories.v`` contains models of ``fakeram_256x64``,
+``fakeram_256x128`` and ``fakeregfile_128x64`` that behave like the kit's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - model
+     - read data after a clock edge
+   * - ``fakeram_256x64``, ``fakeram_256x128``
+     - ``rd_out`` is unknown after an edge with ``ce_in`` low. A read with
+       ``we_in`` high returns the old word, as in the project's model.
+   * - ``fakeregfile_128x64``
+     - ``rdata_out`` is unknown after an edge of ``rclk`` with ``ren_in``
+       low. Writes are the project's.
+
+The models are compiled only with ``RATID_MEMORY_X`` defined. A file list
+takes ``+define+RATID_MEMORY_X tests/xmem/memories.v`` in place of
+``rtl/macros/*.v``, so ``rtl/macros/`` is left as it is. The bench's file
+list is written by ``tests/xmem/bench_run.py`` from the design description
+(``design.json`` or ``design_wide.json``) in the way of the stale-value
+run, with the X models in place of the macros.
+
+``make xmem`` runs the following, each with seed 1 and a result line of its
+own, and fails if any of them fails:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 22 14 16
+
+   * - run
+     - block
+     - memories
+     - result
+     - seconds
+   * - ``unit-wide-x``, buffer unit test
+     - derivative
+     - X models
+     - PASS
+     - 0.3
+   * - ``unit-base``, buffer unit test
+     - 3.0
+     - project's
+     - PASS
+     - 0.2
+   * - ``unit-base-x``, buffer unit test
+     - 3.0
+     - X models
+     - PASS
+     - 0.2
+   * - ``bench-base-x``, ``+test=workload``
+     - 3.0
+     - X models
+     - PASS
+     - 0.6
+   * - ``bench-wide-x``, ``+test=workload``
+     - derivative
+     - X models
+     - PASS
+     - 0.8
+
+``make xmem-bench-all`` runs all twelve tests of the bench on both blocks
+with the X models, one at a time. All 24 passed, in 0.4 to 1.8 s each.
+Both need the ``include tests/xmem/xmem.mk`` line in the ``Makefile``, or
+``make -f Makefile -f tests/xmem/xmem.mk``.
+
+``make xmem-fault`` shows that the X-model runs can fail. It runs the unit
+test on two patched copies in ``build/xmem/fault``:
+
+* the derivative's buffer with s0's high half taken from the memory at t+4
+  in place of register H0 (``tests/xmem/s0_high_late.patch``). The X-model
+  run must fail on an unknown s0 word 1, at the first pair. The same copy
+  with the project's model is run as well and fails only at s0 word 127
+  with a wrong word, at the first pair where the next pair's s2 read takes
+  bank X;
+* 3.0's buffer without the s2 read (``tests/xmem/without_s2_read.patch``).
+  The X-model run must fail on an unknown s2 word 256.
+
+No run with the X models failed. The s1 and s2 outputs of both buffers are
+unknown with them after their streams end (s1 from w = 896, s2 from
+w = 768) while ``data_valid`` is high. The unit test counts these words
+and does not fail on them: with seed 1, 12,304 s1 and 21,298 s2 words on
+the derivative, and 13,389 and 19,063 on 3.0. The replay registers them
+into ``rep_s1`` and ``rep_s2``, and no bench test with the X models gives
+an unknown or changed record.
+
+These runs leave out:
+
+* the unit test of the line detector, which has no memory;
+* the four-state reset check, the stale-value runs, the scan and netlist
+  simulations, coverage and sign-off's bench and mutants, which all use
+  the project's models;
+* the register file model in the unit tests, which have none (only the
+  bench runs take it);
+* seeds other than 1, and the two-lane replay;
+* the kit's other behaviour (unknown data from an unknown address or
+  enable, timing and the output after a write).

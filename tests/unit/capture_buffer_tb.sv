@@ -5,8 +5,12 @@ module capture_buffer_tb;
   parameter int LANES = 4;
   parameter int PHASE_CYCLES = 20000;
 
+  // 3.0's buffer with WIDE at 0, as capture_buffer_base_tb sets it
+  parameter bit WIDE = 1'b1;
+
   localparam int WORDS = 512;
   localparam int FIFO_DEPTH = 4;
+  localparam int LATENCY = WIDE ? 3 : 2;
 
   localparam int ARRIVE_BURST = 0;
   localparam int ARRIVE_PORT = 1;
@@ -79,6 +83,12 @@ module capture_buffer_tb;
   int resets_in_capture = 0;
   int resets_in_pass = 0;
   int resets_in_replayed = 0;
+  int pair_resets_mid [0:4] = '{default: 0};
+  int pair_resets_last [0:4] = '{default: 0};
+  int pair_reset_cycles [0:4] = '{default: 0};
+  int pair_resets_replayed = 0;
+  int unknown_s1 = 0;
+  int unknown_s2 = 0;
 
   // Stop at the first mismatch
   task automatic fail(string stream, int word, logic [127:0] expected, logic [127:0] got);
@@ -93,6 +103,11 @@ module capture_buffer_tb;
   // Find the bank of a 128-bit word within its set
   function automatic logic bank_of(logic [8:0] word);
     return word[0] ^ word[6];
+  endfunction
+
+  // Find the bank of a 64-bit word in 3.0's buffer
+  function automatic logic [1:0] narrow_bank(logic [9:0] word);
+    return word[1:0] + word[8:7];
   endfunction
 
   // Model the crossing FIFO ahead of the buffer
@@ -222,26 +237,26 @@ module capture_buffer_tb;
   logic [1:0]   header_known = 2'b00;
   bit           checking = 1'b0;
 
-  // Remember the issues of the last three cycles, index 1 the latest
-  logic         issued [1:3];
-  logic         issued_set [1:3];
-  logic [9:0]   issued_word [1:3];
+  // Remember the issues of the last four cycles, index 1 the latest
+  logic         issued [1:4];
+  logic         issued_set [1:4];
+  logic [9:0]   issued_word [1:4];
 
   initial begin
-    for (int age = 1; age <= 3; age++) begin
+    for (int age = 1; age <= 4; age++) begin
       issued[age] = 1'b0;
       issued_set[age] = 1'b0;
       issued_word[age] = '0;
     end
   end
 
-  // Check the streams three cycles after the issue
+  // Check the streams LATENCY cycles after the issue
   task automatic check_stream(string stream, int word, logic [63:0] got);
     logic [8:0]   row;
     logic [127:0] beat;
     logic [63:0]  expected;
     row = word[9:1];
-    beat = image[issued_set[3]][row];
+    beat = image[issued_set[LATENCY]][row];
     expected = word[0] ? beat[127:64] : beat[63:0];
     if (got !== expected) fail(stream, word, expected, got);
     words_checked++;
@@ -249,13 +264,17 @@ module capture_buffer_tb;
 
   task automatic check_data();
     int word;
-    if (data_valid !== issued[3]) fail("data_valid", issued_word[3], issued[3], data_valid);
-    if (!issued[3]) return;
-    word = issued_word[3];
-    if (data_set !== issued_set[3]) fail("data_set", word, issued_set[3], data_set);
+    if (data_valid !== issued[LATENCY]) fail("data_valid", issued_word[LATENCY], issued[LATENCY], data_valid);
+    if (!issued[LATENCY]) return;
+    word = issued_word[LATENCY];
+    if (data_set !== issued_set[LATENCY]) fail("data_set", word, issued_set[LATENCY], data_set);
     check_stream("s0", word, data0);
     if (word < 896) check_stream("s1", word + 128, data1);
     if (word < 768) check_stream("s2", word + 256, data2);
+
+    // Count the unknown words of streams that have ended, which the memories may leave
+    if (word >= 896 && $isunknown(data1)) unknown_s1++;
+    if (word >= 768 && $isunknown(data2)) unknown_s2++;
   endtask
 
   // Check the flags and the header
@@ -273,7 +292,8 @@ module capture_buffer_tb;
   // Admit a write as the buffer must
   // A full set takes a beat only while it is replayed and only below the pair of the last issue, and
   // every read of the coming edge keeps its bank: s2 from the issue one cycle back, s0 and s1 from
-  // the issue two cycles back, each on even words only.
+  // the issue two cycles back, each on even words only. 3.0's buffer reads for every issue on the
+  // coming edge and refuses a write whose two banks meet any of the three reads.
   task automatic check_pop();
     bit         open;
     bit         clash_s2;
@@ -282,17 +302,35 @@ module capture_buffer_tb;
     bit         bank;
     bit         read_bank;
     logic [8:0] pair;
-    bank = bank_of(beat_ref);
+    logic [9:0] word;
+    logic [1:0] low;
+    logic [1:0] high;
+    logic [1:0] s0_bank;
+    logic [1:0] s1_bank;
+    logic [1:0] s2_bank;
     open = !full_ref[set_ref] || issued[1] && issued_set[1] == set_ref && beat_ref < issued_word[1][9:1];
 
-    pair = issued_word[1][9:1];
-    clash_s2 = issued[1] && !issued_word[1][0] && issued_set[1] == set_ref && pair < 384
-               && bank_of(pair) == bank;
+    if (WIDE) begin
+      bank = bank_of(beat_ref);
+      pair = issued_word[1][9:1];
+      clash_s2 = issued[1] && !issued_word[1][0] && issued_set[1] == set_ref && pair < 384
+                 && bank_of(pair) == bank;
 
-    pair = issued_word[2][9:1];
-    read_bank = bank_of(pair);
-    clash_s0_s1 = issued[2] && !issued_word[2][0] && issued_set[2] == set_ref
-                  && (read_bank == bank || pair < 448 && read_bank != bank);
+      pair = issued_word[2][9:1];
+      read_bank = bank_of(pair);
+      clash_s0_s1 = issued[2] && !issued_word[2][0] && issued_set[2] == set_ref
+                    && (read_bank == bank || pair < 448 && read_bank != bank);
+    end else begin
+      low = narrow_bank({beat_ref, 1'b0});
+      high = narrow_bank({beat_ref, 1'b1});
+      word = issued_word[1];
+      s0_bank = narrow_bank(word);
+      s1_bank = s0_bank + 2'd1;
+      s2_bank = s0_bank + 2'd2;
+      clash_s0_s1 = issued[1] && issued_set[1] == set_ref
+                    && (s0_bank inside {low, high} || word < 896 && s1_bank inside {low, high});
+      clash_s2 = issued[1] && issued_set[1] == set_ref && word < 768 && s2_bank inside {low, high};
+    end
 
     expected = head_valid && open && !clash_s2 && !clash_s0_s1;
     if (pop !== expected) begin
@@ -308,6 +346,15 @@ module capture_buffer_tb;
 
   always @(posedge core_clk) begin
     bit filled;
+
+    // Count the cycles of a pair that each capture reset covers
+    if (capture_rst_core && !core_rst) begin
+      if (read_issue && !read_word[0]) pair_reset_cycles[0]++;
+      for (int age = 1; age <= 4; age++) begin
+        if (issued[age] && !issued_word[age][0]) pair_reset_cycles[age]++;
+      end
+    end
+
     if (core_rst) begin
       checking = 1'b0;
       full_ref = 2'b00;
@@ -355,7 +402,7 @@ module capture_buffer_tb;
     if (capture_rst_core) beat_ref = '0;
     else if (pop && !core_rst) beat_ref = beat_ref + 9'd1;
 
-    for (int age = 3; age > 1; age--) begin
+    for (int age = 4; age > 1; age--) begin
       issued[age] = issued[age - 1];
       issued_set[age] = issued_set[age - 1];
       issued_word[age] = issued_word[age - 1];
@@ -389,6 +436,28 @@ module capture_buffer_tb;
     capture_rst_core = 1'b0;
   endtask
 
+  // Reset the capture in one cycle of a read pair
+  // The pair is taken at its even issue t, in mid-pass or as the last pair of a pass, preferably while
+  // the replayed set is written, and the reset is high in cycle t+offset alone.
+  task automatic pair_reset(int offset, bit last_pair);
+    int wait_cycles;
+    bit found;
+    wait_cycles = 0;
+    do begin
+      @(negedge core_clk);
+      wait_cycles++;
+      found = read_issue && (last_pair ? read_word == 10'd1022 : read_word inside {[64:960]} && !read_word[0])
+              && beat_ref != 9'd0 && (set_ref == read_set || wait_cycles > 2000);
+    end while (wait_cycles < 4000 && !found);
+    repeat (offset) @(negedge core_clk);
+    if (found && read_active && full_ref[set_ref] && set_ref == read_set) pair_resets_replayed++;
+    capture_rst_core = 1'b1;
+    @(negedge core_clk);
+    capture_rst_core = 1'b0;
+    if (found && last_pair) pair_resets_last[offset]++;
+    else if (found) pair_resets_mid[offset]++;
+  endtask
+
   task automatic report(string phase);
     $display("unit: %s, to cycle %0d: %0d beats, %0d passes, %0d words, %0d clashes", phase, cycle, beats,
              passes, words_checked, clashes_s2 + clashes_s0_s1);
@@ -408,6 +477,28 @@ module capture_buffer_tb;
     report(phase);
   endtask
 
+  task automatic run_pair_resets(string phase, int rounds);
+    @(negedge core_clk);
+    arrival_mode = ARRIVE_BURST;
+    passes_back_to_back = 1'b1;
+    for (int round = 0; round < rounds; round++) begin
+      for (int offset = 0; offset <= 4; offset++) begin
+        repeat ($urandom_range(300, 20)) @(negedge core_clk);
+        pair_reset(offset, round % 3 == 2);
+      end
+    end
+    report(phase);
+  endtask
+
+  function automatic bit every_offset(int counts [0:4]);
+    foreach (counts[offset]) if (counts[offset] == 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string pair_counts(int counts [0:4]);
+    return $sformatf("%0d %0d %0d %0d %0d", counts[0], counts[1], counts[2], counts[3], counts[4]);
+  endfunction
+
   initial begin
     string summary;
     repeat (4) @(negedge core_clk);
@@ -419,7 +510,15 @@ module capture_buffer_tb;
     run_phase("random beats, gaps between passes", ARRIVE_RANDOM, 1'b0, 0, 1'b0);
     run_phase("bursts, capture resets in passes", ARRIVE_BURST, 1'b1, 4, 1'b1);
     run_phase("one beat every four cycles, capture resets between passes", ARRIVE_PORT, 1'b0, 4, 1'b0);
+    run_pair_resets("bursts, capture resets in each cycle of a pair", 9);
+    run_phase("one beat every four cycles, after the resets in pairs", ARRIVE_PORT, 1'b1, 0, 1'b0);
     repeat (8) @(negedge core_clk);
+
+    // Report the resets in each cycle t to t+4 of a pair
+    $display("unit: capture resets in cycles t to t+4 of a pair: placed in mid-pass %s, at the last pair %s, cycles seen %s",
+             pair_counts(pair_resets_mid), pair_counts(pair_resets_last), pair_counts(pair_reset_cycles));
+    $display("unit: %0d of the resets in pairs while the replayed set was written", pair_resets_replayed);
+    $display("unit: unknown words after the end of their stream: s1 %0d, s2 %0d", unknown_s1, unknown_s2);
 
     summary = {$sformatf("%0d cycles, %0d beats, %0d passes (%0d back to back), %0d words, %0d headers, ",
                          cycle, beats, passes, passes_back, words_checked, headers_checked),
@@ -430,7 +529,8 @@ module capture_buffer_tb;
 
     // Require every case to have been reached
     if (passes < 12 || passes_back == 0 || clashes_s2 == 0 || clashes_s0_s1 == 0 || replay_writes == 0
-        || resets_in_capture < 2 || resets_in_pass < 2 || resets_in_replayed == 0 || headers_checked == 0) begin
+        || resets_in_capture < 2 || resets_in_pass < 2 || resets_in_replayed == 0 || headers_checked == 0
+        || !every_offset(pair_resets_mid) || !every_offset(pair_resets_last)) begin
       $display("unit: FAIL cases not reached: %s", summary);
       $fatal(1, "capture buffer cases not reached");
     end
