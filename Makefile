@@ -4,11 +4,26 @@ RATID_ROOT := $(CURDIR)
 include tools/tools.mk
 include scripts/project.mk
 
-# Block: 3.0 (VARIANT=base) or the wide-memory derivative (VARIANT=wide), each in a build folder of its own
+# Block: 3.0 (VARIANT=base), the wide-memory derivative (VARIANT=wide) or the rectangular derivative
+# (VARIANT=rect), each in a build folder of its own
 VARIANT ?= base
 MODE_SDC = constraints/ratid_func_mode.sdc constraints/ratid_shift_mode.sdc constraints/ratid_common.sdc
 
-ifeq ($(VARIANT),wide)
+ifeq ($(VARIANT),rect)
+BUILD ?= $(RATID_ROOT)/build/ratid_rect
+RTL_FILES ?= $(filter-out %_model.v,$(wildcard rtl/*.v))
+# 3.0's RTL in another outline, built and signed at the specification's clocks only
+FUNC_SDC = constraints/ratid_func.sdc
+SHIFT_SDC = constraints/ratid_shift.sdc
+GRADE_SDC = $(FUNC_SDC) $(SHIFT_SDC) $(MODE_SDC)
+MEMORIES = fakeram_256x64 8 fakeregfile_128x64 10
+SIGNOFF_CONFIGS = ratid_rect
+EARLY_CONFIG = ratid_rect
+TARGET_SDC = constraints/ratid_func.sdc
+CHECKS = $(RATID_ROOT)/build/checks-rect
+# Pinned so that a layout repeats, and low enough to run beside the other two blocks' layouts
+LAYOUT_THREADS = 4
+else ifeq ($(VARIANT),wide)
 BUILD ?= $(RATID_ROOT)/build/ratid_wide
 RTL_FILES ?= $(filter-out rtl/ratid_capture_buffer.v rtl/ratid_capture_bank.v %_model.v,$(wildcard rtl/*.v)) $(wildcard rtl/wide/*.v)
 # The derivative is built and signed at the specification's clocks only.
@@ -207,21 +222,26 @@ spares: $(RESULTS)/6_final.def
 # folder of its own, and the floor mutants run beside the first sign-off on four cores.
 SIGNOFF_OUT = $(RATID_ROOT)/build/signoff
 
-# Both blocks: the two layouts side by side (8 and 6 threads), then each block's sign-off runs and checks
+# Every block: the three layouts side by side (8, 6 and 4 threads), then each block's sign-off runs and checks
 signoff: bench-cases
 	@status=0; \
 	$(MAKE) VARIANT=base views > build/layout-base.log 2>&1 & base=$$!; \
 	$(MAKE) VARIANT=wide views > build/layout-wide.log 2>&1 & wide=$$!; \
+	$(MAKE) VARIANT=rect views > build/layout-rect.log 2>&1 & rect=$$!; \
 	wait $$base || { tail -20 build/layout-base.log; status=1; }; \
 	wait $$wide || { tail -20 build/layout-wide.log; status=1; }; \
+	wait $$rect || { tail -20 build/layout-rect.log; status=1; }; \
 	[ $$status -eq 0 ] || { echo "signoff: a layout failed"; exit 1; }; \
 	$(MAKE) VARIANT=base signoff-block || status=1; \
 	$(MAKE) VARIANT=wide signoff-block || status=1; \
-	echo "signoff: both blocks, exit $$status"; exit $$status
+	$(MAKE) VARIANT=rect signoff-block || status=1; \
+	echo "signoff: every block, exit $$status"; exit $$status
 
 # One block's sign-off runs with --record and --release under each of its configurations, with the own checks
 # The floor mutants of 3.0's RTL run beside its first sign-off on four cores.
 ifeq ($(VARIANT),wide)
+BLOCK_CHECKS = views-check targets scan-sim xcheck spares floorplan-check stale lef-compare lef-compare-fault
+else ifeq ($(VARIANT),rect)
 BLOCK_CHECKS = views-check targets scan-sim xcheck spares floorplan-check stale lef-compare lef-compare-fault
 else
 BLOCK_CHECKS = views-check targets scan-sim xcheck spares floorplan-check stale proof
@@ -249,6 +269,7 @@ include tests/formal/formal.mk
 include tests/mutants/floor.mk
 include tests/stale/stale.mk
 include tests/unit/unit.mk
+include tests/xmem/xmem.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -43,7 +43,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The flow needs a starting size; the outline script replaces it with the L from the netlist's area.
 export CORE_UTILIZATION = 53
 # The outline was fixed at RTL freeze from that netlist's area at 53%: die 215.838 x 143.910 um.
+# The rectangular derivative takes its slot under the front end instead, twice as wide as tall and of
+# at most the L's area (25,466.0 um2).
+ifeq ($(RATID_VARIANT),rect)
+export RATID_SLOT = 225.18 112.59
+else
 export FROZEN_DIE_HEIGHT = 143.910
+endif
 export FOOTPRINT_TCL = $(RATID_ROOT)/flow/floorplan.tcl
 export IO_CONSTRAINTS = $(RATID_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(RATID_ROOT)/flow/scan_swap.tcl

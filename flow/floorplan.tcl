@@ -47,7 +47,23 @@ proc l_outline {height} {
   list $die_width $die_height $notch_x $notch_y $core_l_area
 }
 
-# Take the outline frozen with the RTL, or grow one by rows until utilization is at the target
+# Take the rectangular slot of the derivative, the outline frozen with the RTL, or grow one by rows
+# until utilization is at the target
+# The slot is the largest die on the site and row grid inside the given width and height.
+if {[info exists ::env(RATID_SLOT)] && $::env(RATID_SLOT) ne ""} {
+  lassign $::env(RATID_SLOT) slot_width slot_height
+  set die_height [expr {[snap [expr {$slot_height - 2 * $margin}] $row_height] + 2 * $margin}]
+  set die_width [expr {[snap [expr {$slot_width - 2 * $margin}] $site_width] + 2 * $margin}]
+  set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+  puts [format "floorplan: slot %.3f x %.3f um, die %.3f x %.3f um (%.4f:1, %.1f um2), core %.1f um2, utilization %.1f%%" \
+    $slot_width $slot_height $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] \
+    $core_area [expr {100.0 * $design_area / $core_area}]]
+  initialize_floorplan -site [$site getName] \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+  source $::env(MAKE_TRACKS)
+  return
+}
 if {[info exists ::env(FROZEN_DIE_HEIGHT)] && $::env(FROZEN_DIE_HEIGHT) ne ""} {
   lassign [l_outline $::env(FROZEN_DIE_HEIGHT)] die_width die_height notch_x notch_y core_l_area
 } else {

@@ -45,26 +45,41 @@ lassign [master_size $capture_master] bank_width bank_height
 lassign [master_size fakeregfile_128x64] bin_width bin_height
 puts "macros: [llength $capture_banks] capture banks ($capture_master), [llength $bin_memories] bin memories"
 
-# Capture banks against the top edge and the notch
-# Two blocks of facing pairs, two macros high, with sets A and B (in name order) one block each.
-# Stacked banks keep two halos apart: abutted, the lower bank's top pins had no room for their wires.
-# A wide bank takes the place of a stack of two narrow ones, one set to each pair.
+# Capture banks against the top edge
+# In the L, two blocks of facing pairs stand against the top edge and the notch, two macros high, with
+# sets A and B (in name order) one block each. Stacked banks keep two halos apart: abutted, the lower
+# bank's top pins had no room for their wires. A wide bank takes the place of a stack of two narrow
+# ones, one set to each pair. The rectangle is too low for stacks, so its eight banks stand in one row
+# under the top edge, set A on the left and set B on the right of a corridor in the middle, where the
+# ingest logic sits below the capture pins.
 set pair_width [expr {2 * $bank_width + $channel}]
-set stack_gap [expr {2 * $halo}]
-set stack_rows [expr {[llength $capture_banks] / 4}]
-set right_edge [snap_down [expr {$notch_x - $margin - $halo}] $x_grid]
+set block_width [expr {2 * $pair_width + $back_gap}]
 set top_edge [snap_down [expr {$die_height - $margin - $halo}] $y_grid]
-set bottom_row [snap_down [expr {$top_edge - $stack_rows * $bank_height - ($stack_rows - 1) * $stack_gap}] $y_grid]
-set block_left [snap_down [expr {$right_edge - 2 * $pair_width - $back_gap}] $x_grid]
+if {$shape eq "rectangle"} {
+  set stack_rows 1
+  set bottom_row [snap_down [expr {$die_height - $margin - $halo - $bank_height}] $y_grid]
+  set block_lefts [list [expr {$margin + $halo}] \
+    [snap_down [expr {$die_width - $margin - $halo - $block_width}] $x_grid]]
+  puts [format "macros: capture corridor %.3f um wide between the blocks" \
+    [expr {[lindex $block_lefts 1] - [lindex $block_lefts 0] - $block_width - 2 * $halo}]]
+} else {
+  set stack_gap [expr {2 * $halo}]
+  set stack_rows [expr {[llength $capture_banks] / 4}]
+  set right_edge [snap_down [expr {$notch_x - $margin - $halo}] $x_grid]
+  set bottom_row [snap_down [expr {$top_edge - $stack_rows * $bank_height - ($stack_rows - 1) * $stack_gap}] $y_grid]
+  set block_lefts [list [snap_down [expr {$right_edge - $block_width}] $x_grid]]
+}
 set index 0
-foreach pair {0 1} {
-  set left_x [expr {$block_left + $pair * ($pair_width + $back_gap)}]
-  set right_x [snap_up [expr {$left_x + $bank_width + $channel}] $x_grid]
-  foreach row [lrange {0 1} 0 [expr {$stack_rows - 1}]] {
-    set y [expr {$bottom_row + $row * ($bank_height + $stack_gap)}]
-    place_macro -macro_name [lindex $capture_banks $index] -location [list $left_x $y] -orientation MY -exact
-    place_macro -macro_name [lindex $capture_banks [expr {$index + 1}]] -location [list $right_x $y] -orientation R0 -exact
-    incr index 2
+foreach block_left $block_lefts {
+  foreach pair {0 1} {
+    set left_x [expr {$block_left + $pair * ($pair_width + $back_gap)}]
+    set right_x [snap_up [expr {$left_x + $bank_width + $channel}] $x_grid]
+    foreach row [lrange {0 1} 0 [expr {$stack_rows - 1}]] {
+      set y [expr {$bottom_row + $row * ($bank_height + 2 * $halo)}]
+      place_macro -macro_name [lindex $capture_banks $index] -location [list $left_x $y] -orientation MY -exact
+      place_macro -macro_name [lindex $capture_banks [expr {$index + 1}]] -location [list $right_x $y] -orientation R0 -exact
+      incr index 2
+    }
   }
 }
 

@@ -57,6 +57,8 @@ foreach {master straps} {fakeram_256x64 9 fakeram_256x128 9 fakeregfile_128x64 4
 # Block M8 over the notch while the grid is built
 # The notch's routing blockages stop at M7 so that the parent can route there. M8 is shut only until
 # the grid is built (pdn_post.tcl), to keep straps and supply pins out of the neighbouring block.
-set notch [list [expr {round([dict get $outline notch_x] * $dbu)}] [expr {round([dict get $outline notch_y] * $dbu)}] \
-  [expr {round([dict get $outline die_width] * $dbu)}] [expr {round([dict get $outline die_height] * $dbu)}]]
-odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M8] {*}$notch
+if {[dict get $outline shape] eq "L"} {
+  set notch [list [expr {round([dict get $outline notch_x] * $dbu)}] [expr {round([dict get $outline notch_y] * $dbu)}] \
+    [expr {round([dict get $outline die_width] * $dbu)}] [expr {round([dict get $outline die_height] * $dbu)}]]
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M8] {*}$notch
+}

@@ -28,7 +28,8 @@ proc m8_straps {path} {
     } elseif {$inside} {
       regexp {^\s*-\s+(\S+)} $line -> net
       if {$net ne "" && [regexp {M8 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $line -> width x1 y1 x2 y2]} {
-        if {$y1 == $y2} {
+        # Take the 1.6 um straps only; the grid also leaves a 0.1 um VSS shape along the bottom edge.
+        if {$y1 == $y2 && $width >= 1000} {
           dict lappend straps $net [list [expr {$y1 / 1000.0}] [expr {min($x1, $x2) / 1000.0}] [expr {max($x1, $x2) / 1000.0}]]
         }
       }

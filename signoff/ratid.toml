@@ -1,5 +1,5 @@
 # Sign-off of ratid at the specification's clocks (core_clk 1,105.92 MHz)
-include = ["signoff/ratid.limits.toml", "signoff/ratid_common.toml", "signoff/ratid_block.toml"]
+include = ["signoff/ratid.limits.toml", "signoff/ratid_common.toml", "signoff/ratid_l_power.toml", "signoff/ratid_block.toml"]
 design = "design.json"
 
 [[mode]]

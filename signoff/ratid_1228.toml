@@ -1,5 +1,5 @@
 # Sign-off of ratid at the speed grade of 1,228.8 MHz, on the same build as signoff/ratid.toml
-include = ["signoff/ratid_1228.limits.toml", "signoff/ratid_common.toml", "signoff/ratid_block.toml"]
+include = ["signoff/ratid_1228.limits.toml", "signoff/ratid_common.toml", "signoff/ratid_l_power.toml", "signoff/ratid_block.toml"]
 design = "design_1228.json"
 
 [[mode]]

@@ -1,5 +1,5 @@
 # Sign-off of the wide-memory derivative ratid_wide at the specification's clocks (core_clk 1,105.92 MHz)
-include = ["signoff/ratid_wide.limits.toml", "signoff/ratid_common.toml"]
+include = ["signoff/ratid_wide.limits.toml", "signoff/ratid_common.toml", "signoff/ratid_l_power.toml"]
 design = "design_wide.json"
 
 # Build folder of the layout; a trial build elsewhere is judged with -D build=NAME

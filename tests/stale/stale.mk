@@ -1,6 +1,6 @@
 # Stale-value run of the gated registers
 
-STALE_DESIGN ?= $(if $(filter wide,$(VARIANT)),design_wide.json,design.json)
+STALE_DESIGN ?= $(if $(filter wide,$(VARIANT)),design_wide.json,$(if $(filter rect,$(VARIANT)),design_rect.json,design.json))
 STALE_GROUPS ?= $(if $(filter wide,$(VARIANT)),tests/stale/groups_wide.txt,tests/stale/groups.txt)
 STALE_RTL ?= $(RTL_FILES)
 STALE_OUT ?= $(CHECKS)/stale
