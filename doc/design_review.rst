@@ -795,3 +795,81 @@ around the pass start, p = 63 and the set switch.
      - Two gates: R2 on stage B's valid, H0 and H1 on stage C's.
      - the netlist (``u_s2_gate``, ``u_upper_gate``); sign-off
        ``standard_cell_power_mw`` on ``ratid_wide``
+
+Review of the rectangular derivative (release 3.2)
+--------------------------------------------------
+
+The derivative's plan went with the requirements to a reviewer who had no
+part in it. The reviewer recomputed the outline on the site and row grid,
+the bands against the memory sizes and halos, the pin counts and pitches,
+the buses that the floorplan lengthens, the clock insertion from the top
+edge, the feed points and the goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 71
+     - The plan gave five M8 straps of each net and 60 VSS feed points,
+       which five straps cannot give with ten VSS M9 straps.
+     - minor
+     - The grid has five VDD and six VSS straps across the whole width;
+       the plan names them and the M9 offsets assumed (55 VDD and 60 VSS
+       points from ``flow/power_sources.tcl``).
+     - sign-off ``ir`` on ``ratid_rect`` with those points
+   * - 72
+     - The wire estimate added 25 um a path, below the plan's own 40% and
+       20% (47 and 19 um), and summed wrongly; the area and power
+       estimates rested on it.
+     - minor
+     - Estimates redone with 47 and 19 um: about 359,000 um of wire,
+       5,880 um2, 9.6 mW and 103.7 mW. The goals are unchanged.
+     - the run record's bus table and sign-off's goals on ``ratid_rect``
+   * - 73
+     - Only the middle 16 um of the 47 um of capture pins lie over the
+       corridor; about 54 data pins on each side stand over an inner
+       bank.
+     - minor
+     - The plan says so; their wires run about 16 um on M6 in the rows
+       over the capture row, far inside the 1,886 ps input budget.
+     - sign-off ``slack`` (capture inputs); the congestion map of the
+       first placement
+   * - 74
+     - The read-data estimate took one set's block (101 um) although the
+       set mux serves both sets, 119.5 um apart; with the mux under the
+       corridor the worst path is 105 to 135 um, 13 to 45% over 3.0's.
+     - minor
+     - The plan places the set mux and the replay's registers in the
+       logic band under the corridor and estimates from the worst path.
+     - ``flow/report_buses.tcl`` in ``runs/rect-placed-01.rst`` (mean
+       +21%, longest 201 um, 318 ps of slack)
+   * - 75
+     - Shift-mode insertion was not stated; ``scan_clk`` from the left
+       edge to the clock muxes at the top centre could reach about 400 ps.
+     - minor
+     - The plan says that the 80 and 350 ps targets hold for the
+       functional clocks in the functional mode, as in 3.0, and how the
+       shift arrivals are balanced. After the clock trees the shift
+       arrivals at SS were 315.0, 315.1 and 323.6 ps on the three trees.
+     - the clock-tree stage's log; sign-off ``clocks`` and the targets
+       script on ``ratid_rect``
+   * - 76
+     - The top rows start at 110.16 um, not 110.04 um; bin pairs stand
+       2.544 um apart at their backs; the capture banks draw about 4 mW
+       each in sign-off's analysis, the register files 5.9 mW.
+     - minor
+     - Figures corrected in the plan.
+     - none needed
+
+The reviewer found the rest sound: the outline (417 rows by 4,170 sites,
+exactly 2:1, and one row more over the limit), the band heights adding up
+to 112.59 um, one row of banks being forced, the block and corridor widths,
+the pin counts on each edge and the layers, the channel pin density (6.6
+pins per um against 3.0's 6.5), 3.0's farthest sink at 208 um, the
+crossing registers in the corridor, the bus budgets, the loss of the inner
+corner's weak spot, and the goals' sums.

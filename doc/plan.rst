@@ -1223,7 +1223,7 @@ three horizontal bands.
        blocks under the capture pins, which holds the ingest, the crossing
        FIFO and the write steering
    * - rows over the capture row
-     - 110.04 to 111.51
+     - 110.16 to 111.51
      - five rows under the top edge for the capture pins' input buffers
    * - logic band
      - 36.84 to 65.88
@@ -1238,15 +1238,19 @@ three horizontal bands.
    * - margins and halos
      - 1.08 um
      - four rows of core margin, 1.08 um halos around every memory, 2.16
-       um between backs of pairs, as in 3.0
+       um between backs of capture pairs and 2.544 um between backs of bin
+       pairs, as in 3.0
 
 The banks cannot stand in 3.0's stacks of two, since two stacked banks and
 a bin memory need 122 um. In one row the eight banks span 221 um where
 3.0's two blocks of stacks spanned 102 um. The capture pins stand on the
-top edge over the corridor, 164 pins at a pitch of 0.288 um (six M5
-tracks) from x = 89.1 to 136.1 um. They are handed out from the middle
-outwards, clocks first, then ``cap_valid``, ``cap_ready``, the header and
-the data, so that the ingest registers sit in the corridor right below.
+top edge over the corridor and the two inner banks, 164 pins at a pitch of
+0.288 um (six M5 tracks) from x = 89.1 to 136.1 um. They are handed out
+from the middle outwards, clocks first, then ``cap_valid``, ``cap_ready``,
+the header and the data, so that the ingest registers sit in the corridor
+right below. About 54 data pins on each side stand over an inner bank, and
+their wires run about 16 um on M6 in the rows over the capture row to
+reach the corridor, well inside the capture inputs' 1,886 ps.
 The result port takes 0.80 to 0.93 of the bottom edge (180.1 to 209.4 um)
 and the ring 0.94 of it to the core's right edge, both to the right of the
 bin memories. Resets and test pins are spread along the left edge as in
@@ -1263,11 +1267,14 @@ The buses change as follows. The crossing FIFO in the corridor writes
 every bank of both sets, whose pins now lie up to 100 um to either side,
 where 3.0's eight banks stood within 102 um of one another next to the
 FIFO. The capture write data is therefore expected about 40% longer than
-3.0's (165 um of wire on the average path at the clock trees), at a cost of
-about 30 ps, against 112 ps of slack in 3.0 at 1,105.92 MHz. A pass reads
-one set, whose block is now 101 um wide and 42 um tall, so the read data to
-the replay's registers in the logic band is expected about 20% longer than
-3.0's 93 um. The bin memories stand as in 3.0 along the bottom edge from
+3.0's (165 um of wire on the average path at the clock trees, so about
+47 um more), at a cost of about 30 ps, against 112 ps of slack in 3.0 at
+1,105.92 MHz. The set mux and the replay's registers serve both sets, whose
+blocks now stand 119.5 um apart, so they sit in the logic band under the
+corridor. The worst read path then runs from an outer pin channel about
+94 um across and 10 to 40 um down, and the read data is expected 13 to 45%
+longer than 3.0's 93 um on the average path (about 19 um more), well inside
+the 639 ps that follow the memory's derated clock-to-output. The bin memories stand as in 3.0 along the bottom edge from
 the left corner, with the correlators in the band above them, so the
 correlator-to-bin buses keep 3.0's length. The run record measures these
 with ``flow/report_buses.tcl``.
@@ -1281,7 +1288,11 @@ corners, lie about 112 um across and 110 um down, 222 um in all, where 3.0's
 farthest sink lay about 208 um from its pin at the inner corner of the L.
 3.0's tree had 313 ps of insertion at SS, so the derivative's is expected
 near 320 ps, under the 350 ps target, with the tree builder's 50 ps skew
-bound under the 80 ps target. The ``cap_clk`` registers (ingest and the
+bound under the 80 ps target. The targets hold for the functional clocks
+in the functional mode, as in 3.0. In shift, ``scan_clk`` enters on the
+left edge and reaches the three trees through their muxes at the clock
+pins, and the shift delay buffers of ``flow/cts_post.tcl`` bring the trees'
+arrivals within half a buffer of the latest. The ``cap_clk`` registers (ingest and the
 FIFO's write side) sit in the corridor below the pin. Because the crossing
 is timed in one ``core_clk`` cycle, its tree is balanced to ``core_clk``'s
 mean arrival as in 3.0. The memories' clock pins are taken off the tree
@@ -1294,15 +1305,17 @@ Power grid
 
 The grid is 3.0's: M5 and M6 every 5.4 um, M7 every 10.8 um, M8 supply pins
 every 21.6 um, with the memories' own M5 straps and the register files' M7
-straps. Without the notch every M8 strap runs the whole width, five of each
-net. A parent's M9 straps, one pair every 21.6 um, then feed the block at
-55 VDD and 60 VSS points, against 58 and 58 on the L, and every row is fed
-from above and below. The inner corner of the L, which held 3.0's worst
+straps. Without the notch every M8 strap runs the whole width, five for VDD
+and six for VSS. A parent's M9 straps, one pair every 21.6 um with VDD from
+5.4 um and VSS from 16.2 um as for the L, give 11 VDD and 10 VSS straps
+across the die, which feed the block at 55 VDD and 60 VSS points, against
+58 and 58 on the L. Every row is fed from above and below. The inner corner of the L, which held 3.0's worst
 VDD point (1.66% at 1,105.92 MHz), is gone. The drop is expected to peak
 over the bin row, where ten register files draw 5.9 mW each in their own
 views along 175 um of the bottom edge and 3.0's worst VSS point (1.50%)
-also lay. The eight capture banks draw 8 x 4 mW spread over 221 um under
-two VDD and two VSS straps, less per area than in 3.0's stacks. Expected
+also lay. The eight capture banks draw about 4 mW each in sign-off's drop
+analysis (their views' 2.97 mW and the locked 1.03 mW) spread over 221 um
+under two VDD and two VSS straps, less per area than in 3.0's stacks. Expected
 drop: about 1.5% on each rail, against the 2% limit.
 
 Scan and spares
@@ -1329,16 +1342,17 @@ Goals of the rectangular derivative
      - goal
    * - cell area
      - the wide derivative's 5,894 um2 at 1,105.92 MHz less its 73 um2 of
-       wider buffer, plus about 30 um2 of buffers on the longer capture
-       buses: about 5,850 um2
+       wider buffer, plus about 57 um2 of buffers on the longer capture
+       buses: about 5,880 um2
      - at most 6,050 um2
    * - standard-cell power on the workload at TT, 1,105.92 MHz
      - 3.0's 9.57 mW less some of the sizing that 1,228.8 MHz asked of it,
-       plus about 0.1 mW for the longer write and read buses: about
-       9.5 mW
+       plus about 0.2 mW for the longer write and read buses (0.16 mW for
+       4.8 pF of write wire that changes every four cycles, 0.05 mW for
+       1.9 pF of read wire): about 9.6 mW
      - at most 10.1 mW
    * - whole block, with 3.0's memory power (94.1 mW)
-     - 103.6 mW
+     - 103.7 mW
      - at most 104.2 mW
    * - SLVT share of cells
      - near the wide derivative's 5.8%, also built to 1,105.92 MHz
@@ -1347,8 +1361,8 @@ Goals of the rectangular derivative
      - 3.0's 1.97%
      - at most 3.0%
    * - wire
-     - 3.0's 325,708 um, plus about 25 um on each of 512 write-data and
-       512 read-data paths: about 340,000 um
+     - 3.0's 325,708 um, plus about 47 um on each of 512 write-data and
+       19 um on each of 512 read-data paths: about 359,000 um
      - none
    * - latency at the port, rate
      - 3.0's 1,080 cycles and 540,000 per second
