@@ -74,6 +74,27 @@ on a miss or on anything that it cannot read.
        ``make VARIANT=wide lef-compare-fault`` must fail on a copy with
        ``cap_data[0]`` moved
      - ``views/ratid.lef``, ``build/ratid_wide/views/ratid.lef``
+   * - ``make VARIANT=rect lef-compare``
+     - the rectangular derivative's LEF against 3.0's committed one in pin
+       names, order, direction and use, every pin on M7 or below;
+       ``make VARIANT=rect lef-compare-fault`` must fail on copies with two
+       pins swapped, a direction changed and a pin on M8, and pass one with
+       ``cap_data[0]`` moved (CI)
+     - ``views/ratid.lef``, ``build/ratid_rect/views/ratid.lef``
+   * - ``make VARIANT=rect floorplan-check-rect-fault``
+     - the floorplan check on a copy of the rectangle's placed layout with
+       the die stretched and notched, a capture bank off its row, a bin
+       memory turned, ``cap_data[0]`` on the left edge, ``res_valid`` on
+       the top edge and a row in a bank's keep-out, which must fail naming
+       each; and on the rectangle read as an L, which must stop at the
+       missing notch (CI)
+     - ``build/ratid_rect/placed.def``
+   * - ``make xmem``
+     - both capture buffers' unit tests and the workload on 3.0 and the
+       wide derivative with memory models whose read data go unknown on an
+       idle edge; ``make xmem-fault`` must fail on copies that use a memory
+       output late (CI)
+     - ``tests/xmem/``, ``tests/unit/``, the RTL
 
 Each command runs on the wide-memory derivative when you add
 ``VARIANT=wide``: it then reads ``build/ratid_wide/``, writes to
@@ -83,6 +104,18 @@ against 3.0's 8 ``fakeram_256x64`` and 10). ``make signoff`` runs the
 views check, targets, scan shift, reset check, spares, floorplan check,
 stale-value run and LEF comparison on the derivative, and the same with the
 floor mutants and the proof on 3.0.
+
+With ``VARIANT=rect`` each command reads ``build/ratid_rect/`` and writes to
+``build/checks-rect/``. The floorplan, targets and views checks then hold
+the rectangle: no notch, width twice the height within 1%, at most
+25,466.0 um2 of die, the capture banks in one row against the top edge with
+a block at each side, the bin memories in facing pairs along the bottom
+edge, the capture pins and their clocks on the top edge, the result and
+ring pins on the bottom edge and the resets and test pins on the left.
+Each script takes the outline's shape from ``RATID_VARIANT``, so a
+rectangle read as an L, or an L as the rectangle, fails. ``make signoff``
+runs on the rectangle the checks of the wide derivative and the damaged
+floorplan copy.
 
 The targets are in ``scripts/checks.mk``, which the Makefile includes. The
 simulator commands that they use are in ``tools/tools.mk``.

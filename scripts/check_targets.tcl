@@ -223,7 +223,9 @@ foreach inst [$block getInsts] {
 }
 set hold_share [expr {100.0 * $hold_area / $cell_area}]
 
-# Measure the L from the notch's placement blockage
+# Measure the L from the notch's placement blockage, or the rectangle from its die
+# The shape is the variant's, so that a notch in the rectangle or none in the L stops the check.
+set rectangle [expr {[info exists ::env(RATID_VARIANT)] && $::env(RATID_VARIANT) eq "rect"}]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set notch ""
@@ -231,9 +233,16 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} { set notch $box }
 }
-if {$notch eq ""} { stop "no notch blockage at the upper right corner" }
 set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
-set notch_area [expr {([$core xMax] - [$notch xMin]) * ([$core yMax] - [$notch yMin]) / $dbu / $dbu}]
+if {$rectangle} {
+  if {$notch ne ""} { stop "notch blockage at the upper right corner of the rectangle" }
+  set die_area [expr {[$die dx] * [$die dy] / $dbu / $dbu}]
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  set notch_area 0.0
+} else {
+  if {$notch eq ""} { stop "no notch blockage at the upper right corner" }
+  set notch_area [expr {([$core xMax] - [$notch xMin]) * ([$core yMax] - [$notch yMin]) / $dbu / $dbu}]
+}
 set l_area [expr {$core_area - $notch_area}]
 set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $l_area}]
 
@@ -310,16 +319,28 @@ foreach stage {cts route eco} {
 }
 row "hold buffers ($hold_cells cells)" [format "%.1f um2, %.2f%%" $hold_area $hold_share] "< 10%" [judge [expr {$hold_share < $hold_limit}]]
 row "hold buffers, release goal" [format "%.2f%%" $hold_share] "<= [format %.1f $hold_goal]%" [judge [expr {$hold_share <= $hold_goal}]]
-row "utilization over the L" [format "%.1f%%" $utilization] "" "reported"
+if {$rectangle} {
+  row "die area" [format "%.1f um2" $die_area] "<= 25466.0" [judge [expr {$die_area <= 25466.0}]]
+  row "die aspect (width / height)" [format "%.4f:1" $aspect] "2:1 +-1%" [judge [expr {abs($aspect / 2.0 - 1.0) <= 0.01}]]
+  row "utilization over the core" [format "%.1f%%" $utilization] "" "reported"
+} else {
+  row "utilization over the L" [format "%.1f%%" $utilization] "" "reported"
+}
 row "utilization at the start (synthesized)" [format "%.1f%%" $start_utilization] "" "reported"
 
+if {$rectangle} {
+  set areas [format "Areas: standard cells %.1f um2, taps %.1f um2, macros %.1f um2, core %.1f um2 (die %.3f x %.3f um, no notch)" \
+    $cell_area $tap_area $macro_area $core_area [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}]]
+} else {
+  set areas [format "Areas: standard cells %.1f um2, taps %.1f um2, macros %.1f um2, L %.1f um2 (core %.1f less notch %.1f)" \
+    $cell_area $tap_area $macro_area $l_area $core_area $notch_area]
+}
 set report [list \
   "Layout targets of ratid" \
   "Layout: $def" \
   "Constraints: $sdc, clocks propagated, derates removed" \
   "Standard cells: $cells, $physical tap, fill and decap cells left out" \
-  [format "Areas: standard cells %.1f um2, taps %.1f um2, macros %.1f um2, L %.1f um2 (core %.1f less notch %.1f)" \
-    $cell_area $tap_area $macro_area $l_area $core_area $notch_area] \
+  $areas \
   "Hold buffers: holdN of the resizer, sorted by the lists of $results, and ecoR_hold_N of the ECO" \
   "" \
   [format "%-40s %18s %12s  %s" target value limit verdict] \

@@ -209,16 +209,22 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 source flow/outline.tcl
 if {[catch {read_outline} outline]} { stop $outline }
 dict with outline {}
-puts "views: die $die_width x $die_height um, notch from ($notch_x, $notch_y)"
+set rectangle [expr {[dict exists $outline shape] && [dict get $outline shape] eq "rectangle"}]
+if {$rectangle} {
+  puts "views: die $die_width x $die_height um, rectangle"
+} else {
+  puts "views: die $die_width x $die_height um, notch from ($notch_x, $notch_y)"
+}
 
 # Name the edge of the outline that a pin shape touches
 proc side {x1 y1 x2 y2} {
-  upvar #0 die_width width die_height height notch_x notch_x notch_y notch_y
+  upvar #0 die_width width die_height height notch_x notch_x notch_y notch_y rectangle rectangle
   set near {{a b} { expr {abs($a - $b) < 0.0015} }}
   if {[apply $near $x1 0]} { return left }
   if {[apply $near $y1 0]} { return bottom }
   if {[apply $near $x2 $width]} { return right }
   if {[apply $near $y2 $height]} { return top }
+  if {$rectangle} { return none }
   if {[apply $near $x2 $notch_x] && $y1 >= $notch_y} { return notch-left }
   if {[apply $near $y2 $notch_y] && $x1 >= $notch_x} { return notch-bottom }
   return none
@@ -233,8 +239,15 @@ proc bounds {rects} {
 }
 
 proc in_notch {x1 y1 x2 y2} {
-  upvar #0 notch_x notch_x notch_y notch_y
-  expr {$x2 > $notch_x + 0.0005 && $y2 > $notch_y + 0.0005}
+  upvar #0 notch_x notch_x notch_y notch_y rectangle rectangle
+  expr {!$rectangle && $x2 > $notch_x + 0.0005 && $y2 > $notch_y + 0.0005}
+}
+
+# Edge of each pin group in the rectangle
+proc rectangle_side {name} {
+  if {[regexp {^(cap_|core_clk$|cap_clk$)} $name] && ![string match *rst* $name]} { return top }
+  if {[regexp {^(res_|ring_)} $name] && $name ne "ring_rst_n"} { return bottom }
+  return left
 }
 
 # Collect the routed block's pins as {direction use {layer x1 y1 x2 y2} ...}
@@ -359,6 +372,7 @@ dict for {name row} $def_pins {
   set block_side [side {*}$box]
   set lef_side [side {*}$lef_box]
   if {$block_side eq "none" || $lef_side ne $block_side} { fail "pin $name is on side $lef_side in the LEF, $block_side in the block" LEF }
+  if {$rectangle && $lef_side ne [rectangle_side $name]} { fail "pin $name is on side $lef_side in the LEF, [rectangle_side $name] expected" LEF }
   lassign $box x1 y1 x2 y2
   lassign $lef_box lx1 ly1 lx2 ly2
   set distance [expr {hypot(($lx1 + $lx2 - $x1 - $x2) / 2, ($ly1 + $ly2 - $y1 - $y2) / 2)}]
@@ -385,7 +399,8 @@ foreach {name use} {VDD POWER VSS GROUND} {
 }
 
 # Check that the notch and the parent's layers are free of obstruction
-# The parent owns M8 and up over the whole block, where only the supply pins may stand.
+# The parent owns M8 and up over the whole block, where only the supply pins may stand. The rectangle
+# has no notch, and in_notch finds nothing there.
 set parent_level [[$tech findLayer M8] getNumber]
 set notch_rects 0
 set parent_rects 0

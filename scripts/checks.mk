@@ -6,14 +6,16 @@ PLACED_NETLIST = $(CHECKS)/placed.v
 XCHECK_RTL ?= $(RTL_FILES)
 XCHECK_SEED ?= 1
 
-.PHONY: targets scan-sim scan-sim-placed xcheck views-check views-check-fault floorplan-check-fault power-breakdown
+.PHONY: targets scan-sim scan-sim-placed xcheck views-check views-check-fault floorplan-check-fault floorplan-check-rect-fault \
+  power-breakdown lef-compare lef-compare-fault
 
 # Layout targets on the routed design at each grade, with the parasitics of sign-off's record run
 TARGETS_PARASITICS ?= $(RATID_ROOT)/build/signoff/$(lastword $(SIGNOFF_CONFIGS))-record/parasitics
+TARGETS_DIR ?= $(BUILD)/targets
 
 targets:
 	@for sdc in $(TARGET_SDC); do \
-	  TARGETS_SDC=$$sdc TARGETS_OUT=$(BUILD)/targets$$(basename $$sdc .sdc | sed 's/^ratid_func//') \
+	  TARGETS_SDC=$$sdc TARGETS_OUT=$(TARGETS_DIR)$$(basename $$sdc .sdc | sed 's/^ratid_func//') \
 	    TARGETS_RESULTS=$(RESULTS) TARGETS_SYNTH=$(BUILD)/synth/ratid.v TARGETS_SPEF_DIR=$(TARGETS_PARASITICS) \
 	    openroad -exit -no_init -threads 1 scripts/check_targets.tcl || exit 1; \
 	done
@@ -51,7 +53,11 @@ views-check:
 
 # The same check on a copy with one LEF pin moved, one setup table and one early clock-to-output table
 # raised, which it must fail
+# The rectangle's copy also has cap_data[0] moved from the top edge to the left.
 VIEWS_FAULT ?= $(CHECKS)/views-fault
+ifeq ($(VARIANT),rect)
+VIEWS_RECT_FAULTS = "pin cap_data[0] is on side left in the LEF, top in the block" "pin cap_data[0] is on side left in the LEF, top expected"
+endif
 
 views-check-fault:
 	tclsh scripts/damage_views.tcl $(VIEWS) $(VIEWS_FAULT)/views
@@ -60,7 +66,7 @@ views-check-fault:
 	  openroad -exit -no_init -threads 1 scripts/check_views.tcl > $(VIEWS_FAULT)/check.log 2>&1 || status=$$?; \
 	grep "^views:" $(VIEWS_FAULT)/check.log; \
 	if [ $$status -eq 0 ]; then echo "views-check-fault: FAIL the check passed the damaged copy"; exit 1; fi; \
-	for fault in "pin res_valid is on M4 in the LEF" "pin res_valid is on side left in the LEF" \
+	for fault in "pin res_valid is on M4 in the LEF" "pin res_valid is on side left in the LEF" $(VIEWS_RECT_FAULTS) \
 	  "func SS: setup cap_data[127] cap_clk rising rise: view" "func SS: early res_valid core_clk rising rise: early view"; do \
 	  grep -qF "$$fault" $(VIEWS_FAULT)/check/mismatches.txt || { echo "views-check-fault: FAIL no mismatch '$$fault'"; exit 1; }; \
 	done; \
@@ -84,6 +90,39 @@ floorplan-check-fault: $(BUILD)/placed.def
 	done; \
 	echo "floorplan-check-fault: PASS the check failed on the damaged copy and named the missing clusters, the short ring fields, the open input and the spare flop that drives logic through two inverters"
 
+# The floorplan check of the rectangle on a copy with a capture bank off its row, a bin memory turned,
+# cap_data[0] on the left edge, res_valid on the top edge, the die stretched with a notch blockage and a
+# row in a bank's keep-out, which it must fail, naming each fault, and on the rectangle read as an L,
+# which must stop at the missing notch
+RECT_FAULT ?= $(CHECKS)/floorplan-rect-fault
+RECT_FAULTS = "outline FAILED: die 229.500 x 112.590 um (2.0384:1), 25839.4 um2 of at most 25466.0 um2, notch blockage from (138.000, 62.000) at the upper right corner, aspect more than 1% off 2:1, area over the limit" \
+  "macro-places FAILED: u_capture.u_buffer.g_set\[1\].g_bank\[3\].u_bank.u_ram at y 62.640, off the capture row at 66.960" \
+  "u_prefix.u_bin_memory.g_set\[0\].g_file15\[1\].u_bank.u_macro is MY, R0 expected" \
+  "pin-sides FAILED: cap_data[0] off the top edge, res_valid off the bottom edge" \
+  "halos FAILED: row damage_keep_out at u_capture.u_buffer.g_set\[0\].g_bank\[0\].u_bank.u_ram"
+
+floorplan-check-rect-fault: $(BUILD)/placed.def
+	@[ "$(VARIANT)" = rect ] || { echo "floorplan-check-rect-fault: FAIL run it with VARIANT=rect"; exit 1; }
+	@mkdir -p $(RECT_FAULT)
+	DAMAGE_DEF=$(BUILD)/placed.def DAMAGE_OUT=$(RECT_FAULT)/placed.def openroad -exit -no_init -threads 1 scripts/damage_floorplan.tcl \
+	  > $(RECT_FAULT)/damage.log 2>&1 || (tail $(RECT_FAULT)/damage.log; exit 1)
+	@grep "^damage:" $(RECT_FAULT)/damage.log
+	@status=0; CHECK_DEF=$(RECT_FAULT)/placed.def CHECK_SDC=$(FUNC_SDC) openroad -exit -no_init -threads 1 \
+	  scripts/check_floorplan.tcl > $(RECT_FAULT)/check.log 2>&1 || status=$$?; \
+	grep "FAILED" $(RECT_FAULT)/check.log | cut -c1-240; \
+	if [ $$status -eq 0 ]; then echo "floorplan-check-rect-fault: FAIL the check passed the damaged copy"; exit 1; fi; \
+	for fault in $(RECT_FAULTS); do \
+	  grep -qF "$$fault" $(RECT_FAULT)/check.log || { echo "floorplan-check-rect-fault: FAIL no line '$$fault'"; exit 1; }; \
+	done
+	@echo "floorplan-check-rect-fault: checking $(BUILD)/placed.def as an L, log in $(RECT_FAULT)/as-l.log"
+	@status=0; RATID_VARIANT=base CHECK_DEF=$(BUILD)/placed.def CHECK_SDC=$(FUNC_SDC) openroad -exit -no_init -threads 1 \
+	  scripts/check_floorplan.tcl > $(RECT_FAULT)/as-l.log 2>&1 || status=$$?; \
+	grep "FAILED\|cannot go on" $(RECT_FAULT)/as-l.log | cut -c1-240; \
+	if [ $$status -eq 0 ]; then echo "floorplan-check-rect-fault: FAIL the check passed the rectangle as an L"; exit 1; fi; \
+	grep -qF "notch-blockage FAILED: placement blockage at the upper right corner" $(RECT_FAULT)/as-l.log || \
+	  { echo "floorplan-check-rect-fault: FAIL no line 'notch-blockage FAILED' on the rectangle read as an L"; exit 1; }
+	@echo "floorplan-check-rect-fault: PASS the check failed on the damaged copy and named the stretched and notched outline, the bank off its row, the turned memory, both moved pins and the row in the keep-out, and stopped on the rectangle read as an L"
+
 # Standard-cell power of a sign-off run by kind of cell, clock domain and unit, and leakage by flavour
 POWER_RUN ?= $(RATID_ROOT)/build/signoff/release
 POWER_NETLIST ?= $(RESULTS)/6_final.v
@@ -100,6 +139,35 @@ power-breakdown:
 	  --typical-libs "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_TT_nldm_2[12]*.lib*" \
 	  --hold-lists $(POWER_HOLD_LISTS) --out $(POWER_OUT)/breakdown.txt --tsv $(POWER_OUT)/instances.tsv
 
+# Pins of the rectangle's LEF against 3.0's committed one in name, order, direction and use, since its
+# outline and pin places differ by design, and the same comparison on copies of 3.0's LEF with two pins
+# swapped, one direction changed and one pin on M8, each of which must fail, and with cap_data[0]
+# moved, which must pass
+ifeq ($(VARIANT),rect)
+LEF_FAULT = $(CHECKS)/lef-fault
+
+lef-compare:
+	$(PYTHON) scripts/lef_compare.py --pins views/ratid.lef $(VIEWS)/ratid.lef
+
+lef-compare-fault:
+	@mkdir -p $(LEF_FAULT)
+	@$(PYTHON) scripts/damage_lef.py views/ratid.lef $(LEF_FAULT)/swapped.lef --swap cap_valid cap_ready
+	@$(PYTHON) scripts/damage_lef.py views/ratid.lef $(LEF_FAULT)/direction.lef --direction res_valid INPUT
+	@$(PYTHON) scripts/damage_lef.py views/ratid.lef $(LEF_FAULT)/layer.lef --layer res_ready M8
+	@for case in "swapped:pin 161: cap_ready against cap_valid" "direction:pin res_valid: DIRECTION OUTPUT against INPUT" \
+	  "layer:pin res_ready: shapes on M8, above M7"; do \
+	  copy=$${case%%:*}; fault=$${case#*:}; status=0; \
+	  $(PYTHON) scripts/lef_compare.py --pins views/ratid.lef $(LEF_FAULT)/$$copy.lef > $(LEF_FAULT)/$$copy.log 2>&1 || status=$$?; \
+	  cat $(LEF_FAULT)/$$copy.log; \
+	  if [ $$status -eq 0 ]; then echo "lef-compare-fault: FAIL the comparison passed $$copy.lef"; exit 1; fi; \
+	  grep -qxF "lef-compare: $$fault" $(LEF_FAULT)/$$copy.log || { echo "lef-compare-fault: FAIL no line '$$fault' for $$copy.lef"; exit 1; }; \
+	done
+	@sed 's/RECT  129.292 95.904 129.492 95.928/RECT  129.292 96.336 129.492 96.360/' views/ratid.lef > $(LEF_FAULT)/moved.lef
+	@cmp -s views/ratid.lef $(LEF_FAULT)/moved.lef && { echo "lef-compare-fault: FAIL cap_data[0] was not moved"; exit 1; } || true
+	@$(PYTHON) scripts/lef_compare.py --pins views/ratid.lef $(LEF_FAULT)/moved.lef || \
+	  { echo "lef-compare-fault: FAIL the pin comparison failed a LEF with only cap_data[0] moved"; exit 1; }
+	@echo "lef-compare-fault: PASS the pin comparison failed on the swapped pins, the changed direction and the pin on M8, and passed the moved pin"
+else
 # Outline and pins of a block's LEF against 3.0's committed one, obstructions aside, and the same
 # comparison with one pin moved, which must fail
 lef-compare:
@@ -111,3 +179,4 @@ lef-compare-fault:
 	@if $(PYTHON) scripts/lef_compare.py views/ratid.lef $(CHECKS)/lef-fault/moved.lef; then \
 	  echo "lef-compare-fault: FAIL the comparison passed a LEF with cap_data[0] moved"; exit 1; fi
 	@echo "lef-compare-fault: PASS the comparison failed on a LEF with cap_data[0] moved"
+endif

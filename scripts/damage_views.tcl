@@ -31,20 +31,29 @@ proc write_text {path text} {
   close $channel
 }
 
-# Move res_valid from the bottom edge on M5 to the left edge on M4
-set lef $target/ratid.lef
-set text [read_text $lef]
-set start [string first "  PIN res_valid\n" $text]
-set end [string first "  END res_valid\n" $text $start]
-if {$start < 0 || $end < 0} { puts "damage: no pin res_valid in $lef"; exit 1 }
-set pin [string range $text $start $end]
-if {![regexp {LAYER M5 ;\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $pin -> x1 y1 x2 y2]} {
-  puts "damage: res_valid is not a single M5 shape"
-  exit 1
+# Move a pin's single M5 shape to M4 on the left edge
+proc move_to_left {lef name edge y} {
+  set text [read_text $lef]
+  set start [string first "  PIN $name\n" $text]
+  set end [string first "  END $name\n" $text $start]
+  if {$start < 0 || $end < 0} { puts "damage: no pin $name in $lef"; exit 1 }
+  set pin [string range $text $start $end]
+  if {![regexp {LAYER M5 ;\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $pin -> x1 y1 x2 y2]} {
+    puts "damage: $name is not a single M5 shape"
+    exit 1
+  }
+  set top [format %.3f [expr {$y + 0.024}]]
+  regsub {LAYER M5 ;(\s*)RECT[^;]*;} $pin "LAYER M4 ;\\1RECT 0 $y 0.2 $top ;" moved
+  write_text $lef [string replace $text $start $end $moved]
+  puts "damage: $name moved from M5 at ($x1, $y1) on the $edge edge to M4 at (0, $y) on the left edge"
 }
-regsub {LAYER M5 ;(\s*)RECT[^;]*;} $pin "LAYER M4 ;\\1RECT 0 40.012 0.2 40.036 ;" moved
-write_text $lef [string replace $text $start $end $moved]
-puts "damage: res_valid moved from M5 at ($x1, $y1) on the bottom edge to M4 at (0, 40.012) on the left edge"
+
+# Move res_valid from the bottom edge, and in the rectangle cap_data[0] from the top edge
+set lef $target/ratid.lef
+move_to_left $lef res_valid bottom 40.012
+if {[info exists ::env(RATID_VARIANT)] && $::env(RATID_VARIANT) eq "rect"} {
+  move_to_left $lef {cap_data[0]} top 60.012
+}
 
 # Raise the setup of cap_data[127] against cap_clk by 20 ps in the func SS view
 set lib $target/ratid_func_SS.lib
