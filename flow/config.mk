@@ -47,6 +47,10 @@ export CORE_UTILIZATION = 53
 # at most the L's area (25,466.0 um2).
 ifeq ($(RATID_VARIANT),rect)
 export RATID_SLOT = 225.18 112.59
+# Spare region clusters keep 3 um of their 16 um reach for the registers' later moves, and spare cells
+# hold their places from the clock tree stage on (flow/cts_pre.tcl).
+export SPARE_REGION_MARGIN = 3.0
+export SPARE_LOCK = 1
 else
 export FROZEN_DIE_HEIGHT = 143.910
 endif

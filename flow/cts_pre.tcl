@@ -19,3 +19,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: [llength $::macro_clock_pins] memory clock pins taken off the clock"
+
+# Hold the spare cells in place in the rectangle
+# In its first layout the clock tree stage moved a fill cluster's spare flop 12.6 um from its cluster,
+# against the plan's 8 um. 3.0's and the wide derivative's released layouts keep their spares free.
+if {[info exists ::env(SPARE_LOCK)] && $::env(SPARE_LOCK)} {
+  set locked 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus LOCKED; incr locked }
+  }
+  puts "cts: $locked spare cells locked"
+}

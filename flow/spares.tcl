@@ -177,7 +177,9 @@ proc spare_members {patterns} {
 
 # Region clusters: every register of a region, or every pin of a pin region, within reach of one
 # of the region's own clusters, which hang on the clock most of the region's registers use
-set reach [expr {$spare_distance - 1.0}]
+# The reach leaves room for the registers' moves after this placement: 1 um in the L, and 3 um in the
+# rectangle, whose decision registers moved up to 1.3 um past it.
+set reach [expr {$spare_distance - ([info exists ::env(SPARE_REGION_MARGIN)] ? $::env(SPARE_REGION_MARGIN) : 1.0)}]
 set clusters {}
 foreach region $spare_regions {
   lassign $region name kind patterns clock_patterns
