@@ -75,7 +75,7 @@ FINAL_SCRIPTS = flow/final_pre.tcl flow/final_post.tcl
 # Keep the synthesized netlist and its SDC from being made again by the flow
 KEEP_SYNTH = -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth place floorplan-check equiv early picture cts route final gds routed-picture spares-picture gates-picture eco views signoff signoff-block spares clean
+.PHONY: synth place floorplan-check equiv early picture cts route final gds routed-picture spares-picture gates-picture eco views signoff signoff-block signoff-runs signoff-checks spares clean
 
 # Synthesis
 synth: $(BUILD)/synth/ratid.v
@@ -222,7 +222,10 @@ spares: $(RESULTS)/6_final.def
 # folder of its own, and the floor mutants run beside the first sign-off on four cores.
 SIGNOFF_OUT = $(RATID_ROOT)/build/signoff
 
-# Every block: the three layouts side by side (8, 6 and 4 threads), then each block's sign-off runs and checks
+# Every block: the three layouts side by side (8, 6 and 4 threads), then each block's sign-off runs in
+# turn, each block's own checks running beside the next block's sign-off
+# The background checks take the bench's cases as they stand (CHECKS_FLAGS), since copying them again
+# would pull them from under a running sign-off.
 signoff: bench-cases
 	@status=0; \
 	$(MAKE) VARIANT=base views > build/layout-base.log 2>&1 & base=$$!; \
@@ -232,9 +235,17 @@ signoff: bench-cases
 	wait $$wide || { tail -20 build/layout-wide.log; status=1; }; \
 	wait $$rect || { tail -20 build/layout-rect.log; status=1; }; \
 	[ $$status -eq 0 ] || { echo "signoff: a layout failed"; exit 1; }; \
-	$(MAKE) VARIANT=base signoff-block || status=1; \
-	$(MAKE) VARIANT=wide signoff-block || status=1; \
-	$(MAKE) VARIANT=rect signoff-block || status=1; \
+	checks=""; \
+	for variant in base wide rect; do \
+	  $(MAKE) VARIANT=$$variant signoff-runs || status=1; \
+	  $(MAKE) VARIANT=$$variant CHECKS_FLAGS=-obench-cases signoff-checks > build/checks-$$variant.log 2>&1 & \
+	  checks="$$checks $$variant:$$!"; \
+	done; \
+	for entry in $$checks; do \
+	  variant=$${entry%%:*}; \
+	  wait $${entry#*:} || status=1; \
+	  grep -E "^[a-z-]+: (PASS|FAIL)|FAILED|^signoff-checks" build/checks-$$variant.log | cut -c1-200; \
+	done; \
 	echo "signoff: every block, exit $$status"; exit $$status
 
 # One block's sign-off runs with --record and --release under each of its configurations, with the own checks
@@ -242,17 +253,27 @@ signoff: bench-cases
 ifeq ($(VARIANT),wide)
 BLOCK_CHECKS = views-check targets scan-sim xcheck spares floorplan-check stale lef-compare lef-compare-fault
 else ifeq ($(VARIANT),rect)
-BLOCK_CHECKS = views-check targets scan-sim xcheck spares floorplan-check stale lef-compare lef-compare-fault
+BLOCK_CHECKS = views-check targets scan-sim xcheck spares floorplan-check floorplan-check-rect-fault stale lef-compare \
+  lef-compare-fault
 else
 BLOCK_CHECKS = views-check targets scan-sim xcheck spares floorplan-check stale proof
 endif
 
-signoff-block: $(RESULTS)/6_final.gds $(VIEWS)/views.done bench-cases
+# Threads of each sign-off run; the rectangle's layout runs on four, its sign-off on eight
+SIGNOFF_THREADS = $(if $(filter rect,$(VARIANT)),8,$(LAYOUT_THREADS))
+
+signoff-block:
+	@status=0; \
+	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	echo "signoff: $(VARIANT) exit $$status"; exit $$status
+
+signoff-runs: $(RESULTS)/6_final.gds $(VIEWS)/views.done bench-cases
 	@status=0; \
 	if [ $(VARIANT) = base ]; then $(MAKE) floor-mutants > $(BUILD)/floor-mutants.log 2>&1 & mutants=$$!; else mutants=; fi; \
 	for config in $(SIGNOFF_CONFIGS); do for verdict in record release; do \
 	  echo "signoff: $$config --$$verdict"; \
-	  signoff run signoff/$$config.toml --$$verdict -j $(LAYOUT_THREADS) --out $(SIGNOFF_OUT)/$$config-$$verdict \
+	  signoff run signoff/$$config.toml --$$verdict -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$$config-$$verdict \
 	    > $(BUILD)/signoff-$$config-$$verdict.log 2>&1 || status=1; \
 	  tail -3 $(BUILD)/signoff-$$config-$$verdict.log; \
 	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff-$$config-$$verdict.log || { echo "signoff: $$config --$$verdict is not SIGNOFF PASS"; status=1; }; \
@@ -261,8 +282,12 @@ signoff-block: $(RESULTS)/6_final.gds $(VIEWS)/views.done bench-cases
 	  wait $$mutants || { echo "signoff: floor-mutants failed"; status=1; }; \
 	  tail -2 $(BUILD)/floor-mutants.log; \
 	fi; \
-	$(MAKE) $(BLOCK_CHECKS) || status=1; \
-	echo "signoff: $(VARIANT) exit $$status"; exit $$status
+	echo "signoff-runs: $(VARIANT) exit $$status"; exit $$status
+
+signoff-checks:
+	@status=0; \
+	$(MAKE) $(CHECKS_FLAGS) $(BLOCK_CHECKS) || status=1; \
+	echo "signoff-checks: $(VARIANT) exit $$status"; exit $$status
 
 include scripts/checks.mk
 include tests/formal/formal.mk
