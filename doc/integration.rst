@@ -109,6 +109,77 @@ clock insertion above and the port buffers' placement. The scan ports,
 resets, ring, spare cells and every other rule of this guide hold for both
 blocks.
 
+Release 3.2 adds the rectangular derivative ``ratid_rect``, for a chip
+that places the digital front end above the engine across its whole width.
+It is 3.0's design, with the same RTL, memories, ports, clocks, modes and
+port budgets, in a rectangle twice as wide as tall. Its LEF has 3.0's pin
+names, directions and order (``make VARIANT=rect lef-compare``), on other
+edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 3.0
+     - rectangular derivative
+   * - slot
+     - the L, 215.838 x 143.910 um less the 86.346 x 64.800 um notch,
+       25,466.1 um2
+     - 225.180 x 112.590 um, 25,353.0 um2, the front end above it
+   * - capture port, ``core_clk``, ``cap_clk``
+     - the notch's inner edges, M5 and M4
+     - top edge, M5, x = 89.1 to 136.1 um, handed out from the middle
+       (the clocks at 112.4 and 112.7 um)
+   * - result port
+     - bottom edge, 68% to 90% of the width, M5
+     - bottom edge, 80% to 93% of the width (180.1 to 209.4 um), M5
+   * - ring
+     - bottom edge, lower right corner, M5
+     - bottom edge, 94% of the width to 224.1 um, M5
+   * - resets and test pins
+     - left edge, M4
+     - left edge, M4
+   * - supply pins on M8 (1.6 um)
+     - seven for each net over the L
+     - five VDD and six VSS across the whole width, at 3.0's heights
+       from the bottom edge (VDD 6.28, 27.88, 49.48, 71.08, 92.68 um; VSS
+       3.08 to 111.08 um every 21.6 um)
+   * - metal above the block
+     - M8 between the supply pins, M9
+     - the same; nothing of the block lies above M8 but its supply pins
+   * - clocks
+     - 1,105.92 MHz and the 1,228.8 MHz grade
+     - 1,105.92 MHz only
+   * - views
+     - ``views/``
+     - ``views/rect/``, with ``constraints/ratid_func.sdc`` and
+       ``ratid_shift.sdc`` and their mode files
+   * - power on the workload at TT (estimate)
+     - 103.67 mW, 9.57 mW of it in the standard cells
+     - 103.68 mW, 9.49 mW of it in the standard cells
+   * - static drop VDD / VSS (estimate)
+     - 1.66% / 1.50%
+     - 1.21% / 1.47%
+   * - setup / hold inside the block (sign-off, func SS / shift FF)
+     - +68.7 ps / +2.2 ps
+     - +10.4 ps / +4.7 ps
+   * - clock insertion at SS on the latest register (sign-off SPEF)
+     - ``core_clk`` 313.3, ``cap_clk`` 302.3, ``ring_clk`` 242.8 ps
+     - see the release record
+   * - latency, rate
+     - 1,080 cycles, 540,000 per second
+     - 1,080 cycles, 540,000 per second
+
+The sign-off figures are those of the derivative's first layout; the
+release record gives the release run's. Sign-off takes the feed points of a
+parent whose M9 straps cross the M8 pins in pairs every 21.6 um, VDD from
+5.4 um and VSS from 16.2 um, 55 VDD and 60 VSS points: give the block at
+least as many, or judge its drop with your own. The block is built to
+1,105.92 MHz, so time it with its own Liberty views, whose port arcs differ
+from 3.0's by the clock insertion and the port buffers' places. The scan
+ports, resets, ring, spare cells and every other rule of this guide hold
+for it.
+
 Release 2.1 has 2.0.1's function and the same outline, pins, pin order,
 memory placement and LEF abstract, byte for byte. What the top level sees
 change:

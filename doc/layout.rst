@@ -57,8 +57,13 @@ in ``rtl/wide/`` in place of 3.0's capture buffer and bank), places four
 the constraints at 1,105.92 MHz (``constraints/ratid_func.sdc`` and
 ``constraints/ratid_shift.sdc``) and writes to ``build/ratid_wide/``. Its
 layout runs on six threads, 3.0's on eight, and each count is fixed
-because a layout repeats exactly only at the same count. ``make signoff``
-builds both layouts side by side and then signs each block in turn.
+because a layout repeats exactly only at the same count.
+
+``VARIANT=rect`` builds the rectangular derivative: 3.0's file list and
+memories in a 225.18 x 112.59 um rectangle (``RATID_SLOT``), to the
+constraints at 1,105.92 MHz, in ``build/ratid_rect/``, on four threads.
+``make signoff`` builds the three layouts side by side and then signs each
+block in turn.
 
 Outline
 -------
@@ -145,6 +150,46 @@ multiple, which puts its pin edge on a track. The pair step comes out at
 35.424 um. Memories half a track off left several hundred spacing faults at
 their pins.
 
+Rectangular derivative
+----------------------
+
+The rectangular derivative has no notch. The outline script takes the slot
+from ``RATID_SLOT`` (225.18 x 112.59 um), snaps it to the site and row
+grid with the same four rows of margin and prints the utilization that
+follows (53.2% on the first run). Its eight capture banks stand in one row
+under the top edge, each set in a block of two facing pairs against its
+side of the core, with a corridor of 15.8 um of rows between the blocks
+under the capture pins. The bin memories stand along the bottom edge from
+the left corner as in 3.0. The channels, halos and grids of both rows are
+3.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - place
+   * - ``core_clk``, ``cap_clk``, ``cap_valid``, ``cap_ready``,
+       ``cap_header``, ``cap_data``
+     - top, M5
+     - from the middle outwards, 0.288 um apart, x = 89.1 to 136.1 um
+   * - ``res_data``, ``res_valid``, ``res_ready``
+     - bottom, M5
+     - 0.80 to 0.93 of the width, right of the bin memories
+   * - ``ring_clk`` and the ring's four signals
+     - bottom, M5
+     - 0.94 of the width to the core's right edge
+   * - resets and test pins
+     - left, M4
+     - spread along the edge, as in 3.0
+
+The grid is 3.0's, and every M8 strap runs the whole width: five for VDD
+and six for VSS. ``flow/power_sources.tcl`` takes only the 1.6 um straps
+(the grid also leaves a 0.1 um VSS shape along the bottom edge in every
+block) and gives 55 VDD and 60 VSS feed points, which stand under
+``[power]`` in ``signoff/ratid_rect.toml``. The L's points stand in
+``signoff/ratid_l_power.toml`` for 3.0 and the wide derivative.
+
 Power grid
 ----------
 
@@ -189,7 +234,8 @@ The parent feeds the block from M9 straps that cross the M8 pins. Sign-off
 takes the feed points as a parent with one M9 pair every 21.6 um would make
 them, 58 points for each net, written by ``flow/power_sources.tcl`` (``tclsh``) from the
 final DEF. Run it again if the die changes and paste its output under
-``[power]`` in ``signoff/ratid.toml``.
+``[power]`` in the outline's file (``signoff/ratid_l_power.toml`` for the
+L).
 
 The drop limit is 2% of the supply for each rail. Sign-off analyses the
 drop at its power corner (TT, 0.7 V) with the workload's activity, so the
