@@ -318,6 +318,14 @@ Seen to fail
    * - targets
      - the placed DEF with every second RVT cell changed to SLVT
      - SLVT share 40.9%, FAIL
+   * - targets, rectangle's outline
+     - the rectangle's routed DEF of the 3.2 release run with its die
+       widened to 240.0 um, and the same DEF with a placement blockage
+       over its upper right corner (``RATID_VARIANT=rect``, ``TARGETS_DEF``
+       on each copy, run once outside make)
+     - ``die area 27021.6 um2 FAIL`` and ``die aspect 2.1316:1 FAIL``,
+       exit 1; ``targets: FAIL notch blockage at the upper right corner of
+       the rectangle``, exit 1
    * - floorplan and spares
      - the placed DEF with clusters scorer30n2 and ringn1 removed and one
        spare input left open (``make floorplan-check-fault``)
