@@ -156,22 +156,22 @@ edges:
        ``ratid_shift.sdc`` and their mode files
    * - power on the workload at TT (estimate)
      - 103.67 mW, 9.57 mW of it in the standard cells
-     - 103.68 mW, 9.49 mW of it in the standard cells
+     - 103.71 mW, 9.507 mW of it in the standard cells
    * - static drop VDD / VSS (estimate)
      - 1.66% / 1.50%
-     - 1.21% / 1.47%
+     - 1.13% / 1.47%
    * - setup / hold inside the block (sign-off, func SS / shift FF)
      - +68.7 ps / +2.2 ps
-     - +10.4 ps / +4.7 ps
+     - +10.0 ps / +6.8 ps
    * - clock insertion at SS on the latest register (sign-off SPEF)
      - ``core_clk`` 313.3, ``cap_clk`` 302.3, ``ring_clk`` 242.8 ps
-     - see the release record
+     - ``core_clk`` 302.9, ``cap_clk`` 303.5, ``ring_clk`` 295.6 ps
    * - latency, rate
      - 1,080 cycles, 540,000 per second
      - 1,080 cycles, 540,000 per second
 
-The sign-off figures are those of the derivative's first layout; the
-release record gives the release run's. Sign-off takes the feed points of a
+The figures come from the release run of commit dba450b
+(``runs/signoff-21.rst``), which signed the three blocks off. Sign-off takes the feed points of a
 parent whose M9 straps cross the M8 pins in pairs every 21.6 um, VDD from
 5.4 um and VSS from 16.2 um, 55 VDD and 60 VSS points: give the block at
 least as many, or judge its drop with your own. The block is built to

@@ -190,9 +190,10 @@ the testbench's workload (release 2.1: 1,078), because the 15 kHz scorer and
 the decision each gained a pipeline stage for the 1,228.8 MHz grade. That is
 977 ns at 1,105.92 MHz and 879 ns at 1,228.8 MHz. The wide-memory
 derivative (``ratid_wide``) answers one cycle later from its capture
-buffer and takes 1,081 cycles, 977 ns at 1,105.92 MHz. Both sustain the
-port's rate of 540,000 candidates per second at 1,105.92 MHz, and every
-other figure of this page holds for both blocks.
+buffer and takes 1,081 cycles, 977 ns at 1,105.92 MHz. The rectangular
+derivative (``ratid_rect``) is 3.0's RTL and takes 1,080 cycles. The three
+blocks sustain the port's rate of 540,000 candidates per second at
+1,105.92 MHz, and every other figure of this page holds for each of them.
 
 Configuration ring
 ------------------

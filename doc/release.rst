@@ -1,3 +1,125 @@
+Release 3.2
+===========
+
+Release 3.2 adds the rectangular derivative ``ratid_rect`` beside 3.0 and
+the wide-memory derivative, for a chip that places the digital front end
+above the engine across its whole width. It is 3.0's design (RTL, 18
+memories, ports, clocks, modes and port budgets) in a rectangle of
+225.18 x 112.59 um, twice as wide as tall and 25,353.0 um2 against the L's
+25,466.0 um2. The capture port and its clocks stand on the top edge, the
+result port and the ring on the bottom edge and the resets and test pins
+on the left edge. It is built and signed off at the specification's clocks
+(1,105.92 MHz) under ``signoff/ratid_rect.toml``.
+
+The three blocks are signed off. ``make signoff`` ran as one command on a
+clean checkout of commit dba450b with ``build`` empty, in 145
+minutes: it built the three layouts side by side, and the whole sign-off
+with ``--record`` and ``--release`` under ``signoff/ratid.toml``,
+``signoff/ratid_1228.toml``, ``signoff/ratid_wide.toml`` and
+``signoff/ratid_rect.toml`` gave SIGNOFF PASS eight times; the views
+rebuilt equal to the committed ones and every own check of the three
+blocks passed (``runs/signoff-21.rst``). The LEF and Liberty views of 3.0
+and of the wide derivative are byte-equal to those of 3.1's release run.
+
+What changed
+------------
+
+* Outline and floorplan: ``make VARIANT=rect`` takes the slot from
+  ``RATID_SLOT`` and lays the block out in three bands, the capture banks
+  in one row under the top edge with a corridor for the ingest between the
+  two sets, a logic band, and the bin memories along the bottom edge with
+  the scorers to their right (``doc/plan.rst``, Derivative in a
+  rectangular outline). 3.0's and the wide derivative's die, rows,
+  macros, pins, grid and blockages are unchanged.
+* Spares: the rectangle's region clusters keep 3 um of their reach for the
+  registers' later moves, and its spares are locked from the clock-tree
+  stage on.
+* Sign-off: ``signoff/ratid_rect.toml`` with the rectangle's feed points;
+  the L's feed points moved from ``signoff/ratid_common.toml`` into
+  ``signoff/ratid_l_power.toml``, with the same points.
+* Checks: the floorplan, targets and views checks hold the rectangle, a
+  damaged copy of its floorplan must fail the check, and its LEF is held to
+  3.0's pin names, directions and order. ``flow/report_buses.tcl`` reports
+  the memory buses' wire.
+* Tests: memory models whose read data go unknown on an idle edge, selected
+  by a define (``tests/xmem/``); with them both capture buffers' unit tests
+  and the workload on 3.0 and the wide derivative pass, and copies that use
+  a memory output late fail. A unit test of 3.0's capture buffer, and
+  capture resets in each cycle of a read pair in the wide buffer's test.
+* Make: ``make signoff`` builds the three layouts side by side (8, 6 and 4
+  threads) and runs each block's own checks beside the next block's
+  sign-off.
+
+Figures
+-------
+
+From the release run (``runs/signoff-21.rst``; ``runs/release-32.rst``
+compares the rectangle with 3.0 at 1,105.92 MHz); estimates where they rest
+on the memories' typical-only views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3.0 at 1,105.92 MHz
+     - rectangle at 1,105.92 MHz
+     - limit or goal
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup, worst (func SS)
+     - +68.7 ps
+     - +10.0 ps
+     - no violation
+   * - hold, worst (shift FF)
+     - +2.2 ps
+     - +6.8 ps
+     - no violation
+   * - standard-cell power (estimate)
+     - 9.569 mW
+     - 9.507 mW
+     - 10.1 mW
+   * - ``power_mw`` (estimate)
+     - 103.67 mW
+     - 103.71 mW
+     - 104.2 mW
+   * - cell area
+     - 5,869.0 um2
+     - 5,839.3 um2
+     - 6,050 um2
+   * - SLVT share / hold buffers
+     - 9.0% / 1.97%
+     - 6.2% / 2.82%
+     - 10% / 3.0%
+   * - skew / insertion at SS, ``core_clk``
+     - 35.0 / 313.3 ps
+     - 40.0 / 302.9 ps
+     - 80 / 350 ps
+   * - static drop VDD / VSS (estimate)
+     - 1.66% / 1.50%
+     - 1.13% / 1.47%
+     - 2%
+   * - rate / latency
+     - 540,000 / 1,080 cycles
+     - 540,000 / 1,080 cycles
+     - 540,000 / 2,400 cycles
+   * - die
+     - the L, 25,466.1 um2
+     - 225.18 x 112.59 um, 25,353.0 um2
+     - at most 25,466.0 um2, 2:1 within 1%
+
+Known limitations
+-----------------
+
+* The rectangle is signed off at 1,105.92 MHz only.
+* Its capture write data runs 65% longer than 3.0's and keeps 12.0 ps on
+  its longest path; the global route overflows on 203 gcell edges over the
+  inner capture banks, which the detailed route clears
+  (``runs/release-32.rst``).
+* Hold keeps +6.8 ps in shift at FF, and the hold buffers take 2.82% of
+  the cell area against the 3.0% goal.
+
 Release 3.1
 ===========
 

@@ -214,6 +214,10 @@ deposits only after edges on which their gate is closed, so the run would
 miss a buffer that read them at the wrong time only when that time falls
 after such an edge.
 
+The rectangular derivative has 3.0's RTL and runs with 3.0's table
+(``make VARIANT=rect stale``, with ``design_rect.json``), in ``make
+signoff`` as for the other two blocks.
+
 Each narrower condition was checked once by setting its row to ``closed``
 and running the table again. Every such row then failed the run, most of
 them in all 12 tests. The ingest header and the FIFO entries failed only in

@@ -366,3 +366,8 @@ placement against 3.0, with its picture ``runs/wide-placed.png``;
 1,105.92 MHz, with its routed picture ``runs/wide-routed.png``, and
 :doc:`signoff-20` is the release run of 3.1, which built and signed both
 blocks.
+:doc:`rect-placed-01` measures the rectangular derivative's first
+placement against 3.0, with its picture ``runs/rect-placed.png``;
+:doc:`release-32` compares the rectangle with 3.0 at 1,105.92 MHz, with
+its routed picture ``runs/rect-routed.png``, and :doc:`signoff-21` is the
+release run of 3.2, which built and signed the three blocks.

@@ -34,20 +34,20 @@ ratid_1228,timed_endpoints,28343
 ratid_1228,wire_length_um,325708
 ratid_rect,bench_candidates_per_second,540000
 ratid_rect,bench_latency_cycles,1080
-ratid_rect,cell_area_um2,5789.76
+ratid_rect,cell_area_um2,5839.3
 ratid_rect,core_area_um2,24628.1
 ratid_rect,die_area_um2,25353
 ratid_rect,excepted_endpoints,316
 ratid_rect,exceptions,12
-ratid_rect,hold_slack_ns,0.004734
+ratid_rect,hold_slack_ns,0.006797
 ratid_rect,max_delays_ns,0.9042
 ratid_rect,period_ns,0.9042
-ratid_rect,power_mw,103.684
-ratid_rect,setup_slack_ns,0.010443
-ratid_rect,standard_cell_power_mw,9.48735
+ratid_rect,power_mw,103.708
+ratid_rect,setup_slack_ns,0.010012
+ratid_rect,standard_cell_power_mw,9.50671
 ratid_rect,synth_cells,31299
-ratid_rect,timed_endpoints,28297
-ratid_rect,wire_length_um,344050
+ratid_rect,timed_endpoints,28361
+ratid_rect,wire_length_um,349065
 ratid_wide,bench_candidates_per_second,540000
 ratid_wide,bench_latency_cycles,1081
 ratid_wide,cell_area_um2,5894.15
