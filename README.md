@@ -185,4 +185,4 @@ placement, equivalence, the floorplan check and its failing copy and
 sign-off's early run under `signoff/ratid_1228.toml`, followed by the same
 steps for the wide derivative and for the rectangle (with its damaged
 floorplan copy and LEF comparison faults). On a clean clone of commit
-@CICOMMIT@ with an empty `HOME` it passed @CISTEPS@ steps in @CITIME@.
+d7fb006 with an empty `HOME` it passed 23 of 23 steps in 11 min 43 s.
