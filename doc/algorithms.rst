@@ -12,8 +12,8 @@ Notation
 A capture is x[n] for n = 0 to 4,095, with I[n] and Q[n] as 8-bit two's
 complement values (-128 to 127). All arithmetic is on exact integers.
 ``a >> k`` on an unsigned value and ``a >>> k`` on a signed value both round
-toward minus infinity (an arithmetic shift). Widths in the tables are the
-least that hold every case; the RTL may use more.
+toward minus infinity (an arithmetic shift). Widths in the tables are
+enough for every case; the RTL may use more.
 
 Prefix correlation and bins
 ---------------------------
@@ -204,7 +204,7 @@ Narrowband tests
 
 With ``u[m] = (dI[m]^2 + dQ[m]^2) >> 4`` (within 16 bits):
 
-* ``U2 = sum of u[m]`` over m = 0 to 511 (26 bits).
+* ``U2 = sum of u[m]`` over m = 0 to 511 (25 bits).
 * ``U4 = sum of u[m]*u[m]`` (41 bits).
 * ``AQ = sum of (dQ[m]*dI[m-1] - dI[m]*dQ[m-1])`` over m = 1 to 511,
   signed (30 bits). This is the imaginary part of the lag-one

@@ -128,8 +128,8 @@ Exceptions
        bounded.
    * - ``ring_clk`` to ``core_clk``
      - ``set_max_delay 904.2 -ignore_clock_latency``, false path for hold
-     - The toggle synchronizer and the 122-bit configuration copy that it
-       qualifies are the only functional paths. The copy is taken two
+     - The toggle synchronizer and the 125-bit configuration copy that it
+       qualifies are the only functional paths. The copy is taken three
        synchronizer stages after the toggle.
    * - ``core_clk`` and ``cap_clk`` to ``ring_clk``
      - ``set_max_delay 904.2 -ignore_clock_latency``, false path for hold

@@ -542,8 +542,10 @@ final netlist; ``make scan-sim`` shifts a pattern through every chain of it.
 Configuration ring
 ------------------
 
-Shift the 256 bits of a configuration into ``ring_din``, bit 0 first, one
-bit a ``ring_clk`` edge with ``ring_shift`` high, then raise
+After ``ring_rst_n`` rises, hold ``ring_shift`` and ``ring_update`` low
+for four ``ring_clk`` edges. Then shift the 256 bits of a configuration into
+``ring_din``, bit 0 first, one bit a ``ring_clk`` edge with ``ring_shift``
+high, then raise
 ``ring_update`` for one ``ring_clk`` cycle. A configuration is in force for
 every candidate that starts at least 40 ``core_clk`` cycles after the
 ``ring_clk`` edge that took ``ring_update``. ``ring_dout`` returns the ring

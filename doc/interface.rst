@@ -32,7 +32,9 @@ Ports
    * - ``ring_clk``
      - in
      -
-     - Configuration ring clock, 50 MHz, asynchronous to the others.
+     - Configuration ring clock, 50 MHz, asynchronous to the others. It may
+       stop between loads: the configuration stays in force and the next
+       load is taken.
    * - ``scan_clk``
      - in
      -
@@ -129,7 +131,7 @@ there is no first or last marker on the port. At most one beat is accepted
 per ``cap_clk`` cycle. At full rate a capture takes 512 ``cap_clk`` cycles,
 which is 2,048 ``core_clk`` cycles.
 
-``cap_ready`` is low in these cases:
+``cap_ready`` is low only in these cases:
 
 * while ``cap_rst_n`` or ``core_rst_n`` is asserted, and for up to four
   ``cap_clk`` cycles after the later of their releases;
@@ -141,13 +143,16 @@ which is 2,048 ``core_clk`` cycles.
   capture is waiting, the replay ahead has at most 300 cycles left, and the
   result queue has a free slot for the new candidate.
 
+After each of the last three cases ends, ``cap_ready`` rises within two
+``cap_clk`` cycles.
+
 In steady state at full rate ``cap_ready`` stays high.
 
 Result port
 -----------
 
-One record is sent for every capture that was accepted whole, in the order
-of the captures. Records are held in a queue of two. A capture starts
+One record is sent for every capture that was accepted whole, except those
+that a reset discards, in the order of the captures. Records are held in a queue of two. A capture starts
 processing only when it can reserve a queue slot, so a stalled ``res_ready``
 stops the capture port after at most two records and two buffered captures.
 
@@ -206,8 +211,11 @@ rising edge of ``ring_clk``:
   ``ring_sr[124:0]`` as it was before the edge, and the update toggle flips
   (``ring_sr[121:0]`` in release 1.0.1).
 
-Both can happen at the same edge. ``ring_dout`` is ``ring_sr[0]``. To load a
-configuration, shift in 256 bits, bit 0 first, and then raise
+Both can happen at the same edge. ``ring_dout`` is ``ring_sr[0]``. After
+``ring_rst_n`` rises, hold ``ring_shift`` and ``ring_update`` low for four
+``ring_clk`` edges: the ring ignores both at the first three edges, and at
+the fourth when its reset synchronizer's first stage resolves late. To load
+a configuration, shift in 256 bits, bit 0 first, and then raise
 ``ring_update`` for one ``ring_clk`` cycle. Bits 255 to 125 pass through the
 ring and are not used (bits 255 to 122 in release 1.0.1). Two ``ring_update`` pulses must be at least one
 ``ring_clk`` cycle apart, which any sequence of single-cycle pulses meets.
@@ -307,8 +315,11 @@ which rejects fewer tones: write 3 there to keep the default.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer and one more register in each clock domain that it reaches.
+Each reset pin clears a two-stage synchronizer at once and is released
+through it, and one more register in each clock domain that it reaches
+retimes it. The logic of a domain is reset at the second rising edge of its
+clock after the pin falls, and works again from the fourth or fifth rising
+edge after the pin rises.
 All clocks must run while a reset is asserted. A reset shorter than its
 minimum length has no defined effect.
 
@@ -324,7 +335,11 @@ minimum length has no defined effect.
      - The whole ``core_clk`` domain: replay, detectors, bin set and capture
        set state, the write-set selector, contexts, the result queue
        (records in it are lost, ``res_valid`` goes low), the sequence count
-       and ``cfg`` (copied again from ``ring_upd`` after release). The
+       and ``cfg``, which takes ``ring_upd`` in every cycle of the reset and
+       once more after its release unless a ring reset lasts then. A core
+       reset that ends during a ring reset so leaves ``cfg`` at
+       ``ring_upd``, which holds the defaults from the second ``ring_clk``
+       edge of the ring reset. The
        crossing FIFO is cleared on both sides. The ingest's beat count is
        kept, so that framing with the source is not lost: the capture in
        flight is discarded, and the beats that remain of it are accepted
@@ -340,18 +355,22 @@ minimum length has no defined effect.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles (80 ns)
      - ``ring_sr`` (to zeros), ``ring_upd`` (to the defaults) and the update
-       toggle. The core keeps its ``cfg`` while the reset lasts, ignores the
-       toggle, and copies the defaults once after release.
+       toggle. The core ignores the toggle while the reset lasts, and copies
+       the defaults once after release; they are in force for every
+       candidate that starts at least 40 ``core_clk`` cycles after the
+       release. Outside a core reset, ``cfg`` is kept while the ring reset
+       lasts; during a core reset it takes ``ring_upd`` in every cycle.
 
-A port never accepts a transfer while the logic behind it is in reset:
-``cap_ready`` is low while the synchronized ``cap_rst_n`` or ``core_rst_n``
-is active, and ``res_valid`` is low while the synchronized ``core_rst_n`` is
-active.
-A reset reaches the logic of a domain two to three cycles of its clock
-after the pin. ``cap_ready`` falls at the ``cap_clk`` edge at which the
-synchronized reset becomes active. A beat transferred at that edge or before
-it counts as transferred, and it belongs to the capture in flight, which is
-discarded. The first access after a reset is the first edge
+A port never accepts a transfer while the logic behind it is in reset. The
+outputs that a reset clears (``cap_ready``, ``res_valid`` and ``ring_dout``)
+fall at the second rising edge of their clock after the pin falls. A
+transfer at that edge or at the one before it is still taken. A beat so
+transferred, beat 511 included, belongs to the capture in flight, which is
+discarded. ``cap_ready`` stays low from the second rising ``cap_clk`` edge
+after ``cap_rst_n`` or ``core_rst_n`` falls until the ``cap_clk`` domain
+works again after the later release, and ``res_valid`` stays low from the
+second rising ``core_clk`` edge after ``core_rst_n`` falls until the
+``core_clk`` domain works again. The first access after a reset is the first edge
 with ``cap_valid`` and ``cap_ready`` high (or ``res_valid`` and
 ``res_ready``), and it is taken like any other.
 
