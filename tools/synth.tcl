@@ -31,7 +31,9 @@ set_keep_registers
 # Read design and constraints
 read_rtl -top ratid {*}$rtl_files
 link_design ratid
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# The RTL is timed with ideal clocks, so the port budgets count from the clock edge
+set ::ratid_edge_budgets 1
+read_sdc $::env(SYNTH_SDC)
 
 # Build
 synthesize -stages $out_dir/stages
