@@ -13,13 +13,15 @@ ifeq ($(VARIANT),rect)
 BUILD ?= $(RATID_ROOT)/build/ratid_rect
 RTL_FILES ?= $(filter-out %_model.v,$(wildcard rtl/*.v))
 # 3.0's RTL in another outline, built and signed at the specification's clocks only
-FUNC_SDC = constraints/ratid_func.sdc
-SHIFT_SDC = constraints/ratid_shift.sdc
-GRADE_SDC = $(FUNC_SDC) $(SHIFT_SDC) $(MODE_SDC)
+FUNC_SDC = constraints/ratid_rect_func.sdc
+SHIFT_SDC = constraints/ratid_rect_shift.sdc
+REFERENCE_SDC = constraints/ratid_rect_references.sdc
+BLOCK_TITLE = the rectangular derivative ratid_rect
+GRADE_SDC = $(FUNC_SDC) $(SHIFT_SDC) $(REFERENCE_SDC) $(MODE_SDC)
 MEMORIES = fakeram_256x64 8 fakeregfile_128x64 10
 SIGNOFF_CONFIGS = ratid_rect
 EARLY_CONFIG = ratid_rect
-TARGET_SDC = constraints/ratid_func.sdc
+TARGET_SDC = constraints/ratid_rect_func.sdc
 CHECKS = $(RATID_ROOT)/build/checks-rect
 # Pinned so that a layout repeats, and low enough to run beside the other two blocks' layouts
 LAYOUT_THREADS = 4
@@ -27,13 +29,15 @@ else ifeq ($(VARIANT),wide)
 BUILD ?= $(RATID_ROOT)/build/ratid_wide
 RTL_FILES ?= $(filter-out rtl/ratid_capture_buffer.v rtl/ratid_capture_bank.v %_model.v,$(wildcard rtl/*.v)) $(wildcard rtl/wide/*.v)
 # The derivative is built and signed at the specification's clocks only.
-FUNC_SDC = constraints/ratid_func.sdc
-SHIFT_SDC = constraints/ratid_shift.sdc
-GRADE_SDC = $(FUNC_SDC) $(SHIFT_SDC) $(MODE_SDC)
+FUNC_SDC = constraints/ratid_wide_func.sdc
+SHIFT_SDC = constraints/ratid_wide_shift.sdc
+REFERENCE_SDC = constraints/ratid_wide_references.sdc
+BLOCK_TITLE = the wide-memory derivative ratid_wide
+GRADE_SDC = $(FUNC_SDC) $(SHIFT_SDC) $(REFERENCE_SDC) $(MODE_SDC)
 MEMORIES = fakeram_256x128 4 fakeregfile_128x64 10
 SIGNOFF_CONFIGS = ratid_wide
 EARLY_CONFIG = ratid_wide
-TARGET_SDC = constraints/ratid_func.sdc
+TARGET_SDC = constraints/ratid_wide_func.sdc
 CHECKS = $(RATID_ROOT)/build/checks-wide
 # Pinned so that a layout repeats, and low enough to run beside 3.0's on the machine
 LAYOUT_THREADS = 6
@@ -43,7 +47,9 @@ RTL_FILES ?= $(filter-out %_model.v,$(wildcard rtl/*.v))
 # The layout is built to the faster speed grade's constraints (1,228.8 MHz); sign-off judges it at both.
 FUNC_SDC = constraints/ratid_func_1228.sdc
 SHIFT_SDC = constraints/ratid_shift_1228.sdc
-GRADE_SDC = $(FUNC_SDC) $(SHIFT_SDC) constraints/ratid_func.sdc constraints/ratid_shift.sdc $(MODE_SDC)
+REFERENCE_SDC = constraints/ratid_references.sdc
+BLOCK_TITLE = ratid 3.0, for both speed grades
+GRADE_SDC = $(FUNC_SDC) $(SHIFT_SDC) constraints/ratid_func.sdc constraints/ratid_shift.sdc $(REFERENCE_SDC) $(MODE_SDC)
 MEMORIES = fakeram_256x64 8 fakeregfile_128x64 10
 SIGNOFF_CONFIGS = ratid ratid_1228
 EARLY_CONFIG = ratid_1228
@@ -92,7 +98,7 @@ place: $(BUILD)/placed.def
 $(BUILD)/placed.def: $(BUILD)/synth/ratid.v $(PLACE_SCRIPTS) flow/config.mk $(GRADE_SDC)
 	mkdir -p $(RESULTS)
 	cp $(BUILD)/synth/ratid.v $(RESULTS)/1_2_yosys.v
-	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	printf '# Functional constraints of the block, read from the project\nsource %s\n' $(RATID_ROOT)/$(FUNC_SDC) > $(RESULTS)/1_2_yosys.sdc
 	rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_* $(RESULTS)/route.guide
 	$(layout_command) $(KEEP_SYNTH) $(RESULTS)/3_3_place_gp.odb
 	RESULTS_DIR=$(RESULTS) PLACED_DEF=$(BUILD)/placed.def $(call router_script,flow/write_def.tcl) > $(BUILD)/write_def.log 2>&1 || (cat $(BUILD)/write_def.log; exit 1)
@@ -251,12 +257,13 @@ signoff: bench-cases
 # One block's sign-off runs with --record and --release under each of its configurations, with the own checks
 # The floor mutants of 3.0's RTL run beside its first sign-off on four cores.
 ifeq ($(VARIANT),wide)
-BLOCK_CHECKS = views-check targets scan-sim xcheck spares floorplan-check stale lef-compare lef-compare-fault
+BLOCK_CHECKS = views-check targets reference-check scan-sim xcheck spares floorplan-check stale lef-compare lef-compare-fault
 else ifeq ($(VARIANT),rect)
-BLOCK_CHECKS = views-check targets scan-sim xcheck spares floorplan-check floorplan-check-rect-fault stale lef-compare \
-  lef-compare-fault
+BLOCK_CHECKS = views-check targets reference-check scan-sim xcheck spares floorplan-check floorplan-check-rect-fault stale \
+  lef-compare lef-compare-fault
 else
-BLOCK_CHECKS = views-check targets scan-sim xcheck spares floorplan-check stale proof
+BLOCK_CHECKS = views-check views-check-fault targets targets-fault reference-check reference-check-fault scan-sim xcheck \
+  spares floorplan-check stale proof
 endif
 
 # Threads of each sign-off run; the rectangle's layout runs on four, its sign-off on eight

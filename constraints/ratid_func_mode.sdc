@@ -1,8 +1,9 @@
-# Functional mode of ratid, for either speed grade
-# The grade's file (ratid_func.sdc or ratid_func_1228.sdc) sets the periods and sources this one.
+# Functional mode of ratid, for every block and speed grade
+# A block's grade file (ratid_func.sdc, ratid_func_1228.sdc, ratid_wide_func.sdc or ratid_rect_func.sdc) sets
+# the periods, reads the block's reference pins and then this file, from its own folder.
 
-if {![info exists ::ratid_core_period] || ![info exists ::ratid_cap_period]} {
-  error "ratid_func_mode.sdc: read a grade's file, which sets the clock periods"
+if {![info exists ::ratid_core_period] || ![info exists ::ratid_cap_period] || ![info exists ::ratid_core_reference]} {
+  error "ratid_func_mode.sdc: read a block's grade file, which sets the clock periods and reference pins"
 }
 
 # Clocks
@@ -22,29 +23,39 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_clk]
 
-source constraints/ratid_common.sdc
-source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] ratid_common.sdc]
+
+# Port budgets
+# Each budget counts from the mean clock arrival at the registers. The block's reference file names, for each
+# clock, the register clock pin whose arrival lies nearest that mean at every corner of the routed layout, and
+# each budget is timed from that pin. Before the clock tree its arrival is the clock edge itself. Synthesis
+# times the RTL with ideal clocks and sets ::ratid_edge_budgets, which times each budget from the clock edge.
+set edge_budgets [expr {[info exists ::ratid_edge_budgets] && $::ratid_edge_budgets}]
+foreach {clock variable} {core_clk ::ratid_core_reference cap_clk ::ratid_cap_reference ring_clk ::ratid_ring_reference} {
+  set at($clock) [list -clock $clock]
+  if {!$edge_budgets} { lappend at($clock) -reference_pin [get_pins [set $variable]] }
+}
 
 # Capture port
 set cap_inputs [get_ports {cap_data[*] cap_header[*] cap_valid}]
-set_input_delay {*}[at_mean_arrival cap_clk] -max 1630 $cap_inputs
-set_input_delay {*}[at_mean_arrival cap_clk] -min 60 $cap_inputs
-set_output_delay {*}[at_mean_arrival cap_clk] -max 1450 [get_ports cap_ready]
-set_output_delay {*}[at_mean_arrival cap_clk] -min 0 [get_ports cap_ready]
+set_input_delay {*}$at(cap_clk) -max 1630 $cap_inputs
+set_input_delay {*}$at(cap_clk) -min 60 $cap_inputs
+set_output_delay {*}$at(cap_clk) -max 1450 [get_ports cap_ready]
+set_output_delay {*}$at(cap_clk) -min 0 [get_ports cap_ready]
 
 # Result port
 set res_outputs [get_ports {res_data[*] res_valid}]
-set_output_delay {*}[at_mean_arrival core_clk] -max 450 $res_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0 $res_outputs
-set_input_delay {*}[at_mean_arrival core_clk] -max 400 [get_ports res_ready]
-set_input_delay {*}[at_mean_arrival core_clk] -min 20 [get_ports res_ready]
+set_output_delay {*}$at(core_clk) -max 450 $res_outputs
+set_output_delay {*}$at(core_clk) -min 0 $res_outputs
+set_input_delay {*}$at(core_clk) -max 400 [get_ports res_ready]
+set_input_delay {*}$at(core_clk) -min 20 [get_ports res_ready]
 
 # Configuration ring
 set ring_inputs [get_ports {ring_din ring_shift ring_update}]
-set_input_delay {*}[at_mean_arrival ring_clk] -max 8000 $ring_inputs
-set_input_delay {*}[at_mean_arrival ring_clk] -min 0 $ring_inputs
-set_output_delay {*}[at_mean_arrival ring_clk] -max 8000 [get_ports ring_dout]
-set_output_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_dout]
+set_input_delay {*}$at(ring_clk) -max 8000 $ring_inputs
+set_input_delay {*}$at(ring_clk) -min 0 $ring_inputs
+set_output_delay {*}$at(ring_clk) -max 8000 [get_ports ring_dout]
+set_output_delay {*}$at(ring_clk) -min 0 [get_ports ring_dout]
 
 # Ring to core crossing
 # The toggle synchronizer and the configuration copy that it qualifies are the only paths from
@@ -62,7 +73,7 @@ set_false_path -hold -from [get_clocks {core_clk cap_clk}] -to [get_clocks ring_
 # Scan ports
 # Every chain starts and ends on a core_clk register. The scan ports get 180 ps here, 20% of the
 # core_clk period at 1,105.92 MHz; like the other port budgets, they stay in ps at the faster grade.
-set_input_delay {*}[at_mean_arrival core_clk] -max 180 [get_ports {scan_in[*]}]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}[at_mean_arrival core_clk] -max 180 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$at(core_clk) -max 180 [get_ports {scan_in[*]}]
+set_input_delay {*}$at(core_clk) -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$at(core_clk) -max 180 [get_ports {scan_out[*]}]
+set_output_delay {*}$at(core_clk) -min 0 [get_ports {scan_out[*]}]

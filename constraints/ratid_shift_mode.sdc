@@ -1,6 +1,11 @@
-# Scan shift mode of ratid, for either speed grade
-# The grade's file (ratid_shift.sdc or ratid_shift_1228.sdc) sets the core_clk period, which bounds the
-# resets' wires in ratid_common.sdc, and sources this one.
+# Scan shift mode of ratid, for every block and speed grade
+# A block's grade file (ratid_shift.sdc, ratid_shift_1228.sdc, ratid_wide_shift.sdc or ratid_rect_shift.sdc)
+# sets the core_clk period, which bounds the resets' wires in ratid_common.sdc, reads the block's reference
+# pins and then this file, from its own folder.
+
+if {![info exists ::ratid_core_period] || ![info exists ::ratid_scan_reference]} {
+  error "ratid_shift_mode.sdc: read a block's grade file, which sets the core_clk period and reference pins"
+}
 
 # Clocks
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
@@ -14,20 +19,27 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 0 [get_ports {core_clk cap_clk ring_clk}]
 
-source constraints/ratid_common.sdc
-source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] ratid_common.sdc]
+
+# Port budgets
+# Each budget counts from the mean scan_clk arrival at the registers, carried by the block's reference pin as
+# in functional mode (ratid_func_mode.sdc).
+set at(scan_clk) [list -clock scan_clk]
+if {![info exists ::ratid_edge_budgets] || !$::ratid_edge_budgets} {
+  lappend at(scan_clk) -reference_pin [get_pins $::ratid_scan_reference]
+}
 
 # Scan ports
-set_input_delay {*}[at_mean_arrival scan_clk] -max 2000 [get_ports {scan_in[*]}]
-set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}[at_mean_arrival scan_clk] -max 2000 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$at(scan_clk) -max 2000 [get_ports {scan_in[*]}]
+set_input_delay {*}$at(scan_clk) -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$at(scan_clk) -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$at(scan_clk) -min 0 [get_ports {scan_out[*]}]
 
 # Functional ports
 # The tester holds them steady during shift, and they get the scan ports' budget.
 set other_inputs [get_ports {cap_data[*] cap_header[*] cap_valid res_ready ring_din ring_shift ring_update}]
 set other_outputs [get_ports {cap_ready res_data[*] res_valid ring_dout}]
-set_input_delay {*}[at_mean_arrival scan_clk] -max 2000 $other_inputs
-set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $other_inputs
-set_output_delay {*}[at_mean_arrival scan_clk] -max 2000 $other_outputs
-set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $other_outputs
+set_input_delay {*}$at(scan_clk) -max 2000 $other_inputs
+set_input_delay {*}$at(scan_clk) -min 0 $other_inputs
+set_output_delay {*}$at(scan_clk) -max 2000 $other_outputs
+set_output_delay {*}$at(scan_clk) -min 0 $other_outputs

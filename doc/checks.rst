@@ -144,12 +144,13 @@ the skew is that of the tree alone.
        fill and decap cells are left out.
    * - clock skew
      - 80 ps
-     - spread of the latest arrival over the register clock pins of each of
-       ``core_clk``, ``cap_clk`` and ``ring_clk``, at each corner
+     - spread of the latest arrival over every clock sink of each of
+       ``core_clk``, ``cap_clk`` and ``ring_clk``, register clock pins and
+       memory clock pins together, at each corner
    * - insertion delay
      - 350 ps
-     - latest arrival at a register clock pin from the clock port, for each
-       domain and corner
+     - latest arrival at any clock sink of the domain, register or memory,
+       from the clock port, for each domain and corner
    * - hold buffers
      - under 10%
      - area of the cells named ``holdN`` by hold repair, and of any prefix
@@ -160,9 +161,15 @@ the skew is that of the tree alone.
      - standard cells, taps and macros over the L (core area less the
        notch), and the synthesized cell area over the same L
 
-Macro clock pins are listed apart, with their arrival range and their
-advance on the registers' mean, because the macros are clocked early on
-purpose. The table goes to ``build/ratid/targets/targets.txt``. You can
+Each memory clock pin joins the domain whose registers it is timed with
+(all 28 of 3.0, and the wide derivative's 24, are on ``core_clk``), and a
+memory clock pin on no domain fails the check. The table also reports the
+registers' own spread, the memory clock pins' range and their advance on
+the registers' mean, since the memories are clocked early on purpose.
+``make targets-fault`` runs the check on a copy of the parasitics in which
+``scripts/damage_spef.py`` has made one capture memory's clock net a
+hundred times slower, and passes only if ``core_clk`` skew and insertion
+then fail at SS, TT and FF. The table goes to ``build/ratid/targets/targets.txt``. You can
 point the script at another layout with ``TARGETS_DEF`` and at another
 output folder with ``TARGETS_OUT``.
 
@@ -295,6 +302,18 @@ model).
 Each corner's view must be its own: on every output the FF view's late
 clock-to-output must be at most 90% of the SS view's.
 
+The shipped constraints are read as a parent reads them. For each grade
+file among the views' SDC files, one session copies the shipped SDC files
+into an empty folder, works there, reads the shipped netlist at SS and
+reads the grade file, with ``source`` allowed only on files of that folder.
+A second session reads the committed file from the project's root, as
+sign-off does. Each writes the constraints back with ``write_sdc``, and the
+two must be equal line for line, comments aside. Every
+``set_input_delay`` and ``set_output_delay`` read alone must carry a
+``-reference_pin``, through which its budget counts from the mean clock
+arrival. A grade file that reads a file by a path outside its folder, or
+a procedure that only the sign-off command provides, fails there.
+
 Release 1.0's check read the output tables at the SDC's load alone and
 had no early view to compare with. It failed there on 717 clock-to-output
 arcs (``runs/views-01.rst`` gives the cause and the figures).
@@ -302,8 +321,9 @@ arcs (``runs/views-01.rst`` gives the cause and the figures).
 To see the check fail, run ``make views-check-fault`` with the same
 ``BUILD``. ``scripts/damage_views.tcl`` copies the views into
 ``build/checks/views-fault``, moves one LEF pin, raises one setup table and
-one early clock-to-output table, and the target passes only if the check
-then fails and names all three faults.
+one early clock-to-output table, points the functional grade file's
+read of its mode file at ``constraints/``, and the target passes only if
+the check then fails and names all four faults.
 
 Seen to fail
 ------------

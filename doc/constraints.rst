@@ -2,18 +2,56 @@ Constraints
 ===========
 
 The timing constraints of ``ratid`` are written in picoseconds and
-femtofarads, one file for each mode. ``constraints/ratid_func.sdc`` holds the
-functional mode and ``constraints/ratid_shift.sdc`` the scan shift mode. Both
-source ``constraints/ratid_common.sdc``, which gives the port drivers and
-loads, the on-chip variation and the reset exceptions. Synthesis and the
-layout flow read the functional file. Sign-off reads both.
+femtofarads, in standard SDC with Tcl, one set for each block and mode. A
+block's grade file is the one to read; it sets the clock periods and reads
+the others from its own folder, so the files read the same from any working
+folder once they lie side by side, as they do in each block's views.
 
-Port budgets count from the mean clock arrival at the registers, through
-``at_mean_arrival`` of the sign-off command's SDC procedures. Before the clock tree is built
-this is the ideal clock edge. After it, the same file names a reference pin,
-so you must source it again once the tree exists. The layout flow does so
-after the clock trees, and then repairs timing in both modes at once, with
-the shift file and the functional file each in a mode of their own.
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - functional mode
+     - scan shift mode
+     - reference pins
+   * - 3.0 at 1,105.92 MHz
+     - ``ratid_func.sdc``
+     - ``ratid_shift.sdc``
+     - ``ratid_references.sdc``
+   * - 3.0 at 1,228.8 MHz
+     - ``ratid_func_1228.sdc``
+     - ``ratid_shift_1228.sdc``
+     - ``ratid_references.sdc``
+   * - wide-memory derivative
+     - ``ratid_wide_func.sdc``
+     - ``ratid_wide_shift.sdc``
+     - ``ratid_wide_references.sdc``
+   * - rectangular derivative
+     - ``ratid_rect_func.sdc``
+     - ``ratid_rect_shift.sdc``
+     - ``ratid_rect_references.sdc``
+
+Every grade file reads its block's reference pins and then
+``ratid_func_mode.sdc`` or ``ratid_shift_mode.sdc``, which hold the
+constraints of the mode and read ``ratid_common.sdc`` for the port drivers
+and loads, the on-chip variation and the reset exceptions. Synthesis and
+the layout flow read the functional file of the block they build; sign-off
+reads both modes.
+
+Port budgets count from the mean clock arrival at the registers. Each
+block's reference file names, for each clock, the register clock pin whose
+arrival lies nearest that mean at SS, TT and FF on the routed layout, and
+every ``set_input_delay`` and ``set_output_delay`` times its budget from
+that pin with ``-reference_pin``. Before the clock tree is built the pin's
+arrival is the clock edge, so the same files serve the whole flow; the
+flow reads them again after the trees and then repairs timing in both modes
+at once, with the shift file and the functional file each in a mode of
+their own. Synthesis times the RTL with ideal clocks and sets
+``::ratid_edge_budgets``, with which every budget counts from the clock
+edge. ``scripts/reference_pins.tcl`` writes a block's
+reference file from its routed layout (``make reference-pins``), and
+``make reference-check`` holds each pin within 5 ps of the mean at every
+corner (:doc:`checks`).
 
 Functional mode
 ---------------

@@ -75,8 +75,8 @@ What the top level needs for it, and what differs from 3.0:
      - 1,105.92 MHz only (``core_clk`` 904.2 ps, ``cap_clk`` 3,616.8 ps)
    * - views
      - ``views/``
-     - ``views/wide/``, with ``constraints/ratid_func.sdc`` and
-       ``ratid_shift.sdc`` and their mode files
+     - ``views/wide/``, with ``ratid_wide_func.sdc``,
+       ``ratid_wide_shift.sdc`` and ``ratid_wide_references.sdc``
    * - memory power for the static drop
      - 4 mW per 256x64, 3 mW per 128x64 (each view's own where higher)
      - 8 mW per 256x128, the bin memories as in 3.0
@@ -152,8 +152,8 @@ edges:
      - 1,105.92 MHz only
    * - views
      - ``views/``
-     - ``views/rect/``, with ``constraints/ratid_func.sdc`` and
-       ``ratid_shift.sdc`` and their mode files
+     - ``views/rect/``, with ``ratid_rect_func.sdc``,
+       ``ratid_rect_shift.sdc`` and ``ratid_rect_references.sdc``
    * - power on the workload at TT (estimate)
      - 103.67 mW, 9.57 mW of it in the standard cells
      - 103.71 mW, 9.507 mW of it in the standard cells
@@ -271,7 +271,15 @@ the routed database. The LEF and the Liberty files are also committed in
      - ``ratid_<corner>.spef`` (one extraction; ASAP7 has one set of RC
        rules)
    * - constraints
-     - ``ratid_func.sdc``, ``ratid_shift.sdc`` and ``ratid_common.sdc``
+     - the grade files ``ratid_func.sdc`` and ``ratid_shift.sdc`` (and for
+       3.0 ``ratid_func_1228.sdc`` and ``ratid_shift_1228.sdc``; in the
+       derivatives ``ratid_wide_`` and ``ratid_rect_`` stand for
+       ``ratid_``), the block's reference pins ``ratid_references.sdc``
+       (``ratid_wide_references.sdc``, ``ratid_rect_references.sdc``), the
+       mode files ``ratid_func_mode.sdc`` and ``ratid_shift_mode.sdc``, and
+       ``ratid_common.sdc``. Read a grade file: it reads the others from its
+       own folder, with standard SDC and Tcl only, so the set reads
+       anywhere with the netlist loaded.
 
 ``make views-check`` compares the views with the routed block
 (:doc:`checks`). The timing models leave out the driving cells, so you

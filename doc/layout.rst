@@ -54,8 +54,8 @@ Every target above also builds the wide-memory derivative when you add
 ``VARIANT=wide``. It then reads the derivative's file list (the two files
 in ``rtl/wide/`` in place of 3.0's capture buffer and bank), places four
 ``fakeram_256x128`` in place of the eight ``fakeram_256x64``, builds to
-the constraints at 1,105.92 MHz (``constraints/ratid_func.sdc`` and
-``constraints/ratid_shift.sdc``) and writes to ``build/ratid_wide/``. Its
+its own constraints at 1,105.92 MHz (``constraints/ratid_wide_func.sdc``
+and ``constraints/ratid_wide_shift.sdc``) and writes to ``build/ratid_wide/``. Its
 layout runs on six threads, 3.0's on eight, and each count is fixed
 because a layout repeats exactly only at the same count.
 
@@ -328,7 +328,8 @@ Timing repair
 -------------
 
 After the trees, the constraints are read again, because the port budgets
-count from the registers' mean clock arrival, which exists only then. Both
+count from the registers' mean clock arrival through the block's reference
+pins, whose arrival is the clock edge until the trees exist. Both
 modes are timed together at SS, TT and FF, the shift file in the flow's own
 corners and the functional file in scenes of its own, and setup and hold
 are repaired over all of them with a hold margin of 8 ps. TT is included
@@ -626,7 +627,9 @@ Hand-off views
      - parasitics, one copy for each corner, since ASAP7 has one set of
        extraction rules
    * - ``ratid_*.sdc``
-     - the constraints of both modes
+     - the constraints of both modes: the grade files, the block's
+       reference pins, the mode files and the common file, which read each
+       other from their own folder (:doc:`constraints`)
 
 Each Liberty view is written in a session with one corner loaded, because
 with several corners loaded every view takes the slow corner's

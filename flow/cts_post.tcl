@@ -97,8 +97,8 @@ proc buffer_loads {net loads master_name name x y} {
 }
 
 # Time against the built tree
-# The port budgets count from the registers' mean clock arrival, which exists only now.
-set ::clock_tree_built 1
+# The port budgets count from the registers' mean clock arrival through the block's reference pins, whose
+# arrival is the clock edge until now.
 read_sdc $::env(RATID_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -42,12 +42,8 @@ proc eco_session {def corner mode spef} {
   source $::env(RATID_ROOT)/flow/open_gates.tcl
   if {$mode eq "shift"} { puts "eco_session: SE held at 0 on [open_clock_gates] clock gates" }
 
-  # Constraints of the mode, with the tree built
-  set ::clock_tree_built 1
-  set here [pwd]
-  cd $::env(RATID_ROOT)
+  # Constraints of the mode
   uplevel #0 [list read_sdc $::env(RATID_[string toupper $mode]_SDC)]
-  cd $here
   set_propagated_clock [all_clocks]
   set_operating_conditions -analysis_type on_chip_variation
 

@@ -24,7 +24,6 @@ if {$stage eq "routed"} {
 } else {
   error "buses: BUSES_STAGE must be cts or routed, not $stage"
 }
-set ::clock_tree_built 1
 read_sdc $::env(RATID_FUNC_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_propagated_clock [all_clocks]

@@ -23,7 +23,6 @@ if {$stage eq "routed"} {
 } else {
   read_db $results/4_cts.odb
 }
-set ::clock_tree_built 1
 read_sdc $::env(RATID_FUNC_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_propagated_clock [all_clocks]

@@ -18,7 +18,6 @@ set sdc [file normalize $::env(ARRIVALS_SDC)]
 set corner [expr {[info exists ::env(ARRIVALS_CORNER)] ? $::env(ARRIVALS_CORNER) : "SS"}]
 if {$corner ni {SS TT FF}} { stop "ARRIVALS_CORNER is $corner, not SS, TT or FF" }
 set report_file [expr {[info exists ::env(ARRIVALS_REPORT)] ? $::env(ARRIVALS_REPORT) : ""}]
-set root [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set domains {core_clk cap_clk ring_clk}
 set listed 10
@@ -46,10 +45,8 @@ puts "arrivals: $corner layout $def"
 puts "arrivals: $corner parasitics $spef"
 
 # Time against the built tree
-# The SDC sources its neighbours from the repository root, and its port budgets count from the
-# registers' mean clock arrival, which needs the flag before it is read.
-set ::clock_tree_built 1
-cd $root
+# The SDC reads its neighbours from its own folder, and its port budgets count from the block's
+# reference pins.
 if {[catch { read_sdc $sdc } message]} { stop "cannot read $sdc: $message" }
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation

@@ -24,10 +24,8 @@ if {$stage eq "routed"} {
     error "groups: the routed stage needs GROUPS_SPEF, an existing SPEF"
   }
   read_db $results/6_final.odb
-  set ::clock_tree_built 1
 } elseif {$stage eq "cts"} {
   read_db $results/4_cts.odb
-  set ::clock_tree_built 1
 } elseif {$stage eq "resized"} {
   read_db $results/3_place.odb
 } else {

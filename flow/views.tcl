@@ -31,9 +31,7 @@ source $::env(RATID_ROOT)/flow/open_gates.tcl
 if {$mode eq "shift"} { puts "views: SE held at 0 on [open_clock_gates] clock gates" }
 
 # Read the mode's constraints without port drivers
-set ::clock_tree_built 1
 set ::timing_view 1
-cd $::env(RATID_ROOT)
 read_sdc $::env(RATID_[string toupper $mode]_SDC)
 set_propagated_clock [all_clocks]
 if {[held_clock_gates]} { error "views: clock-gate enables held at 1 leave registers unclocked" }

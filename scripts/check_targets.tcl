@@ -53,7 +53,6 @@ if {$corner ne ""} {
   read_liberty $platform/lib/NLDM/fakeram_256x128.lib
   read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
   read_def $def
-  set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 
@@ -90,21 +89,34 @@ if {$corner ne ""} {
   }
   puts "targets: $corner: parasitics $parasitics"
 
-  # Collect latest clock arrivals at register and macro clock pins
+  # Collect latest clock arrivals at every clock sink: the register clock pins and the memory clock pins
+  # Each memory clock pin belongs to the domain whose registers it is timed with; one on no domain fails.
   set macro_pins {}
+  set macro_names {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin {clk rclk wclk} {
       set found [get_pins -quiet [$inst getName]/$pin]
-      if {[llength $found]} { lappend macro_pins {*}$found }
+      if {[llength $found]} { lappend macro_pins $found; lappend macro_names [get_full_name $found] }
     }
+  }
+  sta::worst_slack_cmd max
+  set domain_macros {}
+  foreach pin $macro_pins {
+    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+    set found [lmap clock $clocks { expr {$clock in $domains ? $clock : [continue]} }]
+    if {[llength $found] != 1} { stop "$corner: memory clock pin [get_full_name $pin] is on [llength $found] domains ($clocks)" }
+    dict lappend domain_macros [lindex $found 0] $pin
   }
   set stream [open $out_dir/corner_$corner.txt w]
   puts $stream "# Clock arrivals at $corner, parasitics $parasitics"
   foreach clock $domains {
-    set groups [list registers [all_registers -clock $clock -clock_pins -edge_triggered]]
-    if {$clock eq "core_clk"} { lappend groups macros $macro_pins }
-    foreach {group pins} $groups {
+    set registers {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+      if {[get_full_name $pin] ni $macro_names} { lappend registers $pin }
+    }
+    set macros [expr {[dict exists $domain_macros $clock] ? [dict get $domain_macros $clock] : {}}]
+    foreach {group pins} [list registers $registers macros $macros] {
       set arrivals {}
       set missing 0
       set latest ""
@@ -116,6 +128,10 @@ if {$corner ne ""} {
         if {$latest eq "" || $arrival > [lindex $latest 0]} { set latest [list $arrival [get_full_name $pin]] }
         if {$earliest eq "" || $arrival < [lindex $earliest 0]} { set earliest [list $arrival [get_full_name $pin]] }
       }
+      if {![llength $pins]} {
+        if {$group eq "registers"} { stop "$corner: no register clock pin on $clock" }
+        continue
+      }
       if {![llength $arrivals]} { stop "$corner: no clock arrival at the $group of $clock" }
       set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
       puts $stream [format "%s %s %s %d %d %.1f %.1f %.1f %s %s" $corner $clock $group [llength $pins] $missing \
@@ -124,6 +140,7 @@ if {$corner ne ""} {
         $corner $clock $group [llength $pins] [lindex $earliest 0] [lindex $latest 0] $missing]
     }
   }
+  puts "targets: $corner: [llength $macro_pins] memory clock pins, each on one domain"
   close $stream
   exit 0
 }
@@ -302,14 +319,24 @@ foreach name $corners {
   foreach clock $domains {
     if {![dict exists $arrivals $name $clock registers]} { stop "no arrivals for $clock at $name" }
     lassign [dict get $arrivals $name $clock registers] count missing earliest latest mean
-    set skew [expr {$latest - $earliest}]
-    row "$clock skew at $name ($count registers)" [format "%.1f ps" $skew] "<= 80 ps" [judge [expr {$skew <= $skew_limit && !$missing}]]
-    row "$clock insertion at $name" [format "%.1f ps" $latest] "<= 350 ps" [judge [expr {$latest <= $insertion_limit && !$missing}]]
-    if {$missing} { row "$clock registers without arrival at $name" $missing "0" "FAIL" }
+    set sinks "$count registers"
+    set register_spread [expr {$latest - $earliest}]
     if {[dict exists $arrivals $name $clock macros]} {
       lassign [dict get $arrivals $name $clock macros] macro_count macro_missing macro_earliest macro_latest macro_mean
-      row "$clock macro pins at $name ($macro_count)" [format "%.1f to %.1f ps" $macro_earliest $macro_latest] "" "reported"
-      row "$clock macro advance at $name" [format "%.1f ps" [expr {$mean - $macro_mean}]] "" "reported"
+      set sinks "$sinks, $macro_count memory clock pins"
+      set missing [expr {$missing + $macro_missing}]
+      set earliest [expr {min($earliest, $macro_earliest)}]
+      set latest [expr {max($latest, $macro_latest)}]
+    }
+    # Skew and insertion count every sink of the domain, registers and memory clock pins together
+    set skew [expr {$latest - $earliest}]
+    row "$clock skew at $name ($sinks)" [format "%.1f ps" $skew] "<= 80 ps" [judge [expr {$skew <= $skew_limit && !$missing}]]
+    row "$clock insertion at $name" [format "%.1f ps" $latest] "<= 350 ps" [judge [expr {$latest <= $insertion_limit && !$missing}]]
+    if {$missing} { row "$clock sinks without arrival at $name" $missing "0" "FAIL" }
+    row "$clock register spread at $name" [format "%.1f ps" $register_spread] "" "reported"
+    if {[dict exists $arrivals $name $clock macros]} {
+      row "$clock memory clock pins at $name" [format "%.1f to %.1f ps" $macro_earliest $macro_latest] "" "reported"
+      row "$clock memory advance at $name" [format "%.1f ps" [expr {$mean - $macro_mean}]] "" "reported"
     }
   }
 }

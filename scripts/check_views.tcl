@@ -24,10 +24,22 @@ proc stop {message} {
   exit 1
 }
 
-foreach path [list $def $spef] {
-  if {![file exists $path]} { stop "missing $path" }
+if {![info exists ::env(VIEWS_HANDOFF_ONLY)]} {
+  foreach path [list $def $spef] {
+    if {![file exists $path]} { stop "missing $path" }
+  }
 }
 file mkdir $out_dir
+
+# Problems found, by kind
+set failures {}
+set kinds {}
+proc fail {message kind} {
+  upvar #0 failures failures kinds kinds
+  lappend failures $message
+  dict incr kinds $kind
+  if {[llength $failures] <= 40} { puts "views: mismatch $message" }
+}
 
 # Read the cell views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -35,6 +47,51 @@ foreach flavour {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_2
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
+
+# Read one hand-off SDC in one place and write the constraints as read
+# "alone": from an empty folder that holds only copies of the shipped SDC files, where a file may read only
+# files of that folder, as a parent reads them. "root": the committed file from the project's root, as
+# sign-off reads it. Both read the shipped netlist at SS.
+if {[info exists ::env(VIEWS_HANDOFF)]} {
+  lassign $::env(VIEWS_HANDOFF) entry where
+  foreach flavour {LVT RVT SLVT} {
+    foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz AO_%s_SS_nldm_211120.lib.gz
+                   OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour]
+    }
+  }
+  foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_128x64} { read_liberty $platform/lib/NLDM/$macro.lib }
+  if {![file exists $views/ratid.v]} { puts "views: hand-off $entry $where: no netlist in $views"; exit 1 }
+  read_verilog $views/ratid.v
+  link_design ratid
+  set written [file normalize $out_dir/handoff/[file rootname $entry]_$where.sdc]
+  if {$where eq "alone"} {
+    set folder [file normalize $out_dir/handoff/[file rootname $entry]]
+    file delete -force $folder
+    file mkdir $folder
+    foreach name $::env(VIEWS_SDC) {
+      if {![file exists $views/$name]} { puts "views: hand-off $entry $where: $name is not shipped"; exit 1 }
+      file copy $views/$name $folder/$name
+    }
+    cd $folder
+    rename ::source ::views_source
+    proc ::source {args} {
+      set path [file normalize [lindex $args end]]
+      if {[file dirname $path] ne [pwd]} { error "reads [lindex $args end], which is not shipped beside it" }
+      uplevel 1 [list ::views_source {*}$args]
+    }
+    set path $entry
+  } else {
+    set path constraints/$entry
+  }
+  if {[catch {read_sdc $path} message]} {
+    puts "views: hand-off $entry $where: FAIL read_sdc stopped: [lindex [split $message \n] 0]"
+    exit 1
+  }
+  write_sdc -no_timestamp $written
+  puts "views: hand-off $entry $where: read, constraints written"
+  exit 0
+}
 
 # Time the block in one mode and corner
 # The rows hold the values that a view must carry, with the port slews and loads they were found at.
@@ -53,7 +110,6 @@ if {[info exists ::env(VIEWS_SESSION)]} {
   read_spef $spef
   source flow/open_gates.tcl
   if {$mode eq "shift"} { open_clock_gates }
-  set ::clock_tree_built 1
   set ::timing_view 1
   read_sdc $::env(RATID_[string toupper $mode]_SDC)
   set_propagated_clock [all_clocks]
@@ -183,9 +239,77 @@ proc wait_sessions {mode sessions} {
 }
 
 file delete $out_dir/mismatches.txt
+# Start the hand-off reads of each SDC file that a parent opens: the grade files, which read the others
+set handoff_entries [lsearch -all -inline -not -regexp $::env(VIEWS_SDC) {_(mode|common|references)\.sdc$}]
+if {![llength $handoff_entries]} { stop "no grade file among the shipped SDC files: $::env(VIEWS_SDC)" }
+file delete -force $out_dir/handoff
+file mkdir $out_dir/handoff
+set handoff_sessions {}
+foreach entry $handoff_entries {
+  foreach where {alone root} {
+    set ::env(VIEWS_HANDOFF) [list $entry $where]
+    set channel [open "|[list [info nameofexecutable] -exit -no_init -threads 1 $::script] >& $out_dir/handoff/[file rootname $entry]_$where.log" w]
+    lappend handoff_sessions [list $entry $where] $channel
+    lappend ::running $channel
+  }
+}
+unset ::env(VIEWS_HANDOFF)
+puts "views: started [llength $handoff_entries] hand-off reads, alone and from the root: [join $handoff_entries {, }]"
+
+# Compare each hand-off SDC read alone with sign-off's read
+# The constraints as written back must be the same, comments aside, and every port delay must count from a
+# reference pin, which carries the registers' mean clock arrival.
+proc sdc_lines {path} {
+  set channel [open $path]
+  set lines [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\s*(#|$)}]
+  close $channel
+  return $lines
+}
+proc finish_handoff {} {
+  upvar #0 handoff_sessions handoff_sessions handoff_entries handoff_entries out_dir out_dir
+foreach {name channel} $handoff_sessions {
+  lassign $name entry where
+  set read_ok [expr {![catch {close $channel}]}]
+  set ::running [lsearch -all -inline -not -exact $::running $channel]
+  set log [open $out_dir/handoff/[file rootname $entry]_$where.log]
+  foreach line [split [read $log] \n] { if {[string match "views:*" $line]} { puts $line } }
+  close $log
+  if {!$read_ok} { fail "hand-off $entry: the read $where failed (log in $out_dir/handoff)" handoff }
+}
+foreach entry $handoff_entries {
+  set alone $out_dir/handoff/[file rootname $entry]_alone.sdc
+  set root $out_dir/handoff/[file rootname $entry]_root.sdc
+  if {![file exists $alone] || ![file exists $root]} continue
+  set alone_lines [sdc_lines $alone]
+  set root_lines [sdc_lines $root]
+  set delays [lsearch -all -inline -regexp $alone_lines {^set_(input|output)_delay }]
+  set unreferenced [lsearch -all -inline -not -regexp $delays {-reference_pin }]
+  if {![llength $delays]} { fail "hand-off $entry: no port delay read alone" handoff }
+  if {[llength $unreferenced]} {
+    fail "hand-off $entry: [llength $unreferenced] of [llength $delays] port delays without a reference pin, first: [lindex $unreferenced 0]" handoff
+  }
+  if {$alone_lines ne $root_lines} {
+    set line 0
+    while {[lindex $alone_lines $line] eq [lindex $root_lines $line]} { incr line }
+    fail "hand-off $entry: read alone, the constraints differ from sign-off's read at line [expr {$line + 1}]: '[lindex $alone_lines $line]' against '[lindex $root_lines $line]'" handoff
+  } elseif {![llength $unreferenced] && [llength $delays]} {
+    puts "views: hand-off $entry: read alone equal to sign-off's read, [llength $alone_lines] lines, [llength $delays] port delays from reference pins"
+  }
+}
+}
+
+# Hand-off reads alone, on a folder that holds a netlist and the SDC files (CI, on the synthesized netlist)
+if {[info exists ::env(VIEWS_HANDOFF_ONLY)]} {
+  finish_handoff
+  if {[llength $failures]} { puts "views: FAIL [llength $failures] problems in the hand-off constraints"; exit 1 }
+  puts "views: PASS [llength $handoff_entries] hand-off SDC files read alone as sign-off reads them"
+  exit 0
+}
+
 foreach corner $corners { file delete $out_dir/block_func_$corner.txt $out_dir/block_shift_$corner.txt }
 set func_sessions [start_sessions func]
 set shift_sessions [start_sessions shift]
+
 
 # Check that every view is there
 # The SDC files are the block's own: both grades' for 3.0, the specification's for the derivative.
@@ -264,15 +388,6 @@ foreach bterm [$block getBTerms] {
 }
 
 # Parse the LEF abstract
-set failures {}
-set kinds {}
-proc fail {message kind} {
-  upvar #0 failures failures kinds kinds
-  lappend failures $message
-  dict incr kinds $kind
-  if {[llength $failures] <= 40} { puts "views: mismatch $message" }
-}
-
 set channel [open $views/ratid.lef]
 set lines [split [read $channel] \n]
 close $channel
@@ -617,6 +732,8 @@ proc compare {mode corner} {
 
 set failed [wait_sessions func $func_sessions]
 lappend failed {*}[wait_sessions shift $shift_sessions]
+
+finish_handoff
 foreach mode $modes {
   foreach corner $corners { compare $mode $corner }
 }
@@ -645,11 +762,11 @@ if {[llength $failures]} {
   puts $report [join $failures \n]
   close $report
   set labels {LEF "in the LEF" session "in the sessions" missing "arcs missing from a view" off "arcs off" \
-    extra "arcs that the block lacks" corner "in the corner order"}
+    extra "arcs that the block lacks" corner "in the corner order" handoff "in the hand-off constraints"}
   set counts [lmap {kind count} $kinds { string cat $count " " [dict get $labels $kind] }]
   puts "views: FAIL [llength $failures] problems ([join $counts {, }]), listed in $out_dir/mismatches.txt"
   exit 1
 }
-puts [format "views: PASS LEF with %d signal pins, 12 Liberty views within %.0f ps or %.0f%%, FF clock-to-output at most %.0f%% of SS" \
-  $signal_count $tolerance [expr {100 * $tolerance_share}] [expr {100 * $highest}]]
+puts [format "views: PASS LEF with %d signal pins, 12 Liberty views within %.0f ps or %.0f%%, FF clock-to-output at most %.0f%% of SS, %d hand-off SDC files read alone as sign-off reads them" \
+  $signal_count $tolerance [expr {100 * $tolerance_share}] [expr {100 * $highest}] [llength $handoff_entries]]
 exit 0

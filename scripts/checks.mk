@@ -6,7 +6,7 @@ PLACED_NETLIST = $(CHECKS)/placed.v
 XCHECK_RTL ?= $(RTL_FILES)
 XCHECK_SEED ?= 1
 
-.PHONY: targets scan-sim scan-sim-placed xcheck views-check views-check-fault floorplan-check-fault floorplan-check-rect-fault \
+.PHONY: handoff-sdc targets targets-fault reference-pins reference-check reference-check-fault scan-sim scan-sim-placed xcheck views-check views-check-fault floorplan-check-fault floorplan-check-rect-fault \
   power-breakdown lef-compare lef-compare-fault
 
 # Layout targets on the routed design at each grade, with the parasitics of sign-off's record run
@@ -15,10 +15,59 @@ TARGETS_DIR ?= $(BUILD)/targets
 
 targets:
 	@for sdc in $(TARGET_SDC); do \
-	  TARGETS_SDC=$$sdc TARGETS_OUT=$(TARGETS_DIR)$$(basename $$sdc .sdc | sed 's/^ratid_func//') \
+	  TARGETS_SDC=$$sdc TARGETS_OUT=$(TARGETS_DIR)$$(basename $$sdc .sdc | sed -E 's/^ratid_(wide_|rect_)?func//') \
 	    TARGETS_RESULTS=$(RESULTS) TARGETS_SYNTH=$(BUILD)/synth/ratid.v TARGETS_SPEF_DIR=$(TARGETS_PARASITICS) \
 	    openroad -exit -no_init -threads 1 scripts/check_targets.tcl || exit 1; \
 	done
+
+# The targets on a copy of the parasitics in which one memory's clock net is a hundred times slower, which
+# they must fail on that domain's skew and insertion
+TARGETS_FAULT ?= $(CHECKS)/targets-fault
+
+targets-fault:
+	@mkdir -p $(TARGETS_FAULT)
+	$(PYTHON) scripts/damage_spef.py $(TARGETS_PARASITICS) $(TARGETS_FAULT)/parasitics
+	@echo "targets-fault: checking the damaged parasitics, log in $(TARGETS_FAULT)/check.log"
+	@status=0; TARGETS_SDC=$(firstword $(TARGET_SDC)) TARGETS_OUT=$(TARGETS_FAULT)/targets TARGETS_RESULTS=$(RESULTS) \
+	  TARGETS_SYNTH=$(BUILD)/synth/ratid.v TARGETS_SPEF_DIR=$(TARGETS_FAULT)/parasitics \
+	  openroad -exit -no_init -threads 1 scripts/check_targets.tcl > $(TARGETS_FAULT)/check.log 2>&1 || status=$$?; \
+	grep -E "^targets: (FAIL|PASS)" $(TARGETS_FAULT)/check.log; \
+	if [ $$status -eq 0 ]; then echo "targets-fault: FAIL the check passed the damaged parasitics"; exit 1; fi; \
+	for corner in SS TT FF; do for target in "core_clk skew at $$corner" "core_clk insertion at $$corner"; do \
+	  grep -E "^$$target .*FAIL$$" $(TARGETS_FAULT)/targets/targets.txt > /dev/null || \
+	    { echo "targets-fault: FAIL no failed row '$$target'"; exit 1; }; \
+	done; done; \
+	echo "targets-fault: PASS the check failed core_clk skew and insertion at SS, TT and FF on the slowed memory clock net"
+
+# Reference pins of the port budgets: written from the routed layout into the block's reference file by
+# reference-pins, and held to the registers' mean clock arrival at SS, TT and FF by reference-check
+REFERENCE_OUT ?= $(CHECKS)/reference-pins
+REFERENCE_TOLERANCE ?= 5.0
+reference_pins_command = REFERENCE_FILE=$(1) REFERENCE_BLOCK="$(BLOCK_TITLE)" RESULTS_DIR=$(RESULTS) \
+  REFERENCE_TOLERANCE=$(REFERENCE_TOLERANCE) RATID_ROOT=$(RATID_ROOT) openroad -exit -no_init -threads 1 scripts/reference_pins.tcl
+
+reference-pins:
+	REFERENCE_JOB=write REFERENCE_OUT=$(REFERENCE_OUT) $(call reference_pins_command,$(RATID_ROOT)/$(REFERENCE_SDC))
+
+reference-check:
+	REFERENCE_JOB=check REFERENCE_OUT=$(REFERENCE_OUT) $(call reference_pins_command,$(RATID_ROOT)/$(REFERENCE_SDC))
+
+# The check on a copy of the reference file whose core_clk pin is the register farthest from the mean,
+# which it must fail
+REFERENCE_FAULT ?= $(CHECKS)/reference-fault
+
+reference-check-fault:
+	@mkdir -p $(REFERENCE_FAULT)
+	@REFERENCE_JOB=check REFERENCE_OUT=$(REFERENCE_FAULT)/good $(call reference_pins_command,$(RATID_ROOT)/$(REFERENCE_SDC)) > $(REFERENCE_FAULT).log 2>&1 || \
+	  { tail -5 $(REFERENCE_FAULT).log; echo "reference-check-fault: FAIL the committed file did not pass first"; exit 1; }
+	$(PYTHON) scripts/damage_references.py $(REFERENCE_SDC) $(REFERENCE_FAULT)/good/arrivals_func_SS.txt $(REFERENCE_FAULT)/references.sdc
+	@status=0; REFERENCE_JOB=check REFERENCE_OUT=$(REFERENCE_FAULT)/bad \
+	  $(call reference_pins_command,$(REFERENCE_FAULT)/references.sdc) > $(REFERENCE_FAULT)/check.log 2>&1 || status=$$?; \
+	grep "^reference-pins: .*\(FAIL\|PASS\)" $(REFERENCE_FAULT)/check.log; \
+	if [ $$status -eq 0 ]; then echo "reference-check-fault: FAIL the check passed the damaged copy"; exit 1; fi; \
+	grep -q "^reference-pins: core_clk: .*: FAIL$$" $(REFERENCE_FAULT)/check.log || \
+	  { echo "reference-check-fault: FAIL core_clk's pin was not failed"; exit 1; }; \
+	echo "reference-check-fault: PASS the check failed the core_clk pin farthest from the mean"
 
 # Scan shift through every chain of the final netlist
 scan-sim:
@@ -51,8 +100,19 @@ views-check:
 	VIEWS_DIR=$(VIEWS) VIEWS_RESULTS=$(RESULTS) VIEWS_OUT=$(VIEWS_CHECK_OUT) VIEWS_SDC="$(notdir $(GRADE_SDC))" \
 	  openroad -exit -no_init -threads 1 scripts/check_views.tcl
 
+# The hand-off constraints read alone, as the views check reads them, against the synthesized netlist (CI)
+HANDOFF_OUT ?= $(CHECKS)/handoff
+
+handoff-sdc: $(BUILD)/synth/ratid.v
+	rm -rf $(HANDOFF_OUT)
+	mkdir -p $(HANDOFF_OUT)/shipped
+	cp $(BUILD)/synth/ratid.v $(GRADE_SDC) $(HANDOFF_OUT)/shipped/
+	VIEWS_HANDOFF_ONLY=1 VIEWS_DIR=$(HANDOFF_OUT)/shipped VIEWS_RESULTS=$(RESULTS) VIEWS_OUT=$(HANDOFF_OUT)/check \
+	  VIEWS_SDC="$(notdir $(GRADE_SDC))" openroad -exit -no_init -threads 1 scripts/check_views.tcl
+
 # The same check on a copy with one LEF pin moved, one setup table and one early clock-to-output table
-# raised, which it must fail
+# raised, and the functional grade file reading its mode file from the project's constraints folder, which
+# it must fail
 # The rectangle's copy also has cap_data[0] moved from the top edge to the left.
 VIEWS_FAULT ?= $(CHECKS)/views-fault
 ifeq ($(VARIANT),rect)
@@ -60,17 +120,18 @@ VIEWS_RECT_FAULTS = "pin cap_data[0] is on side left in the LEF, top in the bloc
 endif
 
 views-check-fault:
-	tclsh scripts/damage_views.tcl $(VIEWS) $(VIEWS_FAULT)/views
+	tclsh scripts/damage_views.tcl $(VIEWS) $(VIEWS_FAULT)/views $(notdir $(FUNC_SDC))
 	@echo "views-check-fault: checking the damaged copy, log in $(VIEWS_FAULT)/check.log"
 	@status=0; VIEWS_DIR=$(VIEWS_FAULT)/views VIEWS_RESULTS=$(RESULTS) VIEWS_OUT=$(VIEWS_FAULT)/check VIEWS_SDC="$(notdir $(GRADE_SDC))" \
 	  openroad -exit -no_init -threads 1 scripts/check_views.tcl > $(VIEWS_FAULT)/check.log 2>&1 || status=$$?; \
 	grep "^views:" $(VIEWS_FAULT)/check.log; \
 	if [ $$status -eq 0 ]; then echo "views-check-fault: FAIL the check passed the damaged copy"; exit 1; fi; \
 	for fault in "pin res_valid is on M4 in the LEF" "pin res_valid is on side left in the LEF" $(VIEWS_RECT_FAULTS) \
-	  "func SS: setup cap_data[127] cap_clk rising rise: view" "func SS: early res_valid core_clk rising rise: early view"; do \
+	  "func SS: setup cap_data[127] cap_clk rising rise: view" "func SS: early res_valid core_clk rising rise: early view" \
+	  "hand-off $(notdir $(FUNC_SDC)): the read alone failed"; do \
 	  grep -qF "$$fault" $(VIEWS_FAULT)/check/mismatches.txt || { echo "views-check-fault: FAIL no mismatch '$$fault'"; exit 1; }; \
 	done; \
-	echo "views-check-fault: PASS the check failed on the damaged copy and named the moved pin, the raised setup and the raised early arc"
+	echo "views-check-fault: PASS the check failed on the damaged copy and named the moved pin, the raised setup, the raised early arc and the grade file that reads outside its folder"
 
 # The floorplan check on a copy with a scorer and a ring cluster removed and a spare input open, which it must fail
 SPARES_FAULT ?= $(CHECKS)/spares-fault

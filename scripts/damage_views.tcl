@@ -1,8 +1,8 @@
 # Damaged copy of the hand-off views
 
-lassign $argv source target
-if {![file isdirectory $source] || $target eq ""} {
-  puts "damage: usage: tclsh scripts/damage_views.tcl VIEWS_DIR COPY_DIR"
+lassign $argv source target grade
+if {![file isdirectory $source] || $target eq "" || $grade eq ""} {
+  puts "damage: usage: tclsh scripts/damage_views.tcl VIEWS_DIR COPY_DIR FUNC_GRADE_SDC"
   exit 1
 }
 
@@ -84,3 +84,12 @@ set raised [regsub -all {\-?[0-9]+(\.[0-9]+)?} [string range $table 7 end] {[for
 set raised "values([subst -nobackslashes -novariables $raised]"
 write_text $lib [string replace $text $start $end $raised]
 puts "damage: early clock-to-output of res_valid from core_clk (data rising) raised by 20 ps in [file tail $lib]"
+
+# Make the functional grade file read its mode file from the project's constraints folder
+set path $target/$grade
+if {![file exists $path]} { puts "damage: no $grade in $target"; exit 1 }
+set text [read_text $path]
+set line {source [file join [file dirname [info script]] ratid_func_mode.sdc]}
+if {[string first $line $text] < 0} { puts "damage: $grade does not read ratid_func_mode.sdc from its folder"; exit 1 }
+write_text $path [string map [list $line {source constraints/ratid_func_mode.sdc}] $text]
+puts "damage: $grade reads constraints/ratid_func_mode.sdc"

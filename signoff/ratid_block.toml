@@ -24,5 +24,33 @@ built = "build/$build/views/*.lib"
 
 # Each grade's constraints travel with the views; the copies must be the committed files
 [[rebuilt]]
-committed = "constraints/*.sdc"
-built = "build/$build/views/*.sdc"
+committed = "constraints/ratid_func.sdc"
+built = "build/$build/views/ratid_func.sdc"
+
+[[rebuilt]]
+committed = "constraints/ratid_shift.sdc"
+built = "build/$build/views/ratid_shift.sdc"
+
+[[rebuilt]]
+committed = "constraints/ratid_func_1228.sdc"
+built = "build/$build/views/ratid_func_1228.sdc"
+
+[[rebuilt]]
+committed = "constraints/ratid_shift_1228.sdc"
+built = "build/$build/views/ratid_shift_1228.sdc"
+
+[[rebuilt]]
+committed = "constraints/ratid_references.sdc"
+built = "build/$build/views/ratid_references.sdc"
+
+[[rebuilt]]
+committed = "constraints/ratid_func_mode.sdc"
+built = "build/$build/views/ratid_func_mode.sdc"
+
+[[rebuilt]]
+committed = "constraints/ratid_shift_mode.sdc"
+built = "build/$build/views/ratid_shift_mode.sdc"
+
+[[rebuilt]]
+committed = "constraints/ratid_common.sdc"
+built = "build/$build/views/ratid_common.sdc"

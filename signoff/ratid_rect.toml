@@ -13,11 +13,11 @@ gds = "build/$build/results/asap7/ratid/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ratid_func.sdc"]
+sdc = ["constraints/ratid_rect_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ratid_shift.sdc"]
+sdc = ["constraints/ratid_rect_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
@@ -55,12 +55,16 @@ built = "build/$build/views/*.lib"
 
 # The constraints travel with the views; the copies must be the committed files
 [[rebuilt]]
-committed = "constraints/ratid_func.sdc"
-built = "build/$build/views/ratid_func.sdc"
+committed = "constraints/ratid_rect_func.sdc"
+built = "build/$build/views/ratid_rect_func.sdc"
 
 [[rebuilt]]
-committed = "constraints/ratid_shift.sdc"
-built = "build/$build/views/ratid_shift.sdc"
+committed = "constraints/ratid_rect_shift.sdc"
+built = "build/$build/views/ratid_rect_shift.sdc"
+
+[[rebuilt]]
+committed = "constraints/ratid_rect_references.sdc"
+built = "build/$build/views/ratid_rect_references.sdc"
 
 [[rebuilt]]
 committed = "constraints/ratid_func_mode.sdc"
