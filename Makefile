@@ -75,7 +75,7 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDFL*
 PLACE_SCRIPTS = $(addprefix flow/,floorplan.tcl macros.tcl outline.tcl pdn.tcl pdn_post.tcl pins.tcl \
   place_post.tcl port_buffers.tcl scan_stitch.tcl scan_swap.tcl spare_plan.tcl spares.tcl tapcell.tcl write_def.tcl \
   report_placed.tcl)
-CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl
+CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl flow/flow_references.tcl
 FINAL_SCRIPTS = flow/final_pre.tcl flow/final_post.tcl
 
 # Keep the synthesized netlist and its SDC from being made again by the flow
@@ -98,7 +98,8 @@ place: $(BUILD)/placed.def
 $(BUILD)/placed.def: $(BUILD)/synth/ratid.v $(PLACE_SCRIPTS) flow/config.mk $(GRADE_SDC)
 	mkdir -p $(RESULTS)
 	cp $(BUILD)/synth/ratid.v $(RESULTS)/1_2_yosys.v
-	printf '# Functional constraints of the block, read from the project\nsource %s\n' $(RATID_ROOT)/$(FUNC_SDC) > $(RESULTS)/1_2_yosys.sdc
+	printf '# Functional constraints of the block, read from the project, with the port budgets from the clock edge\nset ::ratid_edge_budgets 1\nsource %s\nunset ::ratid_edge_budgets\n' \
+	  $(RATID_ROOT)/$(FUNC_SDC) > $(RESULTS)/1_2_yosys.sdc
 	rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_* $(RESULTS)/route.guide
 	$(layout_command) $(KEEP_SYNTH) $(RESULTS)/3_3_place_gp.odb
 	RESULTS_DIR=$(RESULTS) PLACED_DEF=$(BUILD)/placed.def $(call router_script,flow/write_def.tcl) > $(BUILD)/write_def.log 2>&1 || (cat $(BUILD)/write_def.log; exit 1)
@@ -155,7 +156,7 @@ eco: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_route_before_eco.odb flow/eco.tcl flow/eco_check.tcl flow/eco_session.tcl flow/open_gates.tcl \
   flow/write_def.tcl flow/hold_trim.tcl flow/recover.tcl flow/recover_apply.tcl flow/slew_check.tcl flow/slew_eco.tcl \
-  scripts/eco.sh $(GRADE_SDC)
+  flow/flow_references.tcl scripts/eco.sh $(GRADE_SDC)
 	RESULTS_DIR=$(RESULTS) ECO_DIR=$(BUILD)/eco RATID_ROOT=$(RATID_ROOT) LAYOUT_CMD="$(call layout_script,)" \
 	  TIMING_CMD="$(ECO_TIMING)" scripts/eco.sh > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
 	grep "^eco:" $(BUILD)/eco.log

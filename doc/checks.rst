@@ -18,10 +18,25 @@ on a miss or on anything that it cannot read.
      - checks
      - reads
    * - ``make targets``
-     - SLVT share, clock skew and insertion delay, hold-buffer area,
-       utilization over the L
-     - the routed DEF, Liberty of every corner, SPEF if given,
-       ``constraints/ratid_func.sdc``, the synthesized netlist
+     - SLVT share, clock skew and insertion delay over registers and
+       memory clock pins, hold-buffer area, utilization over the L;
+       ``make targets-fault`` must fail on parasitics with one memory's
+       clock net slowed
+     - the routed DEF, Liberty of every corner, SPEF if given, the
+       block's functional SDC, the synthesized netlist
+   * - ``make reference-check``
+     - each reference pin of the port budgets lies within 1 ps of its
+       clock's mean register arrival at SS, TT and FF;
+       ``make reference-check-fault`` must fail on a copy that names the
+       farthest ``core_clk`` register; ``make reference-pins`` writes the
+       block's reference file
+     - the routed DEF and SPEF, Liberty of every corner, both modes' SDC,
+       the block's reference file
+   * - ``make handoff-sdc``
+     - each grade file read from an empty folder of the shipped SDC files
+       equals the read from the project's root, every port delay with a
+       reference pin (CI; the views check does the same on the views)
+     - the synthesized netlist, the block's SDC files
    * - ``make scan-sim``
      - every chain shifts a pseudo-random sequence with its own length and
        polarity
@@ -35,7 +50,8 @@ on a miss or on anything that it cannot read.
      - the RTL, the macro models and ``tests/cases``
    * - ``make views-check``
      - the LEF abstract and the twelve Liberty views (late and early, each
-       mode and corner) agree with the routed design
+       mode and corner) agree with the routed design, and each shipped
+       grade file reads alone as sign-off reads it
      - ``$(BUILD)/views``, the routed DEF and SPEF, Liberty of every
        corner, both modes' SDC
    * - ``make spares``
@@ -172,6 +188,23 @@ hundred times slower, and passes only if ``core_clk`` skew and insertion
 then fail at SS, TT and FF. The table goes to ``build/ratid/targets/targets.txt``. You can
 point the script at another layout with ``TARGETS_DEF`` and at another
 output folder with ``TARGETS_OUT``.
+
+Reference pins
+--------------
+
+``scripts/reference_pins.tcl`` starts one timing session for each mode and
+corner (func and shift at SS, TT and FF) on the routed DEF and the flow's
+SPEF, with the mode's SDC and the constraints' derates, and takes each
+register clock pin's arrival as the middle of its early and late arrival.
+Clock gates, lockup latches and the memories are left out; spare flops
+count in each clock's mean but are never chosen. ``make reference-pins``
+writes the block's reference file with, for each clock, the pin whose
+largest distance from the mean over the three corners is least.
+``make reference-check`` reads the committed file and fails when a pin is
+missing or lies more than 1 ps from its clock's mean at any corner.
+Sign-off's ``sdc`` check, which judges the budgets against its own mean at
+SS, passed a reference pin 1.5 ps from the mean and failed one 3.6 ps from
+it (``runs/constraints-01.rst``).
 
 Spares taken by a fix
 ---------------------

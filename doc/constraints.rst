@@ -50,7 +50,7 @@ their own. Synthesis times the RTL with ideal clocks and sets
 ``::ratid_edge_budgets``, with which every budget counts from the clock
 edge. ``scripts/reference_pins.tcl`` writes a block's
 reference file from its routed layout (``make reference-pins``), and
-``make reference-check`` holds each pin within 5 ps of the mean at every
+``make reference-check`` holds each pin within 1 ps of the mean at every
 corner (:doc:`checks`).
 
 Functional mode

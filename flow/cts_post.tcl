@@ -2,6 +2,7 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source $::env(RATID_ROOT)/flow/flow_references.tcl
 
 # Read the rising-edge clock arrival at a pin for one corner, midway between early and late
 proc clock_arrival {pin corner} {
@@ -97,9 +98,11 @@ proc buffer_loads {net loads master_name name x y} {
 }
 
 # Time against the built tree
-# The port budgets count from the registers' mean clock arrival through the block's reference pins, whose
-# arrival is the clock edge until now.
+# Nothing before the repair uses the port budgets, which count from the clock edge until the trees are
+# balanced and the flow has chosen its reference pins (flow/flow_references.tcl).
+set ::ratid_edge_budgets 1
 read_sdc $::env(RATID_FUNC_SDC)
+unset ::ratid_edge_budgets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -229,6 +232,10 @@ foreach clock {core_clk cap_clk ring_clk} {
     puts [format "cts: %s mean register arrival %.1f ps at %s" $clock [register_arrival $clock $corner] $corner]
   }
 }
+
+# Choose the functional reference pins on the balanced trees, at SS
+proc slow_arrival {pin} { clock_arrival $pin slow }
+set func_picks [flow_reference_pick {core_clk cap_clk ring_clk} slow_arrival]
 report_clock_skew
 
 # Buffer the ports that meet logic
@@ -296,7 +303,9 @@ foreach lib [get_libs *] {
   if {![llength $tags]} { set tags $::env(CORNERS) }
   foreach corner $tags { dict lappend corner_libs $corner $name }
 }
+set ::ratid_edge_budgets 1
 read_sdc -mode shift $::env(RATID_SHIFT_SDC)
+unset ::ratid_edge_budgets
 set_propagated_clock [all_clocks]
 
 # Drive scan_clk from a buffer at its pin
@@ -366,14 +375,16 @@ for {set round 0} {$round < 12} {incr round} {
 }
 puts "cts: $added scan_clk delay buffers"
 
-# Read the shift constraints again, so that its port budgets count from the balanced trees
-read_sdc $::env(RATID_SHIFT_SDC)
+# Read both modes' constraints again on the flow's reference pins, so that the port budgets count from
+# the balanced trees' mean arrival
+set shift_picks [flow_reference_pick {scan_clk} slow_arrival]
+read_sdc [flow_constraints $::env(RATID_SHIFT_SDC) $shift_picks $::env(RESULTS_DIR)/flow_constraints/shift]
 set_propagated_clock [all_clocks]
 set_mode func
 dict for {corner libs} $corner_libs {
   define_scene func_$corner -mode func -liberty $libs
 }
-read_sdc $::env(RATID_FUNC_SDC)
+read_sdc [flow_constraints $::env(RATID_FUNC_SDC) $func_picks $::env(RESULTS_DIR)/flow_constraints/func]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -42,8 +42,18 @@ proc eco_session {def corner mode spef} {
   source $::env(RATID_ROOT)/flow/open_gates.tcl
   if {$mode eq "shift"} { puts "eco_session: SE held at 0 on [open_clock_gates] clock gates" }
 
-  # Constraints of the mode
-  uplevel #0 [list read_sdc $::env(RATID_[string toupper $mode]_SDC)]
+  # Constraints of the mode, on the session's own reference pins (flow/flow_references.tcl)
+  # They are read once with the budgets from the clock edge, to time the tree, and once more from a copy
+  # whose reference file names the register clock pin nearest each clock's mean arrival in this corner.
+  source $::env(RATID_ROOT)/flow/flow_references.tcl
+  set sdc $::env(RATID_[string toupper $mode]_SDC)
+  set ::ratid_edge_budgets 1
+  uplevel #0 [list read_sdc $sdc]
+  unset ::ratid_edge_budgets
+  set_propagated_clock [all_clocks]
+  sta::worst_slack_cmd max
+  set picks [flow_reference_pick [dict get {func {core_clk cap_clk ring_clk} shift {scan_clk}} $mode] flow_reference_arrival]
+  uplevel #0 [list read_sdc [flow_constraints $sdc $picks [file rootname $spef]_constraints]]
   set_propagated_clock [all_clocks]
   set_operating_conditions -analysis_type on_chip_variation
 

@@ -42,7 +42,7 @@ targets-fault:
 # Reference pins of the port budgets: written from the routed layout into the block's reference file by
 # reference-pins, and held to the registers' mean clock arrival at SS, TT and FF by reference-check
 REFERENCE_OUT ?= $(CHECKS)/reference-pins
-REFERENCE_TOLERANCE ?= 5.0
+REFERENCE_TOLERANCE ?= 1.0
 reference_pins_command = REFERENCE_FILE=$(1) REFERENCE_BLOCK="$(BLOCK_TITLE)" RESULTS_DIR=$(RESULTS) \
   REFERENCE_TOLERANCE=$(REFERENCE_TOLERANCE) RATID_ROOT=$(RATID_ROOT) openroad -exit -no_init -threads 1 scripts/reference_pins.tcl
 

@@ -1,0 +1,72 @@
+# Port budgets on the flow's own reference pins
+#
+# The committed reference file names the register clock pins nearest the mean clock arrival of the routed
+# layout, which the flow is still building. The flow therefore chooses its own pins on the clock tree that
+# it has, and reads the block's constraints from a copy of their folder in which the reference file names
+# those pins. The layout thus follows its own tree and never the committed pins, and the committed file is
+# written from the routed layout afterwards (make reference-pins).
+# Sourced by flow/cts_post.tcl (laypnr) and flow/eco_session.tcl (OpenSTA).
+
+set ::flow_reference_variables {core_clk ::ratid_core_reference cap_clk ::ratid_cap_reference
+  ring_clk ::ratid_ring_reference scan_clk ::ratid_scan_reference}
+
+# For each clock, the register clock pin whose arrival lies nearest the registers' mean
+# arrival_command gives a pin's arrival, or "" where it has none. Memories, clock gates and spare flops
+# are left out; the first pin by name wins a tie.
+proc flow_reference_pick {clocks arrival_command} {
+  set picks {}
+  foreach clock $clocks {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+      set cell [$pin instance]
+      set name [get_full_name $pin]
+      if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]] || [string match spare_* $name]} continue
+      set arrival [{*}$arrival_command $pin]
+      if {$arrival ne ""} { lappend arrivals [list $name $arrival] }
+    }
+    if {![llength $arrivals]} { error "flow_reference_pick: no register of $clock has a clock arrival" }
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals { lindex $item 1 }]] / [llength $arrivals]}]
+    set best [lindex [lsort -real -index 0 [lmap item [lsort -index 0 $arrivals] {
+      list [expr {abs([lindex $item 1] - $mean)}] [lindex $item 0]
+    }]] 0]
+    dict set picks $clock [lindex $best 1]
+    puts [format "flow references: %s: %s, %.1f ps from the mean %.1f ps" $clock [lindex $best 1] [lindex $best 0] $mean]
+  }
+  return $picks
+}
+
+# The pin's rising clock arrival, midway between early and late, in the session's one corner
+proc flow_reference_arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} { return "" }
+  expr {($early + $late) / 2.0}
+}
+
+# Copy the grade file's folder of constraints into out_dir with the picked pins in its reference file,
+# and give the copy of the grade file
+proc flow_constraints {grade picks out_dir} {
+  set source_dir [file dirname [file normalize $grade]]
+  set channel [open $grade]
+  set text [read $channel]
+  close $channel
+  if {![regexp {source \[file join \[file dirname \[info script\]\] (\S+_references\.sdc)\]} $text -> reference]} {
+    error "flow_constraints: $grade reads no reference file"
+  }
+  file delete -force $out_dir
+  file mkdir $out_dir
+  foreach path [glob -directory $source_dir *.sdc] { file copy $path $out_dir }
+  set channel [open $out_dir/$reference]
+  set lines [split [read $channel] \n]
+  close $channel
+  dict for {clock pin} $picks {
+    set variable [dict get $::flow_reference_variables $clock]
+    set found [lsearch -regexp $lines "^set [string map {: \\:} $variable] "]
+    if {$found < 0} { error "flow_constraints: $reference sets no $variable" }
+    lset lines $found [list set $variable $pin]
+  }
+  set channel [open $out_dir/$reference w]
+  puts -nonewline $channel [join $lines \n]
+  close $channel
+  return $out_dir/[file tail $grade]
+}
