@@ -234,8 +234,12 @@ foreach clock {core_clk cap_clk ring_clk} {
 }
 
 # Choose the functional reference pins on the balanced trees, at SS
-proc slow_arrival {pin} { clock_arrival $pin slow }
-set func_picks [flow_reference_pick {core_clk cap_clk ring_clk} slow_arrival]
+proc slow_arrivals {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return [list $early $late] }
+  return ""
+}
+set func_picks [flow_reference_pick {core_clk cap_clk ring_clk} slow_arrivals]
 report_clock_skew
 
 # Buffer the ports that meet logic
@@ -377,7 +381,7 @@ puts "cts: $added scan_clk delay buffers"
 
 # Read both modes' constraints again on the flow's reference pins, so that the port budgets count from
 # the balanced trees' mean arrival
-set shift_picks [flow_reference_pick {scan_clk} slow_arrival]
+set shift_picks [flow_reference_pick {scan_clk} slow_arrivals]
 read_sdc [flow_constraints $::env(RATID_SHIFT_SDC) $shift_picks $::env(RESULTS_DIR)/flow_constraints/shift]
 set_propagated_clock [all_clocks]
 set_mode func

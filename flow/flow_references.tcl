@@ -10,9 +10,12 @@
 set ::flow_reference_variables {core_clk ::ratid_core_reference cap_clk ::ratid_cap_reference
   ring_clk ::ratid_ring_reference scan_clk ::ratid_scan_reference}
 
-# For each clock, the register clock pin whose arrival lies nearest the registers' mean
-# arrival_command gives a pin's arrival, or "" where it has none. Memories, clock gates and spare flops
-# are left out; the first pin by name wins a tie.
+# For each clock, the register clock pin whose early and late arrival lie nearest the registers' mean early
+# and mean late arrival
+# Hold timing counts a budget from the pin's early arrival and setup from its late one, and a pin deep
+# behind a clock gate spreads the two further apart than the mean does (5.5 ps at FF), so both must match.
+# arrival_command gives a pin's {early late} arrival, or "" where it has none. Memories, clock gates and
+# spare flops are left out; the first pin by name wins a tie.
 proc flow_reference_pick {clocks arrival_command} {
   set picks {}
   foreach clock $clocks {
@@ -22,25 +25,29 @@ proc flow_reference_pick {clocks arrival_command} {
       set name [get_full_name $pin]
       if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]] || [string match spare_* $name]} continue
       set arrival [{*}$arrival_command $pin]
-      if {$arrival ne ""} { lappend arrivals [list $name $arrival] }
+      if {[llength $arrival] == 2} { lappend arrivals [list $name {*}$arrival] }
     }
     if {![llength $arrivals]} { error "flow_reference_pick: no register of $clock has a clock arrival" }
-    set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals { lindex $item 1 }]] / [llength $arrivals]}]
+    set count [llength $arrivals]
+    set early_mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals { lindex $item 1 }]] / $count}]
+    set late_mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals { lindex $item 2 }]] / $count}]
     set best [lindex [lsort -real -index 0 [lmap item [lsort -index 0 $arrivals] {
-      list [expr {abs([lindex $item 1] - $mean)}] [lindex $item 0]
+      lassign $item name early late
+      list [expr {max(abs($early - $early_mean), abs($late - $late_mean))}] $name
     }]] 0]
     dict set picks $clock [lindex $best 1]
-    puts [format "flow references: %s: %s, %.1f ps from the mean %.1f ps" $clock [lindex $best 1] [lindex $best 0] $mean]
+    puts [format "flow references: %s: %s, %.1f ps from the mean early %.1f and late %.1f ps" $clock [lindex $best 1] \
+      [lindex $best 0] $early_mean $late_mean]
   }
   return $picks
 }
 
-# The pin's rising clock arrival, midway between early and late, in the session's one corner
+# The pin's rising clock arrival {early late} in the session's one corner
 proc flow_reference_arrival {pin} {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} { return "" }
-  expr {($early + $late) / 2.0}
+  list $early $late
 }
 
 # Copy the grade file's folder of constraints into out_dir with the picked pins in its reference file,

@@ -2,7 +2,8 @@
 """Damaged copy of a block's reference file: core_clk's pin swapped for the register farthest from the mean.
 
 Usage: damage_references.py REFERENCE_SDC ARRIVALS_FUNC_SS COPY
-ARRIVALS_FUNC_SS is the SS arrival list that scripts/reference_pins.tcl wrote for the functional mode.
+ARRIVALS_FUNC_SS is the SS arrival list (clock, pin, early, late) that scripts/reference_pins.tcl wrote for the
+functional mode; the pin farthest from the mean late arrival is taken.
 """
 
 import re
@@ -17,8 +18,8 @@ def main() -> None:
     times = {}
     for line in arrivals.read_text().splitlines():
         words = line.split()
-        if len(words) == 3 and words[0] == "core_clk":
-            times[words[1].strip("{}")] = float(words[2])
+        if len(words) == 4 and words[0] == "core_clk":
+            times[words[1].strip("{}")] = float(words[3])
     if not times:
         raise SystemExit(f"damage: no core_clk arrival in {arrivals}")
     mean = sum(times.values()) / len(times)
@@ -30,7 +31,7 @@ def main() -> None:
         raise SystemExit(f"damage: no core_clk reference in {source}")
     copy.parent.mkdir(parents=True, exist_ok=True)
     copy.write_text(damaged)
-    print(f"damage: core_clk reference {pin}, {times[pin] - mean:+.1f} ps from the SS mean")
+    print(f"damage: core_clk reference {pin}, {times[pin] - mean:+.1f} ps from the SS mean late arrival")
 
 
 if __name__ == "__main__":
