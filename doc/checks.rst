@@ -20,13 +20,13 @@ on a miss or on anything that it cannot read.
    * - ``make targets``
      - SLVT share, clock skew and insertion delay over registers and
        memory clock pins, hold-buffer area, utilization over the L;
-       ``make targets-fault`` must fail on parasitics with one memory's
-       clock net slowed
+       ``make targets-fault`` must fail on parasitics with one memory
+       write clock pin made late
      - the routed DEF, Liberty of every corner, SPEF if given, the
        block's functional SDC, the synthesized netlist
    * - ``make reference-check``
      - each reference pin of the port budgets lies within 1 ps of its
-       clock's mean register arrival at SS, TT and FF;
+       clock's mean early and mean late register arrival at SS, TT and FF;
        ``make reference-check-fault`` must fail on a copy that names the
        farthest ``core_clk`` register; ``make reference-pins`` writes the
        block's reference file
@@ -177,15 +177,19 @@ the skew is that of the tree alone.
      - standard cells, taps and macros over the L (core area less the
        notch), and the synthesized cell area over the same L
 
-Each memory clock pin joins the domain whose registers it is timed with
-(all 28 of 3.0, and the wide derivative's 24, are on ``core_clk``), and a
-memory clock pin on no domain fails the check. The table also reports the
+Each memory clock pin joins the domain whose clock reaches it (all 28 of
+3.0 and of the rectangle, and the wide derivative's 24, are on
+``core_clk``), and a memory clock pin that no domain or two domains reach
+fails the check. The registers are counted apart from the memory clock
+pins. The table also reports the
 registers' own spread, the memory clock pins' range and their advance on
 the registers' mean, since the memories are clocked early on purpose.
 ``make targets-fault`` runs the check on a copy of the parasitics in which
-``scripts/damage_spef.py`` has made one capture memory's clock net a
-hundred times slower, and passes only if ``core_clk`` skew and insertion
-then fail at SS, TT and FF. The table goes to ``build/ratid/targets/targets.txt``. You can
+``scripts/damage_spef.py`` has set the resistor to one bin memory's write
+clock pin to 300 kohm, and passes only if ``core_clk`` skew and insertion
+then fail at SS, TT and FF. The write clock pins are the ten memory clock
+pins that the timer does not count among the register clock pins; the
+eight capture memories' and ten read clock pins it does. The table goes to ``build/ratid/targets/targets.txt``. You can
 point the script at another layout with ``TARGETS_DEF`` and at another
 output folder with ``TARGETS_OUT``.
 
@@ -195,13 +199,17 @@ Reference pins
 ``scripts/reference_pins.tcl`` starts one timing session for each mode and
 corner (func and shift at SS, TT and FF) on the routed DEF and the flow's
 SPEF, with the mode's SDC and the constraints' derates, and takes each
-register clock pin's arrival as the middle of its early and late arrival.
-Clock gates, lockup latches and the memories are left out; spare flops
-count in each clock's mean but are never chosen. ``make reference-pins``
-writes the block's reference file with, for each clock, the pin whose
-largest distance from the mean over the three corners is least.
+register clock pin's early and late arrival. Clock gates, lockup latches
+and the memories are left out; spare flops count in each clock's means but
+are never chosen. ``make reference-pins`` writes the block's reference file
+with, for each clock, the pin whose largest distance of its early arrival
+from the mean early arrival, or of its late arrival from the mean late
+arrival, over the three corners is least. Both count, because hold timing
+takes a budget from the pin's early arrival and setup from its late one,
+and a pin deep behind a clock gate has them further apart than the mean.
 ``make reference-check`` reads the committed file and fails when a pin is
-missing or lies more than 1 ps from its clock's mean at any corner.
+missing or when its early or late arrival lies more than 1 ps from its
+clock's mean at any corner.
 Sign-off's ``sdc`` check, which judges the budgets against its own mean at
 SS, passed a reference pin 1.5 ps from the mean and failed one 3.6 ps from
 it (``runs/constraints-01.rst``).
@@ -371,6 +379,18 @@ Seen to fail
    * - targets
      - the placed DEF with every second RVT cell changed to SLVT
      - SLVT share 40.9%, FAIL
+   * - targets, memory clock pins
+     - 3.0's 3.2 layout with parasitics in which one bin memory's write
+       clock pin is reached through 300 kohm (``make targets-fault``,
+       ``runs/clock-02.rst``)
+     - ``core_clk`` skew 5,219.8 ps and insertion 5,498.3 ps at SS, and
+       both at TT and FF, FAIL; the 3.2 script passed the same copy
+   * - views check, hand-off constraints
+     - 3.0's views built from the 3.2 release code, whose grade files
+       source their mode files by a path from the project's root
+       (``runs/constraints-01.rst``)
+     - each of the four grade files ``FAIL read_sdc stopped``; ``views: FAIL 4
+       problems (4 in the hand-off constraints)``
    * - targets, rectangle's outline
      - the rectangle's routed DEF of the 3.2 release run with its die
        widened to 240.0 um, and the same DEF with a placement blockage

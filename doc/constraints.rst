@@ -40,18 +40,22 @@ reads both modes.
 
 Port budgets count from the mean clock arrival at the registers. Each
 block's reference file names, for each clock, the register clock pin whose
-arrival lies nearest that mean at SS, TT and FF on the routed layout, and
+early and late arrival lie nearest the registers' mean early and mean late
+arrival at SS, TT and FF on the routed layout (hold counts a budget from
+the pin's early arrival, setup from its late one), and
 every ``set_input_delay`` and ``set_output_delay`` times its budget from
-that pin with ``-reference_pin``. Before the clock tree is built the pin's
-arrival is the clock edge, so the same files serve the whole flow; the
-flow reads them again after the trees and then repairs timing in both modes
-at once, with the shift file and the functional file each in a mode of
-their own. Synthesis times the RTL with ideal clocks and sets
-``::ratid_edge_budgets``, with which every budget counts from the clock
-edge. ``scripts/reference_pins.tcl`` writes a block's
-reference file from its routed layout (``make reference-pins``), and
-``make reference-check`` holds each pin within 1 ps of the mean at every
-corner (:doc:`checks`).
+that pin with ``-reference_pin``. Sign-off reads the files as they are, and
+so does a parent. A reader that sets ``::ratid_edge_budgets`` gets every
+budget from the clock edge instead: synthesis and the layout flow before
+the clock trees, whose clocks are ideal. After the trees the flow chooses
+its own reference pins by the same rule at SS on the tree that it has (the
+ECO sessions in their own corner), and reads the constraints from
+a copy of this folder whose reference file names them
+(``flow/flow_references.tcl``). A layout thus never depends on the
+committed pins, and ``scripts/reference_pins.tcl`` writes a block's
+reference file from its routed layout afterwards (``make reference-pins``).
+``make reference-check`` holds each committed pin's early and late arrival
+within 1 ps of the means at every corner (:doc:`checks`).
 
 Functional mode
 ---------------

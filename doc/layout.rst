@@ -327,9 +327,11 @@ buffers are outside the functional clock paths.
 Timing repair
 -------------
 
-After the trees, the constraints are read again, because the port budgets
-count from the registers' mean clock arrival through the block's reference
-pins, whose arrival is the clock edge until the trees exist. Both
+Until the trees exist, the port budgets count from the clock edge. After
+them, the flow chooses for each clock the register clock pin nearest the
+registers' mean arrival at SS and reads the constraints again from a copy
+whose reference file names those pins (``flow/flow_references.tcl``), so
+that the budgets count from the balanced trees' mean arrival. Both
 modes are timed together at SS, TT and FF, the shift file in the flow's own
 corners and the functional file in scenes of its own, and setup and hold
 are repaired over all of them with a hold margin of 8 ps. TT is included

@@ -90,7 +90,8 @@ if {$corner ne ""} {
   puts "targets: $corner: parasitics $parasitics"
 
   # Collect latest clock arrivals at every clock sink: the register clock pins and the memory clock pins
-  # Each memory clock pin belongs to the domain whose registers it is timed with; one on no domain fails.
+  # Each memory clock pin belongs to the domain whose clock reaches it; one that no domain or two domains
+  # reach fails. The registers are counted without the memory clock pins.
   set macro_pins {}
   set macro_names {}
   foreach inst [$block getInsts] {

@@ -20,8 +20,9 @@ targets:
 	    openroad -exit -no_init -threads 1 scripts/check_targets.tcl || exit 1; \
 	done
 
-# The targets on a copy of the parasitics in which one memory's clock net is a hundred times slower, which
-# they must fail on that domain's skew and insertion
+# The targets on a copy of the parasitics in which one bin memory's write clock pin, which the timer does not
+# count among the register clock pins, is reached through 300 kohm: they must fail core_clk's skew and
+# insertion at every corner
 TARGETS_FAULT ?= $(CHECKS)/targets-fault
 
 targets-fault:
@@ -37,7 +38,7 @@ targets-fault:
 	  grep -E "^$$target .*FAIL$$" $(TARGETS_FAULT)/targets/targets.txt > /dev/null || \
 	    { echo "targets-fault: FAIL no failed row '$$target'"; exit 1; }; \
 	done; done; \
-	echo "targets-fault: PASS the check failed core_clk skew and insertion at SS, TT and FF on the slowed memory clock net"
+	echo "targets-fault: PASS the check failed core_clk skew and insertion at SS, TT and FF on the late memory write clock pin"
 
 # Reference pins of the port budgets: written from the routed layout into the block's reference file by
 # reference-pins, and held to the registers' mean clock arrival at SS, TT and FF by reference-check

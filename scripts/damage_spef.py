@@ -1,17 +1,18 @@
 #!/usr/bin/env python3
-"""Damaged copy of a parasitics folder: one memory's clock net made a hundred times slower.
+"""Damaged copy of a parasitics folder: one memory's write clock pin reached through 300 kohm.
 
-Copies SS.spef, TT.spef and FF.spef from SOURCE to TARGET. In each, the net that reaches the clock pin
-of the first capture memory (u_capture ... u_ram, pin clk) gets every resistance and every capacitance
-multiplied by 100, so that the memory's clock arrives far later than any register's.
+Copies SS.spef, TT.spef and FF.spef from SOURCE to TARGET. In each, the resistor that ends at the
+write clock pin (wclk) of the first bin memory (u_prefix.u_bin_memory ... u_macro) is set to 300,000 ohm,
+so that this one pin's clock arrives far later than any register's. The memory's read clock pin, on the
+same net, keeps its own arrival: the pin is one that is not a register clock pin in the timer.
 """
 
 import re
 import sys
 from pathlib import Path
 
-FACTOR = 100.0
-MEMORY = re.compile(r"^u_capture\..*\.u_ram$")
+OHMS = 300000.0
+MEMORY = re.compile(r"^u_prefix\.u_bin_memory\..*\.u_macro$")
 
 
 def damage(text: str) -> tuple[str, str]:
@@ -28,45 +29,28 @@ def damage(text: str) -> tuple[str, str]:
                 break
             key, _, name = line.partition(" ")
             names[key] = name.strip().replace("\\", "")
-    memories = sorted(key for key, name in names.items() if MEMORY.match(name))
+    memories = sorted((name, key) for key, name in names.items() if MEMORY.match(name))
     if not memories:
-        raise SystemExit("damage: no capture memory in the name map")
-    memory = memories[0]
-    pin = f"{memory}:clk"
+        raise SystemExit("damage: no bin memory in the name map")
+    memory_name, memory = memories[0]
+    pin = f"{memory}:wclk"
 
     lines = text.split("\n")
-    out = []
-    index = 0
-    damaged = None
-    while index < len(lines):
-        line = lines[index]
-        if line.startswith("*D_NET") and damaged is None:
-            end = index
-            while not lines[end].startswith("*END"):
-                end += 1
-            block = lines[index:end + 1]
-            conn = [entry for entry in block if entry.startswith("*I ")]
-            if any(entry.split()[1] == pin for entry in conn):
-                damaged = names.get(block[0].split()[1], block[0].split()[1])
-                section = ""
-                for entry in block:
-                    words = entry.split()
-                    if entry.startswith("*D_NET"):
-                        words[2] = f"{float(words[2]) * FACTOR:g}"
-                        entry = " ".join(words)
-                    elif entry.startswith("*"):
-                        section = words[0]
-                    elif section in ("*CAP", "*RES") and words:
-                        words[-1] = f"{float(words[-1]) * FACTOR:g}"
-                        entry = " ".join(words)
-                    out.append(entry)
-                index = end + 1
-                continue
-        out.append(line)
-        index += 1
-    if damaged is None:
-        raise SystemExit(f"damage: no net reaches {names[memory]}/clk")
-    return "\n".join(out), f"{damaged} (to {names[memory]}/clk)"
+    section = ""
+    changed = 0
+    for index, line in enumerate(lines):
+        words = line.split()
+        if line.startswith("*D_NET") or line.startswith("*END"):
+            section = ""
+        elif line.startswith("*"):
+            section = words[0]
+        elif section == "*RES" and len(words) == 4 and pin in words[1:3]:
+            words[3] = f"{OHMS:g}"
+            lines[index] = " ".join(words)
+            changed += 1
+    if not changed:
+        raise SystemExit(f"damage: no resistor ends at {memory_name}/wclk")
+    return "\n".join(lines), f"{memory_name}/wclk, {changed} resistor"
 
 
 def main() -> None:
@@ -78,9 +62,9 @@ def main() -> None:
         path = source / f"{corner}.spef"
         if not path.is_file():
             raise SystemExit(f"damage: missing {path}")
-        text, net = damage(path.read_text())
+        text, where = damage(path.read_text())
         (target / f"{corner}.spef").write_text(text)
-        print(f"damage: {corner}: net {net}: resistance and capacitance times {FACTOR:g}")
+        print(f"damage: {corner}: {where} set to {OHMS:g} ohm")
 
 
 if __name__ == "__main__":
