@@ -363,40 +363,47 @@ Inside the block each clock has a tree from its pin. Balance your tree to
 the block's mean insertion delay below. It is the latency at which the
 block's port budgets start (the mean arrival at its registers).
 
-.. list-table:: Insertion delay from the pin to the registers (ps)
+.. list-table:: Insertion delay from the pin of 3.0, release 3.2.1 (ps; sign-off's parasitics, derates removed)
    :header-rows: 1
 
-   * - clock
+   * - clock sinks
      - SS mean
      - SS range
      - TT mean
      - FF mean
-   * - ``core_clk`` (5,130 registers, spares included)
-     - 207.6
-     - 182.7 to 225.3
-     - 154.5
-     - 125.1
+   * - ``core_clk`` registers (5,436, spares included)
+     - 293.5
+     - 277.6 to 313.3
+     - 219.2
+     - 178.3
    * - ``core_clk`` memory clock pins (28)
-     - 213.2
-     - 195.4 to 225.3
-     - 156.4
-     - 124.7
-   * - ``cap_clk`` (576 registers)
-     - 253.2
-     - 247.6 to 258.4
-     - 188.3
-     - 151.4
-   * - ``ring_clk`` (398 registers)
-     - 171.6
-     - 163.3 to 173.9
-     - 126.9
-     - 102.2
+     - 290.6
+     - 279.7 to 302.7
+     - 216.2
+     - 175.0
+   * - ``cap_clk`` registers (576)
+     - 286.9
+     - 282.9 to 298.6
+     - 214.6
+     - 174.0
+   * - ``ring_clk`` registers (404)
+     - 237.2
+     - 234.9 to 244.9
+     - 179.4
+     - 147.6
+
+Each domain's skew and insertion count its registers and memory clock pins
+together (``make targets``); on 3.0 every memory clock pin lies inside its
+registers' range at every corner. The port budgets count from each block's reference pins,
+whose early and late arrival lie within 1 ps of the registers' mean early
+and late arrival (``constraints/ratid_references.sdc`` gives the means with
+the derates). ``runs/signoff-22.rst`` gives the derivatives' figures.
 
 ``cap_clk`` is delayed inside the block toward ``core_clk``'s registers;
-on this layout its registers' mean arrival lies 45.6 ps after
-``core_clk``'s at SS (release 1.0.1: 31.9 ps), and every path between the
-two is timed with it. With the two pins aligned, the crossing between them
-needs nothing from you.
+on this layout its registers' mean arrival lies 6.6 ps before ``core_clk``'s
+at SS, and every
+path between the two is timed with it. With the two pins aligned, the
+crossing between them needs nothing from you.
 
 Port budgets
 ------------

@@ -1,3 +1,127 @@
+Release 3.2.1
+=============
+
+Release 3.2.1 makes the constraints that travel with each block's views
+readable where the top level reads them, and judges the clock targets over
+every clock sink. The RTL, memories, outlines, pins, port budgets and
+limits of 3.0, the wide derivative and the rectangle are those of 3.2; the
+three layouts are built again, because the flow now times the port budgets
+from reference pins of its own.
+
+The three blocks are signed off. ``make signoff`` ran as one command on a
+clean checkout of commit 7cee067 with ``build`` empty, in 115 minutes: it
+built the three layouts side by side, and the whole sign-off with
+``--record`` and ``--release`` under ``signoff/ratid.toml``,
+``signoff/ratid_1228.toml``, ``signoff/ratid_wide.toml`` and
+``signoff/ratid_rect.toml`` gave SIGNOFF PASS eight times; the views and
+constraint files rebuilt equal to the committed ones and every own check
+of the three blocks passed (``runs/signoff-22.rst``). The LEF abstracts are
+those of 3.2; the Liberty views are new.
+
+What changed
+------------
+
+* Constraints: each block has its own grade files
+  (``ratid_func.sdc``, ``ratid_shift.sdc``, ``ratid_func_1228.sdc`` and
+  ``ratid_shift_1228.sdc`` for 3.0; ``ratid_wide_func.sdc``,
+  ``ratid_wide_shift.sdc``; ``ratid_rect_func.sdc``,
+  ``ratid_rect_shift.sdc``) and a reference file that names, for each
+  clock, the register clock pin whose early and late arrival lie nearest the
+  registers' mean early and late arrival at SS, TT and FF. Every port
+  budget counts from that pin (``-reference_pin``). The files read each
+  other from their own folder, with standard SDC and Tcl only; nothing is
+  read by a path from the working folder or from the sign-off command.
+  ``make reference-pins`` writes the reference files from the routed
+  layouts, and ``make reference-check`` holds them within 1 ps.
+* Flow: synthesis and the layout before the clock trees time the budgets
+  from the clock edge; after the trees the flow and the ECO sessions
+  choose their own reference pins and read the constraints from a copy of
+  their folder, so that a layout never depends on the committed pins.
+* Checks: the views check reads each shipped grade file from an empty
+  folder of the shipped SDC files and holds it equal to sign-off's read
+  (``make handoff-sdc`` does the same in CI on the synthesized netlist);
+  the targets check judges skew and insertion over the registers and the
+  memory clock pins together, and ``make targets-fault``,
+  ``make reference-check-fault`` and the SDC fault of
+  ``make views-check-fault`` show each failing.
+* Documents: resets, the ring's wait after its reset, the ring clock's
+  stops, ``cap_ready``'s cases and the three stale figures of the
+  specification (``doc/interface.rst``, ``doc/constraints.rst``,
+  ``doc/algorithms.rst``).
+
+Figures
+-------
+
+From the release run (``runs/signoff-22.rst``); estimates where they rest
+on the memories' typical-only views. Skew and insertion count the
+registers and memory clock pins together, at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 3.0 at 1,105.92 MHz
+     - 3.0 at 1,228.8 MHz
+     - wide at 1,105.92 MHz
+     - rectangle at 1,105.92 MHz
+     - limit or goal
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup, worst (func SS)
+     - +69.7 ps
+     - +10.1 ps
+     - +10.0 ps
+     - +10.1 ps
+     - no violation
+   * - hold, worst (FF)
+     - +3.1 ps
+     - +3.1 ps
+     - +3.6 ps
+     - +3.7 ps
+     - no violation
+   * - standard-cell power (estimate)
+     - 9.617 mW
+     - 10.672 mW
+     - 9.258 mW
+     - 9.461 mW
+     - 10.1 mW (11.2 mW at the grade)
+   * - cell area
+     - 5,892.7 um2
+     - same layout
+     - 5,878.8 um2
+     - 5,837.5 um2
+     - 6,050 um2
+   * - SLVT share / hold buffers
+     - 8.4% / 2.21%
+     - same layout
+     - 4.4% / 2.02%
+     - 5.6% / 2.81%
+     - 10% / 3.0%
+   * - skew / insertion, ``core_clk``
+     - 35.7 / 313.3 ps
+     - same layout
+     - 37.8 / 310.6 ps
+     - 41.4 / 310.2 ps
+     - 80 / 350 ps
+   * - static drop VDD / VSS (estimate)
+     - 1.30% / 1.50%
+     - 1.44% / 1.66%
+     - 1.09% / 1.50%
+     - 1.20% / 1.47%
+     - 2%
+
+Known limitations
+-----------------
+
+* The reference pins hold for the layout that they were written from: any
+  later change to a layout needs ``make reference-pins`` and new views.
+* 3.0's worst transition at SS is 318.8 ps against the library's 320 ps.
+* Hold keeps +3.1 to +3.7 ps at FF on the three blocks.
+
 Release 3.2
 ===========
 

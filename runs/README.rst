@@ -311,6 +311,14 @@ of macros.
      - not read
      - 0
      - 5,869
+   * - :doc:`signoff-22` (release run of 7cee067, 3.2.1, signed off)
+     - routed, recovery, slew stage, sign-off
+     - +10.1
+     - 0
+     - +3.1
+     - not read
+     - 0
+     - 5,893
    * - :doc:`wide-placed-01` (derivative, first placement, 1,105.92 MHz)
      - clock tree, repaired
      - +19.6
@@ -371,3 +379,12 @@ placement against 3.0, with its picture ``runs/rect-placed.png``;
 :doc:`release-32` compares the rectangle with 3.0 at 1,105.92 MHz, with
 its routed picture ``runs/rect-routed.png``, and :doc:`signoff-21` is the
 release run of 3.2, which built and signed the three blocks.
+:doc:`constraints-01` gives the runs behind the hand-off constraints that
+read outside the repository (the 3.2 files failing the new views check,
+sign-off's ``sdc`` check against reference pins at known offsets, and the
+rebuilds that led the flow to choose its own reference pins), and
+:doc:`clock-02` the restored skew and insertion check over registers and
+memory clock pins, on the 3.2 layouts and on a damaged copy.
+:doc:`signoff-22` is the release run of 3.2.1, which rebuilt and signed
+the three blocks with those constraints, with 3.0's routed picture
+``runs/routed-321.png``.
