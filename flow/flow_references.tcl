@@ -5,7 +5,7 @@
 # it has, and reads the block's constraints from a copy of their folder in which the reference file names
 # those pins. The layout thus follows its own tree and never the committed pins, and the committed file is
 # written from the routed layout afterwards (make reference-pins).
-# Sourced by flow/cts_post.tcl (laypnr) and flow/eco_session.tcl (OpenSTA).
+# Sourced by flow/cts_post.tcl (in the router) and flow/eco_session.tcl (in OpenSTA).
 
 set ::flow_reference_variables {core_clk ::ratid_core_reference cap_clk ::ratid_cap_reference
   ring_clk ::ratid_ring_reference scan_clk ::ratid_scan_reference}
