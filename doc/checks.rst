@@ -261,7 +261,7 @@ full rate, with random ``res_ready`` and random ring traffic.
 Each output is checked once a cycle from the second rising edge of its clock
 after the reset pins fall. At the first edge the synchronizer's retiming
 register sets the synchronized reset, and at the second the port registers
-take it, which is the edge at which ``cap_ready`` falls. From then on
+take it, which is the edge from which ``cap_ready`` is low. From then on
 ``cap_ready``, ``res_valid``, ``ring_dout`` and ``scan_out`` must never be
 unknown, ``cap_ready`` and ``res_valid`` must stay low while the resets
 are asserted, and ``res_data`` must be known while ``res_valid`` is high.

@@ -361,18 +361,22 @@ minimum length has no defined effect.
        release. Outside a core reset, ``cfg`` is kept while the ring reset
        lasts; during a core reset it takes ``ring_upd`` in every cycle.
 
-A port never accepts a transfer while the logic behind it is in reset. The
-outputs that a reset clears (``cap_ready``, ``res_valid`` and ``ring_dout``)
-fall at the second rising edge of their clock after the pin falls. A
-transfer at that edge or at the one before it is still taken. A beat so
-transferred, beat 511 included, belongs to the capture in flight, which is
-discarded. ``cap_ready`` stays low from the second rising ``cap_clk`` edge
-after ``cap_rst_n`` or ``core_rst_n`` falls until the ``cap_clk`` domain
-works again after the later release, and ``res_valid`` stays low from the
-second rising ``core_clk`` edge after ``core_rst_n`` falls until the
-``core_clk`` domain works again. The first access after a reset is the first edge
-with ``cap_valid`` and ``cap_ready`` high (or ``res_valid`` and
-``res_ready``), and it is taken like any other.
+A port never accepts a transfer while the logic behind it is in reset.
+``res_valid`` and ``ring_dout`` fall at the second rising edge of their
+clock after the pin falls. ``cap_ready`` falls at the first or the second
+rising ``cap_clk`` edge after ``cap_rst_n`` or ``core_rst_n`` falls. The
+core side of the crossing FIFO is reset at the second rising ``core_clk``
+edge, and when that comes before the first ``cap_clk`` edge, the FIFO can
+read full at that ``cap_clk`` edge and ``cap_ready`` falls there. A transfer
+at the edge at which its output falls, or at the one before it, is still
+taken. A beat so transferred, beat 511 included, belongs to the capture in
+flight, which is discarded. ``cap_ready`` stays low from the second rising
+``cap_clk`` edge after ``cap_rst_n`` or ``core_rst_n`` falls until the
+``cap_clk`` domain works again after the later release, and ``res_valid``
+stays low from the second rising ``core_clk`` edge after ``core_rst_n``
+falls until the ``core_clk`` domain works again. The first access after a
+reset is the first edge with ``cap_valid`` and ``cap_ready`` high (or
+``res_valid`` and ``res_ready``), and it is taken like any other.
 
 In scan shift mode (``scan_mode`` high) the synchronized resets are held
 inactive, so that shifting is not disturbed by a reset pin.

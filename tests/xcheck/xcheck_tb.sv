@@ -110,7 +110,7 @@ module xcheck_tb;
   // Arm each check at the second rising edge of its clock after the reset pins fall
   // The first edge sets the synchronizer's retiming register, so the synchronized reset is active after
   // it. At the second edge the port registers (cap_ready, the result queue head, the ring) take the
-  // reset, which is the edge at which cap_ready falls.
+  // reset, which is the edge from which cap_ready is low.
   task automatic arm_after_reset();
     fork
       begin

@@ -47,7 +47,7 @@ Sign-off is the machine's `signoff` command: only SIGNOFF PASS counts.
 under [signoff/ratid_wide.toml](signoff/ratid_wide.toml) and the
 rectangular one under [signoff/ratid_rect.toml](signoff/ratid_rect.toml).
 The figures below are from that run (commit 7cee067); the commits after it
-change only documents, records and one comment.
+change only documents, records and comments.
 [runs/release-32.rst](runs/release-32.rst) compares 3.0 with the
 rectangular derivative at 1,105.92 MHz by path group, bus wire, clock tree,
 power by kind and unit, drop map and congestion, and
